@@ -81,6 +81,41 @@ The 25 MHz oscillator (osc_25m) feeds the three PLLs and the power-on counter.
      - 640 MHz
      - 80 MHz (8)
 
+Global networks
+---------------
+
+The device has 16 global networks, but only globals 0 to 7 reach block RAM
+clocks, PLL inputs and other fabric inputs such as LSR. nextpnr 0.11.1 gives
+every global buffer the lowest free global, in the reverse order of the
+buffers' names, and any buffer that it adds itself comes first. With
+nextpnr's own buffers, clocks without a fabric load took globals 0 to 7 and
+corr_clk, which clocks block RAMs, was left on general routing.
+
+The clock generator therefore holds a buffer (DCCA) for each of the eleven
+global nets, and nextpnr adds none. Their names (``global_00_ctrl`` to
+``global_10_px``) put the eight nets with fabric loads ahead of the three
+without:
+
+.. list-table:: Global networks
+   :header-rows: 1
+
+   * - Net
+     - Fabric loads
+   * - px_clk, mem_clk, corr_clk, eth_tx_clk
+     - block RAM clocks
+   * - word_clk (divided in the link receiver and returned through its buffer)
+     - block RAM clocks of the link FIFOs
+   * - osc_global
+     - CLKI of PLLs B and C, which the oscillator pin cannot reach directly
+   * - px_rst, px_keep_rst
+     - LSR of more than 5,000 and 1,000 flip-flops across the die
+   * - ctrl_clk, mem90_clk, rgmii_clk
+     - none, they clock flip-flops, LUT RAM and I/O registers only
+
+A block RAM on ctrl, mem90 or rgmii_clk would need a ninth fabric global, so
+one of the two px resets would then have to leave its global. The place and
+route check fails a run in which any net of the table is not on a global.
+
 Resets
 ------
 
@@ -97,6 +132,12 @@ asynchronously, drains every bus, and only then resets the bus sequencers,
 the PHYs, the CK outputs and the RESET# counter. Its trainers stay in reset
 until then. The delay runs on the mem clock itself, so a mem clock that stops
 holds the pins where they are until it runs again.
+
+Every reset synchronizer is kept as its own flip-flops, because synthesis
+would otherwise merge all synchronizers of the same request into one net
+across the die. For the same reason each HyperRAM bus has its own copies of
+the pin reset and of the unit reset, each memory stage its own mem reset
+synchronizer, and each px unit its own register bus stage.
 
 Every crossing has a reset bridge. A reset on either side holds both ends of
 the crossing, and each end is released on its own clock. Both ends restart

@@ -65,16 +65,19 @@ $(PNR_DIR)/seed%/routed.config: $(SYN_JSON) $(TOP_LPF) $(TOP_FLOORPLAN)
 	@mv $@.tmp $@
 	@echo "pnr: seed $* finished $$(date +%T)"
 
-# every clock of the design as nextpnr names its global net
-PNR_CLOCKS := $$glbnet$$px_clk,$$glbnet$$mem_clk,$$glbnet$$mem90_clk,$$glbnet$$eth_tx_clk,$$glbnet$$corr_clk,$$glbnet$$ctrl_clk,$$glbnet$$word_clk,$$glbnet$$rgmii_rxc$$TRELLIS_IO_IN,$$glbnet$$osc_25m$$TRELLIS_IO_IN
+# every clock of the design as nextpnr names its global net, and every net
+# that must be on a global: the clocks and the two px resets
+PNR_CLOCKS := px_clk,mem_clk,$$glbnet$$mem90_clk,eth_tx_clk,corr_clk,$$glbnet$$ctrl_clk,word_clk,$$glbnet$$rgmii_rxc$$TRELLIS_IO_IN,osc_global
+PNR_GLOBALS := $(PNR_CLOCKS),px_rst,px_keep_rst
 
 pnr: $(PNR_DIR)/seed$(SEED)/routed.config
 	$(PYTHON) scripts/utilization.py --nextpnr $(PNR_DIR)/seed$(SEED)/report.json --budget doc/sizing.rst
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$(SEED)/placed.json $(PNR_DIR)/seed$(SEED)/placement.png \
 	    --floorplan $(TOP_FLOORPLAN)
 	$(PYTHON) scripts/check_crossings.py $(PNR_DIR)/seed$(SEED)/report.json --list $(PNR_DIR)/seed$(SEED)/crossings.txt \
-	    --related '$$glbnet$$mem_clk,$$glbnet$$mem90_clk,1.667'
-	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/seed$(SEED)/report.json --clocks '$(PNR_CLOCKS)' --log $(PNR_DIR)/seed$(SEED)/nextpnr.log
+	    --related 'mem_clk,$$glbnet$$mem90_clk,1.667'
+	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/seed$(SEED)/report.json --clocks '$(PNR_CLOCKS)' --log $(PNR_DIR)/seed$(SEED)/nextpnr.log \
+	    --globals '$(PNR_GLOBALS)'
 
 pnr-seeds: $(foreach s,$(RELEASE_SEEDS),$(PNR_DIR)/seed$(s)/routed.config)
 

@@ -12,7 +12,7 @@ ECP5_CELLS ?= $(shell yosys-config --datdir 2>/dev/null)/ecp5
 LINK_DIR := $(BUILD)/link
 LINK_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/link/*.sv))
 LINK_CORE_RTL := $(filter-out rtl/link/link_rx.sv,$(LINK_RTL))
-LINK_TB_COMMON := tests/unit/link/link_tb_pkg.sv tests/unit/link/ecp5_io_models.sv \
+LINK_TB_COMMON := tests/unit/link/link_tb_pkg.sv tests/unit/link/ecp5_io_models.sv tb/prims/DCCA.sv \
     tests/unit/link/link_head.sv
 LINK_TESTS := basic crc missing loss_clock loss_clock_line loss_framing crc_window backward \
     word_reset px_reset overflow cdc_reset narrow_eye

@@ -6,7 +6,8 @@ SCRIPT_CASES := tests/cases/scripts
 
 test-scripts:
 	@echo "test-scripts: good reports must pass"
-	$(PYTHON) scripts/check_timing.py $(SCRIPT_CASES)/report_good.json --clocks px_clk,mem_clk --log $(SCRIPT_CASES)/nextpnr_good.log
+	$(PYTHON) scripts/check_timing.py $(SCRIPT_CASES)/report_good.json --clocks px_clk,mem_clk --log $(SCRIPT_CASES)/nextpnr_good.log \
+	    --globals px_clk,mem_clk
 	$(PYTHON) scripts/utilization.py --nextpnr $(SCRIPT_CASES)/pack_good.json --budget doc/sizing.rst
 	$(PYTHON) scripts/unit_breakdown.py $(SCRIPT_CASES)/netlist_good.json --budget doc/sizing.rst > /dev/null
 	$(PYTHON) scripts/check_crossings.py $(SCRIPT_CASES)/report_good.json
@@ -17,6 +18,7 @@ test-scripts:
 	            "check_timing.py $(SCRIPT_CASES)/missing.json --clocks px_clk" \
 	            "check_timing.py $(SCRIPT_CASES)/report_good.json --clocks px_clk,mem_clk --log $(SCRIPT_CASES)/nextpnr_hold.log" \
 	            "check_timing.py $(SCRIPT_CASES)/report_good.json --clocks px_clk,mem_clk --log $(SCRIPT_CASES)/nextpnr_unrouted.log" \
+	            "check_timing.py $(SCRIPT_CASES)/report_good.json --clocks px_clk,mem_clk --log $(SCRIPT_CASES)/nextpnr_no_global.log --globals px_clk,mem_clk" \
 	            "utilization.py --nextpnr $(SCRIPT_CASES)/pack_over_ceiling.json --budget doc/sizing.rst" \
 	            "unit_breakdown.py $(SCRIPT_CASES)/netlist_unassigned.json --budget doc/sizing.rst" \
 	            "unit_breakdown.py $(SCRIPT_CASES)/netlist_good.json --budget doc/specification.rst" \
@@ -34,7 +36,7 @@ test-scripts:
 	        echo "test-scripts: caught: $$case"; \
 	    fi; \
 	done; \
-	echo "test-scripts: 16 bad inputs, $$fails passed wrongly"; test $$fails -eq 0
+	echo "test-scripts: 17 bad inputs, $$fails passed wrongly"; test $$fails -eq 0
 
 .PHONY: check-docs
 

@@ -33,6 +33,25 @@ def check_log(path):
     return True
 
 
+def check_globals(path, nets):
+    """Every named net must have been routed on a global network by nextpnr."""
+    try:
+        with open(path, errors="replace") as handle:
+            text = handle.read()
+    except OSError as error:
+        print(f"check_timing: cannot read {path}: {error}")
+        return False
+    routed = dict(re.findall(r"routing clock net (\S+) using global (\d+)", text))
+    passed = True
+    for net in nets:
+        if net in routed:
+            print(f"check_timing: {net:40s} on global {routed[net]}")
+        else:
+            print(f"check_timing: {net:40s} NOT on a global network")
+            passed = False
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr --report JSON")
@@ -41,6 +60,8 @@ def main():
     parser.add_argument("--margin", type=float, default=1.0,
                         help="required ratio of achieved to constrained frequency")
     parser.add_argument("--log", help="nextpnr log of the same run, read for hold")
+    parser.add_argument("--globals", default="",
+                        help="comma-separated nets that the log must show routed on a global network")
     args = parser.parse_args()
 
     try:
@@ -77,6 +98,12 @@ def main():
 
     if args.log:
         failed |= not check_log(args.log)
+    if args.globals:
+        if not args.log:
+            print("check_timing: --globals needs --log")
+            failed = True
+        else:
+            failed |= not check_globals(args.log, [n for n in args.globals.split(",") if n])
 
     print("check_timing: " + ("FAIL" if failed else "pass"))
     return 1 if failed else 0

@@ -30,11 +30,16 @@ module reg_port_stage (
             down_req <= up_req;
             up_ack <= down_ack;
         end
+        up_rdata <= down_rdata;
+        up_err <= down_err;
+    end
+
+    // Keep the request registers of parallel stages apart, because each
+    // copy serves the units in its own part of the die
+    (* keep *) always_ff @(posedge clk) begin
         down_we <= up_we;
         down_addr <= up_addr;
         down_wdata <= up_wdata;
-        up_rdata <= down_rdata;
-        up_err <= down_err;
     end
 
 endmodule

@@ -11,7 +11,9 @@ module reset_sync #(
     // assert asynchronously, release on the clock
     (* keep *) logic [STAGES-1:0] chain;
 
-    always_ff @(posedge clk or posedge rst_in) begin
+    // Keep every synchronizer apart, because synthesis would otherwise merge
+    // all those with the same request into one net across the die
+    (* keep *) always_ff @(posedge clk or posedge rst_in) begin
         if (rst_in)
             chain <= {STAGES{1'b1}};
         else

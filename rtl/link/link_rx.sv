@@ -10,8 +10,9 @@ module link_rx #(
     input  logic        link_frame,
     output logic        head_ctrl,
 
-    // word domain, generated here
-    output logic        word_clk,
+    // word domain, divided here and returned through a global buffer
+    output logic        word_divided,
+    input  logic        word_clk,
     output logic        word_rst,
     output logic        word_rst_req,
 
@@ -67,7 +68,7 @@ module link_rx #(
         .CLKI   (eclk),
         .RST    (divider_rst),
         .ALIGNWD(1'b0),
-        .CDIVX  (word_clk)
+        .CDIVX  (word_divided)
     );
 
     // delay and gear down every lane, the framing lane last

@@ -91,7 +91,7 @@ module hyperram_top #(
     logic [2:0] quiet_count = '0;
     /* verilator lint_on PROCASSINIT */
     logic [BUSES-1:0] quiet;
-    logic stop, drain, unit_rst;
+    logic stop, drain, pins_enter, pins_leave;
 
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge mem_clk)
@@ -100,6 +100,8 @@ module hyperram_top #(
 
     assign stop = stop_sync[1];
     assign drain = (pins_state == PINS_DRAIN);
+    assign pins_enter = drain && quiet_count == 3'd7;
+    assign pins_leave = pins_state != PINS_RUN && !drain && !stop;
 
     // Hold CS# high for eight clocks before RESET# falls
     always_ff @(posedge mem_clk) begin
@@ -111,22 +113,20 @@ module hyperram_top #(
             end
             PINS_DRAIN: begin
                 quiet_count <= (&quiet) ? quiet_count + 1'b1 : '0;
-                if (quiet_count == 3'd7) begin
+                if (quiet_count == 3'd7)
                     pins_state <= PINS_RESET;
-                    pins_rst <= 1'b1;
-                end
             end
             default: begin
-                if (!stop) begin
+                if (!stop)
                     pins_state <= PINS_RUN;
-                    pins_rst <= 1'b0;
-                end
             end
         endcase
-    end
 
-    // The trainers, and through them the controllers, wait for the pins
-    reset_sync unit_sync (.clk(mem_clk), .rst_in(mem_rst || pins_state != PINS_RUN), .rst_out(unit_rst));
+        if (pins_enter)
+            pins_rst <= 1'b1;
+        else if (pins_leave)
+            pins_rst <= 1'b0;
+    end
 
     // RESET# of all eight devices
     logic reset_n, powered;
@@ -213,6 +213,22 @@ module hyperram_top #(
         logic [9:0] bus_cs_low_max;
         logic [DEVICES-1:0] cs_n;
 
+        // Give each bus its own copies of the pin and unit resets, because
+        // one register for all six buses spans the die from edge to edge
+        /* verilator lint_off PROCASSINIT */
+        logic bus_pins_rst = 1'b1;
+        /* verilator lint_on PROCASSINIT */
+        logic bus_unit_rst;
+
+        (* keep *) always_ff @(posedge mem_clk) begin
+            if (pins_enter)
+                bus_pins_rst <= 1'b1;
+            else if (pins_leave)
+                bus_pins_rst <= 1'b0;
+        end
+
+        reset_sync bus_unit_sync (.clk(mem_clk), .rst_in(mem_rst || pins_state != PINS_RUN), .rst_out(bus_unit_rst));
+
         // The pads differ, so each side has its own instance
         if (bus < 4) begin : g_top_unit
             hyperram_unit #(
@@ -251,7 +267,7 @@ module hyperram_top #(
                 .other_write     (other_write[FIRST +: DEVICES]),
                 .mem_clk         (mem_clk),
                 .mem_rst_req     (mem_rst_req),
-                .mem_rst         (unit_rst),
+                .mem_rst         (bus_unit_rst),
                 .powered         (powered),
                 .cr0             (cr0[16*FIRST +: 16*DEVICES]),
                 .max_beats       (max_beats[8*FIRST +: 8*DEVICES]),
@@ -279,7 +295,7 @@ module hyperram_top #(
                 .protocol_error  (protocol_error[FIRST +: DEVICES]),
                 .limit_hit       (limit_hit[FIRST +: DEVICES]),
                 .strobe_error    (strobe_error[FIRST +: DEVICES]),
-                .pins_rst        (pins_rst),
+                .pins_rst        (bus_pins_rst),
                 .drain           (drain),
                 .quiet           (quiet[bus]),
                 .ck_on           (ck_on[bus]),
@@ -324,7 +340,7 @@ module hyperram_top #(
                 .other_write     (other_write[FIRST +: DEVICES]),
                 .mem_clk         (mem_clk),
                 .mem_rst_req     (mem_rst_req),
-                .mem_rst         (unit_rst),
+                .mem_rst         (bus_unit_rst),
                 .powered         (powered),
                 .cr0             (cr0[16*FIRST +: 16*DEVICES]),
                 .max_beats       (max_beats[8*FIRST +: 8*DEVICES]),
@@ -352,7 +368,7 @@ module hyperram_top #(
                 .protocol_error  (protocol_error[FIRST +: DEVICES]),
                 .limit_hit       (limit_hit[FIRST +: DEVICES]),
                 .strobe_error    (strobe_error[FIRST +: DEVICES]),
-                .pins_rst        (pins_rst),
+                .pins_rst        (bus_pins_rst),
                 .drain           (drain),
                 .quiet           (quiet[bus]),
                 .ck_on           (ck_on[bus]),
@@ -378,7 +394,7 @@ module hyperram_top #(
 
             hyperram_clock_out clock_out (
                 .mem90_clk(mem90_clk),
-                .rst      (pins_rst),
+                .rst      (bus_pins_rst),
                 .ck_on    (ck_on[bus]),
                 .pad_ck   (hr_ck[bus]),
                 .pad_ck_n (hr_ck_n[bus])

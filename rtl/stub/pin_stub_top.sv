@@ -50,25 +50,34 @@ module pin_stub_top (
     localparam int Buses = TopBuses + BottomBuses;
 
     logic mem_clk, mem90_clk, eth_tx_clk, ctrl_clk, px_clk, corr_clk;
+    logic osc_global, rgmii_clk, px_rst, px_keep_rst;
     logic pll_a_lock, pll_b_lock, pll_c_lock;
+    logic eclk, word_divided, word_clk;
 
-    // Board clocks
+    // Board clocks and global buffers
     clock_gen clocks (
-        .osc_25m   (osc_25m),
-        .mem_clk   (mem_clk),
-        .mem90_clk (mem90_clk),
-        .eth_tx_clk(eth_tx_clk),
-        .ctrl_clk  (ctrl_clk),
-        .px_clk    (px_clk),
-        .corr_clk  (corr_clk),
-        .pll_a_lock(pll_a_lock),
-        .pll_b_lock(pll_b_lock),
-        .pll_c_lock(pll_c_lock)
+        .osc_25m      (osc_25m),
+        .rgmii_rxc    (rgmii_rxc),
+        .word_divided (word_divided),
+        .px_rst_local (1'b0),
+        .px_keep_local(1'b0),
+        .mem_clk      (mem_clk),
+        .mem90_clk    (mem90_clk),
+        .eth_tx_clk   (eth_tx_clk),
+        .ctrl_clk     (ctrl_clk),
+        .px_clk       (px_clk),
+        .corr_clk     (corr_clk),
+        .osc_global   (osc_global),
+        .rgmii_clk    (rgmii_clk),
+        .word_clk     (word_clk),
+        .px_rst       (px_rst),
+        .px_keep_rst  (px_keep_rst),
+        .pll_a_lock   (pll_a_lock),
+        .pll_b_lock   (pll_b_lock),
+        .pll_c_lock   (pll_c_lock)
     );
 
     // Link edge and word clocks
-    logic eclk, word_clk;
-
     ECLKSYNCB link_eclk_sync (
         .ECLKI(link_clk),
         .STOP (1'b0),
@@ -79,7 +88,7 @@ module pin_stub_top (
         .CLKI   (eclk),
         .RST    (1'b0),
         .ALIGNWD(1'b0),
-        .CDIVX  (word_clk)
+        .CDIVX  (word_divided)
     );
 
     // Link lanes, DELAYF then IDDRX2F
@@ -264,14 +273,14 @@ module pin_stub_top (
     for (genvar rx_bit = 0; rx_bit < 5; rx_bit++) begin : g_rx
         IDDRX1F rx_register (
             .D   (rx_pad[rx_bit]),
-            .SCLK(rgmii_rxc),
+            .SCLK(rgmii_clk),
             .RST (1'b0),
             .Q0  (rx_pairs[2*rx_bit + 0]),
             .Q1  (rx_pairs[2*rx_bit + 1])
         );
     end
 
-    always_ff @(posedge rgmii_rxc) begin
+    always_ff @(posedge rgmii_clk) begin
         rx_capture <= rx_pairs;
         rx_parity <= ^rx_capture;
     end

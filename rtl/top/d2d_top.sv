@@ -54,22 +54,32 @@ module d2d_top (
     logic word_hold, px_hold, mem_hold, corr_hold, eth_hold;
     logic word_clk, word_rst, word_rst_req;
     logic eth_rx_rst;
+    logic osc_global, rgmii_clk, word_divided, px_rst_local, px_keep_local;
 
     clock_gen clocks (
-        .osc_25m   (osc_25m),
-        .mem_clk   (mem_clk),
-        .mem90_clk (mem90_clk),
-        .eth_tx_clk(eth_tx_clk),
-        .ctrl_clk  (ctrl_clk),
-        .px_clk    (px_clk),
-        .corr_clk  (corr_clk),
-        .pll_a_lock(pll_a_lock),
-        .pll_b_lock(pll_b_lock),
-        .pll_c_lock(pll_c_lock)
+        .osc_25m      (osc_25m),
+        .rgmii_rxc    (rgmii_rxc),
+        .word_divided (word_divided),
+        .px_rst_local (px_rst_local),
+        .px_keep_local(px_keep_local),
+        .mem_clk      (mem_clk),
+        .mem90_clk    (mem90_clk),
+        .eth_tx_clk   (eth_tx_clk),
+        .ctrl_clk     (ctrl_clk),
+        .px_clk       (px_clk),
+        .corr_clk     (corr_clk),
+        .osc_global   (osc_global),
+        .rgmii_clk    (rgmii_clk),
+        .word_clk     (word_clk),
+        .px_rst       (px_rst),
+        .px_keep_rst  (px_keep_rst),
+        .pll_a_lock   (pll_a_lock),
+        .pll_b_lock   (pll_b_lock),
+        .pll_c_lock   (pll_c_lock)
     );
 
     reset_ctrl resets (
-        .osc_25m     (osc_25m),
+        .osc_25m     (osc_global),
         .pll_a_lock  (pll_a_lock),
         .pll_b_lock  (pll_b_lock),
         .pll_c_lock  (pll_c_lock),
@@ -84,8 +94,8 @@ module d2d_top (
         .eth_tx_clk  (eth_tx_clk),
         .por         (por),
         .ctrl_rst    (ctrl_rst),
-        .px_rst      (px_rst),
-        .px_keep_rst (px_keep_rst),
+        .px_rst_local (px_rst_local),
+        .px_keep_local(px_keep_local),
         .mem_rst     (mem_rst),
         .corr_rst    (corr_rst),
         .eth_rst     (eth_rst),
@@ -95,15 +105,12 @@ module d2d_top (
         .eth_rst_req (eth_rst_req)
     );
 
-    reset_sync eth_rx_sync (.clk(rgmii_rxc), .rst_in(eth_rst_req), .rst_out(eth_rx_rst));
+    reset_sync eth_rx_sync (.clk(rgmii_clk), .rst_in(eth_rst_req), .rst_out(eth_rx_rst));
 
     // register ports of the domains
     logic        word_rb_req, word_rb_we, word_rb_ack, word_rb_err;
     logic [11:0] word_rb_addr;
     logic [31:0] word_rb_wdata, word_rb_rdata;
-    logic        px_rb_req, px_rb_we, px_rb_ack, px_rb_err;
-    logic [11:0] px_rb_addr;
-    logic [31:0] px_rb_wdata, px_rb_rdata;
     logic        mem_rb_req, mem_rb_we, mem_rb_ack, mem_rb_err;
     logic [11:0] mem_rb_addr;
     logic [31:0] mem_rb_wdata, mem_rb_rdata;
@@ -129,6 +136,7 @@ module d2d_top (
         .link_data     (link_data),
         .link_frame    (link_frame),
         .head_ctrl     (head_ctrl),
+        .word_divided  (word_divided),
         .word_clk      (word_clk),
         .word_rst      (word_rst),
         .word_rst_req  (word_rst_req),
@@ -184,20 +192,15 @@ module d2d_top (
     logic [255:0] mem_other_data;
     logic [63:0]  mem_other_tag;
 
-    logic        sched_rb_req, sched_rb_ack, sched_rb_err;
-    logic [31:0] sched_rb_rdata;
-    logic        pipe_rb_req, pipe_rb_ack, pipe_rb_err;
-    logic [31:0] pipe_rb_rdata;
-    logic        merge_rb_req, merge_rb_ack, merge_rb_err;
-    logic [31:0] merge_rb_rdata;
-
-    // px offsets: 0x000 to 0x0FF scheduler, 0x400 to 0x4FF merge, the rest pipeline
-    assign sched_rb_req = px_rb_req && px_rb_addr[11:8] == 4'h0;
-    assign merge_rb_req = px_rb_req && px_rb_addr[11:8] == 4'h4;
-    assign pipe_rb_req = px_rb_req && px_rb_addr[11:8] != 4'h0 && px_rb_addr[11:8] != 4'h4;
-    assign px_rb_ack = sched_rb_ack | pipe_rb_ack | merge_rb_ack;
-    assign px_rb_err = sched_rb_ack ? sched_rb_err : merge_rb_ack ? merge_rb_err : pipe_rb_err;
-    assign px_rb_rdata = sched_rb_ack ? sched_rb_rdata : merge_rb_ack ? merge_rb_rdata : pipe_rb_rdata;
+    logic        sched_rb_req, sched_rb_we, sched_rb_ack, sched_rb_err;
+    logic [11:0] sched_rb_addr;
+    logic [31:0] sched_rb_wdata, sched_rb_rdata;
+    logic        pipe_rb_req, pipe_rb_we, pipe_rb_ack, pipe_rb_err;
+    logic [11:0] pipe_rb_addr;
+    logic [31:0] pipe_rb_wdata, pipe_rb_rdata;
+    logic        merge_rb_req, merge_rb_we, merge_rb_ack, merge_rb_err;
+    logic [11:0] merge_rb_addr;
+    logic [31:0] merge_rb_wdata, merge_rb_rdata;
 
     // The controllers' px-side FIFO ends are held while mem_rst_req is up and
     // released through the same three-flop synchronizer as this copy.
@@ -346,9 +349,9 @@ module d2d_top (
         .mem_other_last     (s_mem_other_last),
         .mem_other_write    (s_mem_other_write),
         .rb_req             (sched_rb_req),
-        .rb_we              (px_rb_we),
-        .rb_addr            (px_rb_addr),
-        .rb_wdata           (px_rb_wdata),
+        .rb_we              (sched_rb_we),
+        .rb_addr            (sched_rb_addr),
+        .rb_wdata           (sched_rb_wdata),
         .rb_ack             (sched_rb_ack),
         .rb_rdata           (sched_rb_rdata),
         .rb_err             (sched_rb_err)
@@ -362,9 +365,6 @@ module d2d_top (
     // responses go through two-entry stages. The memory stages also clear on
     // a mem reset, together with the controllers' FIFO ends, so no beat from
     // before the reset survives it.
-    logic mem_stage_rst;
-
-    assign mem_stage_rst = px_rst | mem_rst_px;
 
     pipe_skid #(.WIDTH(238)) line_stage (
         .clk(px_clk), .rst(px_rst),
@@ -391,6 +391,14 @@ module d2d_top (
     );
 
     for (genvar c = 0; c < 8; c++) begin : g_mem_stage
+        // Synchronize the mem reset beside each stage, because one
+        // synchronizer for all eight stages spans the die
+        logic mem_rst_near, mem_stage_rst;
+
+        reset_sync mem_near_sync (.clk(px_clk), .rst_in(mem_rst_req), .rst_out(mem_rst_near));
+
+        assign mem_stage_rst = px_rst | mem_rst_near;
+
         pipe_credit #(.WIDTH(48)) cmd_stage (
             .clk(px_clk), .rst(mem_stage_rst),
             .in_valid(s_mem_cmd_valid[c]), .in_ready(s_mem_cmd_ready[c]),
@@ -528,9 +536,9 @@ module d2d_top (
         .log_overflow_in(log_overflow),
         .record_base    (log_next),
         .rb_req         (pipe_rb_req),
-        .rb_we          (px_rb_we),
-        .rb_addr        (px_rb_addr),
-        .rb_wdata       (px_rb_wdata),
+        .rb_we          (pipe_rb_we),
+        .rb_addr        (pipe_rb_addr),
+        .rb_wdata       (pipe_rb_wdata),
         .rb_ack         (pipe_rb_ack),
         .rb_rdata       (pipe_rb_rdata),
         .rb_err         (pipe_rb_err)
@@ -556,9 +564,9 @@ module d2d_top (
         .seam_x       (seam_x),
         .seam_y       (seam_y),
         .rb_req       (merge_rb_req),
-        .rb_we        (px_rb_we),
-        .rb_addr      (px_rb_addr),
-        .rb_wdata     (px_rb_wdata),
+        .rb_we        (merge_rb_we),
+        .rb_addr      (merge_rb_addr),
+        .rb_wdata     (merge_rb_wdata),
         .rb_ack       (merge_rb_ack),
         .rb_rdata     (merge_rb_rdata),
         .rb_err       (merge_rb_err)
@@ -601,7 +609,7 @@ module d2d_top (
     logic        mdio_out, mdio_enable;
 
     host_link host (
-        .rgmii_rxc      (rgmii_rxc),
+        .rgmii_rxc      (rgmii_clk),
         .rgmii_rxd      (rgmii_rxd),
         .rgmii_rx_ctl   (rgmii_rx_ctl),
         .rgmii_txc      (rgmii_txc),
@@ -732,7 +740,7 @@ module d2d_top (
         .link_rb_ack   (link_rb_ack),
         .link_rb_rdata (link_rb_rdata),
         .link_rb_err   (link_rb_err),
-        .eth_rx_clk    (rgmii_rxc),
+        .eth_rx_clk    (rgmii_clk),
         .eth_rx_rst    (eth_rx_rst),
         .word_hold     (word_hold),
         .px_hold       (px_hold),
@@ -772,23 +780,76 @@ module d2d_top (
         .down_err  (word_rb_err)
     );
 
-    reg_port_stage px_port_stage (
+    // One stage for each px unit, so that no register bus net spans the
+    // px datapath. Offsets 0x000 to 0x0FF are the scheduler's, 0x400 to
+    // 0x4FF the merge's and the rest the pipeline's.
+    logic        sched_up_req, sched_up_ack, sched_up_err;
+    logic        pipe_up_req, pipe_up_ack, pipe_up_err;
+    logic        merge_up_req, merge_up_ack, merge_up_err;
+    logic [31:0] sched_up_rdata, pipe_up_rdata, merge_up_rdata;
+
+    assign sched_up_req = c_px_rb_req && c_px_rb_addr[11:8] == 4'h0;
+    assign merge_up_req = c_px_rb_req && c_px_rb_addr[11:8] == 4'h4;
+    assign pipe_up_req = c_px_rb_req && c_px_rb_addr[11:8] != 4'h0 && c_px_rb_addr[11:8] != 4'h4;
+    assign c_px_rb_ack = sched_up_ack | pipe_up_ack | merge_up_ack;
+    assign c_px_rb_err = sched_up_ack ? sched_up_err : merge_up_ack ? merge_up_err : pipe_up_err;
+    assign c_px_rb_rdata = sched_up_ack ? sched_up_rdata : merge_up_ack ? merge_up_rdata : pipe_up_rdata;
+
+    reg_port_stage sched_port_stage (
         .clk       (px_clk),
         .rst       (px_rst),
-        .up_req    (c_px_rb_req),
+        .up_req    (sched_up_req),
         .up_we     (c_px_rb_we),
         .up_addr   (c_px_rb_addr),
         .up_wdata  (c_px_rb_wdata),
-        .up_ack    (c_px_rb_ack),
-        .up_rdata  (c_px_rb_rdata),
-        .up_err    (c_px_rb_err),
-        .down_req  (px_rb_req),
-        .down_we   (px_rb_we),
-        .down_addr (px_rb_addr),
-        .down_wdata(px_rb_wdata),
-        .down_ack  (px_rb_ack),
-        .down_rdata(px_rb_rdata),
-        .down_err  (px_rb_err)
+        .up_ack    (sched_up_ack),
+        .up_rdata  (sched_up_rdata),
+        .up_err    (sched_up_err),
+        .down_req  (sched_rb_req),
+        .down_we   (sched_rb_we),
+        .down_addr (sched_rb_addr),
+        .down_wdata(sched_rb_wdata),
+        .down_ack  (sched_rb_ack),
+        .down_rdata(sched_rb_rdata),
+        .down_err  (sched_rb_err)
+    );
+
+    reg_port_stage pipe_port_stage (
+        .clk       (px_clk),
+        .rst       (px_rst),
+        .up_req    (pipe_up_req),
+        .up_we     (c_px_rb_we),
+        .up_addr   (c_px_rb_addr),
+        .up_wdata  (c_px_rb_wdata),
+        .up_ack    (pipe_up_ack),
+        .up_rdata  (pipe_up_rdata),
+        .up_err    (pipe_up_err),
+        .down_req  (pipe_rb_req),
+        .down_we   (pipe_rb_we),
+        .down_addr (pipe_rb_addr),
+        .down_wdata(pipe_rb_wdata),
+        .down_ack  (pipe_rb_ack),
+        .down_rdata(pipe_rb_rdata),
+        .down_err  (pipe_rb_err)
+    );
+
+    reg_port_stage merge_port_stage (
+        .clk       (px_clk),
+        .rst       (px_rst),
+        .up_req    (merge_up_req),
+        .up_we     (c_px_rb_we),
+        .up_addr   (c_px_rb_addr),
+        .up_wdata  (c_px_rb_wdata),
+        .up_ack    (merge_up_ack),
+        .up_rdata  (merge_up_rdata),
+        .up_err    (merge_up_err),
+        .down_req  (merge_rb_req),
+        .down_we   (merge_rb_we),
+        .down_addr (merge_rb_addr),
+        .down_wdata(merge_rb_wdata),
+        .down_ack  (merge_rb_ack),
+        .down_rdata(merge_rb_rdata),
+        .down_err  (merge_rb_err)
     );
 
     reg_port_stage mem_port_stage (

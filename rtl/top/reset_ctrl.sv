@@ -20,8 +20,8 @@ module reset_ctrl (
 
     output logic por,
     output logic ctrl_rst,
-    output logic px_rst,
-    output logic px_keep_rst,
+    output logic px_rst_local,
+    output logic px_keep_local,
     output logic mem_rst,
     output logic corr_rst,
     output logic eth_rst,
@@ -53,11 +53,12 @@ module reset_ctrl (
     assign eth_rst_req  = por | !pll_a_lock | hold_eth;
 
     reset_sync ctrl_sync (.clk(ctrl_clk), .rst_in(ctrl_rst_req), .rst_out(ctrl_rst));
-    reset_sync px_sync   (.clk(px_clk),   .rst_in(px_rst_req),   .rst_out(px_rst));
+    reset_sync px_sync   (.clk(px_clk),   .rst_in(px_rst_req),   .rst_out(px_rst_local));
 
     // The record log and the merge keep their records through a px hold,
     // so only configuration and PLL B's lock reset them.
-    reset_sync px_keep_sync (.clk(px_clk), .rst_in(por | !pll_b_lock), .rst_out(px_keep_rst));
+    reset_sync px_keep_sync (.clk(px_clk), .rst_in(por | !pll_b_lock), .rst_out(px_keep_local));
+
     reset_sync mem_sync  (.clk(mem_clk),  .rst_in(mem_rst_req),  .rst_out(mem_rst));
     reset_sync corr_sync (.clk(corr_clk), .rst_in(corr_rst_req), .rst_out(corr_rst));
     reset_sync eth_sync  (.clk(eth_tx_clk), .rst_in(eth_rst_req), .rst_out(eth_rst));

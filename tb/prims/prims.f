@@ -1,6 +1,7 @@
 +incdir+tb/prims
 tb/prims/BB.sv
 tb/prims/CLKDIVF.sv
+tb/prims/DCCA.sv
 tb/prims/DELAYF.sv
 tb/prims/DP16KD.sv
 tb/prims/ECLKSYNCB.sv

@@ -269,7 +269,7 @@ module tb_top #(
   // request after a reset, cycle 0 being the first with the reset low
   wire [4:0] domain_clock = {dut.eth_tx_clk, dut.corr_clk, dut.mem_clk, dut.px_clk, dut.word_clk};
   wire [4:0] domain_reset = {dut.eth_rst, dut.corr_rst, dut.mem_rst, dut.px_rst, dut.word_rst};
-  wire [4:0] domain_request = {dut.eth_rb_req, dut.corr_rb_req, dut.mem_rb_req, dut.px_rb_req, dut.word_rb_req};
+  wire [4:0] domain_request = {dut.eth_rb_req, dut.corr_rb_req, dut.mem_rb_req, dut.sched_rb_req | dut.pipe_rb_req | dut.merge_rb_req, dut.word_rb_req};
   integer domain_resets [0:4];
   integer cycles_out [0:4];
   integer first_request [0:4];

@@ -34,11 +34,17 @@ module tb_link_short;
         .head_ctrl (head_ctrl)
     );
 
+    // return the divided clock through a global buffer, as the clock generator does
+    logic word_divided;
+
+    DCCA word_buffer (.CLKI(word_divided), .CE(1'b1), .CLKO(word_clk));
+
     link_rx dut (
         .link_clk      (link_clk),
         .link_data     (link_data),
         .link_frame    (link_frame),
         .head_ctrl     (head_ctrl),
+        .word_divided  (word_divided),
         .word_clk      (word_clk),
         .word_rst      (word_rst),
         .word_rst_req  (word_rst_req),
