@@ -54,20 +54,23 @@ pack: $(SYN_JSON)
 	$(PYTHON) scripts/utilization.py --nextpnr $(PNR_DIR)/pack.json --budget doc/sizing.rst
 
 # Place and route one seed
+# router1 routes the design. router2 left about 450 to 3,000 wires overused in
+# the middle of the die and then diverged, whatever its bounding box margin and
+# congestion factors (runs/pnr_fourth_full.md).
 TOP_FLOORPLAN := constraints/d2d_floorplan.py
 
 $(PNR_DIR)/seed%/routed.config: $(SYN_JSON) $(TOP_LPF) $(TOP_FLOORPLAN)
 	@mkdir -p $(PNR_DIR)/seed$*
 	@echo "pnr: seed $* started $$(date +%T)"
 	$(NEXTPNR) $(DEVICE_FLAGS) --lpf $(TOP_LPF) --json $(SYN_JSON) --pre-place $(TOP_FLOORPLAN) \
-	    --placer static --router router2 --seed $* --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
+	    --placer static --router router1 --seed $* --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
 	    --write $(PNR_DIR)/seed$*/placed.json --textcfg $@.tmp -q -l $(PNR_DIR)/seed$*/nextpnr.log $(PNR_EXTRA)
 	@mv $@.tmp $@
 	@echo "pnr: seed $* finished $$(date +%T)"
 
 # every clock of the design as nextpnr names its global net, and every net
 # that must be on a global: the clocks and the two px resets
-PNR_CLOCKS := px_clk,mem_clk,$$glbnet$$mem90_clk,eth_tx_clk,corr_clk,$$glbnet$$ctrl_clk,word_clk,$$glbnet$$rgmii_rxc$$TRELLIS_IO_IN,osc_global
+PNR_CLOCKS := px_clk,mem_clk,mem90_clk,eth_tx_clk,corr_clk,ctrl_clk,word_clk,rgmii_clk,osc_global
 PNR_GLOBALS := $(PNR_CLOCKS),px_rst,px_keep_rst
 
 pnr: $(PNR_DIR)/seed$(SEED)/routed.config
@@ -75,7 +78,7 @@ pnr: $(PNR_DIR)/seed$(SEED)/routed.config
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$(SEED)/placed.json $(PNR_DIR)/seed$(SEED)/placement.png \
 	    --floorplan $(TOP_FLOORPLAN)
 	$(PYTHON) scripts/check_crossings.py $(PNR_DIR)/seed$(SEED)/report.json --list $(PNR_DIR)/seed$(SEED)/crossings.txt \
-	    --related 'mem_clk,$$glbnet$$mem90_clk,1.667'
+	    --related 'mem_clk,mem90_clk,1.667'
 	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/seed$(SEED)/report.json --clocks '$(PNR_CLOCKS)' --log $(PNR_DIR)/seed$(SEED)/nextpnr.log \
 	    --globals '$(PNR_GLOBALS)'
 
