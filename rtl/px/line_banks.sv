@@ -70,11 +70,15 @@ module line_banks #(
     // round to a buffer that was released and still waits for the stream,
     // after dropped lines or a stream eight lines behind, so a buffer
     // handed on is never offered again.
+    // The scheduler gets the head's valid from a register. A head only
+    // stops being valid when the scheduler moves it on, so the register is
+    // low in the clock after each move and the new head's valid follows.
     logic [BW-1:0] head_ptr;
-    logic          head_closed;
+    logic          head_closed, head_ready, head_move;
     assign head_closed = !fill_active || fill_buf != head_ptr || fill_count == 10'd512
                          || !desc_mem[head_ptr][78];
-    assign head_valid = used[head_ptr] && has_desc[head_ptr] && !handed[head_ptr] && head_closed;
+    assign head_ready = used[head_ptr] && has_desc[head_ptr] && !handed[head_ptr] && head_closed;
+    assign head_move = head_ready && (head_release || head_drop);
     assign head_desc = desc_mem[head_ptr];
     assign head_after_reset = after_reset[head_ptr];
 
@@ -109,6 +113,7 @@ module line_banks #(
             fill_count <= '0;
             pair_ptr <= '0;
             head_ptr <= '0;
+            head_valid <= 1'b0;
             queue_wr <= '0;
             partial_dropped <= 1'b0;
             link_held <= 1'b0;
@@ -140,7 +145,8 @@ module line_banks #(
             end
 
             // hand the head on
-            if (head_valid && (head_release || head_drop)) begin
+            head_valid <= head_ready && !head_move;
+            if (head_move) begin
                 head_ptr <= BW'(head_ptr + 1'b1);
                 if (head_release) begin
                     queue_wr <= queue_wr + 1'b1;
@@ -179,7 +185,7 @@ module line_banks #(
     always_ff @(posedge clk) begin
         if (desc_valid && desc_ready)
             desc_mem[pair_ptr] <= desc_data;
-        if (head_valid && head_release)
+        if (head_ready && head_release)
             queue[queue_wr[BW-1:0]] <= head_ptr;
     end
 

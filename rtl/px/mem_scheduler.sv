@@ -18,6 +18,7 @@ module mem_scheduler #(
     // while the map is repaired.
     input  logic          mem_cut,
     input  logic          mem_hold,
+    input  logic          mem_hold_next,
     input  logic          mem_reset_coming,
 
     // ring write completions
@@ -191,8 +192,6 @@ module mem_scheduler #(
     // number of the cut swath is kept and that line is dropped too.
     logic        restarted, cut_known;
     logic [15:0] cut_swath;
-    assign opens = line_good && !desc_lost && (!swath_open || desc_swath != swath)
-                   && (!restarted || (desc_first && !(cut_known && desc_swath == cut_swath)));
     logic [16:0] geo_pitch, geo_ring;
     logic [15:0] geo_block, geo_align;
 
@@ -203,6 +202,17 @@ module mem_scheduler #(
     logic        released_any, seam_pending, strip_started, aux_take;
     logic        have_previous, previous_valid, accept_previous;
     logic [15:0] previous_swath;
+
+    // The classification is worked out in the step state, from the
+    // descriptor taken in the idle state and a swath state that only the
+    // classification and the write change.
+    logic follows_open, follows_previous;
+    always_ff @(posedge clk) begin
+        opens <= line_good && !desc_lost && (!swath_open || desc_swath != swath)
+                 && (!restarted || (desc_first && !(cut_known && desc_swath == cut_swath)));
+        follows_open <= swath == desc_swath - 1'b1;
+        follows_previous <= previous_swath == desc_swath - 1'b1;
+    end
 
     // offsets in effect
     logic signed [12:0] off_ty, off_ey, off_sy;
@@ -413,18 +423,39 @@ module mem_scheduler #(
         end
     end
 
-    assign read_start_test = state == S_READ_TEST && op_idle && !op_started && test_room
-                             && test_rows_room && reserve_wait == 2'd0 && !mem_hold;
-    assign read_start_early = (state == S_READ_LOWER || state == S_READ_UPPER) && op_idle
-                              && !op_started && early_room && early_rows_room && reserve_wait == 2'd0
-                              && !mem_hold;
+    // Reads and the release are decided a clock ahead, from registers and
+    // the hold of the next clock. In the read and release states no other
+    // command starts, and the room, the credits and the table only gain
+    // space between the scheduler's own starts, so the decision still holds
+    // a clock later. No decision follows one in the next clock.
+    logic read_go_test, read_go_early, release_go, go_any, line_room;
+    assign go_any = read_go_test || read_go_early || release_go;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_go_test <= 1'b0;
+            read_go_early <= 1'b0;
+            release_go <= 1'b0;
+        end else begin
+            read_go_test <= state == S_READ_TEST && op_idle && !op_started && test_room
+                            && test_rows_room && reserve_wait == 2'd0 && !go_any && !mem_hold_next;
+            read_go_early <= (state == S_READ_LOWER || state == S_READ_UPPER) && op_idle
+                             && !op_started && early_room && early_rows_room && reserve_wait == 2'd0
+                             && !go_any && !mem_hold_next;
+            release_go <= state == S_RELEASE && line_room && !write_full && op_idle && !go_any
+                          && !mem_hold_next;
+        end
+    end
+
+    assign read_start_test = read_go_test;
+    assign read_start_early = read_go_early;
 
     // line descriptor queue to the registration
     logic [237:0] line_mem [8];
     logic [118:0] corr_mem [8];
     logic [3:0]   line_wr, line_rd, corr_rd;
     logic [118:0] corr_word;
-    logic         line_push, line_room;
+    logic         line_push;
     logic [237:0] line_word;
     logic [7:0]   line_lost;
     logic         lost_now;
@@ -447,15 +478,20 @@ module mem_scheduler #(
     assign corr_desc_data = {corr_head[118], corr_head[117] && !corr_lost_now, corr_head[116:0]};
 
     // The room is registered. A push is followed by several clocks without
-    // one, so the late judgement cannot overfill the queue.
+    // one, so the late judgement cannot overfill the queue. The line is
+    // pushed a clock after its release, while the line in hand still waits
+    // for its write command to be taken, so the descriptor has not moved.
+    // A cut in that clock lost its reads too.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            line_push <= 1'b0;
             line_wr <= '0;
             line_rd <= '0;
             corr_rd <= '0;
             line_room <= 1'b0;
             line_lost <= '0;
         end else begin
+            line_push <= head_release;
             line_room <= (line_wr - line_rd) != 4'd8 && (line_wr - corr_rd) != 4'd8 && !line_push;
             if (corr_desc_valid && corr_desc_ready)
                 corr_rd <= corr_rd + 1'b1;
@@ -463,7 +499,7 @@ module mem_scheduler #(
                 line_lost <= 8'hFF;
             if (line_push) begin
                 line_wr <= line_wr + 1'b1;
-                line_lost[line_wr[2:0]] <= 1'b0;
+                line_lost[line_wr[2:0]] <= mem_cut;
             end
             if (line_valid && line_ready)
                 line_rd <= line_rd + 1'b1;
@@ -563,13 +599,17 @@ module mem_scheduler #(
     end
     assign aux_ready = aux_open && (state == S_IDLE || state == S_STRIP);
 
-    // addresses of the slot that the state reads or writes
+    // Work out the addresses of the slot that the state reads or writes a
+    // clock ahead, in the clock that decides the command.
     logic [16:0] pick_slot;
     logic [23:0] pick_top, pick_bottom;
     assign pick_slot = state == S_READ_TEST ? test_slot : state == S_READ_LOWER ? early_slot
                      : state == S_READ_UPPER ? upper_slot : slot;
-    assign pick_top = top_address(pick_slot);
-    assign pick_bottom = bottom_address(pick_slot[16:1]);
+
+    always_ff @(posedge clk) begin
+        pick_top <= top_address(pick_slot);
+        pick_bottom <= bottom_address(pick_slot[16:1]);
+    end
 
     // line distances
     logic [31:0] step_lines, skip_line;
@@ -727,10 +767,9 @@ module mem_scheduler #(
                             have_previous <= 1'b1;
                             previous_swath <= swath;
                             previous_valid <= !swath_lost;
-                            accept_previous <= !swath_lost && swath == desc_swath - 1'b1;
+                            accept_previous <= !swath_lost && follows_open;
                         end else begin
-                            accept_previous <= have_previous && previous_valid
-                                               && previous_swath == desc_swath - 1'b1;
+                            accept_previous <= have_previous && previous_valid && follows_previous;
                         end
                         swath_open <= 1'b1;
                         swath_lost <= 1'b0;
@@ -1050,10 +1089,9 @@ module mem_scheduler #(
 
     // hand the line on
     assign head_drop = state == S_DROP && !mem_hold;
-    assign head_release = state == S_RELEASE && line_room && !write_full && !mem_hold && op_idle;
+    assign head_release = release_go;
     assign head_parity = slot[0];
     assign head_slot = slot;
-    assign line_push = head_release;
 
     // strip plan of the line in hand
     assign strip_start = state == S_STRIP && !strip_started && !mem_hold;
@@ -1120,6 +1158,10 @@ module mem_scheduler #(
         end else begin
             if (event_swath)
                 swath_count <= swath_count + 1'b1;
+            if ((read_go_test || read_go_early || release_go) && mem_hold) begin
+                $error("a command was decided for a clock of the hold");
+                flagged <= 1'b1;
+            end
             if (op_idle != (op_pending == 8'd0)) begin
                 $error("idle flag differs from the pending commands");
                 flagged <= 1'b1;

@@ -214,14 +214,16 @@ module px_memory #(
     // The cut is itself a register, a clock after the reset is seen,
     // because it reaches every part of the unit. The ports are still held
     // then, as a reset bridge holds its ends for at least three clocks.
-    logic mem_reset_seen;
+    logic mem_reset_seen, cut_next;
+    assign cut_next = mem_reset && !mem_reset_seen;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             mem_reset_seen <= 1'b0;
             mem_cut <= 1'b0;
         end else begin
             mem_reset_seen <= mem_reset;
-            mem_cut <= mem_reset && !mem_reset_seen;
+            mem_cut <= cut_next;
         end
     end
 
@@ -233,7 +235,7 @@ module px_memory #(
         if (rst)
             log_keep <= 1'b1;
         else
-            log_keep <= !(mem_reset && !mem_reset_seen);
+            log_keep <= !cut_next;
     end
     assign log_cut = !log_keep;
 
@@ -282,7 +284,7 @@ module px_memory #(
     );
 
     // ring writes in flight
-    logic        write_full, walking, walk_write, write_lost;
+    logic        write_full, walking, walking_next, walk_write, write_lost;
     logic [3:0]  write_sequence;
     logic [16:0] walk_slot, release_slot;
     logic [7:0]  release_targets;
@@ -299,12 +301,28 @@ module px_memory #(
         .done_valid      (mem_other_valid & mem_other_write & mem_other_ready),
         .done_tag        (mem_other_tag),
         .cut             (mem_cut),
+        .cut_next        (cut_next),
         .walking         (walking),
+        .walking_next    (walking_next),
         .walk_write      (walk_write),
         .walk_slot       (walk_slot),
         .event_lost      (write_lost)
     );
-    assign mem_hold = walking;
+
+    // The scheduler's hold is a register of its own, worked out a clock
+    // ahead, so the scheduler can take its decisions a clock early.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            mem_hold <= 1'b0;
+        else
+            mem_hold <= walking_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && mem_hold != walking)
+            $error("scheduler hold differs from the map repair");
+`endif
 
     // scheduler
     logic       test_row_push, early_row_push, row_parity, test_rows_room, early_rows_room;
@@ -334,6 +352,7 @@ module px_memory #(
         .align_line       (align_line),
         .mem_cut          (mem_cut),
         .mem_hold         (mem_hold),
+        .mem_hold_next    (walking_next),
         .mem_reset_coming (|mem_port_rst),
         .write_full       (write_full),
         .write_sequence   (write_sequence),

@@ -113,13 +113,16 @@ module record_log #(
     logic [3:0]  done_any;
     logic [4:0]  done_run [4];
     logic [3:0]  done_take;
-    logic        step;
+    logic        step, step_any;
 
-    assign step = !restart && done_any[readable[1:0]];
+    // A restart clears the counts whatever they step by, so only the
+    // readable end waits for it.
+    assign step_any = done_any[readable[1:0]];
+    assign step = !restart && step_any;
 
     always_comb begin
         for (int d = 0; d < 4; d++)
-            done_next[d] = done_count[d] + 9'(done_add[d]) - 9'(step && readable[1:0] == 2'(d));
+            done_next[d] = done_count[d] + 9'(done_add[d]) - 9'(step_any && readable[1:0] == 2'(d));
     end
 
     always_ff @(posedge clk or posedge rst) begin

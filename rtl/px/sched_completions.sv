@@ -17,7 +17,9 @@ module sched_completions (
 
     // a mem reset has dropped every transfer in flight
     input  logic         cut,
+    input  logic         cut_next,
     output logic         walking,
+    output logic         walking_next,
     output logic         walk_write,
     output logic [16:0]  walk_slot,
     output logic         event_lost
@@ -71,10 +73,15 @@ module sched_completions (
     endfunction
 
     // The walk and the retiring never look at an entry in the same clock.
-    logic       walk_active, walk_read, walk_hit;
+    // Whether the entry looked at is still owed is registered, so it is
+    // judged a clock after the look. An entry only stops being owed while
+    // it waits, so the retiring skips the clock after each change of look,
+    // and the walk takes the judgement a clock after it reads the entry.
+    logic       walk_active, walk_read, looked_steady;
     logic [3:0] walk_entry, look;
     logic [1:0] walk_tail;
     logic [7:0] look_owed;
+    logic       owed;
     assign look = walk_active ? walk_entry : oldest;
 
     always_comb begin
@@ -82,6 +89,9 @@ module sched_completions (
             look_owed[k] = !(marked[k] && 4'(last_done[k] - look) < 4'(newest - look));
         look_owed = look_owed & targets(entry_odd[look]);
     end
+
+    logic retire;
+    assign retire = !walk_active && looked_steady && oldest != newest && !owed;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -94,16 +104,19 @@ module sched_completions (
             walk_entry <= '0;
             walk_tail <= '0;
             walk_read <= 1'b0;
-            walk_hit <= 1'b0;
+            owed <= 1'b1;
+            looked_steady <= 1'b0;
             walk_slot <= '0;
         end else begin
             walk_read <= 1'b0;
+            owed <= look_owed != 8'd0;
+            looked_steady <= !walk_active && !retire;
 
             if (release_write)
                 newest <= newest + 1'b1;
 
             // retire completed entries in order
-            if (!walk_active && oldest != newest && look_owed == 8'd0) begin
+            if (retire) begin
                 oldest <= oldest + 1'b1;
                 for (int k = 0; k < 8; k++)
                     if (last_done[k] == oldest)
@@ -127,7 +140,6 @@ module sched_completions (
             end else if (walk_active) begin
                 if (walk_entry != newest) begin
                     walk_read <= 1'b1;
-                    walk_hit <= look_owed != 8'd0;
                     walk_slot <= slots[walk_entry];
                     walk_entry <= walk_entry + 1'b1;
                 end else if (walk_tail != 2'd3) begin
@@ -157,7 +169,8 @@ module sched_completions (
 `endif
 
     assign walking = walk_active || cut;
-    assign walk_write = walk_read && walk_hit;
+    assign walking_next = cut_next || (walk_active ? walk_entry != newest || walk_tail != 2'd3 : cut);
+    assign walk_write = walk_read && owed;
     assign event_lost = walk_write;
 
     // The targets follow from each entry's slot parity.

@@ -649,8 +649,15 @@ module sched_strip (
     assign allocate = any_free && ((pstate == P_FIRST && !found_low[2])
                                    || (pstate == P_SECOND && !same_batch && !found_high[2]));
 
+    // The job's last beat is taken a clock late. w_finished keeps the next
+    // job waiting until then.
     logic write_done;
-    assign write_done = wr_valid && wr_ready && wr_last && wr_device == 2'd3;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            write_done <= 1'b0;
+        else
+            write_done <= wr_valid && wr_ready && wr_last && wr_device == 2'd3;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -966,7 +973,7 @@ module sched_strip (
                         read_done[j] <= '0;
                     end
                 end
-                job_issue <= job_rd;
+                job_issue <= job_rd + 3'(write_done);
                 w_active <= 1'b0;
                 w_finished <= 1'b0;
                 wq_wr <= '0;
