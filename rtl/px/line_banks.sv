@@ -60,9 +60,14 @@ module line_banks #(
     assign word_write = word_take && (word_first || (fill_active && fill_count != 10'd512));
     assign word_addr = word_first ? 9'd0 : fill_count[8:0];
 
-    // descriptors pair with lines in arrival order
+    // Descriptors pair with lines in arrival order. The room is registered
+    // and low in the clock after each pairing. A buffer of the pairing
+    // pointer only leaves use at the end of a link reset, which the ready
+    // also waits for.
     logic [BW-1:0] pair_ptr;
-    assign desc_ready = !rst && !link_end && used[pair_ptr] && !has_desc[pair_ptr];
+    logic          pair_open, desc_take;
+    assign desc_ready = pair_open && !link_end;
+    assign desc_take = desc_valid && pair_open && !link_end;
 
     // head of the scheduler
     // A descriptor can overtake the last words of its line, so a line is
@@ -73,12 +78,13 @@ module line_banks #(
     // The scheduler gets the head's valid from a register. A head only
     // stops being valid when the scheduler moves it on, so the register is
     // low in the clock after each move and the new head's valid follows.
+    // The scheduler moves only a head that it has seen valid.
     logic [BW-1:0] head_ptr;
     logic          head_closed, head_ready, head_move;
     assign head_closed = !fill_active || fill_buf != head_ptr || fill_count == 10'd512
                          || !desc_mem[head_ptr][78];
     assign head_ready = used[head_ptr] && has_desc[head_ptr] && !handed[head_ptr] && head_closed;
-    assign head_move = head_ready && (head_release || head_drop);
+    assign head_move = head_release || head_drop;
     assign head_desc = desc_mem[head_ptr];
     assign head_after_reset = after_reset[head_ptr];
 
@@ -112,6 +118,7 @@ module line_banks #(
             fill_next <= '0;
             fill_count <= '0;
             pair_ptr <= '0;
+            pair_open <= 1'b0;
             head_ptr <= '0;
             head_valid <= 1'b0;
             queue_wr <= '0;
@@ -135,7 +142,8 @@ module line_banks #(
             // pair a descriptor
             if (link_rst || swath_end)
                 reset_mark <= 1'b1;
-            if (desc_valid && desc_ready) begin
+            pair_open <= used[pair_ptr] && !has_desc[pair_ptr] && !desc_take && !link_end;
+            if (desc_take) begin
                 has_desc[pair_ptr] <= 1'b1;
                 mirrored[pair_ptr] <= desc_data[76];
                 after_reset[pair_ptr] <= reset_mark || link_rst || swath_end;
@@ -183,9 +191,9 @@ module line_banks #(
     end
 
     always_ff @(posedge clk) begin
-        if (desc_valid && desc_ready)
+        if (desc_take)
             desc_mem[pair_ptr] <= desc_data;
-        if (head_ready && head_release)
+        if (head_release)
             queue[queue_wr[BW-1:0]] <= head_ptr;
     end
 
@@ -214,13 +222,16 @@ module line_banks #(
     end
 
     // Read a mirrored line from its last word down, so die column 4c + j
-    // comes from arrival word 511 - c, pixel 3 - j.
+    // comes from arrival word 511 - c, pixel 3 - j. The direction is taken
+    // into a register with the line.
     logic       read_mirror;
     logic [8:0] read_beat;
     assign read_beat = read_count[8:0];
-    assign read_mirror = mirrored[read_buf];
-    assign read_addr = read_mirror ? 9'd511 - read_beat : read_beat;
-    assign read_issue = reading && read_count != 10'd512 && (out_count + in_flight) < 4'd8;
+    assign read_addr = read_mirror ? ~read_beat : read_beat;
+    // The room of the output queue is registered, worked out from the beats
+    // in the read pipeline and the queue, the issue and the pop.
+    logic read_room;
+    assign read_issue = reading && !read_count[9] && read_room;
     assign read_done_line = reading && read_count == 10'd512 && in_flight == 4'd0;
 
     // Read pipeline: memory, memory output register, then selection. The
@@ -241,6 +252,7 @@ module line_banks #(
         if (rst) begin
             reading <= 1'b0;
             read_buf <= '0;
+            read_mirror <= 1'b0;
             read_count <= '0;
             queue_rd <= '0;
             stage0 <= 1'b0;
@@ -251,6 +263,7 @@ module line_banks #(
             if (!reading && queue_rd != queue_wr) begin
                 reading <= 1'b1;
                 read_buf <= queue[queue_rd[BW-1:0]];
+                read_mirror <= mirrored[queue[queue_rd[BW-1:0]]];
                 read_count <= '0;
                 queue_rd <= queue_rd + 1'b1;
             end else if (read_done_line) begin
@@ -313,10 +326,12 @@ module line_banks #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             out_count <= '0;
+            read_room <= 1'b1;
             out_wr <= '0;
             out_rd <= '0;
         end else begin
             out_count <= out_count + 4'(stage2) - 4'(out_pop);
+            read_room <= out_count + in_flight + 4'(read_issue) - 4'(out_pop) < 4'd8;
             if (stage2)
                 out_wr <= out_wr + 1'b1;
             if (out_pop)
@@ -328,5 +343,11 @@ module line_banks #(
         if (stage2)
             out_mem[out_wr] <= {stage2_beat, stage2_target, stage2_word};
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && head_move && !head_ready)
+            $error("a line bank head was moved that was not valid");
+`endif
 
 endmodule

@@ -192,11 +192,12 @@ module mem_scheduler #(
     // number of the cut swath is kept and that line is dropped too.
     logic        restarted, cut_known;
     logic [15:0] cut_swath;
-    logic [16:0] geo_pitch, geo_ring;
-    logic [15:0] geo_block, geo_align;
+    logic [16:0] geo_pitch, geo_ring, ring_last;
+    logic [15:0] geo_block, geo_align, block_last;
 
     // ring and block position of the line
     logic [16:0] slot, skip_left;
+    logic        skip_done;
     logic [15:0] block_pos;
     logic [15:0] block_index, lag, released_block;
     logic        released_any, seam_pending, strip_started, aux_take;
@@ -222,14 +223,19 @@ module mem_scheduler #(
 
     // The offsets of block c take effect at its line D, those of block 0 at
     // the swath's first line.
-    assign block_now = (block_index != 16'd0 && block_pos < geo_align) ? block_index - 1'b1 : block_index;
-    // The switch decision is registered in the state before: the block of
-    // the line and the block in effect stand still from there on.
+    // The switch decision is registered over the two states before, its
+    // compares in the first: the block of the line and the block in effect
+    // stand still from there on.
     logic [15:0] block_target;
-    logic        switch_due;
+    logic        switch_due, prepared, before_align, same_block, same_before;
+    assign block_now = before_align ? block_index - 1'b1 : block_index;
+
     always_ff @(posedge clk) begin
+        before_align <= block_index != 16'd0 && block_pos < geo_align;
+        same_block <= block_index == effect_block;
+        same_before <= block_index - 1'b1 == effect_block;
         block_target <= block_now;
-        switch_due <= line_start || block_now != effect_block;
+        switch_due <= line_start || !(before_align ? same_before : same_block);
     end
     assign offsets_apply = state == S_OFFSET && !mem_hold && switch_due;
 
@@ -273,8 +279,6 @@ module mem_scheduler #(
     logic [31:0] test_line, early_line, upper_line, prev_upper;
     logic [31:0] test_back, early_back, twice_pitch;
     logic [17:0] test_slot_raw, early_slot_raw;
-    logic        unused_raw;
-    assign unused_raw = test_slot_raw[17] ^ early_slot_raw[17];
     logic [16:0] test_slot, prev_slot, early_slot, upper_slot;
     logic        prev_upper_valid, two_rows;
     logic        map_test, map_prev, map_lower, map_upper;
@@ -333,13 +337,6 @@ module mem_scheduler #(
         return top_address({1'b0, pair});
     endfunction
 
-    // subtract a distance from a slot, once round the ring
-    function automatic logic [17:0] ring_back(input logic [16:0] s, input logic [17:0] distance,
-                                              input logic [16:0] ring);
-        logic [17:0] d;
-        d = {1'b0, s} - distance;
-        return d[17] ? d + {1'b0, ring} : d;
-    endfunction
 
     // Read credits
     // A read is issued only when every controller of its slot has room for
@@ -616,8 +613,19 @@ module mem_scheduler #(
 
 
     // advance one line in the ring and the block
+    // The next slot is kept in a register. While the slot steps it steps
+    // too, otherwise it follows the slot a clock later, which the states
+    // that load the slot leave time for.
     logic [16:0] slot_next;
-    assign slot_next = (slot + 1'b1 == geo_ring) ? 17'd0 : slot + 1'b1;
+    logic        slot_step, map_skip;
+    assign slot_step = map_skip || (state == S_ADVANCE && !mem_hold);
+
+    always_ff @(posedge clk) begin
+        if (slot_step)
+            slot_next <= slot_next == ring_last ? 17'd0 : slot_next + 1'b1;
+        else
+            slot_next <= slot == ring_last ? 17'd0 : slot + 1'b1;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -641,10 +649,13 @@ module mem_scheduler #(
             cut_swath <= '0;
             geo_pitch <= '0;
             geo_ring <= 17'd2;
+            ring_last <= 17'd1;
+            block_last <= '0;
             geo_block <= 16'd1;
             geo_align <= '0;
             slot <= '0;
             skip_left <= '0;
+            skip_done <= 1'b1;
             block_pos <= '0;
             block_index <= '0;
             lag <= 16'd1;
@@ -682,6 +693,7 @@ module mem_scheduler #(
             map_upper <= 1'b0;
             map_step <= '0;
             div_started <= 1'b0;
+            prepared <= 1'b0;
             op_pending <= '0;
             op_write <= 1'b0;
             op_reverse <= 1'b0;
@@ -780,6 +792,8 @@ module mem_scheduler #(
                         first_line <= line;
                         geo_pitch <= pitch;
                         geo_ring <= ring_slots;
+                        ring_last <= ring_slots - 1'b1;
+                        block_last <= block_length - 1'b1;
                         geo_block <= block_length;
                         geo_align <= align_line;
                         block_pos <= '0;
@@ -806,6 +820,7 @@ module mem_scheduler #(
                     end else begin
                         if (step_lines[31:7] == 25'd0 && step_lines[6:0] != 7'd0 && step_lines[6:0] <= 7'd65) begin
                             skip_left <= 17'(step_lines - 1'b1);
+                            skip_done <= step_lines[6:0] == 7'd1;
                             state <= S_SKIP;
                         end else begin
                             state <= S_SLOT;
@@ -852,13 +867,14 @@ module mem_scheduler #(
 
                 // skip the slots of missing lines, clearing their map bits
                 S_SKIP: begin
-                    if (skip_left == 17'd0) begin
+                    if (skip_done) begin
                         state <= S_ADVANCE;
                     end else begin
                         skip_left <= skip_left - 1'b1;
+                        skip_done <= skip_left == 17'd1;
                         skip_line <= skip_line + 1'b1;
                         slot <= slot_next;
-                        if (block_pos + 1'b1 == geo_block) begin
+                        if (block_pos == block_last) begin
                             block_pos <= '0;
                             block_index <= block_index + 1'b1;
                         end else begin
@@ -869,7 +885,7 @@ module mem_scheduler #(
 
                 S_ADVANCE: begin
                     slot <= slot_next;
-                    if (block_pos + 1'b1 == geo_block) begin
+                    if (block_pos == block_last) begin
                         block_pos <= '0;
                         block_index <= block_index + 1'b1;
                     end else begin
@@ -878,8 +894,12 @@ module mem_scheduler #(
                     state <= S_PREPARE;
                 end
 
-                // the switch decision settles in its registers
-                S_PREPARE: state <= S_OFFSET;
+                // the switch decision settles in its registers, two clocks
+                S_PREPARE: begin
+                    prepared <= !prepared;
+                    if (prepared)
+                        state <= S_OFFSET;
+                end
 
                 // bring the offsets in effect up to the line's block
                 S_OFFSET: begin
@@ -913,8 +933,8 @@ module mem_scheduler #(
                 // once per swath start or switch.
                 S_ROWS_3: begin
                     early_line <= line - early_back;
-                    test_slot_raw <= ring_back(slot, test_back[17:0], geo_ring);
-                    early_slot_raw <= ring_back(slot, early_back[17:0], geo_ring);
+                    test_slot_raw <= {1'b0, slot} - test_back[17:0];
+                    early_slot_raw <= {1'b0, slot} - early_back[17:0];
                     if (seam_pending && !seam_valid) begin
                         seam_valid <= 1'b1;
                         seam_swath <= swath;
@@ -928,16 +948,16 @@ module mem_scheduler #(
                 end
 
                 S_SLOTS_1: begin
-                    test_slot <= test_slot_raw[16:0];
+                    test_slot <= 17'(test_slot_raw[17] ? test_slot_raw + {1'b0, geo_ring} : test_slot_raw);
                     upper_line <= early_line + 1'b1;
-                    early_slot <= early_slot_raw[16:0];
-                    prev_slot <= (slot == 17'd0) ? geo_ring - 1'b1 : slot - 1'b1;
+                    early_slot <= 17'(early_slot_raw[17] ? early_slot_raw + {1'b0, geo_ring} : early_slot_raw);
+                    prev_slot <= (slot == 17'd0) ? ring_last : slot - 1'b1;
                     two_rows <= line_start || !prev_upper_valid || early_line != prev_upper;
                     state <= S_SLOTS_2;
                 end
 
                 S_SLOTS_2: begin
-                    upper_slot <= (early_slot + 1'b1 == geo_ring) ? 17'd0 : early_slot + 1'b1;
+                    upper_slot <= (early_slot == ring_last) ? 17'd0 : early_slot + 1'b1;
                     map_step <= '0;
                     state <= S_MAP;
                 end
@@ -1063,8 +1083,7 @@ module mem_scheduler #(
 
     // Map accesses leave through registers, a clock late, because the map's
     // block RAMs sit apart. No read follows a write within that clock.
-    logic map_skip;
-    assign map_skip = state == S_SKIP && skip_left != 17'd0 && !mem_hold;
+    assign map_skip = state == S_SKIP && !skip_done && !mem_hold;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -1160,6 +1179,14 @@ module mem_scheduler #(
                 swath_count <= swath_count + 1'b1;
             if ((read_go_test || read_go_early || release_go) && mem_hold) begin
                 $error("a command was decided for a clock of the hold");
+                flagged <= 1'b1;
+            end
+            if (state == S_SKIP && skip_done != (skip_left == 17'd0)) begin
+                $error("skip flag differs from the count");
+                flagged <= 1'b1;
+            end
+            if (slot_step && slot_next != ((slot + 1'b1 == geo_ring) ? 17'd0 : slot + 1'b1)) begin
+                $error("next slot register differs from the slot");
                 flagged <= 1'b1;
             end
             if (op_idle != (op_pending == 8'd0)) begin

@@ -173,16 +173,33 @@ module px_memory #(
             stage_rst <= 1'b0;
     end
 
-    pipe_skid #(.WIDTH(45)) stream_stage (
-        .clk      (clk),
-        .rst      (stage_rst),
-        .in_valid (bank_stream_valid),
-        .in_ready (bank_stream_ready),
-        .in_data  ({bank_stream_last, bank_stream_beat, bank_stream_target, bank_stream_data}),
-        .out_valid(stream_valid),
-        .out_ready(stream_ready),
-        .out_data ({stream_last, stream_beat, stream_target, stream_data})
-    );
+    // The beat leaves from a register of its own, with a skid register
+    // behind it, so the beat's controller comes straight from flip-flops.
+    logic        stage_full, skid_full;
+    logic [44:0] bank_word, stage_word, skid_word;
+    assign bank_word = {bank_stream_last, bank_stream_beat, bank_stream_target, bank_stream_data};
+    assign bank_stream_ready = !skid_full && !stage_rst;
+    assign stream_valid = stage_full;
+    assign {stream_last, stream_beat, stream_target, stream_data} = stage_word;
+
+    always_ff @(posedge clk) begin
+        if (stage_rst) begin
+            stage_full <= 1'b0;
+            skid_full <= 1'b0;
+        end else if (!stage_full || stream_ready) begin
+            stage_full <= skid_full || bank_stream_valid;
+            skid_full <= 1'b0;
+        end else if (bank_stream_valid) begin
+            skid_full <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!stage_full || stream_ready)
+            stage_word <= skid_full ? skid_word : bank_word;
+        if (!skid_full)
+            skid_word <= bank_word;
+    end
 
     // line-valid map
     logic        map_read, map_read_bit, map_write, map_write_bit;
@@ -298,7 +315,7 @@ module px_memory #(
         .release_targets (release_targets),
         .release_sequence(write_sequence),
         .full            (write_full),
-        .done_valid      (mem_other_valid & mem_other_write & mem_other_ready),
+        .done_valid      (mem_other_valid & mem_other_write),
         .done_tag        (mem_other_tag),
         .cut             (mem_cut),
         .cut_next        (cut_next),
@@ -319,7 +336,7 @@ module px_memory #(
     end
 
 `ifndef SYNTHESIS
-    always @(posedge clk)
+    always @(posedge clk or posedge rst)
         if (!rst && mem_hold != walking)
             $error("scheduler hold differs from the map repair");
 `endif
@@ -613,6 +630,7 @@ module px_memory #(
         .resp_ready    (log_resp_ready),
         .resp_data     (mem_other_data[127:0]),
         .cut           (log_cut),
+        .cut_next      (cut_next),
         .overflow      (log_overflow),
         .event_accepted(log_events[0]),
         .event_dropped (log_events[1]),

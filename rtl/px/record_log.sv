@@ -54,8 +54,9 @@ module record_log #(
     output logic [3:0]   resp_ready,
     input  logic [127:0] resp_data,
 
-    // a mem reset dropped every command in flight
+    // a mem reset dropped every command in flight, announced a clock ahead
     input  logic         cut,
+    input  logic         cut_next,
 
     output logic         overflow,
     output logic         event_accepted,
@@ -237,6 +238,7 @@ module record_log #(
     logic [4:0]  batch_rows;
     logic [1:0]  w_device;
     logic [4:0]  device_count, run_count, run_left;
+    logic        run_split;
     logic [17:0] run_entry;
     logic [9:0]  run_first;
     logic        pending_any, pending_full, backlog, entries_free, waited_out;
@@ -307,6 +309,7 @@ module record_log #(
     logic [6:0]  r_span;
     logic [1:0]  r_device;
     logic [4:0]  r_device_count, r_run_count, r_run_left;
+    logic        r_split;
     logic [17:0] r_reference;
     logic [18:0] r_back;
     logic [18:0] r_entry_raw;
@@ -334,10 +337,11 @@ module record_log #(
     // ever free an entry. The take is
     // decided a clock ahead. Only a take or a restart changes its conditions
     // the wrong way, the request register is empty in the clock after a
-    // take, and a restart is checked again.
+    // take, a cut is announced a clock ahead and a px reset is checked
+    // again.
     logic take_ok;
 
-    assign hold_take = take_ok && hold_valid && !restart && rstate == R_IDLE;
+    assign hold_take = take_ok && hold_valid && !hold && rstate == R_IDLE;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -349,7 +353,8 @@ module record_log #(
             take_ok <= 1'b0;
         end else begin
             idle_seen <= reading_idle;
-            take_ok <= hold_valid && hold_age == 2'd2 && !restart && req_wr - req_rd != 3'd4 && rstate == R_IDLE
+            take_ok <= hold_valid && hold_age == 2'd2 && !restart && !cut_next && req_wr - req_rd != 3'd4
+                       && rstate == R_IDLE
                        && (!read_in_range || (!backlog && (hold_follows || idle_seen) && (idle_seen || hold_fits)));
             if (read_valid && read_ready) begin
                 hold_valid <= 1'b1;
@@ -405,8 +410,18 @@ module record_log #(
     logic        s1, s2, s1_last, s2_last, wr_issue;
     logic [1:0]  s1_device, s2_device;
 
+    // Whether the queue has room is registered, worked out from the room,
+    // the issue and the pop of the clock before.
+    logic wq_space;
     assign wq_room = 3'd4 - (wq_wr - wq_rd) - 3'(s1) - 3'(s2);
-    assign wr_issue = wr_active && wq_room != 3'd0;
+    assign wr_issue = wr_active && wq_space;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            wq_space <= 1'b1;
+        else
+            wq_space <= restart || wq_room - 3'(wr_issue) + 3'(wr_valid && wr_ready) != 3'd0;
+    end
     assign staging_raddr = {wr_record, wr_beat};
     assign wr_valid = !hold && wq_wr != wq_rd;
     assign wr_data = wq_word[wq_rd[1:0]];
@@ -438,10 +453,24 @@ module record_log #(
     logic [31:0] buffer_q, buffer_q_out;
     logic [8:0]  buffer_raddr;
 
-    assign resp_rotated = {resp_valid[resp_turn + 2'd3], resp_valid[resp_turn + 2'd2],
-                           resp_valid[resp_turn + 2'd1], resp_valid[resp_turn]};
-    assign resp_pick = resp_turn + lowest(resp_rotated);
-    assign resp_take = resp_rotated != 4'd0 && !hold;
+    // Round robin over the four devices, picked a clock ahead from the one
+    // after the last taken. A response stays valid until it is taken or a
+    // restart drops it, so the take only checks the valid of the pick.
+    logic [1:0] turn_next;
+    assign turn_next = resp_take ? resp_pick + 1'b1 : resp_turn;
+    assign resp_rotated = {resp_valid[turn_next + 2'd3], resp_valid[turn_next + 2'd2],
+                           resp_valid[turn_next + 2'd1], resp_valid[turn_next]};
+    assign resp_take = resp_valid[resp_pick] && !hold;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            resp_turn <= '0;
+            resp_pick <= '0;
+        end else begin
+            resp_turn <= turn_next;
+            resp_pick <= turn_next + lowest(resp_rotated);
+        end
+    end
     assign resp_ready = resp_take ? 4'd1 << resp_pick : 4'd0;
     assign resp_record = arrived_next[resp_pick][5:0];
     assign resp_beat_now = resp_beat[resp_pick];
@@ -473,8 +502,16 @@ module record_log #(
     // record number changes, until the flag belongs to it.
     logic d_here, d_settle;
     assign d_record_here = d_here && !d_settle;
+    logic oq_space;
     assign oq_room = 3'd4 - (oq_wr - oq_rd) - 3'(t1) - 3'(t2);
-    assign d_issue = d_active && oq_room != 3'd0 && d_record_here;
+    assign d_issue = d_active && oq_space && d_record_here;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            oq_space <= 1'b1;
+        else
+            oq_space <= hold || oq_room - 3'(d_issue) + 3'(data_valid && data_ready) != 3'd0;
+    end
     assign buffer_raddr = {d_record[5:0], d_beat};
     assign data_valid = !hold && oq_wr != oq_rd;
     assign data = oq_word[oq_rd[1:0]];
@@ -535,6 +572,7 @@ module record_log #(
             run_first <= '0;
             run_count <= '0;
             run_left <= '0;
+            run_split <= 1'b0;
             run_entry <= '0;
             wdata_wr <= '0;
             wdata_rd <= '0;
@@ -549,6 +587,7 @@ module record_log #(
             r_entry_raw <= '0;
             r_run_count <= '0;
             r_run_left <= '0;
+            r_split <= 1'b0;
             r_entry <= '0;
             r_address <= '0;
             run_address <= '0;
@@ -566,7 +605,6 @@ module record_log #(
             wq_rd <= '0;
             s1 <= 1'b0;
             s2 <= 1'b0;
-            resp_turn <= '0;
             d_active <= 1'b0;
             d_here <= 1'b0;
             d_settle <= 1'b0;
@@ -638,6 +676,7 @@ module record_log #(
                 W_SPLIT: begin
                     run_address <= LOG_BASE + {2'd0, run_entry, 4'd0};
                     run_left <= device_count;
+                    run_split <= 19'(run_entry) + 19'(device_count) > 19'(ENTRIES);
                     run_count <= 19'(run_entry) + 19'(device_count) > 19'(ENTRIES)
                                  ? 5'(ENTRIES - run_entry) : device_count;
                     if (device_count == 5'd0) begin
@@ -659,8 +698,9 @@ module record_log #(
                     if (cmd_ready && !restart) begin
                         wrun_wr[w_device] <= wrun_wr[w_device] + 1'b1;
                         wdata_wr <= wdata_wr + 1'b1;
-                        if (run_left != run_count) begin
+                        if (run_split) begin
                             // the rest of a run split at the last entry
+                            run_split <= 1'b0;
                             run_first <= run_first + {3'd0, run_count, 2'd0};
                             run_entry <= '0;
                             run_address <= LOG_BASE;
@@ -755,6 +795,7 @@ module record_log #(
                 R_SPLIT: begin
                     r_address <= LOG_BASE + {2'd0, r_entry, 4'd0};
                     r_run_left <= r_device_count;
+                    r_split <= 19'(r_entry) + 19'(r_device_count) > 19'(ENTRIES);
                     r_run_count <= 19'(r_entry) + 19'(r_device_count) > 19'(ENTRIES)
                                    ? 5'(ENTRIES - r_entry) : r_device_count;
                     if (r_device_count == 5'd0) begin
@@ -770,16 +811,17 @@ module record_log #(
 
                 R_ISSUE: begin
                     if (cmd_ready && read_cmd && !restart) begin
-                        if (r_run_left != r_run_count) begin
+                        if (r_split) begin
+                            r_split <= 1'b0;
                             r_address <= LOG_BASE;
                             r_run_left <= r_run_left - r_run_count;
                             r_run_count <= r_run_left - r_run_count;
                         end else begin
                             r_device <= r_device + 1'b1;
                             if (r_device == 2'd3)
-                            rstate <= R_IDLE;
-                        else
-                            rstate <= R_DEVICE;
+                                rstate <= R_IDLE;
+                            else
+                                rstate <= R_DEVICE;
                         end
                     end
                 end
@@ -788,8 +830,6 @@ module record_log #(
             endcase
 
             // responses, each device's records in number order
-            if (resp_take)
-                resp_turn <= resp_pick + 1'b1;
             for (int d = 0; d < 4; d++)
                 if (resp_ready[d]) begin
                     resp_beat[d] <= resp_beat[d] + 1'b1;
@@ -879,5 +919,13 @@ module record_log #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && hold_take && cut)
+            $error("a read request was taken in the clock of a cut");
+        else if (!rst && (wq_space != (wq_room != 3'd0) || oq_space != (oq_room != 3'd0)))
+            $error("log queue room differs from its register");
+`endif
 
 endmodule

@@ -86,14 +86,12 @@ module sched_strip (
         return STRIP_BASE + {1'b0, b, 6'd0} + {4'd0, b, 3'd0};
     endfunction
 
-    // slots of the current swath holding a batch
-    function automatic logic [2:0] find(input logic [16:0] b, input logic [3:0] live,
-                                        input logic [16:0] b0, input logic [16:0] b1,
-                                        input logic [16:0] b2, input logic [16:0] b3);
-        if (live[0] && b0 == b) return 3'd4;
-        if (live[1] && b1 == b) return 3'd5;
-        if (live[2] && b2 == b) return 3'd6;
-        if (live[3] && b3 == b) return 3'd7;
+    // first slot of the current swath holding a batch
+    function automatic logic [2:0] find(input logic [3:0] hits);
+        if (hits[0]) return 3'd4;
+        if (hits[1]) return 3'd5;
+        if (hits[2]) return 3'd6;
+        if (hits[3]) return 3'd7;
         return 3'd0;
     endfunction
 
@@ -132,6 +130,7 @@ module sched_strip (
     logic [3:0]  first_count, second_count;
     logic [1:0]  slot_low, slot_high, slot_row;
     logic        plan_write, plan_good, plan_last;
+    logic [3:0]  left_behind, holds_low, holds_high, holds_row;
 
     // distance from a to b along the direction of travel
     function automatic logic signed [20:0] ahead(input logic [19:0] a, input logic [19:0] b,
@@ -342,7 +341,7 @@ module sched_strip (
 
     // Responses share the write port with the capture, which goes first.
     logic        capture_write;
-    logic [1:0]  resp_turn, resp_pick;
+    logic [1:0]  resp_turn, resp_pick, turn_next;
     logic        resp_take;
     logic [1:0]  resp_half [4];
     logic [3:0]  resp_word [4];
@@ -356,10 +355,21 @@ module sched_strip (
     assign capture_write = seen_valid && capture_wr != capture_rd && capture_enable && seen_beat >= 9'd496;
     assign capture_word = seen_beat[3:0];
 
-    // round robin over the four devices
-    assign resp_rotated = {resp_valid[resp_turn + 2'd3], resp_valid[resp_turn + 2'd2],
-                           resp_valid[resp_turn + 2'd1], resp_valid[resp_turn]};
-    assign resp_pick = resp_turn + lowest(resp_rotated);
+    // Round robin over the four devices, picked a clock ahead from the one
+    // after the last taken. A response stays valid until it is taken or a
+    // cut drops it, so the take only checks the valid of the pick.
+    assign turn_next = resp_take ? resp_pick + 1'b1 : resp_turn;
+    assign resp_rotated = {resp_valid[turn_next + 2'd3], resp_valid[turn_next + 2'd2],
+                           resp_valid[turn_next + 2'd1], resp_valid[turn_next]};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            resp_pick <= '0;
+        end else begin
+            resp_turn <= turn_next;
+            resp_pick <= turn_next + lowest(resp_rotated);
+        end
+    end
     // A beat taken waits in a register for the write port, which the
     // capture may hold, and its device's read counts as done only when its
     // last beat has been written.
@@ -370,7 +380,7 @@ module sched_strip (
     logic [31:0] held_beat;
 
     assign held_write = held && !capture_write;
-    assign resp_take = resp_rotated != 4'd0 && (!held || held_write);
+    assign resp_take = resp_valid[resp_pick] && (!held || held_write);
     assign resp_ready = resp_take ? 4'd1 << resp_pick : 4'd0;
     assign resp_beat = resp_data[32*resp_pick +: 32];
     assign resp_beat_slot = resp_slot[2*resp_pick +: 2];
@@ -424,6 +434,8 @@ module sched_strip (
 
     // kinds: 0 RAM word, 1 old tag bus 4, 2 old tag bus 5, 3 new tag, 4 row number
     logic        rd_turn;
+
+    logic        g_space, w_space;
     assign g_grant = g_req && (!w_req || rd_turn);
     assign w_grant = w_req && !g_grant;
     assign ram_raddr = g_grant ? g_addr : w_addr;
@@ -492,7 +504,7 @@ module sched_strip (
     end
     assign g_ready_row = g_row_ready && g_settle == 2'd0;
     assign gq_room = 3'd4 - (gq_wr - gq_rd) - 3'(g_inflight);
-    assign g_req = g_active && gq_room != 3'd0 && (g_header || g_ready_row);
+    assign g_req = g_active && g_space && (g_header || g_ready_row);
 
     // header, then per row: the row number, bus 4's eight words and tag
     // word, bus 5's eight words and tag word
@@ -600,8 +612,8 @@ module sched_strip (
     assign w_written_rows = written[w_slot];
     assign w_new = w_written_rows[w_row];
     assign wq_room = 3'd4 - (wq_wr - wq_rd) - 3'(w_inflight);
+    assign w_req = w_active && w_space;
     assign w_last_beat = w_half == 2'd3 && w_word == 4'd8;
-    assign w_req = w_active && wq_room != 3'd0;
     assign w_need = job_need[job_rd[1:0]];
     assign w_start_ok = job_rd != job_issue && !w_finished
                         && read_done[job_slot[job_rd[1:0]]] == 4'hF
@@ -633,6 +645,24 @@ module sched_strip (
     end
 
     assign wr_valid = wq_wr != wq_rd;
+
+    // Whether each queue has room is registered, worked out from the room,
+    // the grant and the pop of the clock before.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            g_space <= 1'b1;
+            w_space <= 1'b1;
+        end else begin
+            g_space <= gq_room - 3'(g_grant) + 3'(group_valid && group_ready) != 3'd0;
+            w_space <= cut || wq_room - 3'(w_grant) + 3'(wr_valid && wr_ready) != 3'd0;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && (g_space != (gq_room != 3'd0) || w_space != (wq_room != 3'd0)))
+            $error("strip queue room differs from its register");
+`endif
     assign wr_data = wq_data[wq_rd[1:0]];
     assign {wr_last, wr_device} = wq_meta[wq_rd[1:0]];
 
@@ -707,6 +737,10 @@ module sched_strip (
             same_batch <= 1'b0;
             row_in_low <= 1'b0;
             plan_write <= 1'b0;
+            left_behind <= '0;
+            holds_low <= '0;
+            holds_high <= '0;
+            holds_row <= '0;
             plan_good <= 1'b0;
             plan_last <= 1'b0;
             group_low <= '0;
@@ -714,7 +748,6 @@ module sched_strip (
             group_wr <= '0;
             capture_wr <= '0;
             capture_rd <= '0;
-            resp_turn <= '0;
             w_active <= 1'b0;
             w_finished <= 1'b0;
             w_slot <= '0;
@@ -761,6 +794,8 @@ module sched_strip (
                 // rows r - 4t to r + 4t at a start or after a long gap,
                 // otherwise from the row after the last one read
                 P_RANGE: begin
+                    for (int j = 0; j < 4; j++)
+                        left_behind[j] <= behind(batch[j], row[19:3], up);
                     if (!have_frontier || distance > 21'sd9) begin
                         low_row <= start_row;
                         count <= 5'd9;
@@ -779,7 +814,7 @@ module sched_strip (
                 // the swath has left every batch behind the line's own
                 P_CLOSE: begin
                     for (int j = 0; j < 4; j++)
-                        if (current[j] && behind(batch[j], row[19:3], up)) begin
+                        if (current[j] && left_behind[j]) begin
                             closed[j] <= 1'b1;
                             current[j] <= 1'b0;
                         end
@@ -787,15 +822,22 @@ module sched_strip (
                                  : up ? 4'(5'd8 - {2'd0, low_row[2:0]}) : 4'(5'd1 + {2'd0, low_row[2:0]});
                     second_count <= low_row[19:3] == high_row[19:3] ? 4'd0
                                   : up ? 4'(5'd1 + {2'd0, high_row[2:0]}) : 4'(5'd8 - {2'd0, high_row[2:0]});
+                    for (int j = 0; j < 4; j++) begin
+                        holds_low[j] <= batch[j] == low_row[19:3];
+                        holds_high[j] <= batch[j] == high_row[19:3];
+                        holds_row[j] <= batch[j] == row[19:3];
+                    end
+                    same_batch <= low_row[19:3] == high_row[19:3];
+                    row_in_low <= row[19:3] == low_row[19:3];
                     pstate <= P_FIND;
                 end
 
+                // The batches were compared in the state before, and only
+                // the slots of the current swath count.
                 P_FIND: begin
-                    found_low <= find(low_row[19:3], current, batch[0], batch[1], batch[2], batch[3]);
-                    found_high <= find(high_row[19:3], current, batch[0], batch[1], batch[2], batch[3]);
-                    found_row <= find(row[19:3], current, batch[0], batch[1], batch[2], batch[3]);
-                    same_batch <= low_row[19:3] == high_row[19:3];
-                    row_in_low <= row[19:3] == low_row[19:3];
+                    found_low <= find(current & holds_low);
+                    found_high <= find(current & holds_high);
+                    found_row <= find(current & holds_row);
                     if (count == 5'd0)
                         pstate <= P_WAIT;
                     else
@@ -892,7 +934,6 @@ module sched_strip (
 
             // read data
             if (resp_take) begin
-                resp_turn <= resp_pick + 1'b1;
                 if (resp_word[resp_pick] != 4'd8) begin
                     resp_word[resp_pick] <= resp_word[resp_pick] + 1'b1;
                 end else begin

@@ -90,33 +90,37 @@ module sched_write_path (
 
     // Both consumers of the line take each beat together with its write
     // data, because the line buffer has one read port.
-    logic ring_room, ring_move;
+    logic ring_room;
     assign ring_room = skip || (ring_head[stream_target] && settled[stream_target] && mem_wr_ready[stream_target]);
     assign live_valid = stream_valid && ring_room && corr_live_ready;
     assign corr_live_valid = stream_valid && ring_room && live_ready;
     assign live_data = stream_data;
     assign stream_ready = ring_room && live_ready && corr_live_ready;
-    assign ring_move = stream_valid && stream_ready && !skip;
 
     logic [2:0] low_target, high_target;
-    logic       low_move, high_move;
     assign low_target = {1'b0, low_device};
     assign high_target = {1'b1, high_device};
     assign low_ready = other_head[low_target] && settled[low_target] && mem_wr_ready[low_target];
     assign high_ready = other_head[high_target] && settled[high_target] && mem_wr_ready[high_target];
-    assign low_move = low_valid && low_ready;
-    assign high_move = high_valid && high_ready;
+
+    // Each controller's moves are decoded from its own flags, so the beats
+    // and pops need no selection by the source's controller.
+    logic [7:0] ring_here, other_here, open_here;
+    logic       ring_offer;
+    assign ring_offer = stream_valid && !skip && live_ready && corr_live_ready;
 
     for (genvar k = 0; k < 8; k++) begin : g_moves
+        assign open_here[k] = settled[k] && mem_wr_ready[k];
+        assign ring_here[k] = ring_offer && stream_target == 3'(k) && ring_head[k] && open_here[k];
+        if (k < 4) begin : g_low
+            assign other_here[k] = low_valid && low_device == 2'(k) && other_head[k] && open_here[k];
+            assign pop[k] = (ring_here[k] && chunk_last) || (other_here[k] && low_last);
+        end else begin : g_high
+            assign other_here[k] = high_valid && high_device == 2'(k - 4) && other_head[k] && open_here[k];
+            assign pop[k] = (ring_here[k] && chunk_last) || (other_here[k] && high_last);
+        end
         assign push[k] = issue && issue_targets[k];
-        assign pop[k] = (ring_move && chunk_last && stream_target == 3'(k))
-                        || (low_move && low_last && low_target == 3'(k))
-                        || (high_move && high_last && high_target == 3'(k));
-    end
-
-    for (genvar k = 0; k < 8; k++) begin : g_data
-        assign mem_wr_valid[k] = (ring_move && stream_target == 3'(k)) || (low_move && low_target == 3'(k))
-                                 || (high_move && high_target == 3'(k));
+        assign mem_wr_valid[k] = ring_here[k] || other_here[k];
         assign mem_wr_data[32*k +: 32] = !other_head[k] ? stream_data : k < 4 ? low_data : high_data;
     end
 
