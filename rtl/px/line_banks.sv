@@ -54,8 +54,12 @@ module line_banks #(
     logic link_held, link_end;
     assign link_end = link_held && !link_rst;
 
+    // Whether the next buffer is free is registered. A buffer only frees
+    // itself while it waits, and the flag is low in the clock after the
+    // next buffer changes.
+    logic next_free;
     assign word_first = pixel_data[32];
-    assign pixel_ready = !rst && !link_rst && !link_held && (!word_first || !used[fill_next]);
+    assign pixel_ready = !rst && !link_rst && !link_held && (!word_first || next_free);
     assign word_take = pixel_valid && pixel_ready;
     assign word_write = word_take && (word_first || (fill_active && fill_count != 10'd512));
     assign word_addr = word_first ? 9'd0 : fill_count[8:0];
@@ -116,6 +120,7 @@ module line_banks #(
             fill_active <= 1'b0;
             fill_buf <= '0;
             fill_next <= '0;
+            next_free <= 1'b0;
             fill_count <= '0;
             pair_ptr <= '0;
             pair_open <= 1'b0;
@@ -129,6 +134,7 @@ module line_banks #(
             link_held <= link_rst;
 
             // start or continue a line
+            next_free <= !used[fill_next] && !(word_take && word_first) && !link_end;
             if (word_take && word_first) begin
                 used[fill_next] <= 1'b1;
                 fill_buf <= fill_next;

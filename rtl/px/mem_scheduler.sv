@@ -383,18 +383,20 @@ module mem_scheduler #(
     assign test_room = (test_fits & test_mask) == test_mask;
     assign early_room = (early_fits & early_mask) == early_mask;
 
-    // Clear the counts synchronously, on a cut and from the px reset until
-    // the clock after it ends, so the flip-flops clear them without logic.
-    logic reset_hold;
+    // Clear the counts synchronously, from the px reset until the clock
+    // after it ends and in the clock after a cut, from a register of their
+    // own that drives the flip-flops' clears directly. The hold of the map
+    // repair keeps reads back for longer than the clock that the clear lags.
+    logic credit_clear;
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            reset_hold <= 1'b1;
+            credit_clear <= 1'b1;
         else
-            reset_hold <= 1'b0;
+            credit_clear <= mem_cut;
     end
 
     always_ff @(posedge clk) begin
-        if (reset_hold || mem_cut) begin
+        if (credit_clear) begin
             test_fits <= '0;
             early_fits <= '0;
             reserve_wait <= '0;

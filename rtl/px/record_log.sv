@@ -239,6 +239,7 @@ module record_log #(
     logic [1:0]  w_device;
     logic [4:0]  device_count, run_count, run_left;
     logic        run_split;
+    logic [1:0]  wrun_slot;
     logic [17:0] run_entry;
     logic [9:0]  run_first;
     logic        pending_any, pending_full, backlog, entries_free, waited_out;
@@ -535,7 +536,7 @@ module record_log #(
             req_count[req_wr[1:0]] <= hold_count;
         end
         if (wstate == W_ISSUE && cmd_ready && !restart) begin
-            wrun_count[w_device][wrun_wr[w_device][1:0]] <= run_count;
+            wrun_count[w_device][wrun_slot] <= run_count;
             wdata_first[wdata_wr[2:0]] <= run_first;
             wdata_count[wdata_wr[2:0]] <= run_count;
             wdata_device[wdata_wr[2:0]] <= w_device;
@@ -573,6 +574,7 @@ module record_log #(
             run_count <= '0;
             run_left <= '0;
             run_split <= 1'b0;
+            wrun_slot <= '0;
             run_entry <= '0;
             wdata_wr <= '0;
             wdata_rd <= '0;
@@ -677,6 +679,7 @@ module record_log #(
                     run_address <= LOG_BASE + {2'd0, run_entry, 4'd0};
                     run_left <= device_count;
                     run_split <= 19'(run_entry) + 19'(device_count) > 19'(ENTRIES);
+                    wrun_slot <= wrun_wr[w_device][1:0];
                     run_count <= 19'(run_entry) + 19'(device_count) > 19'(ENTRIES)
                                  ? 5'(ENTRIES - run_entry) : device_count;
                     if (device_count == 5'd0) begin
@@ -697,6 +700,7 @@ module record_log #(
                 W_ISSUE: begin
                     if (cmd_ready && !restart) begin
                         wrun_wr[w_device] <= wrun_wr[w_device] + 1'b1;
+                        wrun_slot <= wrun_slot + 1'b1;
                         wdata_wr <= wdata_wr + 1'b1;
                         if (run_split) begin
                             // the rest of a run split at the last entry

@@ -169,7 +169,9 @@ module sched_completions (
 `endif
 
     assign walking = walk_active || cut;
-    assign walking_next = cut_next || (walk_active ? walk_entry != newest || walk_tail != 2'd3 : cut);
+    // The tail only counts once every entry has been read, and no line is
+    // released during the walk, so the count alone tells its last clock.
+    assign walking_next = cut_next || (walk_active ? walk_tail != 2'd3 : cut);
     assign walk_write = walk_read && owed;
     assign event_lost = walk_write;
 

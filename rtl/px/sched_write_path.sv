@@ -58,6 +58,7 @@ module sched_write_path (
     logic [5:0] order_wr [8];
     logic [5:0] order_rd [8];
     logic [7:0] push, pop, ring_head, other_head, settled;
+    logic       order_clear;
 
     for (genvar k = 0; k < 8; k++) begin : g_order
         logic marks [32];
@@ -78,7 +79,7 @@ module sched_write_path (
             end else begin
                 ring_head[k] <= filled && !head_mark;
                 other_head[k] <= filled && head_mark;
-                settled[k] <= !cut && !push[k] && !pop[k];
+                settled[k] <= !cut && !order_clear && !push[k] && !pop[k];
             end
         end
     end
@@ -124,18 +125,20 @@ module sched_write_path (
         assign mem_wr_data[32*k +: 32] = !other_head[k] ? stream_data : k < 4 ? low_data : high_data;
     end
 
-    // Clear the counts synchronously, on a cut and from the px reset until
-    // the clock after it ends, so the flip-flops clear them without logic.
-    logic reset_hold;
+    // Clear the pointers synchronously, from the px reset until the clock
+    // after it ends and in the clock after a cut, from a register of their
+    // own that drives the flip-flops' clears directly. Nothing is queued or
+    // moved in that clock, because the scheduler holds and every controller
+    // is unsettled.
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            reset_hold <= 1'b1;
+            order_clear <= 1'b1;
         else
-            reset_hold <= 1'b0;
+            order_clear <= cut;
     end
 
     always_ff @(posedge clk) begin
-        if (reset_hold || cut) begin
+        if (order_clear) begin
             for (int k = 0; k < 8; k++) begin
                 order_wr[k] <= '0;
                 order_rd[k] <= '0;
