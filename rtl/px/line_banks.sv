@@ -210,19 +210,25 @@ module line_banks #(
             buffers_used = buffers_used + 4'(used[b]);
     end
 
-    // line memories, one DP16KD each
+    // Line memories, one DP16KD each. Each output register holds zeros
+    // unless its own buffer was read, so the word is the OR of the eight.
+    // A buffer is read only once its line is complete and written again
+    // only once the read is done, so a read that meets a write is never
+    // used, and Yosys need not guard against it.
     logic [BUFFERS-1:0][31:0] bank_q;
     logic [8:0]               read_addr;
+    logic                     stage0;
+    logic [BW-1:0]            stage0_buf;
 
     for (genvar b = 0; b < BUFFERS; b++) begin : g_bank
-        logic [31:0] mem [512];
+        (* no_rw_check *) logic [31:0] mem [512];
         logic [31:0] q, q_out;
         always_ff @(posedge clk) begin
             if (word_write && (word_first ? fill_next : fill_buf) == BW'(b))
                 mem[word_addr] <= pixel_data[31:0];
             if (read_issue)
                 q <= mem[read_addr];
-            q_out <= q;
+            q_out <= stage0 && stage0_buf == BW'(b) ? q : '0;
         end
         assign bank_q[b] = q_out;
     end
@@ -240,19 +246,23 @@ module line_banks #(
     assign read_issue = reading && !read_count[9] && read_room;
     assign read_done_line = reading && read_count == 10'd512 && in_flight == 4'd0;
 
-    // Read pipeline: memory, memory output register, then selection. The
-    // block RAM's clock-to-output leaves no room for the selection in the
+    // Read pipeline: memory, memory output register, then the OR of the
+    // banks. The block RAM's clock-to-output leaves no room for more in the
     // same clock.
-    logic          stage0, stage1, stage2;
+    logic          stage1, stage2;
     logic          stage0_mirror, stage0_parity, stage1_mirror, stage1_parity;
     logic [8:0]    stage0_beat, stage1_beat;
     logic [2:0]    stage2_target;
     logic [8:0]    stage2_beat;
-    logic [BW-1:0] stage0_buf, stage1_buf;
+
     logic [31:0]   stage1_word, stage2_word;
 
     assign in_flight = 4'(stage0) + 4'(stage1) + 4'(stage2);
-    assign stage1_word = bank_q[stage1_buf];
+    always_comb begin
+        stage1_word = '0;
+        for (int b = 0; b < BUFFERS; b++)
+            stage1_word = stage1_word | bank_q[b];
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -293,7 +303,6 @@ module line_banks #(
         stage1_mirror <= stage0_mirror;
         stage1_parity <= stage0_parity;
         stage1_beat <= stage0_beat;
-        stage1_buf <= stage0_buf;
         if (stage1) begin
             stage2_word <= stage1_mirror ? {stage1_word[7:0], stage1_word[15:8],
                                             stage1_word[23:16], stage1_word[31:24]}
@@ -354,6 +363,9 @@ module line_banks #(
     always @(posedge clk or posedge rst)
         if (!rst && head_move && !head_ready)
             $error("a line bank head was moved that was not valid");
+        else if (!rst && read_issue && word_write && (word_first ? fill_next : fill_buf) == read_buf
+                 && word_addr == read_addr)
+            $error("a line buffer was read where it was written");
 `endif
 
 endmodule

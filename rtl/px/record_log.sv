@@ -157,7 +157,11 @@ module record_log #(
 
     // The log numbers its records itself: beat 0 is written with the
     // record's place in the log, so a dropped record leaves no gap.
-    logic [31:0] staging [8192];
+    // A staged record is read only while the staging is not full, so it
+    // is never written in the clock that reads it. The read buffer is
+    // written again for a record being delivered only when a cut reads
+    // that record again, with the same words.
+    (* no_rw_check *) logic [31:0] staging [8192];
     logic [2:0]  in_beat;
     logic        in_keep, in_take, type_beat, keep_now;
     logic [10:0] staging_free;
@@ -371,7 +375,12 @@ module record_log #(
         end
     end
 
+    // first record of each device in the request, for a take while idle
+    logic [7:0] arrive_first [4];
+
     always_ff @(posedge clk) begin
+        for (int d = 0; d < 4; d++)
+            arrive_first[d] <= hold_first[7:0] + 8'(2'(2'(d) - hold_first[1:0]));
         hold_above_start <= hold_first - log_start < 32'h0020_0000;
         hold_end <= number_t'(hold_first) + NB'(hold_count);
         hold_below_end <= $signed(number_t'(log_end) - hold_end) >= 0;
@@ -443,7 +452,7 @@ module record_log #(
     // Read data: responses into the buffer, records out in order
     // ------------------------------------------------------------------
 
-    logic [31:0] buffer [512];
+    (* no_rw_check *) logic [31:0] buffer [512];
     logic [2:0]  resp_beat [4];
     logic [1:0]  resp_turn, resp_pick;
     logic [3:0]  resp_rotated;
@@ -761,7 +770,7 @@ module record_log #(
                     if (idle_seen) begin
                         deliver_next <= hold_first[7:0];
                         for (int d = 0; d < 4; d++)
-                            arrived_next[d] <= hold_first[7:0] + 8'(2'(2'(d) - hold_first[1:0]));
+                            arrived_next[d] <= arrive_first[d];
                     end
                     r_from <= number_t'(hold_first);
                     r_span <= 7'(hold_count);
@@ -930,6 +939,8 @@ module record_log #(
             $error("a read request was taken in the clock of a cut");
         else if (!rst && (wq_space != (wq_room != 3'd0) || oq_space != (oq_room != 3'd0)))
             $error("log queue room differs from its register");
+        else if (!rst && in_take && wr_issue && {log_next[9:0], in_beat} == staging_raddr)
+            $error("a staged record was read where it was written");
 `endif
 
 endmodule

@@ -43,14 +43,32 @@ module sched_offsets (
     output logic         event_late
 );
 
+    // Results are taken into a register with their swath compared, and
+    // stored a clock later. A result taken in the clock of a swath start
+    // belongs to the swath before and is dropped.
+    logic        held_valid, held_match;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            held_valid <= 1'b0;
+        else
+            held_valid <= result_valid;
+    end
+
     // result fields
     logic [15:0] result_swath, result_block;
     logic        result_die, result_seam;
     logic [10:0] result_tx;
     logic [12:0] result_ty;
     logic [7:0]  result_sx, result_sy;
-    assign {result_sy, result_sx, result_seam, result_ty, result_tx, result_die, result_block,
-            result_swath} = result_data;
+    logic [57:0] held_data;
+    assign result_swath = result_data[15:0];
+    assign {result_sy, result_sx, result_seam, result_ty, result_tx, result_die, result_block} = held_data;
+
+    always_ff @(posedge clk) begin
+        held_data <= result_data[73:16];
+        held_match <= result_swath == swath && !swath_start;
+    end
 
     // Results of the last 32 blocks of the swath. An entry is known by its
     // arrival flag and the upper bits of its block number.
@@ -59,7 +77,7 @@ module sched_offsets (
     logic        result_take;
 
     assign result_ready = !rst;
-    assign result_take = result_valid && result_swath == swath;
+    assign result_take = held_valid && held_match;
 
     always_ff @(posedge clk) begin
         if (result_take)

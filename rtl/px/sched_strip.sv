@@ -299,8 +299,8 @@ module sched_strip (
     assign {capture_enable, capture_slot, capture_row} = capture_queue[capture_rd[2:0]];
     // The stream's beats are taken through a register, because the stream
     // handshake is decided at the controllers' write ports.
-    logic        seen_valid;
-    logic [8:0]  seen_beat;
+    logic        seen_valid, seen_tail, seen_last, capture_pending, capture_armed;
+    logic [3:0]  seen_beat;
     logic [31:0] seen_data;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -310,12 +310,19 @@ module sched_strip (
             seen_valid <= capture_valid;
     end
 
+    // The capture queue's head is judged a clock late. It moves only at a
+    // line's last beat and at a release, both far from the last sixteen
+    // beats of the next line.
     always_ff @(posedge clk) begin
-        seen_beat <= capture_beat;
+        seen_beat <= capture_beat[3:0];
+        seen_tail <= capture_beat >= 9'd496;
+        seen_last <= capture_beat == 9'd511;
         seen_data <= capture_data;
+        capture_pending <= capture_wr != capture_rd;
+        capture_armed <= capture_wr != capture_rd && capture_enable;
     end
 
-    assign capture_end = seen_valid && seen_beat == 9'd511 && capture_wr != capture_rd;
+    assign capture_end = seen_valid && seen_last && capture_pending;
 
     // ------------------------------------------------------------------
     // Strip RAM: one row is 32 words, 16 old and 16 new, and the old tag
@@ -325,7 +332,10 @@ module sched_strip (
     logic        ram_we;
     logic [10:0] ram_waddr, ram_raddr;
     logic [31:0] ram_wdata, ram_q, ram_q_out;
-    logic [31:0] strip_ram [2048];
+    // A row is read for a group only once its reads are done, the new half
+    // of a row only once its slot is closed, so no read meets a write of
+    // its address.
+    (* no_rw_check *) logic [31:0] strip_ram [2048];
 
     function automatic logic [10:0] tag_address(input logic [1:0] slot, input logic [2:0] batch_row,
                                                 input logic bus);
@@ -350,26 +360,36 @@ module sched_strip (
     logic [2:0]  resp_row;
     logic [3:0]  resp_word_now, capture_word;
     logic        resp_tag_word, resp_bus;
-    logic [3:0]  resp_rotated;
 
-    assign capture_write = seen_valid && capture_wr != capture_rd && capture_enable && seen_beat >= 9'd496;
-    assign capture_word = seen_beat[3:0];
+    assign capture_write = seen_valid && seen_tail && capture_armed;
+    assign capture_word = seen_beat;
 
     // Round robin over the four devices, picked a clock ahead from the one
     // after the last taken. A response stays valid until it is taken or a
-    // cut drops it, so the take only checks the valid of the pick.
+    // cut drops it, so the take only checks the valid of the pick. Both
+    // picks, after a take and without one, are worked out before the take
+    // chooses between them.
+    function automatic logic [1:0] first_from(input logic [3:0] valid, input logic [1:0] from);
+        logic [3:0] rotated;
+        rotated = {valid[from + 2'd3], valid[from + 2'd2], valid[from + 2'd1], valid[from]};
+        return from + lowest(rotated);
+    endfunction
+
+    logic [1:0] pick_taken, pick_kept;
     assign turn_next = resp_take ? resp_pick + 1'b1 : resp_turn;
-    assign resp_rotated = {resp_valid[turn_next + 2'd3], resp_valid[turn_next + 2'd2],
-                           resp_valid[turn_next + 2'd1], resp_valid[turn_next]};
+    assign pick_taken = first_from(resp_valid, resp_pick + 1'b1);
+    assign pick_kept = first_from(resp_valid, resp_turn);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            resp_turn <= '0;
             resp_pick <= '0;
         end else begin
             resp_turn <= turn_next;
-            resp_pick <= turn_next + lowest(resp_rotated);
+            resp_pick <= resp_take ? pick_taken : pick_kept;
         end
     end
+
     // A beat taken waits in a register for the write port, which the
     // capture may hold, and its device's read counts as done only when its
     // last beat has been written.
@@ -615,6 +635,16 @@ module sched_strip (
     assign w_req = w_active && w_space;
     assign w_last_beat = w_half == 2'd3 && w_word == 4'd8;
     assign w_need = job_need[job_rd[1:0]];
+    // The start is judged a clock ahead. Its conditions only come true
+    // while the emitter waits, except that a cut takes the job back.
+    logic w_start;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            w_start <= 1'b0;
+        else
+            w_start <= w_start_ok && !w_active && !cut;
+    end
+
     assign w_start_ok = job_rd != job_issue && !w_finished
                         && read_done[job_slot[job_rd[1:0]]] == 4'hF
                         && $signed(captured_count - w_need) >= 0;
@@ -662,6 +692,8 @@ module sched_strip (
     always @(posedge clk or posedge rst)
         if (!rst && (g_space != (gq_room != 3'd0) || w_space != (wq_room != 3'd0)))
             $error("strip queue room differs from its register");
+        else if (!rst && ram_we && (g_grant || w_grant) && ram_waddr == ram_raddr)
+            $error("a strip word was read where it was written");
 `endif
     assign wr_data = wq_data[wq_rd[1:0]];
     assign {wr_last, wr_device} = wq_meta[wq_rd[1:0]];
@@ -967,7 +999,7 @@ module sched_strip (
             if (wr_valid && wr_ready)
                 wq_rd <= wq_rd + 1'b1;
             if (!w_active) begin
-                if (w_start_ok) begin
+                if (w_start) begin
                     w_active <= 1'b1;
                     w_slot <= job_slot[job_rd[1:0]];
                     w_device <= '0;
