@@ -173,33 +173,22 @@ module px_memory #(
             stage_rst <= 1'b0;
     end
 
-    // The beat leaves from a register of its own, with a skid register
-    // behind it, so the beat's controller comes straight from flip-flops.
-    logic        stage_full, skid_full;
-    logic [44:0] bank_word, stage_word, skid_word;
-    assign bank_word = {bank_stream_last, bank_stream_beat, bank_stream_target, bank_stream_data};
-    assign bank_stream_ready = !skid_full && !stage_rst;
-    assign stream_valid = stage_full;
-    assign {stream_last, stream_beat, stream_target, stream_data} = stage_word;
+    // The stage also carries whether the beat is the last of its
+    // controller's chunk of the line.
+    logic bank_chunk_last, stream_chunk_last;
+    assign bank_chunk_last = bank_stream_beat == 9'd86 || bank_stream_beat == 9'd173 || bank_stream_beat == 9'd260
+                             || bank_stream_beat == 9'd347 || bank_stream_beat == 9'd429 || bank_stream_last;
 
-    always_ff @(posedge clk) begin
-        if (stage_rst) begin
-            stage_full <= 1'b0;
-            skid_full <= 1'b0;
-        end else if (!stage_full || stream_ready) begin
-            stage_full <= skid_full || bank_stream_valid;
-            skid_full <= 1'b0;
-        end else if (bank_stream_valid) begin
-            skid_full <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!stage_full || stream_ready)
-            stage_word <= skid_full ? skid_word : bank_word;
-        if (!skid_full)
-            skid_word <= bank_word;
-    end
+    pipe_skid #(.WIDTH(46)) stream_stage (
+        .clk      (clk),
+        .rst      (stage_rst),
+        .in_valid (bank_stream_valid),
+        .in_ready (bank_stream_ready),
+        .in_data  ({bank_chunk_last, bank_stream_last, bank_stream_beat, bank_stream_target, bank_stream_data}),
+        .out_valid(stream_valid),
+        .out_ready(stream_ready),
+        .out_data ({stream_chunk_last, stream_last, stream_beat, stream_target, stream_data})
+    );
 
     // line-valid map
     logic        map_read, map_read_bit, map_write, map_write_bit;
@@ -512,20 +501,29 @@ module px_memory #(
 
     // Count the released lines not yet streamed. A cut drops their write
     // commands, so their write data must not reach the restarted FIFOs.
-    logic [3:0] unstreamed, skip_lines;
-    logic       line_streamed;
+    // Whether any line is to be skipped is kept in a register of its own.
+    logic [3:0] unstreamed, skip_lines, skip_next;
+    logic       line_streamed, skipping;
     assign line_streamed = stream_valid && stream_ready && stream_last;
+
+    always_comb begin
+        if (mem_cut)
+            skip_next = unstreamed - 4'(line_streamed);
+        else if (line_streamed && skipping)
+            skip_next = skip_lines - 1'b1;
+        else
+            skip_next = skip_lines;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             unstreamed <= '0;
             skip_lines <= '0;
+            skipping <= 1'b0;
         end else begin
             unstreamed <= unstreamed + 4'(head_release_seen) - 4'(line_streamed);
-            if (mem_cut)
-                skip_lines <= unstreamed - 4'(line_streamed);
-            else if (line_streamed && skip_lines != 4'd0)
-                skip_lines <= skip_lines - 1'b1;
+            skip_lines <= skip_next;
+            skipping <= skip_next != 4'd0;
         end
     end
 
@@ -713,8 +711,8 @@ module px_memory #(
         .stream_ready   (stream_ready),
         .stream_data    (stream_data),
         .stream_target  (stream_target),
-        .stream_beat    (stream_beat),
-        .skip           (skip_lines != 4'd0),
+        .stream_chunk_last(stream_chunk_last),
+        .skip           (skipping),
         .live_valid     (live_valid),
         .live_ready     (live_ready),
         .live_data      (live_data),

@@ -377,11 +377,13 @@ module record_log #(
 
     // first record of each device in the request, for a take while idle
     logic [7:0] arrive_first [4];
+    logic [31:0] hold_ahead;
 
     always_ff @(posedge clk) begin
         for (int d = 0; d < 4; d++)
             arrive_first[d] <= hold_first[7:0] + 8'(2'(2'(d) - hold_first[1:0]));
-        hold_above_start <= hold_first - log_start < 32'h0020_0000;
+        hold_ahead <= hold_first - log_start;
+        hold_above_start <= hold_ahead < 32'h0020_0000;
         hold_end <= number_t'(hold_first) + NB'(hold_count);
         hold_below_end <= $signed(number_t'(log_end) - hold_end) >= 0;
         hold_count_ok <= hold_count != 6'd0 && hold_count <= 6'd40;

@@ -73,25 +73,27 @@ module sched_completions (
     endfunction
 
     // The walk and the retiring never look at an entry in the same clock.
-    // Whether the entry looked at is still owed is registered, so it is
-    // judged a clock after the look. An entry only stops being owed while
-    // it waits, so the retiring skips the clock after each change of look,
-    // and the walk takes the judgement a clock after it reads the entry.
-    logic       walk_active, walk_read, looked_steady;
+    // Whether the entry looked at is still owed is worked out over two
+    // registers, each controller's completion first, so it is judged two
+    // clocks after the look. An entry only stops being owed while it waits,
+    // so the retiring skips two clocks after each change of look, and the
+    // walk takes the judgement two clocks after it reads the entry.
+    logic       walk_active, walk_read, walk_read_late, look_odd, looked_once, looked_steady;
     logic [3:0] walk_entry, look;
     logic [1:0] walk_tail;
-    logic [7:0] look_owed;
+    logic [7:0] covered;
     logic       owed;
+    logic [16:0] walk_slot_read;
     assign look = walk_active ? walk_entry : oldest;
-
-    always_comb begin
-        for (int k = 0; k < 8; k++)
-            look_owed[k] = !(marked[k] && 4'(last_done[k] - look) < 4'(newest - look));
-        look_owed = look_owed & targets(entry_odd[look]);
-    end
 
     logic retire;
     assign retire = !walk_active && looked_steady && oldest != newest && !owed;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 8; k++)
+            covered[k] <= marked[k] && 4'(last_done[k] - look) < 4'(newest - look);
+        look_odd <= entry_odd[look];
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -104,13 +106,19 @@ module sched_completions (
             walk_entry <= '0;
             walk_tail <= '0;
             walk_read <= 1'b0;
+            walk_read_late <= 1'b0;
             owed <= 1'b1;
+            looked_once <= 1'b0;
             looked_steady <= 1'b0;
+            walk_slot_read <= '0;
             walk_slot <= '0;
         end else begin
             walk_read <= 1'b0;
-            owed <= look_owed != 8'd0;
-            looked_steady <= !walk_active && !retire;
+            walk_read_late <= walk_read;
+            walk_slot <= walk_slot_read;
+            owed <= (~covered & targets(look_odd)) != 8'd0;
+            looked_once <= !walk_active && !retire;
+            looked_steady <= looked_once && !walk_active && !retire;
 
             if (release_write)
                 newest <= newest + 1'b1;
@@ -140,7 +148,7 @@ module sched_completions (
             end else if (walk_active) begin
                 if (walk_entry != newest) begin
                     walk_read <= 1'b1;
-                    walk_slot <= slots[walk_entry];
+                    walk_slot_read <= slots[walk_entry];
                     walk_entry <= walk_entry + 1'b1;
                 end else if (walk_tail != 2'd3) begin
                     walk_tail <= walk_tail + 1'b1;
@@ -172,7 +180,7 @@ module sched_completions (
     // The tail only counts once every entry has been read, and no line is
     // released during the walk, so the count alone tells its last clock.
     assign walking_next = cut_next || (walk_active ? walk_tail != 2'd3 : cut);
-    assign walk_write = walk_read && owed;
+    assign walk_write = walk_read_late && owed;
     assign event_lost = walk_write;
 
     // The targets follow from each entry's slot parity.

@@ -98,23 +98,38 @@ module sched_offsets (
 
     // entry read by the switch
     logic [15:0] read_block;
-    logic [52:0] entry, entry_read;
-    logic        known_read;
-    logic        entry_known, entry_die, entry_seam;
+    logic [52:0] entry_held, entry_read;
+    logic [41:0] entry;
+    logic        known_read, known_held;
+    logic        entry_valid, entry_die, entry_seam;
     logic [10:0] entry_tx;
     logic [12:0] entry_ty;
     logic [7:0]  entry_sx, entry_sy;
-    logic [10:0] entry_tag;
 
     // The block RAM's output goes through a second register, because its
-    // clock-to-output alone takes most of a clock.
+    // clock-to-output alone takes most of a clock, and the entry's block is
+    // checked into a third.
+    logic [10:0] held_tag;
+    assign held_tag = entry_held[52:42];
+
     always_ff @(posedge clk) begin
         entry_read <= history[read_block[4:0]];
-        entry <= entry_read;
+        entry_held <= entry_read;
+        entry <= entry_held[41:0];
         known_read <= arrived[read_block[4:0]];
-        entry_known <= known_read;
+        known_held <= known_read;
+        entry_valid <= known_held && held_tag == read_block[15:5];
     end
-    assign {entry_tag, entry_die, entry_tx, entry_ty, entry_seam, entry_sx, entry_sy} = entry;
+    assign {entry_die, entry_tx, entry_ty, entry_seam, entry_sx, entry_sy} = entry;
+
+    // The compares of the wait and the switch are registered. Their blocks
+    // stand still from the read of an entry on, and no line is released
+    // while the scheduler waits for the offsets.
+    logic released_before, at_target;
+    always_ff @(posedge clk) begin
+        released_before <= !released_any || released_block < read_block;
+        at_target <= effect_block == target;
+    end
 
     typedef enum logic [3:0] {
         O_IDLE,
@@ -122,17 +137,18 @@ module sched_offsets (
         O_TABLE_TAKE,
         O_WAIT_READ,
         O_WAIT_SETTLE,
+        O_WAIT_CHECK,
         O_WAIT,
         O_LIVE,
         O_EARLIER_READ,
         O_EARLIER_SETTLE,
+        O_EARLIER_CHECK,
         O_EARLIER
     } ostate_t;
 
     ostate_t     ostate;
     logic [15:0] wait_left;
-    logic        entry_valid, lag_reached;
-    assign entry_valid = entry_known && entry_tag == read_block[15:5];
+    logic        lag_reached;
     assign busy = ostate != O_IDLE || apply;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -181,12 +197,14 @@ module sched_offsets (
                 // the history entry follows its address a clock later
                 O_WAIT_READ: ostate <= O_WAIT_SETTLE;
 
-                O_WAIT_SETTLE: ostate <= O_WAIT;
+                O_WAIT_SETTLE: ostate <= O_WAIT_CHECK;
+
+                O_WAIT_CHECK: ostate <= O_WAIT;
 
                 // Wait for the result of block c - 1, unless no line of that
                 // block was released, and give up after wait_clocks.
                 O_WAIT: begin
-                    if (entry_valid || !released_any || released_block < read_block) begin
+                    if (entry_valid || released_before) begin
                         ostate <= O_LIVE;
                     end else if (wait_left == 16'd0) begin
                         event_late <= 1'b1;
@@ -213,7 +231,9 @@ module sched_offsets (
 
                 O_EARLIER_READ: ostate <= O_EARLIER_SETTLE;
 
-                O_EARLIER_SETTLE: ostate <= O_EARLIER;
+                O_EARLIER_SETTLE: ostate <= O_EARLIER_CHECK;
+
+                O_EARLIER_CHECK: ostate <= O_EARLIER;
 
                 // EX and EY from block c - k, measured while the test die was live
                 O_EARLIER: begin
@@ -221,7 +241,7 @@ module sched_offsets (
                         ex <= entry_tx;
                         ey <= entry_ty;
                     end
-                    if (effect_block == target) begin
+                    if (at_target) begin
                         ostate <= O_IDLE;
                     end else begin
                         effect_block <= effect_block + 1'b1;

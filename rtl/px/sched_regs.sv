@@ -149,8 +149,9 @@ module sched_regs (
         end
     end
 
-    // host access to a counter
-    logic        access, access_we;
+    // Host access to a counter. It is answered a clock after the sweep
+    // reaches it, with the count as the sweep writes it back.
+    logic        access, access_we, access_done;
     logic [4:0]  access_index;
     logic [31:0] access_data;
     logic        access_hit;
@@ -177,11 +178,13 @@ module sched_regs (
             rb_rdata <= '0;
             access <= 1'b0;
             access_we <= 1'b0;
+            access_done <= 1'b0;
             access_index <= '0;
             access_data <= '0;
         end else begin
             rb_ack <= 1'b0;
             rb_err <= 1'b0;
+            access_done <= access_hit;
 
             if (rb_req && (is_counter || is_log_counter)) begin
                 access <= 1'b1;
@@ -194,10 +197,11 @@ module sched_regs (
                 rb_rdata <= '0;
             end
 
-            if (access_hit) begin
+            if (access_hit)
                 access <= 1'b0;
+            if (access_done) begin
                 rb_ack <= 1'b1;
-                rb_rdata <= count_sum;
+                rb_rdata <= count_new;
             end
 
             if (rb_req && is_control) begin

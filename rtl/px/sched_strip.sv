@@ -330,7 +330,7 @@ module sched_strip (
     // ------------------------------------------------------------------
 
     logic        ram_we;
-    logic [10:0] ram_waddr, ram_raddr;
+    logic [10:0] ram_waddr, ram_raddr, read_addr;
     logic [31:0] ram_wdata, ram_q, ram_q_out;
     // A row is read for a group only once its reads are done, the new half
     // of a row only once its slot is closed, so no read meets a write of
@@ -458,12 +458,17 @@ module sched_strip (
     logic        g_space, w_space;
     assign g_grant = g_req && (!w_req || rd_turn);
     assign w_grant = w_req && !g_grant;
-    assign ram_raddr = g_grant ? g_addr : w_addr;
+    assign read_addr = g_grant ? g_addr : w_addr;
 
-    logic       p1_g, p1_w, p2_g, p2_w;
-    logic [2:0] p1_kind, p2_kind;
-    logic [31:0] p1_value, p2_value;
-    logic [31:0] p2_data;
+    // The read address is registered, because the grant decides it late,
+    // and the word comes back three clocks after the grant.
+    always_ff @(posedge clk)
+        ram_raddr <= read_addr;
+
+    logic       p1_g, p1_w, p2_g, p2_w, p3_g, p3_w;
+    logic [2:0] p1_kind, p2_kind, p3_kind;
+    logic [31:0] p1_value, p2_value, p3_value;
+    logic [31:0] p3_data;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -471,17 +476,22 @@ module sched_strip (
             p1_w <= 1'b0;
             p2_g <= 1'b0;
             p2_w <= 1'b0;
+            p3_g <= 1'b0;
+            p3_w <= 1'b0;
             rd_turn <= 1'b0;
         end else begin
             p1_g <= g_grant;
             p1_w <= w_grant;
             p2_g <= p1_g;
             p2_w <= p1_w;
+            p3_g <= p2_g;
+            p3_w <= p2_w;
             if (g_grant || w_grant)
                 rd_turn <= !g_grant;
             if (cut) begin
                 p1_w <= 1'b0;
                 p2_w <= 1'b0;
+                p3_w <= 1'b0;
             end
         end
     end
@@ -493,9 +503,11 @@ module sched_strip (
         p1_value <= g_grant ? g_value : w_value;
         p2_kind <= p1_kind;
         p2_value <= p1_value;
+        p3_kind <= p2_kind;
+        p3_value <= p2_value;
     end
 
-    assign p2_data = p2_kind <= 3'd2 ? ram_q_out : p2_value;
+    assign p3_data = p3_kind <= 3'd2 ? ram_q_out : p3_value;
 
     // ------------------------------------------------------------------
     // Group emitter
@@ -543,8 +555,8 @@ module sched_strip (
     assign group_data = gq_data[gq_rd[1:0]];
 
     always_ff @(posedge clk) begin
-        if (p2_g)
-            gq_data[gq_wr[1:0]] <= p2_data;
+        if (p3_g)
+            gq_data[gq_wr[1:0]] <= p3_data;
     end
 
     // rows of the slot still owed to groups, counted down as they leave
@@ -568,8 +580,8 @@ module sched_strip (
             g_settle <= '0;
             group_rd <= '0;
         end else begin
-            g_inflight <= g_inflight + 2'(g_grant) - 2'(p2_g);
-            if (p2_g)
+            g_inflight <= g_inflight + 2'(g_grant) - 2'(p3_g);
+            if (p3_g)
                 gq_wr <= gq_wr + 1'b1;
             if (group_valid && group_ready)
                 gq_rd <= gq_rd + 1'b1;
@@ -622,8 +634,8 @@ module sched_strip (
     logic [2:0]  wq_wr, wq_rd, wq_room;
     logic [1:0]  w_inflight;
     logic        w_start_ok;
-    logic [1:0]  p1_wmeta_device, p2_wmeta_device;
-    logic        p1_wmeta_last, p2_wmeta_last;
+    logic [1:0]  p1_wmeta_device, p2_wmeta_device, p3_wmeta_device;
+    logic        p1_wmeta_last, p2_wmeta_last, p3_wmeta_last;
     logic        w_last_beat;
     logic [7:0]  w_need;
 
@@ -668,9 +680,11 @@ module sched_strip (
         p1_wmeta_last <= w_last_beat;
         p2_wmeta_device <= p1_wmeta_device;
         p2_wmeta_last <= p1_wmeta_last;
-        if (p2_w) begin
-            wq_data[wq_wr[1:0]] <= p2_data;
-            wq_meta[wq_wr[1:0]] <= {p2_wmeta_last, p2_wmeta_device};
+        p3_wmeta_device <= p2_wmeta_device;
+        p3_wmeta_last <= p2_wmeta_last;
+        if (p3_w) begin
+            wq_data[wq_wr[1:0]] <= p3_data;
+            wq_meta[wq_wr[1:0]] <= {p3_wmeta_last, p3_wmeta_device};
         end
     end
 
@@ -692,7 +706,7 @@ module sched_strip (
     always @(posedge clk or posedge rst)
         if (!rst && (g_space != (gq_room != 3'd0) || w_space != (wq_room != 3'd0)))
             $error("strip queue room differs from its register");
-        else if (!rst && ram_we && (g_grant || w_grant) && ram_waddr == ram_raddr)
+        else if (!rst && ram_we && (p1_g || p1_w) && ram_waddr == ram_raddr)
             $error("a strip word was read where it was written");
 `endif
     assign wr_data = wq_data[wq_rd[1:0]];
@@ -993,8 +1007,8 @@ module sched_strip (
             end
 
             // write-back data, device 4 to 7 in turn
-            w_inflight <= w_inflight + 2'(w_grant) - 2'(p2_w);
-            if (p2_w)
+            w_inflight <= w_inflight + 2'(w_grant) - 2'(p3_w);
+            if (p3_w)
                 wq_wr <= wq_wr + 1'b1;
             if (wr_valid && wr_ready)
                 wq_rd <= wq_rd + 1'b1;

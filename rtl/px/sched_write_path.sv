@@ -16,7 +16,7 @@ module sched_write_path (
     output logic         stream_ready,
     input  logic [31:0]  stream_data,
     input  logic [2:0]   stream_target,
-    input  logic [8:0]   stream_beat,
+    input  logic         stream_chunk_last,
 
     // write data of lines whose commands a mem reset dropped
     input  logic         skip,
@@ -84,11 +84,6 @@ module sched_write_path (
         end
     end
 
-    // last beat of each controller's chunk of a line
-    logic chunk_last;
-    assign chunk_last = stream_beat == 9'd86 || stream_beat == 9'd173 || stream_beat == 9'd260
-                        || stream_beat == 9'd347 || stream_beat == 9'd429 || stream_beat == 9'd511;
-
     // Both consumers of the line take each beat together with its write
     // data, because the line buffer has one read port.
     logic ring_room;
@@ -115,10 +110,10 @@ module sched_write_path (
         assign ring_here[k] = ring_offer && stream_target == 3'(k) && ring_head[k] && open_here[k];
         if (k < 4) begin : g_low
             assign other_here[k] = low_valid && low_device == 2'(k) && other_head[k] && open_here[k];
-            assign pop[k] = (ring_here[k] && chunk_last) || (other_here[k] && low_last);
+            assign pop[k] = (ring_here[k] && stream_chunk_last) || (other_here[k] && low_last);
         end else begin : g_high
             assign other_here[k] = high_valid && high_device == 2'(k - 4) && other_head[k] && open_here[k];
-            assign pop[k] = (ring_here[k] && chunk_last) || (other_here[k] && high_last);
+            assign pop[k] = (ring_here[k] && stream_chunk_last) || (other_here[k] && high_last);
         end
         assign push[k] = issue && issue_targets[k];
         assign mem_wr_valid[k] = ring_here[k] || other_here[k];
