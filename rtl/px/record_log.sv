@@ -233,7 +233,7 @@ module record_log #(
     // A batch takes up to 64 staged records whose entries are free, once
     // 64 wait or the oldest has waited write_wait clocks, and writes each
     // device's share as one burst, split where it passes the last entry.
-    typedef enum logic [2:0] {W_IDLE, W_PLAN, W_CHOOSE, W_DEVICE, W_SPLIT, W_ISSUE} wstate_t;
+    typedef enum logic [2:0] {W_IDLE, W_PLAN, W_CHOOSE, W_DEVICE, W_ROOM, W_SPLIT, W_ISSUE} wstate_t;
 
     wstate_t     wstate;
     logic [15:0] waited;
@@ -243,6 +243,7 @@ module record_log #(
     logic [1:0]  w_device;
     logic [4:0]  device_count, run_count, run_left;
     logic        run_split;
+    logic [17:0] run_room;
     logic [1:0]  wrun_slot;
     logic [17:0] run_entry;
     logic [9:0]  run_first;
@@ -251,7 +252,10 @@ module record_log #(
     logic        free_first, free_short, next_short;
 
     // The first entry not yet free moves a clock after the acknowledged end,
-    // which only delays writes.
+    // and the records pending and the free entries are judged from
+    // registered differences, a clock later still. Both only delay writes,
+    // and a batch planned on a late judgement is planned from a snapshot.
+    number_t pending_seen, free_seen;
     assign pending = number_t'(log_next) - issued;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -262,12 +266,16 @@ module record_log #(
             entries_free <= 1'b1;
             waited_out <= 1'b0;
             free_end <= number_t'(CAPACITY);
+            pending_seen <= '0;
+            free_seen <= number_t'(CAPACITY);
         end else begin
             free_end <= number_t'(log_start) + number_t'(CAPACITY);
-            pending_any <= pending != '0;
-            pending_full <= pending >= number_t'(BATCH);
-            backlog <= pending >= number_t'(2 * BATCH) && $signed(free_end - issued) >= $signed(NB'(2 * BATCH));
-            entries_free <= $signed(free_end - issued) > 0;
+            pending_seen <= pending;
+            free_seen <= free_end - issued;
+            pending_any <= pending_seen != '0;
+            pending_full <= pending_seen >= number_t'(BATCH);
+            backlog <= pending_seen >= number_t'(2 * BATCH) && $signed(free_seen) >= $signed(NB'(2 * BATCH));
+            entries_free <= $signed(free_seen) > 0;
             waited_out <= waited >= write_wait;
         end
     end
@@ -306,7 +314,7 @@ module record_log #(
     logic        read_in_range, reading_idle;
     logic [7:0]  arrived_next [4];
 
-    typedef enum logic [2:0] {R_IDLE, R_DEVICE, R_BACK, R_ENTRY, R_WRAP, R_SPLIT, R_ISSUE} rstate_t;
+    typedef enum logic [2:0] {R_IDLE, R_DEVICE, R_BACK, R_ENTRY, R_WRAP, R_ROOM, R_SPLIT, R_ISSUE} rstate_t;
 
     rstate_t     rstate;
     number_t     r_from;
@@ -315,6 +323,7 @@ module record_log #(
     logic [1:0]  r_device;
     logic [4:0]  r_device_count, r_run_count, r_run_left;
     logic        r_split;
+    logic [17:0] r_room;
     logic [17:0] r_reference;
     logic [18:0] r_back;
     logic [18:0] r_entry_raw;
@@ -585,6 +594,7 @@ module record_log #(
             run_count <= '0;
             run_left <= '0;
             run_split <= 1'b0;
+            run_room <= '0;
             wrun_slot <= '0;
             run_entry <= '0;
             wdata_wr <= '0;
@@ -601,6 +611,7 @@ module record_log #(
             r_run_count <= '0;
             r_run_left <= '0;
             r_split <= 1'b0;
+            r_room <= '0;
             r_entry <= '0;
             r_address <= '0;
             run_address <= '0;
@@ -683,16 +694,21 @@ module record_log #(
                     device_count <= count_on(7'(batch_end - issued), 2'(w_device - issued[1:0]));
                     run_first <= 10'(issued + NB'(2'(w_device - issued[1:0])));
                     run_entry <= w_device < issued[1:0] ? entry_plus(issued_entry, 5'd1) : issued_entry;
+                    wstate <= W_ROOM;
+                end
+
+                // entries left before the end of the log
+                W_ROOM: begin
+                    run_room <= ENTRIES - run_entry;
                     wstate <= W_SPLIT;
                 end
 
                 W_SPLIT: begin
                     run_address <= LOG_BASE + {2'd0, run_entry, 4'd0};
                     run_left <= device_count;
-                    run_split <= 19'(run_entry) + 19'(device_count) > 19'(ENTRIES);
+                    run_split <= 18'(device_count) > run_room;
                     wrun_slot <= wrun_wr[w_device][1:0];
-                    run_count <= 19'(run_entry) + 19'(device_count) > 19'(ENTRIES)
-                                 ? 5'(ENTRIES - run_entry) : device_count;
+                    run_count <= 18'(device_count) > run_room ? 5'(run_room) : device_count;
                     if (device_count == 5'd0) begin
                         w_device <= w_device + 1'b1;
                         if (w_device == 2'd3) begin
@@ -804,15 +820,19 @@ module record_log #(
 
                 R_WRAP: begin
                     r_entry <= r_entry_raw[18] ? 18'(r_entry_raw + {1'b0, ENTRIES}) : r_entry_raw[17:0];
+                    rstate <= R_ROOM;
+                end
+
+                R_ROOM: begin
+                    r_room <= ENTRIES - r_entry;
                     rstate <= R_SPLIT;
                 end
 
                 R_SPLIT: begin
                     r_address <= LOG_BASE + {2'd0, r_entry, 4'd0};
                     r_run_left <= r_device_count;
-                    r_split <= 19'(r_entry) + 19'(r_device_count) > 19'(ENTRIES);
-                    r_run_count <= 19'(r_entry) + 19'(r_device_count) > 19'(ENTRIES)
-                                   ? 5'(ENTRIES - r_entry) : r_device_count;
+                    r_split <= 18'(r_device_count) > r_room;
+                    r_run_count <= 18'(r_device_count) > r_room ? 5'(r_room) : r_device_count;
                     if (r_device_count == 5'd0) begin
                         r_device <= r_device + 1'b1;
                         if (r_device == 2'd3)
