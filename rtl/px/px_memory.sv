@@ -501,7 +501,8 @@ module px_memory #(
 
     // Count the released lines not yet streamed. A cut drops their write
     // commands, so their write data must not reach the restarted FIFOs.
-    // Whether any line is to be skipped is kept in a register of its own.
+    // Whether any line is to be skipped is kept in a register of its own,
+    // worked out so that the stream's handshake comes last.
     logic [3:0] unstreamed, skip_lines, skip_next;
     logic       line_streamed, skipping;
     assign line_streamed = stream_valid && stream_ready && stream_last;
@@ -523,9 +524,19 @@ module px_memory #(
         end else begin
             unstreamed <= unstreamed + 4'(head_release_seen) - 4'(line_streamed);
             skip_lines <= skip_next;
-            skipping <= skip_next != 4'd0;
+            // the same as skip_next != 0, with the stream's handshake last
+            if (mem_cut)
+                skipping <= line_streamed ? unstreamed != 4'd1 : unstreamed != 4'd0;
+            else
+                skipping <= skipping && !(line_streamed && skip_lines == 4'd1);
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && skipping != (skip_lines != 4'd0))
+            $error("skip flag differs from the lines to skip");
+`endif
 
     // overlap strip
     logic         strip_cmd_valid, strip_cmd_ready, strip_cmd_write;

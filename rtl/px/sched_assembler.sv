@@ -25,12 +25,12 @@ module sched_assembler (
     output logic         out_lost
 );
 
-    // rows waiting for their data
+    // Rows waiting for their data. Whether one waits is a register, worked
+    // out from the push and the end of a row.
     logic       rows [8];
     logic [3:0] row_wr, row_rd;
-    logic       row_avail, row_odd;
+    logic       row_avail, row_odd, row_end;
     assign row_room = (row_wr - row_rd) != 4'd8;
-    assign row_avail = row_wr != row_rd;
     assign row_odd = rows[row_rd[2:0]];
 
     always_ff @(posedge clk) begin
@@ -48,7 +48,7 @@ module sched_assembler (
     // Rows issued before a cut lost their data with the response FIFOs.
     // They are handed on as zeros, so the registration still gets every
     // row that it was promised.
-    logic       lost;
+    logic       lost, lost_last;
     logic [3:0] lost_end;
 
     assign out_valid = row_avail && (lost || in_valid[source]);
@@ -65,11 +65,14 @@ module sched_assembler (
     assign out_lost = lost;
     assign move = out_valid && out_ready;
     assign taken = (move && !lost) ? 8'd1 << source : 8'd0;
+    assign row_end = move && left == 7'd0 && chunk == 3'd5;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             row_wr <= '0;
             row_rd <= '0;
+            row_avail <= 1'b0;
+            lost_last <= 1'b0;
             chunk <= '0;
             source <= '0;
             source_hot <= 8'd1;
@@ -79,12 +82,16 @@ module sched_assembler (
         end else begin
             if (row_push)
                 row_wr <= row_wr + 1'b1;
+            row_avail <= row_wr + 4'(row_push) != row_rd + 4'(row_end);
+
+            // whether the next row read is the last one lost
+            lost_last <= row_rd + 4'(row_end) + 1'b1 == (cut ? row_wr + 4'(row_push) : lost_end);
 
             // mark the rows issued so far as lost
             if (cut) begin
                 lost <= row_wr != row_rd || row_push;
                 lost_end <= row_wr + 4'(row_push);
-            end else if (lost && move && left == 7'd0 && chunk == 3'd5 && row_rd + 1'b1 == lost_end) begin
+            end else if (lost && row_end && lost_last) begin
                 lost <= 1'b0;
             end
             if (move) begin
