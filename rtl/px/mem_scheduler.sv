@@ -195,6 +195,16 @@ module mem_scheduler #(
     logic [16:0] geo_pitch, geo_ring, ring_last;
     logic [15:0] geo_block, geo_align, block_last;
 
+    // The state machine runs from a copy of the hold of its own, kept
+    // inverted so that synthesis does not merge it with the port's.
+    logic running;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            running <= 1'b1;
+        else
+            running <= !mem_hold_next;
+    end
+
     // ring and block position of the line
     logic [16:0] slot, skip_left;
     logic        skip_done;
@@ -237,7 +247,7 @@ module mem_scheduler #(
         block_target <= block_now;
         switch_due <= line_start || !(before_align ? same_before : same_block);
     end
-    assign offsets_apply = state == S_OFFSET && !mem_hold && switch_due;
+    assign offsets_apply = state == S_OFFSET && running && switch_due;
 
     sched_offsets offsets (
         .clk           (clk),
@@ -620,7 +630,7 @@ module mem_scheduler #(
     // that load the slot leave time for.
     logic [16:0] slot_next;
     logic        slot_step, map_skip;
-    assign slot_step = map_skip || (state == S_ADVANCE && !mem_hold);
+    assign slot_step = map_skip || (state == S_ADVANCE && running);
 
     always_ff @(posedge clk) begin
         if (slot_step)
@@ -748,7 +758,7 @@ module mem_scheduler #(
                 op_pending <= aux_targets;
             end
 
-            if (!mem_hold) case (state)
+            if (running) case (state)
                 S_IDLE: begin
                     op_started <= 1'b0;
                     if (head_valid) begin
@@ -1085,7 +1095,7 @@ module mem_scheduler #(
 
     // Map accesses leave through registers, a clock late, because the map's
     // block RAMs sit apart. No read follows a write within that clock.
-    assign map_skip = state == S_SKIP && !skip_done && !mem_hold;
+    assign map_skip = state == S_SKIP && !skip_done && running;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -1109,13 +1119,13 @@ module mem_scheduler #(
     end
 
     // hand the line on
-    assign head_drop = state == S_DROP && !mem_hold;
+    assign head_drop = state == S_DROP && running;
     assign head_release = release_go;
     assign head_parity = slot[0];
     assign head_slot = slot;
 
     // strip plan of the line in hand
-    assign strip_start = state == S_STRIP && !strip_started && !mem_hold;
+    assign strip_start = state == S_STRIP && !strip_started && running;
     assign strip_row = desc_row;
     assign strip_first = line_start;
     assign strip_mirrored = desc_mirrored;
@@ -1140,7 +1150,7 @@ module mem_scheduler #(
     assign event_dropped = head_drop;
     assign event_failed = head_release && !(line_good && !line_invalid);
     assign event_missing = map_skip;
-    assign event_swath = state == S_CLASSIFY && !mem_hold && opens;
+    assign event_swath = state == S_CLASSIFY && running && opens;
     assign event_read = read_start_test || read_start_early;
     assign event_write = head_release;
 
@@ -1179,6 +1189,10 @@ module mem_scheduler #(
         end else begin
             if (event_swath)
                 swath_count <= swath_count + 1'b1;
+            if (running == mem_hold) begin
+                $error("the scheduler's running flag differs from the hold");
+                flagged <= 1'b1;
+            end
             if ((read_go_test || read_go_early || release_go) && mem_hold) begin
                 $error("a command was decided for a clock of the hold");
                 flagged <= 1'b1;

@@ -444,9 +444,31 @@ module record_log #(
             wq_space <= restart || wq_room - 3'(wr_issue) + 3'(wr_valid && wr_ready) != 3'd0;
     end
     assign staging_raddr = {wr_record, wr_beat};
-    assign wr_valid = !hold && wq_wr != wq_rd;
     assign wr_data = wq_word[wq_rd[1:0]];
-    assign {wr_last, wr_device} = wq_meta[wq_rd[1:0]];
+
+    // The head of the queue, whether it is there, its device and its last
+    // flag, is kept in registers worked out from the next clock's pointers,
+    // with the word being written passed straight on.
+    logic       wq_head;
+    logic [2:0] wq_head_meta;
+    logic [2:0] wq_rd_next;
+    assign wq_rd_next = wq_rd + 3'(wr_valid && wr_ready);
+    assign wr_valid = !hold && wq_head;
+    assign {wr_last, wr_device} = wq_head_meta;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            wq_head <= 1'b0;
+        else
+            wq_head <= !restart && wq_wr + 3'(s2) != wq_rd_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (s2 && wq_wr[1:0] == wq_rd_next[1:0])
+            wq_head_meta <= {s2_last, s2_device};
+        else
+            wq_head_meta <= wq_meta[wq_rd_next[1:0]];
+    end
 
     always_ff @(posedge clk) begin
         s1_last <= wr_left == 5'd1 && wr_beat == 3'd7;
@@ -963,6 +985,8 @@ module record_log #(
             $error("log queue room differs from its register");
         else if (!rst && in_take && wr_issue && {log_next[9:0], in_beat} == staging_raddr)
             $error("a staged record was read where it was written");
+        else if (!rst && (wq_head != (wq_wr != wq_rd) || (wq_head && wq_head_meta != wq_meta[wq_rd[1:0]])))
+            $error("log write queue head differs from the queue");
 `endif
 
 endmodule

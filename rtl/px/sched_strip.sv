@@ -146,7 +146,17 @@ module sched_strip (
         return dir_up ? d[16] : d != 17'd0 && (!d[16] || d[15:0] == 16'd0);
     endfunction
 
-    assign line_ready = pstate == P_IDLE && !line_start;
+    // The start is taken a clock late, from a register, and the line's
+    // fields wait in the scheduler's registers until the plan is ready.
+    logic start_seen;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            start_seen <= 1'b0;
+        else
+            start_seen <= line_start;
+    end
+
+    assign line_ready = pstate == P_IDLE && !start_seen;
 
 
     // group and capture of the planned line, queued at its release
@@ -688,7 +698,29 @@ module sched_strip (
         end
     end
 
-    assign wr_valid = wq_wr != wq_rd;
+    // The head of the write-back queue, whether it is there, its device and
+    // its last flag, is kept in registers worked out from the next clock's
+    // pointers, with the word being written passed straight on.
+    logic       wq_head;
+    logic [2:0] wq_head_meta;
+    logic [2:0] wq_rd_next;
+    assign wq_rd_next = wq_rd + 3'(wr_valid && wr_ready);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            wq_head <= 1'b0;
+        else
+            wq_head <= !cut && wq_wr + 3'(p3_w) != wq_rd_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (p3_w && wq_wr[1:0] == wq_rd_next[1:0])
+            wq_head_meta <= {p3_wmeta_last, p3_wmeta_device};
+        else
+            wq_head_meta <= wq_meta[wq_rd_next[1:0]];
+    end
+
+    assign wr_valid = wq_head;
 
     // Whether each queue has room is registered, worked out from the room,
     // the grant and the pop of the clock before.
@@ -708,9 +740,11 @@ module sched_strip (
             $error("strip queue room differs from its register");
         else if (!rst && ram_we && (p1_g || p1_w) && ram_waddr == ram_raddr)
             $error("a strip word was read where it was written");
+        else if (!rst && (wq_head != (wq_wr != wq_rd) || (wq_head && wq_head_meta != wq_meta[wq_rd[1:0]])))
+            $error("strip write queue head differs from the queue");
 `endif
     assign wr_data = wq_data[wq_rd[1:0]];
-    assign {wr_last, wr_device} = wq_meta[wq_rd[1:0]];
+    assign {wr_last, wr_device} = wq_head_meta;
 
     // ------------------------------------------------------------------
     // Slot and queue state
@@ -807,7 +841,7 @@ module sched_strip (
             // plan the reads of the line in hand
             case (pstate)
                 P_IDLE: begin
-                    if (line_start) begin
+                    if (start_seen) begin
                         row <= line_row;
                         plan_write <= line_write;
                         plan_good <= line_good;

@@ -57,8 +57,24 @@ module sched_write_path (
     // clock after the last beat of each write.
     logic [5:0] order_wr [8];
     logic [5:0] order_rd [8];
-    logic [7:0] push, pop, ring_head, other_head, settled;
+    logic [7:0] push, pop, ring_head, other_head, settled, push_targets;
+    logic       push_any, push_aux;
     logic       order_clear;
+
+    // Each command's marks are queued a clock after it is issued. Its data
+    // cannot move before the mark has reached the head, and the marks keep
+    // the order of the commands.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            push_any <= 1'b0;
+        else
+            push_any <= issue;
+    end
+
+    always_ff @(posedge clk) begin
+        push_targets <= issue_targets;
+        push_aux <= issue_aux;
+    end
 
     for (genvar k = 0; k < 8; k++) begin : g_order
         logic marks [32];
@@ -68,7 +84,7 @@ module sched_write_path (
 
         always_ff @(posedge clk) begin
             if (push[k])
-                marks[order_wr[k][4:0]] <= issue_aux;
+                marks[order_wr[k][4:0]] <= push_aux;
         end
 
         always_ff @(posedge clk or posedge rst) begin
@@ -115,7 +131,7 @@ module sched_write_path (
             assign other_here[k] = high_valid && high_device == 2'(k - 4) && other_head[k] && open_here[k];
             assign pop[k] = (ring_here[k] && stream_chunk_last) || (other_here[k] && high_last);
         end
-        assign push[k] = issue && issue_targets[k];
+        assign push[k] = push_any && push_targets[k];
         assign mem_wr_valid[k] = ring_here[k] || other_here[k];
         assign mem_wr_data[32*k +: 32] = !other_head[k] ? stream_data : k < 4 ? low_data : high_data;
     end
