@@ -220,12 +220,33 @@ module line_banks #(
     logic                     stage0;
     logic [BW-1:0]            stage0_buf;
 
+    // Each word is written a clock after it is taken, from registers, so
+    // the block RAMs' enables do not wait for the link's valid. A line is
+    // handed on only after its last word, and read many clocks later.
+    logic          store;
+    logic [BW-1:0] store_buf;
+    logic [8:0]    store_addr;
+    logic [31:0]   store_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            store <= 1'b0;
+        else
+            store <= word_write;
+    end
+
+    always_ff @(posedge clk) begin
+        store_buf <= word_first ? fill_next : fill_buf;
+        store_addr <= word_addr;
+        store_word <= pixel_data[31:0];
+    end
+
     for (genvar b = 0; b < BUFFERS; b++) begin : g_bank
         (* no_rw_check *) logic [31:0] mem [512];
         logic [31:0] q, q_out;
         always_ff @(posedge clk) begin
-            if (word_write && (word_first ? fill_next : fill_buf) == BW'(b))
-                mem[word_addr] <= pixel_data[31:0];
+            if (store && store_buf == BW'(b))
+                mem[store_addr] <= store_word;
             if (read_issue)
                 q <= mem[read_addr];
             q_out <= stage0 && stage0_buf == BW'(b) ? q : '0;
@@ -363,8 +384,7 @@ module line_banks #(
     always @(posedge clk or posedge rst)
         if (!rst && head_move && !head_ready)
             $error("a line bank head was moved that was not valid");
-        else if (!rst && read_issue && word_write && (word_first ? fill_next : fill_buf) == read_buf
-                 && word_addr == read_addr)
+        else if (!rst && read_issue && store && store_buf == read_buf && store_addr == read_addr)
             $error("a line buffer was read where it was written");
 `endif
 
