@@ -501,20 +501,16 @@ module px_memory #(
 
     // Count the released lines not yet streamed. A cut drops their write
     // commands, so their write data must not reach the restarted FIFOs.
-    // Whether any line is to be skipped is kept in a register of its own,
-    // worked out so that the stream's handshake comes last.
-    logic [3:0] unstreamed, skip_lines, skip_next;
+    // Whether any line is to be skipped is kept in a register of its own.
+    // Each count is worked out both ways, with a line streamed and without,
+    // so that the stream's handshake only chooses between them.
+    logic [3:0] unstreamed, skip_lines, unstreamed_kept, unstreamed_less, skip_kept, skip_less;
     logic       line_streamed, skipping;
     assign line_streamed = stream_valid && stream_ready && stream_last;
-
-    always_comb begin
-        if (mem_cut)
-            skip_next = unstreamed - 4'(line_streamed);
-        else if (line_streamed && skipping)
-            skip_next = skip_lines - 1'b1;
-        else
-            skip_next = skip_lines;
-    end
+    assign unstreamed_kept = unstreamed + 4'(head_release_seen);
+    assign unstreamed_less = unstreamed_kept - 1'b1;
+    assign skip_kept = mem_cut ? unstreamed : skip_lines;
+    assign skip_less = mem_cut ? unstreamed - 1'b1 : skipping ? skip_lines - 1'b1 : skip_lines;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -522,9 +518,8 @@ module px_memory #(
             skip_lines <= '0;
             skipping <= 1'b0;
         end else begin
-            unstreamed <= unstreamed + 4'(head_release_seen) - 4'(line_streamed);
-            skip_lines <= skip_next;
-            // the same as skip_next != 0, with the stream's handshake last
+            unstreamed <= line_streamed ? unstreamed_less : unstreamed_kept;
+            skip_lines <= line_streamed ? skip_less : skip_kept;
             if (mem_cut)
                 skipping <= line_streamed ? unstreamed != 4'd1 : unstreamed != 4'd0;
             else

@@ -42,6 +42,7 @@ module sched_assembler (
     // bottom device of the row's parity on buses 4 and 5. The source of the
     // next chunk is prepared in a register.
     logic [2:0] chunk, source;
+    logic [7:0] source_hot;
     logic [6:0] left;
     logic       move;
 
@@ -51,11 +52,10 @@ module sched_assembler (
     logic       lost, lost_last;
     logic [3:0] lost_end;
 
-    assign out_valid = row_avail && (lost || in_valid[source]);
+    assign out_valid = row_avail && (lost || (in_valid & source_hot) != 8'd0);
     // Select the chunk by AND-OR with a one-hot copy of the source, which
     // maps to fewer LUTs than an 8:1 multiplexer, and gives zeros while
     // lost rows are handed on.
-    logic [7:0] source_hot;
     always_comb begin
         out_data = '0;
         for (int k = 0; k < 8; k++)
