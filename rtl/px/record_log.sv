@@ -577,7 +577,9 @@ module record_log #(
             req_first[req_wr[1:0]] <= hold_first[9:0];
             req_count[req_wr[1:0]] <= hold_count;
         end
-        if (wstate == W_ISSUE && cmd_ready && !restart) begin
+        // The run's entries are written while it waits in the issue state,
+        // into the next free places, which only its take moves on.
+        if (wstate == W_ISSUE) begin
             wrun_count[w_device][wrun_slot] <= run_count;
             wdata_first[wdata_wr[2:0]] <= run_first;
             wdata_count[wdata_wr[2:0]] <= run_count;

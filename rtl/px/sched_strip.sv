@@ -215,9 +215,10 @@ module sched_strip (
         assign job_waiting[q] = {1'b0, offset} < waiting_count;
     end
 
-    // The blocks are registered. A write-back job is made at least two
-    // clocks before a new swath can ask for a slot, so they are never late.
-    logic [3:0] write_waiting;
+    // The jobs waiting and the blocks are registered. A write-back job is
+    // made at least four clocks before a new swath can ask for a slot, so
+    // they are never late.
+    logic [3:0] write_waiting, waiting_seen;
     always_comb begin
         write_waiting = '0;
         for (int q = 0; q < 4; q++)
@@ -240,11 +241,14 @@ module sched_strip (
     end
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            waiting_seen <= '0;
             read_blocked <= '0;
-        else
+        end else begin
+            waiting_seen <= write_waiting;
             for (int j = 0; j < 4; j++)
-                read_blocked[j] <= (write_waiting & same_batch_as[j]) != 4'd0;
+                read_blocked[j] <= (waiting_seen & same_batch_as[j]) != 4'd0;
+        end
     end
 
     assign read_wanted = busy & ~read_issued & ~read_blocked;
