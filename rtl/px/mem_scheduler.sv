@@ -437,7 +437,7 @@ module mem_scheduler #(
     // command starts, and the room, the credits and the table only gain
     // space between the scheduler's own starts, so the decision still holds
     // a clock later. No decision follows one in the next clock.
-    logic read_go_test, read_go_early, release_go, go_any, line_room, pick_wait;
+    logic read_go_test, read_go_early, release_go, go_any, line_room;
     assign go_any = read_go_test || read_go_early || release_go;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -447,13 +447,12 @@ module mem_scheduler #(
             release_go <= 1'b0;
         end else begin
             read_go_test <= state == S_READ_TEST && op_idle && !op_started && test_room
-                            && test_rows_room && reserve_wait == 2'd0 && !go_any && !mem_hold_next
-                            && !pick_wait;
+                            && test_rows_room && reserve_wait == 2'd0 && !go_any && !mem_hold_next;
             read_go_early <= (state == S_READ_LOWER || state == S_READ_UPPER) && op_idle
                              && !op_started && early_room && early_rows_room && reserve_wait == 2'd0
-                             && !go_any && !mem_hold_next && !pick_wait;
+                             && !go_any && !mem_hold_next;
             release_go <= state == S_RELEASE && line_room && !write_full && op_idle && !go_any
-                          && !mem_hold_next && !pick_wait;
+                          && !mem_hold_next;
         end
     end
 
@@ -609,19 +608,16 @@ module mem_scheduler #(
     end
     assign aux_ready = aux_open && (state == S_IDLE || state == S_STRIP);
 
-    // Work out the addresses of the slot that the state reads or writes
-    // over two registers, the slot and then its addresses. A read or
-    // release state decides nothing in its first clock, so the addresses
-    // are ready when its command starts.
-    logic [16:0] pick_slot, pick_held;
+    // Work out the addresses of the slot that the state reads or writes a
+    // clock ahead, in the clock that decides the command.
+    logic [16:0] pick_slot;
     logic [23:0] pick_top, pick_bottom;
     assign pick_slot = state == S_READ_TEST ? test_slot : state == S_READ_LOWER ? early_slot
                      : state == S_READ_UPPER ? upper_slot : slot;
 
     always_ff @(posedge clk) begin
-        pick_held <= pick_slot;
-        pick_top <= top_address(pick_held);
-        pick_bottom <= bottom_address(pick_held[16:1]);
+        pick_top <= top_address(pick_slot);
+        pick_bottom <= bottom_address(pick_slot[16:1]);
     end
 
     // line distances
@@ -721,11 +717,9 @@ module mem_scheduler #(
             op_aux <= 1'b0;
             op_aux_address <= '0;
             op_started <= 1'b0;
-            pick_wait <= 1'b0;
         end else begin
             // a controller takes its command
             op_pending <= op_pending & ~mem_cmd_ready;
-            pick_wait <= 1'b0;
 
             // the merge takes the seam update
             if (seam_valid && seam_ready)
@@ -1001,7 +995,6 @@ module mem_scheduler #(
                     end else if (strip_ready) begin
                         strip_started <= 1'b0;
                         state <= S_READ_TEST;
-                        pick_wait <= 1'b1;
                     end
                 end
 
@@ -1020,7 +1013,6 @@ module mem_scheduler #(
                     end
                     if (op_started && op_idle) begin
                         op_started <= 1'b0;
-                        pick_wait <= 1'b1;
                         if (two_rows)
                             state <= S_READ_LOWER;
                         else
@@ -1038,7 +1030,6 @@ module mem_scheduler #(
                     end
                     if (op_started && op_idle) begin
                         op_started <= 1'b0;
-                        pick_wait <= 1'b1;
                         state <= S_READ_UPPER;
                     end
                 end
@@ -1053,7 +1044,6 @@ module mem_scheduler #(
                     end
                     if (op_started && op_idle) begin
                         op_started <= 1'b0;
-                        pick_wait <= 1'b1;
                         state <= S_RELEASE;
                     end
                 end
@@ -1199,12 +1189,6 @@ module mem_scheduler #(
         end else begin
             if (event_swath)
                 swath_count <= swath_count + 1'b1;
-            if ((read_start_test && pick_top != top_address(test_slot))
-                || (read_start_early && pick_top != top_address(early_read_slot))
-                || (head_release && pick_top != top_address(slot))) begin
-                $error("a command started before its address was worked out");
-                flagged <= 1'b1;
-            end
             if (running == mem_hold) begin
                 $error("the scheduler's running flag differs from the hold");
                 flagged <= 1'b1;

@@ -156,18 +156,7 @@ module record_log #(
     // ------------------------------------------------------------------
 
     // The log numbers its records itself: beat 0 is written with the
-    // record's place in the log, so a dropped record leaves no gap. The
-    // register window sees the next number through a copy, a clock late,
-    // so the number's own register stays beside the logic that uses it.
-    logic [31:0] next_number;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            log_next <= '0;
-        else
-            log_next <= next_number;
-    end
-
+    // record's place in the log, so a dropped record leaves no gap.
     // A staged record is read only while the staging is not full, so it
     // is never written in the clock that reads it. The read buffer is
     // written again for a record being delivered only when a cut reads
@@ -189,10 +178,10 @@ module record_log #(
             free_spare <= 1'b1;
             log_full <= 1'b0;
         end else begin
-            staging_free <= STAGING - (next_number[10:0] - readable[10:0]);
+            staging_free <= STAGING - (log_next[10:0] - readable[10:0]);
             free_any <= staging_free > 11'd2;
             free_spare <= staging_free > SWATH_RESERVE + 11'd2;
-            log_full <= next_number[20:0] - log_start[20:0] >= 21'(CAPACITY);
+            log_full <= log_next[20:0] - log_start[20:0] >= 21'(CAPACITY);
         end
     end
 
@@ -208,7 +197,7 @@ module record_log #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            next_number <= '0;
+            log_next <= '0;
             in_beat <= '0;
             in_keep <= 1'b0;
             overflow <= 1'b0;
@@ -222,14 +211,14 @@ module record_log #(
                         overflow <= 1'b1;
                 end
                 if (rec_last && (type_beat ? keep_now : in_keep))
-                    next_number <= next_number + 1'b1;
+                    log_next <= log_next + 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (in_take)
-            staging[{next_number[9:0], in_beat}] <= in_beat == 3'd0 ? next_number : rec_data;
+            staging[{log_next[9:0], in_beat}] <= in_beat == 3'd0 ? log_next : rec_data;
         staging_q <= staging[staging_raddr];
         staging_q_out <= staging_q;
     end
@@ -267,7 +256,7 @@ module record_log #(
     // registered differences, a clock later still. Both only delay writes,
     // and a batch planned on a late judgement is planned from a snapshot.
     number_t pending_seen, free_seen;
-    assign pending = number_t'(next_number) - issued;
+    assign pending = number_t'(log_next) - issued;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -700,11 +689,11 @@ module record_log #(
                 // The batch ends at the first of 64 on, the records taken in
                 // and the first entry not yet free, compared from a snapshot.
                 W_PLAN: begin
-                    plan_next <= number_t'(next_number);
+                    plan_next <= number_t'(log_next);
                     plan_free <= free_end;
-                    free_first <= $signed(free_end - number_t'(next_number)) < 0;
+                    free_first <= $signed(free_end - number_t'(log_next)) < 0;
                     free_short <= $signed(free_end - issued) < $signed(NB'(BATCH));
-                    next_short <= $signed(number_t'(next_number) - issued) < $signed(NB'(BATCH));
+                    next_short <= $signed(number_t'(log_next) - issued) < $signed(NB'(BATCH));
                     wstate <= W_CHOOSE;
                 end
 
@@ -996,7 +985,7 @@ module record_log #(
             $error("a read request was taken in the clock of a cut");
         else if (!rst && (wq_space != (wq_room != 3'd0) || oq_space != (oq_room != 3'd0)))
             $error("log queue room differs from its register");
-        else if (!rst && in_take && wr_issue && {next_number[9:0], in_beat} == staging_raddr)
+        else if (!rst && in_take && wr_issue && {log_next[9:0], in_beat} == staging_raddr)
             $error("a staged record was read where it was written");
         else if (!rst && (wq_head != (wq_wr != wq_rd) || (wq_head && wq_head_meta != wq_meta[wq_rd[1:0]])))
             $error("log write queue head differs from the queue");

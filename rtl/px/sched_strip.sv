@@ -471,7 +471,7 @@ module sched_strip (
 
     logic        g_space, w_space;
     assign g_grant = g_req && (!w_req || rd_turn);
-    assign w_grant = w_req && (!g_req || !rd_turn);
+    assign w_grant = w_req && !g_grant;
     assign read_addr = g_grant ? g_addr : w_addr;
 
     // The read address is registered, because the grant decides it late,
