@@ -21,7 +21,226 @@ The logic of each part was counted with a synthesis that keeps the hierarchy:
 yosys -p "read_slang --keep-hierarchy <unit sources> --top px_memory; synth_ecp5 -noflatten -top px_memory; stat"
 ```
 
-## Logic of this round (0b9e58f to 9a8dfe7)
+## Round for the full device (5c214ea to 492f95e)
+
+The full device gives back about a third of what a unit reaches alone, so
+this round aimed the unit at 147 MHz out of context on seeds 1 to 3, with no
+growth of its logic. At 5c214ea, after the record log's own rework, it
+reached 98.83, 100.39 and 100.78 MHz. Each worst path was one decision taken
+and used in the same clock, with most of the delay in the nets that carried
+it across the unit.
+
+```
+5c214ea seed 2: scheduler state through read_start_early and the early row push into op_pending (mem_cmd_valid), 9.96 ns
+5c214ea seed 1: completion table oldest through the owed test (16:1 entry parity, eight compares) into walk_entry, 10.12 ns, 7.95 ns routing
+```
+
+### Causes and fixes
+
+Decisions taken a clock early. The reads and the line release were decided
+from the credits, the row room and the hold in the clock in which they
+loaded the command registers, the credit changes and the row queue. They are
+now registered a clock ahead (`read_go_test`, `read_go_early`, `release_go`)
+against the hold of the next clock, which the completion table works out
+from its own registers (`walking_next`), and the scheduler's hold is itself
+a register. In those states no other command starts, and the credits, the
+row room and the completion table only gain room between the scheduler's own
+starts, so a decision still holds a clock later. The same was done for the
+completion table's owed test (two registers), the swath classification and
+the switch compare (a state earlier), the line banks' head valid, pairing
+room, next free buffer and output queue room, the strip's and the log's
+response pick (both outcomes worked out before the take), their queue rooms
+and write queue heads, the strip's write-back start, capture flags and read
+address, the log's request take (the cut is announced a clock ahead), split
+flags, first arrivals, pending and free differences and the room to the end
+of the log, the offsets' entry check and compares, and the counter answer.
+Where a registered flag replaces a count or a compare (the hold and its
+inverted copy, the skip flags, the next slot, the queue rooms and heads), a
+testbench assertion checks that the two agree, and each was seen to fire on
+a planted fault, except those listed under Not checked. The other early
+decisions (pairing room, next free buffer, output queue room, capture flags,
+write-back start, pending and free differences) are covered by the unit
+cases alone.
+
+Fanout. The cut cleared 370 credit flip-flops through a LUT, with 4.05 ns on
+one net (1ccdda8, seed 2). The credits and the write order pointers now
+clear from registers of their own a clock after the cut, while the map
+repair still holds the scheduler. The line is pushed into the descriptor
+queue a clock after its release, so the release no longer drives the 90 LUT
+RAM cells of that queue. The line buffers' word was chosen by an 8:1
+selection whose select net took 4.69 ns (run 10, seed 2). Each unread bank
+now zeroes its output register and the word is the OR of the eight. The
+write path decodes each controller's moves from its own flags, the end of
+each controller's chunk travels with the beat, and the write order marks are
+queued a clock after their command.
+
+Collision logic. Yosys guards a block RAM whose read and write share a clock
+with address compares and bypass registers unless the memory is marked
+`no_rw_check`. For the line buffers that was 203 LUT4 and 89 flip-flops, and
+its address compare was the worst path of one run (7.77 ns). The line
+buffers, the strip RAM, the log's staging and its read buffer never use a
+word read in the clock that writes it, and are now marked. Assertions for
+the first three fire on a planted fault. The read buffer has none, because a
+cut reads records again into the buffer that is delivering them, with the
+same words.
+
+Latencies that changed, none of them stated in the interface or the
+specification: a counter read is answered a clock later (4 to 23 clocks
+after the request), the strip takes the plan of a line a clock later, a
+correlator result is stored a clock later, the offsets wait two clocks more
+for each entry, and each read, release and line descriptor leaves a clock
+later. The unit tests and the top-level CI set check the ports as before.
+
+### Runs
+
+All runs at 147 MHz, static placer, router2, seeds side by side, with
+`--detailed-timing-report`, whose endpoint list showed how many paths lay
+beyond 6.80 ns besides the worst. A run on a working tree is named after
+the commit that took its changes.
+
+| Run | Tree | Seed 1 | Seed 2 | Seed 3 | Worst path named by the report | Fix that followed |
+|---|---|---|---|---|---|---|
+| base | 5c214ea | 98.83 | 100.39 | 100.78 | seed 1: completion table entry through the owed test into the walk (10.12 ns); seeds 2, 3: scheduler state or map repair through the read start and the early row push into the command valid and tag (9.92 to 9.96 ns) | reads and release decided a clock ahead, owed test registered, log count step without the restart |
+| 1 | b497142, part | 109.46 | 94.75 | 112.80 | seed 1: log cut into its count step; seed 2: cut through the hold into the release (4.78 ns on the release net) and a write order pointer; seed 3: strip write queue into the write-back end | hold worked out a clock ahead, line pushed a clock after its release, write-back end a clock late |
+| 2 | b497142, part | 99.41 | 98.31 | 102.77 | seeds 1, 3: swath start decision into the offsets' result flags (10.06 ns); seed 2: line banks' head pointer through the head valid into the scheduler's descriptor enables | classification in the step state, head valid registered |
+| 3 | b497142 | 113.44 | 115.70 | 113.79 | seed 1: pairing pointer through the descriptor ready into the pairing; seed 2: block of the line into the switch decision; seed 3: stream stage through the ring handshake into a write order pointer | pairing room registered, switch compare over two states, stream stage output register |
+| 4 | 1ccdda8, part | 120.73 | 120.48 | 116.46 | strip group grant into the group queue; strip's batch-behind test; log cut into the request take | strip queue rooms registered, behind test a state early, request take with the cut announced |
+| 5 | 1ccdda8, part | 110.11 | 111.86 | 124.52 | slot through the next-slot compare into the map write slot; strip write queue into the write path; line banks' read buffer through the mirror into the read address | next slot a register, ring-back over two states, mirror registered, response picks a clock ahead |
+| 6 | 1ccdda8, part | 133.48 | 123.93 | 115.75 | write order pointers; link reset hold through the descriptor take (2.41 ns fanout) | moves decoded per controller, descriptor take in one LUT |
+| 7 | 1ccdda8, part | 122.37 | 118.98 | 125.87 | log run split compare in the issue state; line banks' head through the head valid into the move | split flags set in the split state |
+| 8 | 1ccdda8 | 125.82 | 127.11 | 121.83 | seed 1: table's newest through the repair's end into the read decision; seed 2: cut into the credit clears (4.05 ns on one net); seed 3: next buffer through the pixel ready into the fill | repair end from its tail count, credit and order clears from own registers, next free buffer registered, head moved without its valid test |
+| 9 | 5748f93 | 138.48 | 133.39 | 125.94 | strip write-back start; log request take into the arrival adders | write-back start a clock ahead, first arrivals precomputed, correlator results registered |
+| 10 | cf06772, part | 129.42 | 128.73 | 128.47 | seed 1: stream stage output register enables (2.02 ns net); seed 2: line buffer select (4.69 ns on the select net); seed 3: strip capture into the response pick | unread banks zeroed, capture flags registered, both picks worked out |
+| 11 | cf06772, part | 128.68 | 126.04 | 133.07 | seed 1: line buffer read address into Yosys' collision compare | `no_rw_check` on four memories |
+| 12 | cf06772 | 129.63 | 125.08 | 123.30 | seed 2: strip grant into the strip RAM's read address; seed 3: completion walk into the owed test | read address registered, owed test over two registers |
+| 13 | 0b1c134, part | 129.33 | 129.10 | 132.35 | completion owed test (all seeds) | log's distance from the acknowledged end registered |
+| 14 | 0b1c134, part | 117.99 | 131.54 | 137.61 | seed 1: stream handshake into the enables of the stage's output register | back to the two-slot stage, counter answer a clock late |
+| 15 | 0b1c134, part | 129.58 | 127.19 | 120.64 | seed 3: offsets' block compares into their state | entry check and compares in states of their own |
+| 16 | 0b1c134 | 130.79 | 133.28 | 124.72 | log read command issue; log pending compares | pending and free differences registered, room to the end in a state |
+| 17 | 2489375 | 129.87 | 128.90 | 127.02 | strip read block; stream stage; assembler lost flag | assembler flags from next-clock pointers |
+| 18 | df96ed6, part | 122.49 | 126.47 | 135.17 | stream handshake into the skip count | skip flag with the handshake last |
+| 19 | df96ed6 | 129.99 | 130.46 | 128.37 | seed 1: hold into the strip's line plan; seed 3: strip command into the write order marks | line plan and marks a clock late |
+| 20 | 4a4b4af, part | 124.72 | 147.69 | 130.23 | seed 1: strip write queue head into the write path's pop | write queue heads in registers |
+| 21 | 4a4b4af, part | 126.63 | 132.31 | 121.36 | seed 3: hold (3.18 ns net) into the seam registers | state machine on an inverted copy of the hold |
+| 22 | 4a4b4af | 133.40 | 126.18 | 137.48 | seed 2: link valid into the line buffers' write enables | buffer words written a clock late |
+| 23 | fdc5bda | 130.06 | 133.56 | 134.21 | stream stage handshake; strip plan; strip write queue head into a write order pointer | one-hot word select, tried |
+| 24 | fdc5bda with the one-hot select | 125.57 | 99.11 | 134.59 | seed 2: assembler source through the input valid into the move (2.43 and 1.84 ns nets) | select taken back, assembler valid from the one-hot source |
+| 25 | 00634af, part | 137.40 | 127.03 | 114.38 | seed 3: stream handshake into the unstreamed and skip counts | counts worked out both ways |
+| 26 | 00634af | 141.62 | 134.37 | 130.26 | seed 2: strip's waiting jobs into the read block; seed 3: log request take | waiting jobs registered, log run entries written while waiting |
+| 27 | def0dfd (492f95e) | 135.89 | 135.35 | 135.85 | seed 1: stream stage slot through the ring handshake into its own pop (7.36 ns); seed 2: the log's next number, 2.9 ns away, into the pending difference (7.39 ns); seed 3: scheduler state through the slot selection into the address adder (7.36 ns) | next number copied for the register window, addresses over two registers |
+| 28 | e6f4c8d, part | 128.42 | 131.22 | 138.60 | seed 1: strip group grant into the write-back counters | write-back grant without the group grant |
+| 29 | e6f4c8d | 134.08 | 133.12 | 135.32 | seed 1: stream stage slot into the strip's capture flags; seed 2: cut into the strip's write-back state; seed 3: strip job slots into the waiting jobs | taken back in 492f95e |
+
+The last step, e6f4c8d, reached 127.00, 130.38 and 140.71 MHz on seeds 4 to
+6, against 129.05, 143.66 and 139.96 MHz for def0dfd, so none of the paths
+it shortened was the limit, and 492f95e takes it back. The figures of this
+round are those of def0dfd, whose logic 492f95e has.
+
+```
+def0dfd seed 1: ERROR: Max frequency for clock 'clk': 135.89 MHz (FAIL at 147.00 MHz)
+def0dfd seed 2: ERROR: Max frequency for clock 'clk': 135.35 MHz (FAIL at 147.00 MHz)
+def0dfd seed 3: ERROR: Max frequency for clock 'clk': 135.85 MHz (FAIL at 147.00 MHz)
+def0dfd seed 4: ERROR: Max frequency for clock 'clk': 129.05 MHz (FAIL at 147.00 MHz)
+def0dfd seed 5: ERROR: Max frequency for clock 'clk': 143.66 MHz (FAIL at 147.00 MHz)
+def0dfd seed 6: ERROR: Max frequency for clock 'clk': 139.96 MHz (FAIL at 147.00 MHz)
+Info:               DP16KD:      37/    208    17%
+Info:         TRELLIS_COMB:   11360/  83640    13%
+```
+
+### Logic
+
+Flat synthesis of `px_memory` (`synth_ecp5`, the `ooc-sched` command) and
+the placed logic cells of seed 1:
+
+| Cell | 5c214ea | 492f95e |
+|---|---|---|
+| LUT4 | 7,605 | 6,928 |
+| CCU2C | 1,172 | 1,202 |
+| LUT sites (LUT4 + 2 x CCU2C) | 9,949 | 9,332 |
+| DPR16X4 | 215 | 213 |
+| FF | 5,321 | 5,527 |
+| DP16KD | 37 | 37 |
+| TRELLIS_COMB, placed | 11,985 | 11,360 |
+
+With the hierarchy kept (the command of the logic-cut round), in LUT sites:
+
+| Part (LUT4 + 2 x CCU2C) | 5c214ea | 492f95e |
+|---|---|---|
+| Scheduler with divider and offsets in effect | 2,638 | 2,468 |
+| Completion table | 374 | 270 |
+| Row assemblers, two | 562 | 664 |
+| Glue of px_memory with the stream stage | 231 | 240 |
+| Overlap strip unit | 2,167 | 1,998 |
+| Register window | 914 | 884 |
+| Write order queues and write data | 606 | 569 |
+| Total, budget 6,500 | 7,492 | 7,093 |
+| Line banks, budget 1,200 | 971 | 514 |
+| Record log, budget 2,500 | 2,311 | 2,252 |
+
+The flat count moved by up to about 350 LUT4 between syntheses of the same
+logic written two ways (the scheduler alone after b497142 gave 1,648 and
+1,995 LUT4 for two forms of the switch compare), so small steps were not
+judged one by one. The collision logic that `no_rw_check` removed was about
+400 LUT4 and 320 flip-flops, and the registers added for timing took back
+part of it.
+
+### What limits the unit
+
+The unit misses 147 MHz on every seed. Its best commit, def0dfd (the same
+logic as 492f95e), reaches 135.35 to 135.89 MHz on seeds 1 to 3 and 129.05
+to 143.66 MHz on seeds 4 to 6, above 125 MHz on all six and 17 to 31 % above
+the 110 MHz px clock. The tree of run 20 met 147.69 MHz on seed 2 alone. The
+worst paths are now 7.0 to 7.8 ns, 5.0 to 6.3 ns of it routing, and 6 to 34
+endpoints per seed lie beyond 6.80 ns, spread over several parts. No single
+path stops the unit, so each further fix moved the worst path to another
+part, and a change of placement moved a figure by up to 10 MHz either way,
+more than most single fixes gained.
+
+The two paths that came back most often are handshakes whose ready comes
+from outside the unit in the same clock. The stream stage's slot selects the
+beat's controller, whose write ring room (ring head, settled flag and the
+controller's write ready) decides the stream's ready, which pops the stage,
+the write order queue and the skip counts. The strip's and the log's write
+data meet the same write readies. Taking these apart needs the write path to
+judge room from counts of its own, a clock ahead, instead of the
+controllers' ready, which is a change of the write data interface and was
+not made in this round. The strip's read block (its waiting write-back jobs
+against its batch compares) is the third, and registering it further would
+eat the margin by which a write-back job is made before a new swath asks for
+a slot, which is argued in the strip unit's source and checked by no
+assertion.
+
+### Not checked
+
+Seeds 1 to 3 were run for every step and seeds 4 to 6 for def0dfd and
+e6f4c8d only. Hold times were not reviewed. The ports are unconstrained out
+of context, so the paths to the registration, the correlator, the record
+source, the streamer and the controllers' FIFOs are not in these figures,
+and the full design was not placed with this unit. The per-part table of the
+sizing document (Logic of the px memory unit) still gives 9a8dfe7.
+
+Three assertions were not seen to fire: the log's take in the clock of a cut
+(no case takes a streamer request in that clock), the next slot's wrap while
+missing lines are skipped (no case skips across the ring's end) and the cut
+branch of the line skip flag (no case ends a streamed line in the clock of a
+cut). The log's read buffer carries `no_rw_check` without an assertion,
+because a cut reads records again into the buffer that is delivering them,
+with the same words.
+
+The top-level CI set (`make test-top-ci`) ran at cf06772 (9 min 36 s) and at
+492f95e (9 min 50 s), each with the ten known misses and no other failure:
+
+```
+resets       FAIL          525      308  52 passed, 1 failed
+inflight     FAIL          421      206  36 passed, 1 failed
+overflow     FAIL          284       97  21 passed, 2 failed
+records      FAIL          253       79  31 passed, 4 failed
+labeller     FAIL          224       65  29 passed, 2 failed
+run_scenarios: 6 of 11 scenarios passed, logs in build/top/runs
+known_misses: 10 known misses, no other failure
+```
+
+## Logic of the logic-cut round (0b9e58f to 9a8dfe7)
 
 The register window held its 19 event counters as 32-bit flip-flop counters,
 each with its own adder, a load multiplexer for host writes and a place in
@@ -76,7 +295,7 @@ DPR16X4, 6,671 FF and 32 DP16KD to 9,348 LUT4, 1,353 CCU2C, 220 DPR16X4,
 LUT4 from one commit to the next (dfbc045 gave 8,683 LUT4 and 1,401 CCU2C).
 The placed unit went from 17,580 to 14,094 logic cells (TRELLIS_COMB).
 
-## Timing of this round
+## Timing of the logic-cut round
 
 Placed with the static placer, the unit at 0b9e58f reached 90.07 MHz (seed 1)
 and 86.66 MHz (seed 2). The 111.35 MHz of the earlier record came from the
@@ -116,7 +335,7 @@ Info:               DP16KD:      37/    208    17%
 Info:         TRELLIS_COMB:   14094/  83640    16%
 ```
 
-## What limits the unit
+## What limited the unit after the logic-cut round
 
 The unit does not meet 147 MHz on any seed, nor the 110 MHz px clock. Every
 worst path is mostly routing (7.8 to 9.2 ns of 9.7 to 10.8 ns), because
@@ -135,7 +354,7 @@ offsets' result flags in the same clock, and the read start feeds the row
 push of the assembler and the command registers together. Both can be
 registered a state ahead, as the switch decision already is.
 
-## Not checked
+## Not checked in the logic-cut round
 
 Seeds 1 to 3 were run for the final commit and no other. The default placer
 was not rerun, so the 111.35 MHz of the earlier record has no counterpart
