@@ -54,15 +54,24 @@ module line_banks #(
     logic link_held, link_end;
     assign link_end = link_held && !link_rst;
 
+    // Whether the next buffer is free is registered. A buffer only frees
+    // itself while it waits, and the flag is low in the clock after the
+    // next buffer changes.
+    logic next_free;
     assign word_first = pixel_data[32];
-    assign pixel_ready = !rst && !link_rst && !link_held && (!word_first || !used[fill_next]);
+    assign pixel_ready = !rst && !link_rst && !link_held && (!word_first || next_free);
     assign word_take = pixel_valid && pixel_ready;
     assign word_write = word_take && (word_first || (fill_active && fill_count != 10'd512));
     assign word_addr = word_first ? 9'd0 : fill_count[8:0];
 
-    // descriptors pair with lines in arrival order
+    // Descriptors pair with lines in arrival order. The room is registered
+    // and low in the clock after each pairing. A buffer of the pairing
+    // pointer only leaves use at the end of a link reset, which the ready
+    // also waits for.
     logic [BW-1:0] pair_ptr;
-    assign desc_ready = !rst && !link_end && used[pair_ptr] && !has_desc[pair_ptr];
+    logic          pair_open, desc_take;
+    assign desc_ready = pair_open && !link_end;
+    assign desc_take = desc_valid && pair_open && !link_end;
 
     // head of the scheduler
     // A descriptor can overtake the last words of its line, so a line is
@@ -70,11 +79,16 @@ module line_banks #(
     // round to a buffer that was released and still waits for the stream,
     // after dropped lines or a stream eight lines behind, so a buffer
     // handed on is never offered again.
+    // The scheduler gets the head's valid from a register. A head only
+    // stops being valid when the scheduler moves it on, so the register is
+    // low in the clock after each move and the new head's valid follows.
+    // The scheduler moves only a head that it has seen valid.
     logic [BW-1:0] head_ptr;
-    logic          head_closed;
+    logic          head_closed, head_ready, head_move;
     assign head_closed = !fill_active || fill_buf != head_ptr || fill_count == 10'd512
                          || !desc_mem[head_ptr][78];
-    assign head_valid = used[head_ptr] && has_desc[head_ptr] && !handed[head_ptr] && head_closed;
+    assign head_ready = used[head_ptr] && has_desc[head_ptr] && !handed[head_ptr] && head_closed;
+    assign head_move = head_release || head_drop;
     assign head_desc = desc_mem[head_ptr];
     assign head_after_reset = after_reset[head_ptr];
 
@@ -106,9 +120,12 @@ module line_banks #(
             fill_active <= 1'b0;
             fill_buf <= '0;
             fill_next <= '0;
+            next_free <= 1'b0;
             fill_count <= '0;
             pair_ptr <= '0;
+            pair_open <= 1'b0;
             head_ptr <= '0;
+            head_valid <= 1'b0;
             queue_wr <= '0;
             partial_dropped <= 1'b0;
             link_held <= 1'b0;
@@ -117,6 +134,7 @@ module line_banks #(
             link_held <= link_rst;
 
             // start or continue a line
+            next_free <= !used[fill_next] && !(word_take && word_first) && !link_end;
             if (word_take && word_first) begin
                 used[fill_next] <= 1'b1;
                 fill_buf <= fill_next;
@@ -130,7 +148,8 @@ module line_banks #(
             // pair a descriptor
             if (link_rst || swath_end)
                 reset_mark <= 1'b1;
-            if (desc_valid && desc_ready) begin
+            pair_open <= used[pair_ptr] && !has_desc[pair_ptr] && !desc_take && !link_end;
+            if (desc_take) begin
                 has_desc[pair_ptr] <= 1'b1;
                 mirrored[pair_ptr] <= desc_data[76];
                 after_reset[pair_ptr] <= reset_mark || link_rst || swath_end;
@@ -140,7 +159,8 @@ module line_banks #(
             end
 
             // hand the head on
-            if (head_valid && (head_release || head_drop)) begin
+            head_valid <= head_ready && !head_move;
+            if (head_move) begin
                 head_ptr <= BW'(head_ptr + 1'b1);
                 if (head_release) begin
                     queue_wr <= queue_wr + 1'b1;
@@ -177,9 +197,9 @@ module line_banks #(
     end
 
     always_ff @(posedge clk) begin
-        if (desc_valid && desc_ready)
+        if (desc_take)
             desc_mem[pair_ptr] <= desc_data;
-        if (head_valid && head_release)
+        if (head_release)
             queue[queue_wr[BW-1:0]] <= head_ptr;
     end
 
@@ -190,51 +210,86 @@ module line_banks #(
             buffers_used = buffers_used + 4'(used[b]);
     end
 
-    // line memories, one DP16KD each
+    // Line memories, one DP16KD each. Each output register holds zeros
+    // unless its own buffer was read, so the word is the OR of the eight.
+    // A buffer is read only once its line is complete and written again
+    // only once the read is done, so a read that meets a write is never
+    // used, and Yosys need not guard against it.
     logic [BUFFERS-1:0][31:0] bank_q;
     logic [8:0]               read_addr;
+    logic                     stage0;
+    logic [BW-1:0]            stage0_buf;
+
+    // Each word is written a clock after it is taken, from registers, so
+    // the block RAMs' enables do not wait for the link's valid. A line is
+    // handed on only after its last word, and read many clocks later.
+    logic          store;
+    logic [BW-1:0] store_buf;
+    logic [8:0]    store_addr;
+    logic [31:0]   store_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            store <= 1'b0;
+        else
+            store <= word_write;
+    end
+
+    always_ff @(posedge clk) begin
+        store_buf <= word_first ? fill_next : fill_buf;
+        store_addr <= word_addr;
+        store_word <= pixel_data[31:0];
+    end
 
     for (genvar b = 0; b < BUFFERS; b++) begin : g_bank
-        logic [31:0] mem [512];
+        (* no_rw_check *) logic [31:0] mem [512];
         logic [31:0] q, q_out;
         always_ff @(posedge clk) begin
-            if (word_write && (word_first ? fill_next : fill_buf) == BW'(b))
-                mem[word_addr] <= pixel_data[31:0];
+            if (store && store_buf == BW'(b))
+                mem[store_addr] <= store_word;
             if (read_issue)
                 q <= mem[read_addr];
-            q_out <= q;
+            q_out <= stage0 && stage0_buf == BW'(b) ? q : '0;
         end
         assign bank_q[b] = q_out;
     end
 
     // Read a mirrored line from its last word down, so die column 4c + j
-    // comes from arrival word 511 - c, pixel 3 - j.
+    // comes from arrival word 511 - c, pixel 3 - j. The direction is taken
+    // into a register with the line.
     logic       read_mirror;
     logic [8:0] read_beat;
     assign read_beat = read_count[8:0];
-    assign read_mirror = mirrored[read_buf];
-    assign read_addr = read_mirror ? 9'd511 - read_beat : read_beat;
-    assign read_issue = reading && read_count != 10'd512 && (out_count + in_flight) < 4'd8;
+    assign read_addr = read_mirror ? ~read_beat : read_beat;
+    // The room of the output queue is registered, worked out from the beats
+    // in the read pipeline and the queue, the issue and the pop.
+    logic read_room;
+    assign read_issue = reading && !read_count[9] && read_room;
     assign read_done_line = reading && read_count == 10'd512 && in_flight == 4'd0;
 
-    // Read pipeline: memory, memory output register, then selection. The
-    // block RAM's clock-to-output leaves no room for the selection in the
+    // Read pipeline: memory, memory output register, then the OR of the
+    // banks. The block RAM's clock-to-output leaves no room for more in the
     // same clock.
-    logic          stage0, stage1, stage2;
+    logic          stage1, stage2;
     logic          stage0_mirror, stage0_parity, stage1_mirror, stage1_parity;
     logic [8:0]    stage0_beat, stage1_beat;
     logic [2:0]    stage2_target;
     logic [8:0]    stage2_beat;
-    logic [BW-1:0] stage0_buf, stage1_buf;
+
     logic [31:0]   stage1_word, stage2_word;
 
     assign in_flight = 4'(stage0) + 4'(stage1) + 4'(stage2);
-    assign stage1_word = bank_q[stage1_buf];
+    always_comb begin
+        stage1_word = '0;
+        for (int b = 0; b < BUFFERS; b++)
+            stage1_word = stage1_word | bank_q[b];
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             reading <= 1'b0;
             read_buf <= '0;
+            read_mirror <= 1'b0;
             read_count <= '0;
             queue_rd <= '0;
             stage0 <= 1'b0;
@@ -245,6 +300,7 @@ module line_banks #(
             if (!reading && queue_rd != queue_wr) begin
                 reading <= 1'b1;
                 read_buf <= queue[queue_rd[BW-1:0]];
+                read_mirror <= mirrored[queue[queue_rd[BW-1:0]]];
                 read_count <= '0;
                 queue_rd <= queue_rd + 1'b1;
             end else if (read_done_line) begin
@@ -268,7 +324,6 @@ module line_banks #(
         stage1_mirror <= stage0_mirror;
         stage1_parity <= stage0_parity;
         stage1_beat <= stage0_beat;
-        stage1_buf <= stage0_buf;
         if (stage1) begin
             stage2_word <= stage1_mirror ? {stage1_word[7:0], stage1_word[15:8],
                                             stage1_word[23:16], stage1_word[31:24]}
@@ -307,10 +362,12 @@ module line_banks #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             out_count <= '0;
+            read_room <= 1'b1;
             out_wr <= '0;
             out_rd <= '0;
         end else begin
             out_count <= out_count + 4'(stage2) - 4'(out_pop);
+            read_room <= out_count + in_flight + 4'(read_issue) - 4'(out_pop) < 4'd8;
             if (stage2)
                 out_wr <= out_wr + 1'b1;
             if (out_pop)
@@ -322,5 +379,13 @@ module line_banks #(
         if (stage2)
             out_mem[out_wr] <= {stage2_beat, stage2_target, stage2_word};
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && head_move && !head_ready)
+            $error("a line bank head was moved that was not valid");
+        else if (!rst && read_issue && store && store_buf == read_buf && store_addr == read_addr)
+            $error("a line buffer was read where it was written");
+`endif
 
 endmodule

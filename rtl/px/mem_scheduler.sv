@@ -18,6 +18,7 @@ module mem_scheduler #(
     // while the map is repaired.
     input  logic          mem_cut,
     input  logic          mem_hold,
+    input  logic          mem_hold_next,
     input  logic          mem_reset_coming,
 
     // ring write completions
@@ -191,18 +192,38 @@ module mem_scheduler #(
     // number of the cut swath is kept and that line is dropped too.
     logic        restarted, cut_known;
     logic [15:0] cut_swath;
-    assign opens = line_good && !desc_lost && (!swath_open || desc_swath != swath)
-                   && (!restarted || (desc_first && !(cut_known && desc_swath == cut_swath)));
-    logic [16:0] geo_pitch, geo_ring;
-    logic [15:0] geo_block, geo_align;
+    logic [16:0] geo_pitch, geo_ring, ring_last;
+    logic [15:0] geo_block, geo_align, block_last;
+
+    // The state machine runs from a copy of the hold of its own, kept
+    // inverted so that synthesis does not merge it with the port's.
+    logic running;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            running <= 1'b1;
+        else
+            running <= !mem_hold_next;
+    end
 
     // ring and block position of the line
     logic [16:0] slot, skip_left;
+    logic        skip_done;
     logic [15:0] block_pos;
     logic [15:0] block_index, lag, released_block;
     logic        released_any, seam_pending, strip_started, aux_take;
     logic        have_previous, previous_valid, accept_previous;
     logic [15:0] previous_swath;
+
+    // The classification is worked out in the step state, from the
+    // descriptor taken in the idle state and a swath state that only the
+    // classification and the write change.
+    logic follows_open, follows_previous;
+    always_ff @(posedge clk) begin
+        opens <= line_good && !desc_lost && (!swath_open || desc_swath != swath)
+                 && (!restarted || (desc_first && !(cut_known && desc_swath == cut_swath)));
+        follows_open <= swath == desc_swath - 1'b1;
+        follows_previous <= previous_swath == desc_swath - 1'b1;
+    end
 
     // offsets in effect
     logic signed [12:0] off_ty, off_ey, off_sy;
@@ -212,16 +233,21 @@ module mem_scheduler #(
 
     // The offsets of block c take effect at its line D, those of block 0 at
     // the swath's first line.
-    assign block_now = (block_index != 16'd0 && block_pos < geo_align) ? block_index - 1'b1 : block_index;
-    // The switch decision is registered in the state before: the block of
-    // the line and the block in effect stand still from there on.
+    // The switch decision is registered over the two states before, its
+    // compares in the first: the block of the line and the block in effect
+    // stand still from there on.
     logic [15:0] block_target;
-    logic        switch_due;
+    logic        switch_due, prepared, before_align, same_block, same_before;
+    assign block_now = before_align ? block_index - 1'b1 : block_index;
+
     always_ff @(posedge clk) begin
+        before_align <= block_index != 16'd0 && block_pos < geo_align;
+        same_block <= block_index == effect_block;
+        same_before <= block_index - 1'b1 == effect_block;
         block_target <= block_now;
-        switch_due <= line_start || block_now != effect_block;
+        switch_due <= line_start || !(before_align ? same_before : same_block);
     end
-    assign offsets_apply = state == S_OFFSET && !mem_hold && switch_due;
+    assign offsets_apply = state == S_OFFSET && running && switch_due;
 
     sched_offsets offsets (
         .clk           (clk),
@@ -263,8 +289,6 @@ module mem_scheduler #(
     logic [31:0] test_line, early_line, upper_line, prev_upper;
     logic [31:0] test_back, early_back, twice_pitch;
     logic [17:0] test_slot_raw, early_slot_raw;
-    logic        unused_raw;
-    assign unused_raw = test_slot_raw[17] ^ early_slot_raw[17];
     logic [16:0] test_slot, prev_slot, early_slot, upper_slot;
     logic        prev_upper_valid, two_rows;
     logic        map_test, map_prev, map_lower, map_upper;
@@ -323,13 +347,6 @@ module mem_scheduler #(
         return top_address({1'b0, pair});
     endfunction
 
-    // subtract a distance from a slot, once round the ring
-    function automatic logic [17:0] ring_back(input logic [16:0] s, input logic [17:0] distance,
-                                              input logic [16:0] ring);
-        logic [17:0] d;
-        d = {1'b0, s} - distance;
-        return d[17] ? d + {1'b0, ring} : d;
-    endfunction
 
     // Read credits
     // A read is issued only when every controller of its slot has room for
@@ -376,18 +393,20 @@ module mem_scheduler #(
     assign test_room = (test_fits & test_mask) == test_mask;
     assign early_room = (early_fits & early_mask) == early_mask;
 
-    // Clear the counts synchronously, on a cut and from the px reset until
-    // the clock after it ends, so the flip-flops clear them without logic.
-    logic reset_hold;
+    // Clear the counts synchronously, from the px reset until the clock
+    // after it ends and in the clock after a cut, from a register of their
+    // own that drives the flip-flops' clears directly. The hold of the map
+    // repair keeps reads back for longer than the clock that the clear lags.
+    logic credit_clear;
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            reset_hold <= 1'b1;
+            credit_clear <= 1'b1;
         else
-            reset_hold <= 1'b0;
+            credit_clear <= mem_cut;
     end
 
     always_ff @(posedge clk) begin
-        if (reset_hold || mem_cut) begin
+        if (credit_clear) begin
             test_fits <= '0;
             early_fits <= '0;
             reserve_wait <= '0;
@@ -413,18 +432,39 @@ module mem_scheduler #(
         end
     end
 
-    assign read_start_test = state == S_READ_TEST && op_idle && !op_started && test_room
-                             && test_rows_room && reserve_wait == 2'd0 && !mem_hold;
-    assign read_start_early = (state == S_READ_LOWER || state == S_READ_UPPER) && op_idle
-                              && !op_started && early_room && early_rows_room && reserve_wait == 2'd0
-                              && !mem_hold;
+    // Reads and the release are decided a clock ahead, from registers and
+    // the hold of the next clock. In the read and release states no other
+    // command starts, and the room, the credits and the table only gain
+    // space between the scheduler's own starts, so the decision still holds
+    // a clock later. No decision follows one in the next clock.
+    logic read_go_test, read_go_early, release_go, go_any, line_room;
+    assign go_any = read_go_test || read_go_early || release_go;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_go_test <= 1'b0;
+            read_go_early <= 1'b0;
+            release_go <= 1'b0;
+        end else begin
+            read_go_test <= state == S_READ_TEST && op_idle && !op_started && test_room
+                            && test_rows_room && reserve_wait == 2'd0 && !go_any && !mem_hold_next;
+            read_go_early <= (state == S_READ_LOWER || state == S_READ_UPPER) && op_idle
+                             && !op_started && early_room && early_rows_room && reserve_wait == 2'd0
+                             && !go_any && !mem_hold_next;
+            release_go <= state == S_RELEASE && line_room && !write_full && op_idle && !go_any
+                          && !mem_hold_next;
+        end
+    end
+
+    assign read_start_test = read_go_test;
+    assign read_start_early = read_go_early;
 
     // line descriptor queue to the registration
     logic [237:0] line_mem [8];
     logic [118:0] corr_mem [8];
     logic [3:0]   line_wr, line_rd, corr_rd;
     logic [118:0] corr_word;
-    logic         line_push, line_room;
+    logic         line_push;
     logic [237:0] line_word;
     logic [7:0]   line_lost;
     logic         lost_now;
@@ -447,15 +487,20 @@ module mem_scheduler #(
     assign corr_desc_data = {corr_head[118], corr_head[117] && !corr_lost_now, corr_head[116:0]};
 
     // The room is registered. A push is followed by several clocks without
-    // one, so the late judgement cannot overfill the queue.
+    // one, so the late judgement cannot overfill the queue. The line is
+    // pushed a clock after its release, while the line in hand still waits
+    // for its write command to be taken, so the descriptor has not moved.
+    // A cut in that clock lost its reads too.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            line_push <= 1'b0;
             line_wr <= '0;
             line_rd <= '0;
             corr_rd <= '0;
             line_room <= 1'b0;
             line_lost <= '0;
         end else begin
+            line_push <= head_release;
             line_room <= (line_wr - line_rd) != 4'd8 && (line_wr - corr_rd) != 4'd8 && !line_push;
             if (corr_desc_valid && corr_desc_ready)
                 corr_rd <= corr_rd + 1'b1;
@@ -463,7 +508,7 @@ module mem_scheduler #(
                 line_lost <= 8'hFF;
             if (line_push) begin
                 line_wr <= line_wr + 1'b1;
-                line_lost[line_wr[2:0]] <= 1'b0;
+                line_lost[line_wr[2:0]] <= mem_cut;
             end
             if (line_valid && line_ready)
                 line_rd <= line_rd + 1'b1;
@@ -563,21 +608,36 @@ module mem_scheduler #(
     end
     assign aux_ready = aux_open && (state == S_IDLE || state == S_STRIP);
 
-    // addresses of the slot that the state reads or writes
+    // Work out the addresses of the slot that the state reads or writes a
+    // clock ahead, in the clock that decides the command.
     logic [16:0] pick_slot;
     logic [23:0] pick_top, pick_bottom;
     assign pick_slot = state == S_READ_TEST ? test_slot : state == S_READ_LOWER ? early_slot
                      : state == S_READ_UPPER ? upper_slot : slot;
-    assign pick_top = top_address(pick_slot);
-    assign pick_bottom = bottom_address(pick_slot[16:1]);
+
+    always_ff @(posedge clk) begin
+        pick_top <= top_address(pick_slot);
+        pick_bottom <= bottom_address(pick_slot[16:1]);
+    end
 
     // line distances
     logic [31:0] step_lines, skip_line;
 
 
     // advance one line in the ring and the block
+    // The next slot is kept in a register. While the slot steps it steps
+    // too, otherwise it follows the slot a clock later, which the states
+    // that load the slot leave time for.
     logic [16:0] slot_next;
-    assign slot_next = (slot + 1'b1 == geo_ring) ? 17'd0 : slot + 1'b1;
+    logic        slot_step, map_skip;
+    assign slot_step = map_skip || (state == S_ADVANCE && running);
+
+    always_ff @(posedge clk) begin
+        if (slot_step)
+            slot_next <= slot_next == ring_last ? 17'd0 : slot_next + 1'b1;
+        else
+            slot_next <= slot == ring_last ? 17'd0 : slot + 1'b1;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -601,10 +661,13 @@ module mem_scheduler #(
             cut_swath <= '0;
             geo_pitch <= '0;
             geo_ring <= 17'd2;
+            ring_last <= 17'd1;
+            block_last <= '0;
             geo_block <= 16'd1;
             geo_align <= '0;
             slot <= '0;
             skip_left <= '0;
+            skip_done <= 1'b1;
             block_pos <= '0;
             block_index <= '0;
             lag <= 16'd1;
@@ -642,6 +705,7 @@ module mem_scheduler #(
             map_upper <= 1'b0;
             map_step <= '0;
             div_started <= 1'b0;
+            prepared <= 1'b0;
             op_pending <= '0;
             op_write <= 1'b0;
             op_reverse <= 1'b0;
@@ -694,7 +758,7 @@ module mem_scheduler #(
                 op_pending <= aux_targets;
             end
 
-            if (!mem_hold) case (state)
+            if (running) case (state)
                 S_IDLE: begin
                     op_started <= 1'b0;
                     if (head_valid) begin
@@ -727,10 +791,9 @@ module mem_scheduler #(
                             have_previous <= 1'b1;
                             previous_swath <= swath;
                             previous_valid <= !swath_lost;
-                            accept_previous <= !swath_lost && swath == desc_swath - 1'b1;
+                            accept_previous <= !swath_lost && follows_open;
                         end else begin
-                            accept_previous <= have_previous && previous_valid
-                                               && previous_swath == desc_swath - 1'b1;
+                            accept_previous <= have_previous && previous_valid && follows_previous;
                         end
                         swath_open <= 1'b1;
                         swath_lost <= 1'b0;
@@ -741,6 +804,8 @@ module mem_scheduler #(
                         first_line <= line;
                         geo_pitch <= pitch;
                         geo_ring <= ring_slots;
+                        ring_last <= ring_slots - 1'b1;
+                        block_last <= block_length - 1'b1;
                         geo_block <= block_length;
                         geo_align <= align_line;
                         block_pos <= '0;
@@ -767,6 +832,7 @@ module mem_scheduler #(
                     end else begin
                         if (step_lines[31:7] == 25'd0 && step_lines[6:0] != 7'd0 && step_lines[6:0] <= 7'd65) begin
                             skip_left <= 17'(step_lines - 1'b1);
+                            skip_done <= step_lines[6:0] == 7'd1;
                             state <= S_SKIP;
                         end else begin
                             state <= S_SLOT;
@@ -813,13 +879,14 @@ module mem_scheduler #(
 
                 // skip the slots of missing lines, clearing their map bits
                 S_SKIP: begin
-                    if (skip_left == 17'd0) begin
+                    if (skip_done) begin
                         state <= S_ADVANCE;
                     end else begin
                         skip_left <= skip_left - 1'b1;
+                        skip_done <= skip_left == 17'd1;
                         skip_line <= skip_line + 1'b1;
                         slot <= slot_next;
-                        if (block_pos + 1'b1 == geo_block) begin
+                        if (block_pos == block_last) begin
                             block_pos <= '0;
                             block_index <= block_index + 1'b1;
                         end else begin
@@ -830,7 +897,7 @@ module mem_scheduler #(
 
                 S_ADVANCE: begin
                     slot <= slot_next;
-                    if (block_pos + 1'b1 == geo_block) begin
+                    if (block_pos == block_last) begin
                         block_pos <= '0;
                         block_index <= block_index + 1'b1;
                     end else begin
@@ -839,8 +906,12 @@ module mem_scheduler #(
                     state <= S_PREPARE;
                 end
 
-                // the switch decision settles in its registers
-                S_PREPARE: state <= S_OFFSET;
+                // the switch decision settles in its registers, two clocks
+                S_PREPARE: begin
+                    prepared <= !prepared;
+                    if (prepared)
+                        state <= S_OFFSET;
+                end
 
                 // bring the offsets in effect up to the line's block
                 S_OFFSET: begin
@@ -874,8 +945,8 @@ module mem_scheduler #(
                 // once per swath start or switch.
                 S_ROWS_3: begin
                     early_line <= line - early_back;
-                    test_slot_raw <= ring_back(slot, test_back[17:0], geo_ring);
-                    early_slot_raw <= ring_back(slot, early_back[17:0], geo_ring);
+                    test_slot_raw <= {1'b0, slot} - test_back[17:0];
+                    early_slot_raw <= {1'b0, slot} - early_back[17:0];
                     if (seam_pending && !seam_valid) begin
                         seam_valid <= 1'b1;
                         seam_swath <= swath;
@@ -889,16 +960,16 @@ module mem_scheduler #(
                 end
 
                 S_SLOTS_1: begin
-                    test_slot <= test_slot_raw[16:0];
+                    test_slot <= 17'(test_slot_raw[17] ? test_slot_raw + {1'b0, geo_ring} : test_slot_raw);
                     upper_line <= early_line + 1'b1;
-                    early_slot <= early_slot_raw[16:0];
-                    prev_slot <= (slot == 17'd0) ? geo_ring - 1'b1 : slot - 1'b1;
+                    early_slot <= 17'(early_slot_raw[17] ? early_slot_raw + {1'b0, geo_ring} : early_slot_raw);
+                    prev_slot <= (slot == 17'd0) ? ring_last : slot - 1'b1;
                     two_rows <= line_start || !prev_upper_valid || early_line != prev_upper;
                     state <= S_SLOTS_2;
                 end
 
                 S_SLOTS_2: begin
-                    upper_slot <= (early_slot + 1'b1 == geo_ring) ? 17'd0 : early_slot + 1'b1;
+                    upper_slot <= (early_slot == ring_last) ? 17'd0 : early_slot + 1'b1;
                     map_step <= '0;
                     state <= S_MAP;
                 end
@@ -1024,8 +1095,7 @@ module mem_scheduler #(
 
     // Map accesses leave through registers, a clock late, because the map's
     // block RAMs sit apart. No read follows a write within that clock.
-    logic map_skip;
-    assign map_skip = state == S_SKIP && skip_left != 17'd0 && !mem_hold;
+    assign map_skip = state == S_SKIP && !skip_done && running;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -1049,14 +1119,13 @@ module mem_scheduler #(
     end
 
     // hand the line on
-    assign head_drop = state == S_DROP && !mem_hold;
-    assign head_release = state == S_RELEASE && line_room && !write_full && !mem_hold && op_idle;
+    assign head_drop = state == S_DROP && running;
+    assign head_release = release_go;
     assign head_parity = slot[0];
     assign head_slot = slot;
-    assign line_push = head_release;
 
     // strip plan of the line in hand
-    assign strip_start = state == S_STRIP && !strip_started && !mem_hold;
+    assign strip_start = state == S_STRIP && !strip_started && running;
     assign strip_row = desc_row;
     assign strip_first = line_start;
     assign strip_mirrored = desc_mirrored;
@@ -1081,7 +1150,7 @@ module mem_scheduler #(
     assign event_dropped = head_drop;
     assign event_failed = head_release && !(line_good && !line_invalid);
     assign event_missing = map_skip;
-    assign event_swath = state == S_CLASSIFY && !mem_hold && opens;
+    assign event_swath = state == S_CLASSIFY && running && opens;
     assign event_read = read_start_test || read_start_early;
     assign event_write = head_release;
 
@@ -1120,6 +1189,22 @@ module mem_scheduler #(
         end else begin
             if (event_swath)
                 swath_count <= swath_count + 1'b1;
+            if (running == mem_hold) begin
+                $error("the scheduler's running flag differs from the hold");
+                flagged <= 1'b1;
+            end
+            if ((read_go_test || read_go_early || release_go) && mem_hold) begin
+                $error("a command was decided for a clock of the hold");
+                flagged <= 1'b1;
+            end
+            if (state == S_SKIP && skip_done != (skip_left == 17'd0)) begin
+                $error("skip flag differs from the count");
+                flagged <= 1'b1;
+            end
+            if (slot_step && slot_next != ((slot + 1'b1 == geo_ring) ? 17'd0 : slot + 1'b1)) begin
+                $error("next slot register differs from the slot");
+                flagged <= 1'b1;
+            end
             if (op_idle != (op_pending == 8'd0)) begin
                 $error("idle flag differs from the pending commands");
                 flagged <= 1'b1;

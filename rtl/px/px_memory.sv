@@ -173,15 +173,21 @@ module px_memory #(
             stage_rst <= 1'b0;
     end
 
-    pipe_skid #(.WIDTH(45)) stream_stage (
+    // The stage also carries whether the beat is the last of its
+    // controller's chunk of the line.
+    logic bank_chunk_last, stream_chunk_last;
+    assign bank_chunk_last = bank_stream_beat == 9'd86 || bank_stream_beat == 9'd173 || bank_stream_beat == 9'd260
+                             || bank_stream_beat == 9'd347 || bank_stream_beat == 9'd429 || bank_stream_last;
+
+    pipe_skid #(.WIDTH(46)) stream_stage (
         .clk      (clk),
         .rst      (stage_rst),
         .in_valid (bank_stream_valid),
         .in_ready (bank_stream_ready),
-        .in_data  ({bank_stream_last, bank_stream_beat, bank_stream_target, bank_stream_data}),
+        .in_data  ({bank_chunk_last, bank_stream_last, bank_stream_beat, bank_stream_target, bank_stream_data}),
         .out_valid(stream_valid),
         .out_ready(stream_ready),
-        .out_data ({stream_last, stream_beat, stream_target, stream_data})
+        .out_data ({stream_chunk_last, stream_last, stream_beat, stream_target, stream_data})
     );
 
     // line-valid map
@@ -214,14 +220,16 @@ module px_memory #(
     // The cut is itself a register, a clock after the reset is seen,
     // because it reaches every part of the unit. The ports are still held
     // then, as a reset bridge holds its ends for at least three clocks.
-    logic mem_reset_seen;
+    logic mem_reset_seen, cut_next;
+    assign cut_next = mem_reset && !mem_reset_seen;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             mem_reset_seen <= 1'b0;
             mem_cut <= 1'b0;
         end else begin
             mem_reset_seen <= mem_reset;
-            mem_cut <= mem_reset && !mem_reset_seen;
+            mem_cut <= cut_next;
         end
     end
 
@@ -233,7 +241,7 @@ module px_memory #(
         if (rst)
             log_keep <= 1'b1;
         else
-            log_keep <= !(mem_reset && !mem_reset_seen);
+            log_keep <= !cut_next;
     end
     assign log_cut = !log_keep;
 
@@ -282,7 +290,7 @@ module px_memory #(
     );
 
     // ring writes in flight
-    logic        write_full, walking, walk_write, write_lost;
+    logic        write_full, walking, walking_next, walk_write, write_lost;
     logic [3:0]  write_sequence;
     logic [16:0] walk_slot, release_slot;
     logic [7:0]  release_targets;
@@ -296,15 +304,31 @@ module px_memory #(
         .release_targets (release_targets),
         .release_sequence(write_sequence),
         .full            (write_full),
-        .done_valid      (mem_other_valid & mem_other_write & mem_other_ready),
+        .done_valid      (mem_other_valid & mem_other_write),
         .done_tag        (mem_other_tag),
         .cut             (mem_cut),
+        .cut_next        (cut_next),
         .walking         (walking),
+        .walking_next    (walking_next),
         .walk_write      (walk_write),
         .walk_slot       (walk_slot),
         .event_lost      (write_lost)
     );
-    assign mem_hold = walking;
+
+    // The scheduler's hold is a register of its own, worked out a clock
+    // ahead, so the scheduler can take its decisions a clock early.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            mem_hold <= 1'b0;
+        else
+            mem_hold <= walking_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && mem_hold != walking)
+            $error("scheduler hold differs from the map repair");
+`endif
 
     // scheduler
     logic       test_row_push, early_row_push, row_parity, test_rows_room, early_rows_room;
@@ -334,6 +358,7 @@ module px_memory #(
         .align_line       (align_line),
         .mem_cut          (mem_cut),
         .mem_hold         (mem_hold),
+        .mem_hold_next    (walking_next),
         .mem_reset_coming (|mem_port_rst),
         .write_full       (write_full),
         .write_sequence   (write_sequence),
@@ -476,22 +501,37 @@ module px_memory #(
 
     // Count the released lines not yet streamed. A cut drops their write
     // commands, so their write data must not reach the restarted FIFOs.
-    logic [3:0] unstreamed, skip_lines;
-    logic       line_streamed;
+    // Whether any line is to be skipped is kept in a register of its own.
+    // Each count is worked out both ways, with a line streamed and without,
+    // so that the stream's handshake only chooses between them.
+    logic [3:0] unstreamed, skip_lines, unstreamed_kept, unstreamed_less, skip_kept, skip_less;
+    logic       line_streamed, skipping;
     assign line_streamed = stream_valid && stream_ready && stream_last;
+    assign unstreamed_kept = unstreamed + 4'(head_release_seen);
+    assign unstreamed_less = unstreamed_kept - 1'b1;
+    assign skip_kept = mem_cut ? unstreamed : skip_lines;
+    assign skip_less = mem_cut ? unstreamed - 1'b1 : skipping ? skip_lines - 1'b1 : skip_lines;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             unstreamed <= '0;
             skip_lines <= '0;
+            skipping <= 1'b0;
         end else begin
-            unstreamed <= unstreamed + 4'(head_release_seen) - 4'(line_streamed);
+            unstreamed <= line_streamed ? unstreamed_less : unstreamed_kept;
+            skip_lines <= line_streamed ? skip_less : skip_kept;
             if (mem_cut)
-                skip_lines <= unstreamed - 4'(line_streamed);
-            else if (line_streamed && skip_lines != 4'd0)
-                skip_lines <= skip_lines - 1'b1;
+                skipping <= line_streamed ? unstreamed != 4'd1 : unstreamed != 4'd0;
+            else
+                skipping <= skipping && !(line_streamed && skip_lines == 4'd1);
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && skipping != (skip_lines != 4'd0))
+            $error("skip flag differs from the lines to skip");
+`endif
 
     // overlap strip
     logic         strip_cmd_valid, strip_cmd_ready, strip_cmd_write;
@@ -594,6 +634,7 @@ module px_memory #(
         .resp_ready    (log_resp_ready),
         .resp_data     (mem_other_data[127:0]),
         .cut           (log_cut),
+        .cut_next      (cut_next),
         .overflow      (log_overflow),
         .event_accepted(log_events[0]),
         .event_dropped (log_events[1]),
@@ -676,8 +717,8 @@ module px_memory #(
         .stream_ready   (stream_ready),
         .stream_data    (stream_data),
         .stream_target  (stream_target),
-        .stream_beat    (stream_beat),
-        .skip           (skip_lines != 4'd0),
+        .stream_chunk_last(stream_chunk_last),
+        .skip           (skipping),
         .live_valid     (live_valid),
         .live_ready     (live_ready),
         .live_data      (live_data),

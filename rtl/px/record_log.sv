@@ -54,8 +54,9 @@ module record_log #(
     output logic [3:0]   resp_ready,
     input  logic [127:0] resp_data,
 
-    // a mem reset dropped every command in flight
+    // a mem reset dropped every command in flight, announced a clock ahead
     input  logic         cut,
+    input  logic         cut_next,
 
     output logic         overflow,
     output logic         event_accepted,
@@ -113,13 +114,16 @@ module record_log #(
     logic [3:0]  done_any;
     logic [4:0]  done_run [4];
     logic [3:0]  done_take;
-    logic        step;
+    logic        step, step_any;
 
-    assign step = !restart && done_any[readable[1:0]];
+    // A restart clears the counts whatever they step by, so only the
+    // readable end waits for it.
+    assign step_any = done_any[readable[1:0]];
+    assign step = !restart && step_any;
 
     always_comb begin
         for (int d = 0; d < 4; d++)
-            done_next[d] = done_count[d] + 9'(done_add[d]) - 9'(step && readable[1:0] == 2'(d));
+            done_next[d] = done_count[d] + 9'(done_add[d]) - 9'(step_any && readable[1:0] == 2'(d));
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -153,7 +157,11 @@ module record_log #(
 
     // The log numbers its records itself: beat 0 is written with the
     // record's place in the log, so a dropped record leaves no gap.
-    logic [31:0] staging [8192];
+    // A staged record is read only while the staging is not full, so it
+    // is never written in the clock that reads it. The read buffer is
+    // written again for a record being delivered only when a cut reads
+    // that record again, with the same words.
+    (* no_rw_check *) logic [31:0] staging [8192];
     logic [2:0]  in_beat;
     logic        in_keep, in_take, type_beat, keep_now;
     logic [10:0] staging_free;
@@ -225,7 +233,7 @@ module record_log #(
     // A batch takes up to 64 staged records whose entries are free, once
     // 64 wait or the oldest has waited write_wait clocks, and writes each
     // device's share as one burst, split where it passes the last entry.
-    typedef enum logic [2:0] {W_IDLE, W_PLAN, W_CHOOSE, W_DEVICE, W_SPLIT, W_ISSUE} wstate_t;
+    typedef enum logic [2:0] {W_IDLE, W_PLAN, W_CHOOSE, W_DEVICE, W_ROOM, W_SPLIT, W_ISSUE} wstate_t;
 
     wstate_t     wstate;
     logic [15:0] waited;
@@ -234,6 +242,9 @@ module record_log #(
     logic [4:0]  batch_rows;
     logic [1:0]  w_device;
     logic [4:0]  device_count, run_count, run_left;
+    logic        run_split;
+    logic [17:0] run_room;
+    logic [1:0]  wrun_slot;
     logic [17:0] run_entry;
     logic [9:0]  run_first;
     logic        pending_any, pending_full, backlog, entries_free, waited_out;
@@ -241,7 +252,10 @@ module record_log #(
     logic        free_first, free_short, next_short;
 
     // The first entry not yet free moves a clock after the acknowledged end,
-    // which only delays writes.
+    // and the records pending and the free entries are judged from
+    // registered differences, a clock later still. Both only delay writes,
+    // and a batch planned on a late judgement is planned from a snapshot.
+    number_t pending_seen, free_seen;
     assign pending = number_t'(log_next) - issued;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -252,12 +266,16 @@ module record_log #(
             entries_free <= 1'b1;
             waited_out <= 1'b0;
             free_end <= number_t'(CAPACITY);
+            pending_seen <= '0;
+            free_seen <= number_t'(CAPACITY);
         end else begin
             free_end <= number_t'(log_start) + number_t'(CAPACITY);
-            pending_any <= pending != '0;
-            pending_full <= pending >= number_t'(BATCH);
-            backlog <= pending >= number_t'(2 * BATCH) && $signed(free_end - issued) >= $signed(NB'(2 * BATCH));
-            entries_free <= $signed(free_end - issued) > 0;
+            pending_seen <= pending;
+            free_seen <= free_end - issued;
+            pending_any <= pending_seen != '0;
+            pending_full <= pending_seen >= number_t'(BATCH);
+            backlog <= pending_seen >= number_t'(2 * BATCH) && $signed(free_seen) >= $signed(NB'(2 * BATCH));
+            entries_free <= $signed(free_seen) > 0;
             waited_out <= waited >= write_wait;
         end
     end
@@ -296,7 +314,7 @@ module record_log #(
     logic        read_in_range, reading_idle;
     logic [7:0]  arrived_next [4];
 
-    typedef enum logic [2:0] {R_IDLE, R_DEVICE, R_BACK, R_ENTRY, R_WRAP, R_SPLIT, R_ISSUE} rstate_t;
+    typedef enum logic [2:0] {R_IDLE, R_DEVICE, R_BACK, R_ENTRY, R_WRAP, R_ROOM, R_SPLIT, R_ISSUE} rstate_t;
 
     rstate_t     rstate;
     number_t     r_from;
@@ -304,6 +322,8 @@ module record_log #(
     logic [6:0]  r_span;
     logic [1:0]  r_device;
     logic [4:0]  r_device_count, r_run_count, r_run_left;
+    logic        r_split;
+    logic [17:0] r_room;
     logic [17:0] r_reference;
     logic [18:0] r_back;
     logic [18:0] r_entry_raw;
@@ -331,10 +351,11 @@ module record_log #(
     // ever free an entry. The take is
     // decided a clock ahead. Only a take or a restart changes its conditions
     // the wrong way, the request register is empty in the clock after a
-    // take, and a restart is checked again.
+    // take, a cut is announced a clock ahead and a px reset is checked
+    // again.
     logic take_ok;
 
-    assign hold_take = take_ok && hold_valid && !restart && rstate == R_IDLE;
+    assign hold_take = take_ok && hold_valid && !hold && rstate == R_IDLE;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -346,7 +367,8 @@ module record_log #(
             take_ok <= 1'b0;
         end else begin
             idle_seen <= reading_idle;
-            take_ok <= hold_valid && hold_age == 2'd2 && !restart && req_wr - req_rd != 3'd4 && rstate == R_IDLE
+            take_ok <= hold_valid && hold_age == 2'd2 && !restart && !cut_next && req_wr - req_rd != 3'd4
+                       && rstate == R_IDLE
                        && (!read_in_range || (!backlog && (hold_follows || idle_seen) && (idle_seen || hold_fits)));
             if (read_valid && read_ready) begin
                 hold_valid <= 1'b1;
@@ -362,8 +384,15 @@ module record_log #(
         end
     end
 
+    // first record of each device in the request, for a take while idle
+    logic [7:0] arrive_first [4];
+    logic [31:0] hold_ahead;
+
     always_ff @(posedge clk) begin
-        hold_above_start <= hold_first - log_start < 32'h0020_0000;
+        for (int d = 0; d < 4; d++)
+            arrive_first[d] <= hold_first[7:0] + 8'(2'(2'(d) - hold_first[1:0]));
+        hold_ahead <= hold_first - log_start;
+        hold_above_start <= hold_ahead < 32'h0020_0000;
         hold_end <= number_t'(hold_first) + NB'(hold_count);
         hold_below_end <= $signed(number_t'(log_end) - hold_end) >= 0;
         hold_count_ok <= hold_count != 6'd0 && hold_count <= 6'd40;
@@ -402,12 +431,44 @@ module record_log #(
     logic        s1, s2, s1_last, s2_last, wr_issue;
     logic [1:0]  s1_device, s2_device;
 
+    // Whether the queue has room is registered, worked out from the room,
+    // the issue and the pop of the clock before.
+    logic wq_space;
     assign wq_room = 3'd4 - (wq_wr - wq_rd) - 3'(s1) - 3'(s2);
-    assign wr_issue = wr_active && wq_room != 3'd0;
+    assign wr_issue = wr_active && wq_space;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            wq_space <= 1'b1;
+        else
+            wq_space <= restart || wq_room - 3'(wr_issue) + 3'(wr_valid && wr_ready) != 3'd0;
+    end
     assign staging_raddr = {wr_record, wr_beat};
-    assign wr_valid = !hold && wq_wr != wq_rd;
     assign wr_data = wq_word[wq_rd[1:0]];
-    assign {wr_last, wr_device} = wq_meta[wq_rd[1:0]];
+
+    // The head of the queue, whether it is there, its device and its last
+    // flag, is kept in registers worked out from the next clock's pointers,
+    // with the word being written passed straight on.
+    logic       wq_head;
+    logic [2:0] wq_head_meta;
+    logic [2:0] wq_rd_next;
+    assign wq_rd_next = wq_rd + 3'(wr_valid && wr_ready);
+    assign wr_valid = !hold && wq_head;
+    assign {wr_last, wr_device} = wq_head_meta;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            wq_head <= 1'b0;
+        else
+            wq_head <= !restart && wq_wr + 3'(s2) != wq_rd_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (s2 && wq_wr[1:0] == wq_rd_next[1:0])
+            wq_head_meta <= {s2_last, s2_device};
+        else
+            wq_head_meta <= wq_meta[wq_rd_next[1:0]];
+    end
 
     always_ff @(posedge clk) begin
         s1_last <= wr_left == 5'd1 && wr_beat == 3'd7;
@@ -424,7 +485,7 @@ module record_log #(
     // Read data: responses into the buffer, records out in order
     // ------------------------------------------------------------------
 
-    logic [31:0] buffer [512];
+    (* no_rw_check *) logic [31:0] buffer [512];
     logic [2:0]  resp_beat [4];
     logic [1:0]  resp_turn, resp_pick;
     logic [3:0]  resp_rotated;
@@ -435,10 +496,24 @@ module record_log #(
     logic [31:0] buffer_q, buffer_q_out;
     logic [8:0]  buffer_raddr;
 
-    assign resp_rotated = {resp_valid[resp_turn + 2'd3], resp_valid[resp_turn + 2'd2],
-                           resp_valid[resp_turn + 2'd1], resp_valid[resp_turn]};
-    assign resp_pick = resp_turn + lowest(resp_rotated);
-    assign resp_take = resp_rotated != 4'd0 && !hold;
+    // Round robin over the four devices, picked a clock ahead from the one
+    // after the last taken. A response stays valid until it is taken or a
+    // restart drops it, so the take only checks the valid of the pick.
+    logic [1:0] turn_next;
+    assign turn_next = resp_take ? resp_pick + 1'b1 : resp_turn;
+    assign resp_rotated = {resp_valid[turn_next + 2'd3], resp_valid[turn_next + 2'd2],
+                           resp_valid[turn_next + 2'd1], resp_valid[turn_next]};
+    assign resp_take = resp_valid[resp_pick] && !hold;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            resp_turn <= '0;
+            resp_pick <= '0;
+        end else begin
+            resp_turn <= turn_next;
+            resp_pick <= turn_next + lowest(resp_rotated);
+        end
+    end
     assign resp_ready = resp_take ? 4'd1 << resp_pick : 4'd0;
     assign resp_record = arrived_next[resp_pick][5:0];
     assign resp_beat_now = resp_beat[resp_pick];
@@ -470,8 +545,16 @@ module record_log #(
     // record number changes, until the flag belongs to it.
     logic d_here, d_settle;
     assign d_record_here = d_here && !d_settle;
+    logic oq_space;
     assign oq_room = 3'd4 - (oq_wr - oq_rd) - 3'(t1) - 3'(t2);
-    assign d_issue = d_active && oq_room != 3'd0 && d_record_here;
+    assign d_issue = d_active && oq_space && d_record_here;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            oq_space <= 1'b1;
+        else
+            oq_space <= hold || oq_room - 3'(d_issue) + 3'(data_valid && data_ready) != 3'd0;
+    end
     assign buffer_raddr = {d_record[5:0], d_beat};
     assign data_valid = !hold && oq_wr != oq_rd;
     assign data = oq_word[oq_rd[1:0]];
@@ -494,8 +577,10 @@ module record_log #(
             req_first[req_wr[1:0]] <= hold_first[9:0];
             req_count[req_wr[1:0]] <= hold_count;
         end
-        if (wstate == W_ISSUE && cmd_ready && !restart) begin
-            wrun_count[w_device][wrun_wr[w_device][1:0]] <= run_count;
+        // The run's entries are written while it waits in the issue state,
+        // into the next free places, which only its take moves on.
+        if (wstate == W_ISSUE) begin
+            wrun_count[w_device][wrun_slot] <= run_count;
             wdata_first[wdata_wr[2:0]] <= run_first;
             wdata_count[wdata_wr[2:0]] <= run_count;
             wdata_device[wdata_wr[2:0]] <= w_device;
@@ -532,6 +617,9 @@ module record_log #(
             run_first <= '0;
             run_count <= '0;
             run_left <= '0;
+            run_split <= 1'b0;
+            run_room <= '0;
+            wrun_slot <= '0;
             run_entry <= '0;
             wdata_wr <= '0;
             wdata_rd <= '0;
@@ -546,6 +634,8 @@ module record_log #(
             r_entry_raw <= '0;
             r_run_count <= '0;
             r_run_left <= '0;
+            r_split <= 1'b0;
+            r_room <= '0;
             r_entry <= '0;
             r_address <= '0;
             run_address <= '0;
@@ -563,7 +653,6 @@ module record_log #(
             wq_rd <= '0;
             s1 <= 1'b0;
             s2 <= 1'b0;
-            resp_turn <= '0;
             d_active <= 1'b0;
             d_here <= 1'b0;
             d_settle <= 1'b0;
@@ -629,14 +718,21 @@ module record_log #(
                     device_count <= count_on(7'(batch_end - issued), 2'(w_device - issued[1:0]));
                     run_first <= 10'(issued + NB'(2'(w_device - issued[1:0])));
                     run_entry <= w_device < issued[1:0] ? entry_plus(issued_entry, 5'd1) : issued_entry;
+                    wstate <= W_ROOM;
+                end
+
+                // entries left before the end of the log
+                W_ROOM: begin
+                    run_room <= ENTRIES - run_entry;
                     wstate <= W_SPLIT;
                 end
 
                 W_SPLIT: begin
                     run_address <= LOG_BASE + {2'd0, run_entry, 4'd0};
                     run_left <= device_count;
-                    run_count <= 19'(run_entry) + 19'(device_count) > 19'(ENTRIES)
-                                 ? 5'(ENTRIES - run_entry) : device_count;
+                    run_split <= 18'(device_count) > run_room;
+                    wrun_slot <= wrun_wr[w_device][1:0];
+                    run_count <= 18'(device_count) > run_room ? 5'(run_room) : device_count;
                     if (device_count == 5'd0) begin
                         w_device <= w_device + 1'b1;
                         if (w_device == 2'd3) begin
@@ -655,9 +751,11 @@ module record_log #(
                 W_ISSUE: begin
                     if (cmd_ready && !restart) begin
                         wrun_wr[w_device] <= wrun_wr[w_device] + 1'b1;
+                        wrun_slot <= wrun_slot + 1'b1;
                         wdata_wr <= wdata_wr + 1'b1;
-                        if (run_left != run_count) begin
+                        if (run_split) begin
                             // the rest of a run split at the last entry
+                            run_split <= 1'b0;
                             run_first <= run_first + {3'd0, run_count, 2'd0};
                             run_entry <= '0;
                             run_address <= LOG_BASE;
@@ -714,7 +812,7 @@ module record_log #(
                     if (idle_seen) begin
                         deliver_next <= hold_first[7:0];
                         for (int d = 0; d < 4; d++)
-                            arrived_next[d] <= hold_first[7:0] + 8'(2'(2'(d) - hold_first[1:0]));
+                            arrived_next[d] <= arrive_first[d];
                     end
                     r_from <= number_t'(hold_first);
                     r_span <= 7'(hold_count);
@@ -746,14 +844,19 @@ module record_log #(
 
                 R_WRAP: begin
                     r_entry <= r_entry_raw[18] ? 18'(r_entry_raw + {1'b0, ENTRIES}) : r_entry_raw[17:0];
+                    rstate <= R_ROOM;
+                end
+
+                R_ROOM: begin
+                    r_room <= ENTRIES - r_entry;
                     rstate <= R_SPLIT;
                 end
 
                 R_SPLIT: begin
                     r_address <= LOG_BASE + {2'd0, r_entry, 4'd0};
                     r_run_left <= r_device_count;
-                    r_run_count <= 19'(r_entry) + 19'(r_device_count) > 19'(ENTRIES)
-                                   ? 5'(ENTRIES - r_entry) : r_device_count;
+                    r_split <= 18'(r_device_count) > r_room;
+                    r_run_count <= 18'(r_device_count) > r_room ? 5'(r_room) : r_device_count;
                     if (r_device_count == 5'd0) begin
                         r_device <= r_device + 1'b1;
                         if (r_device == 2'd3)
@@ -767,16 +870,17 @@ module record_log #(
 
                 R_ISSUE: begin
                     if (cmd_ready && read_cmd && !restart) begin
-                        if (r_run_left != r_run_count) begin
+                        if (r_split) begin
+                            r_split <= 1'b0;
                             r_address <= LOG_BASE;
                             r_run_left <= r_run_left - r_run_count;
                             r_run_count <= r_run_left - r_run_count;
                         end else begin
                             r_device <= r_device + 1'b1;
                             if (r_device == 2'd3)
-                            rstate <= R_IDLE;
-                        else
-                            rstate <= R_DEVICE;
+                                rstate <= R_IDLE;
+                            else
+                                rstate <= R_DEVICE;
                         end
                     end
                 end
@@ -785,8 +889,6 @@ module record_log #(
             endcase
 
             // responses, each device's records in number order
-            if (resp_take)
-                resp_turn <= resp_pick + 1'b1;
             for (int d = 0; d < 4; d++)
                 if (resp_ready[d]) begin
                     resp_beat[d] <= resp_beat[d] + 1'b1;
@@ -876,5 +978,17 @@ module record_log #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && hold_take && cut)
+            $error("a read request was taken in the clock of a cut");
+        else if (!rst && (wq_space != (wq_room != 3'd0) || oq_space != (oq_room != 3'd0)))
+            $error("log queue room differs from its register");
+        else if (!rst && in_take && wr_issue && {log_next[9:0], in_beat} == staging_raddr)
+            $error("a staged record was read where it was written");
+        else if (!rst && (wq_head != (wq_wr != wq_rd) || (wq_head && wq_head_meta != wq_meta[wq_rd[1:0]])))
+            $error("log write queue head differs from the queue");
+`endif
 
 endmodule

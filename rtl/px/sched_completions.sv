@@ -17,7 +17,9 @@ module sched_completions (
 
     // a mem reset has dropped every transfer in flight
     input  logic         cut,
+    input  logic         cut_next,
     output logic         walking,
+    output logic         walking_next,
     output logic         walk_write,
     output logic [16:0]  walk_slot,
     output logic         event_lost
@@ -71,16 +73,26 @@ module sched_completions (
     endfunction
 
     // The walk and the retiring never look at an entry in the same clock.
-    logic       walk_active, walk_read, walk_hit;
+    // Whether the entry looked at is still owed is worked out over two
+    // registers, each controller's completion first, so it is judged two
+    // clocks after the look. An entry only stops being owed while it waits,
+    // so the retiring skips two clocks after each change of look, and the
+    // walk takes the judgement two clocks after it reads the entry.
+    logic       walk_active, walk_read, walk_read_late, look_odd, looked_once, looked_steady;
     logic [3:0] walk_entry, look;
     logic [1:0] walk_tail;
-    logic [7:0] look_owed;
+    logic [7:0] covered;
+    logic       owed;
+    logic [16:0] walk_slot_read;
     assign look = walk_active ? walk_entry : oldest;
 
-    always_comb begin
+    logic retire;
+    assign retire = !walk_active && looked_steady && oldest != newest && !owed;
+
+    always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++)
-            look_owed[k] = !(marked[k] && 4'(last_done[k] - look) < 4'(newest - look));
-        look_owed = look_owed & targets(entry_odd[look]);
+            covered[k] <= marked[k] && 4'(last_done[k] - look) < 4'(newest - look);
+        look_odd <= entry_odd[look];
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -94,16 +106,25 @@ module sched_completions (
             walk_entry <= '0;
             walk_tail <= '0;
             walk_read <= 1'b0;
-            walk_hit <= 1'b0;
+            walk_read_late <= 1'b0;
+            owed <= 1'b1;
+            looked_once <= 1'b0;
+            looked_steady <= 1'b0;
+            walk_slot_read <= '0;
             walk_slot <= '0;
         end else begin
             walk_read <= 1'b0;
+            walk_read_late <= walk_read;
+            walk_slot <= walk_slot_read;
+            owed <= (~covered & targets(look_odd)) != 8'd0;
+            looked_once <= !walk_active && !retire;
+            looked_steady <= looked_once && !walk_active && !retire;
 
             if (release_write)
                 newest <= newest + 1'b1;
 
             // retire completed entries in order
-            if (!walk_active && oldest != newest && look_owed == 8'd0) begin
+            if (retire) begin
                 oldest <= oldest + 1'b1;
                 for (int k = 0; k < 8; k++)
                     if (last_done[k] == oldest)
@@ -127,8 +148,7 @@ module sched_completions (
             end else if (walk_active) begin
                 if (walk_entry != newest) begin
                     walk_read <= 1'b1;
-                    walk_hit <= look_owed != 8'd0;
-                    walk_slot <= slots[walk_entry];
+                    walk_slot_read <= slots[walk_entry];
                     walk_entry <= walk_entry + 1'b1;
                 end else if (walk_tail != 2'd3) begin
                     walk_tail <= walk_tail + 1'b1;
@@ -157,7 +177,10 @@ module sched_completions (
 `endif
 
     assign walking = walk_active || cut;
-    assign walk_write = walk_read && walk_hit;
+    // The tail only counts once every entry has been read, and no line is
+    // released during the walk, so the count alone tells its last clock.
+    assign walking_next = cut_next || (walk_active ? walk_tail != 2'd3 : cut);
+    assign walk_write = walk_read_late && owed;
     assign event_lost = walk_write;
 
     // The targets follow from each entry's slot parity.

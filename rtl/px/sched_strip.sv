@@ -86,14 +86,12 @@ module sched_strip (
         return STRIP_BASE + {1'b0, b, 6'd0} + {4'd0, b, 3'd0};
     endfunction
 
-    // slots of the current swath holding a batch
-    function automatic logic [2:0] find(input logic [16:0] b, input logic [3:0] live,
-                                        input logic [16:0] b0, input logic [16:0] b1,
-                                        input logic [16:0] b2, input logic [16:0] b3);
-        if (live[0] && b0 == b) return 3'd4;
-        if (live[1] && b1 == b) return 3'd5;
-        if (live[2] && b2 == b) return 3'd6;
-        if (live[3] && b3 == b) return 3'd7;
+    // first slot of the current swath holding a batch
+    function automatic logic [2:0] find(input logic [3:0] hits);
+        if (hits[0]) return 3'd4;
+        if (hits[1]) return 3'd5;
+        if (hits[2]) return 3'd6;
+        if (hits[3]) return 3'd7;
         return 3'd0;
     endfunction
 
@@ -132,6 +130,7 @@ module sched_strip (
     logic [3:0]  first_count, second_count;
     logic [1:0]  slot_low, slot_high, slot_row;
     logic        plan_write, plan_good, plan_last;
+    logic [3:0]  left_behind, holds_low, holds_high, holds_row;
 
     // distance from a to b along the direction of travel
     function automatic logic signed [20:0] ahead(input logic [19:0] a, input logic [19:0] b,
@@ -147,7 +146,17 @@ module sched_strip (
         return dir_up ? d[16] : d != 17'd0 && (!d[16] || d[15:0] == 16'd0);
     endfunction
 
-    assign line_ready = pstate == P_IDLE && !line_start;
+    // The start is taken a clock late, from a register, and the line's
+    // fields wait in the scheduler's registers until the plan is ready.
+    logic start_seen;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            start_seen <= 1'b0;
+        else
+            start_seen <= line_start;
+    end
+
+    assign line_ready = pstate == P_IDLE && !start_seen;
 
 
     // group and capture of the planned line, queued at its release
@@ -206,9 +215,10 @@ module sched_strip (
         assign job_waiting[q] = {1'b0, offset} < waiting_count;
     end
 
-    // The blocks are registered. A write-back job is made at least two
-    // clocks before a new swath can ask for a slot, so they are never late.
-    logic [3:0] write_waiting;
+    // The jobs waiting and the blocks are registered. A write-back job is
+    // made at least four clocks before a new swath can ask for a slot, so
+    // they are never late.
+    logic [3:0] write_waiting, waiting_seen;
     always_comb begin
         write_waiting = '0;
         for (int q = 0; q < 4; q++)
@@ -231,11 +241,14 @@ module sched_strip (
     end
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            waiting_seen <= '0;
             read_blocked <= '0;
-        else
+        end else begin
+            waiting_seen <= write_waiting;
             for (int j = 0; j < 4; j++)
-                read_blocked[j] <= (write_waiting & same_batch_as[j]) != 4'd0;
+                read_blocked[j] <= (waiting_seen & same_batch_as[j]) != 4'd0;
+        end
     end
 
     assign read_wanted = busy & ~read_issued & ~read_blocked;
@@ -300,8 +313,8 @@ module sched_strip (
     assign {capture_enable, capture_slot, capture_row} = capture_queue[capture_rd[2:0]];
     // The stream's beats are taken through a register, because the stream
     // handshake is decided at the controllers' write ports.
-    logic        seen_valid;
-    logic [8:0]  seen_beat;
+    logic        seen_valid, seen_tail, seen_last, capture_pending, capture_armed;
+    logic [3:0]  seen_beat;
     logic [31:0] seen_data;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -311,12 +324,19 @@ module sched_strip (
             seen_valid <= capture_valid;
     end
 
+    // The capture queue's head is judged a clock late. It moves only at a
+    // line's last beat and at a release, both far from the last sixteen
+    // beats of the next line.
     always_ff @(posedge clk) begin
-        seen_beat <= capture_beat;
+        seen_beat <= capture_beat[3:0];
+        seen_tail <= capture_beat >= 9'd496;
+        seen_last <= capture_beat == 9'd511;
         seen_data <= capture_data;
+        capture_pending <= capture_wr != capture_rd;
+        capture_armed <= capture_wr != capture_rd && capture_enable;
     end
 
-    assign capture_end = seen_valid && seen_beat == 9'd511 && capture_wr != capture_rd;
+    assign capture_end = seen_valid && seen_last && capture_pending;
 
     // ------------------------------------------------------------------
     // Strip RAM: one row is 32 words, 16 old and 16 new, and the old tag
@@ -324,9 +344,12 @@ module sched_strip (
     // ------------------------------------------------------------------
 
     logic        ram_we;
-    logic [10:0] ram_waddr, ram_raddr;
+    logic [10:0] ram_waddr, ram_raddr, read_addr;
     logic [31:0] ram_wdata, ram_q, ram_q_out;
-    logic [31:0] strip_ram [2048];
+    // A row is read for a group only once its reads are done, the new half
+    // of a row only once its slot is closed, so no read meets a write of
+    // its address.
+    (* no_rw_check *) logic [31:0] strip_ram [2048];
 
     function automatic logic [10:0] tag_address(input logic [1:0] slot, input logic [2:0] batch_row,
                                                 input logic bus);
@@ -342,7 +365,7 @@ module sched_strip (
 
     // Responses share the write port with the capture, which goes first.
     logic        capture_write;
-    logic [1:0]  resp_turn, resp_pick;
+    logic [1:0]  resp_turn, resp_pick, turn_next;
     logic        resp_take;
     logic [1:0]  resp_half [4];
     logic [3:0]  resp_word [4];
@@ -351,15 +374,36 @@ module sched_strip (
     logic [2:0]  resp_row;
     logic [3:0]  resp_word_now, capture_word;
     logic        resp_tag_word, resp_bus;
-    logic [3:0]  resp_rotated;
 
-    assign capture_write = seen_valid && capture_wr != capture_rd && capture_enable && seen_beat >= 9'd496;
-    assign capture_word = seen_beat[3:0];
+    assign capture_write = seen_valid && seen_tail && capture_armed;
+    assign capture_word = seen_beat;
 
-    // round robin over the four devices
-    assign resp_rotated = {resp_valid[resp_turn + 2'd3], resp_valid[resp_turn + 2'd2],
-                           resp_valid[resp_turn + 2'd1], resp_valid[resp_turn]};
-    assign resp_pick = resp_turn + lowest(resp_rotated);
+    // Round robin over the four devices, picked a clock ahead from the one
+    // after the last taken. A response stays valid until it is taken or a
+    // cut drops it, so the take only checks the valid of the pick. Both
+    // picks, after a take and without one, are worked out before the take
+    // chooses between them.
+    function automatic logic [1:0] first_from(input logic [3:0] valid, input logic [1:0] from);
+        logic [3:0] rotated;
+        rotated = {valid[from + 2'd3], valid[from + 2'd2], valid[from + 2'd1], valid[from]};
+        return from + lowest(rotated);
+    endfunction
+
+    logic [1:0] pick_taken, pick_kept;
+    assign turn_next = resp_take ? resp_pick + 1'b1 : resp_turn;
+    assign pick_taken = first_from(resp_valid, resp_pick + 1'b1);
+    assign pick_kept = first_from(resp_valid, resp_turn);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            resp_turn <= '0;
+            resp_pick <= '0;
+        end else begin
+            resp_turn <= turn_next;
+            resp_pick <= resp_take ? pick_taken : pick_kept;
+        end
+    end
+
     // A beat taken waits in a register for the write port, which the
     // capture may hold, and its device's read counts as done only when its
     // last beat has been written.
@@ -370,7 +414,7 @@ module sched_strip (
     logic [31:0] held_beat;
 
     assign held_write = held && !capture_write;
-    assign resp_take = resp_rotated != 4'd0 && (!held || held_write);
+    assign resp_take = resp_valid[resp_pick] && (!held || held_write);
     assign resp_ready = resp_take ? 4'd1 << resp_pick : 4'd0;
     assign resp_beat = resp_data[32*resp_pick +: 32];
     assign resp_beat_slot = resp_slot[2*resp_pick +: 2];
@@ -424,14 +468,21 @@ module sched_strip (
 
     // kinds: 0 RAM word, 1 old tag bus 4, 2 old tag bus 5, 3 new tag, 4 row number
     logic        rd_turn;
+
+    logic        g_space, w_space;
     assign g_grant = g_req && (!w_req || rd_turn);
     assign w_grant = w_req && !g_grant;
-    assign ram_raddr = g_grant ? g_addr : w_addr;
+    assign read_addr = g_grant ? g_addr : w_addr;
 
-    logic       p1_g, p1_w, p2_g, p2_w;
-    logic [2:0] p1_kind, p2_kind;
-    logic [31:0] p1_value, p2_value;
-    logic [31:0] p2_data;
+    // The read address is registered, because the grant decides it late,
+    // and the word comes back three clocks after the grant.
+    always_ff @(posedge clk)
+        ram_raddr <= read_addr;
+
+    logic       p1_g, p1_w, p2_g, p2_w, p3_g, p3_w;
+    logic [2:0] p1_kind, p2_kind, p3_kind;
+    logic [31:0] p1_value, p2_value, p3_value;
+    logic [31:0] p3_data;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -439,17 +490,22 @@ module sched_strip (
             p1_w <= 1'b0;
             p2_g <= 1'b0;
             p2_w <= 1'b0;
+            p3_g <= 1'b0;
+            p3_w <= 1'b0;
             rd_turn <= 1'b0;
         end else begin
             p1_g <= g_grant;
             p1_w <= w_grant;
             p2_g <= p1_g;
             p2_w <= p1_w;
+            p3_g <= p2_g;
+            p3_w <= p2_w;
             if (g_grant || w_grant)
                 rd_turn <= !g_grant;
             if (cut) begin
                 p1_w <= 1'b0;
                 p2_w <= 1'b0;
+                p3_w <= 1'b0;
             end
         end
     end
@@ -461,9 +517,11 @@ module sched_strip (
         p1_value <= g_grant ? g_value : w_value;
         p2_kind <= p1_kind;
         p2_value <= p1_value;
+        p3_kind <= p2_kind;
+        p3_value <= p2_value;
     end
 
-    assign p2_data = p2_kind <= 3'd2 ? ram_q_out : p2_value;
+    assign p3_data = p3_kind <= 3'd2 ? ram_q_out : p3_value;
 
     // ------------------------------------------------------------------
     // Group emitter
@@ -492,7 +550,7 @@ module sched_strip (
     end
     assign g_ready_row = g_row_ready && g_settle == 2'd0;
     assign gq_room = 3'd4 - (gq_wr - gq_rd) - 3'(g_inflight);
-    assign g_req = g_active && gq_room != 3'd0 && (g_header || g_ready_row);
+    assign g_req = g_active && g_space && (g_header || g_ready_row);
 
     // header, then per row: the row number, bus 4's eight words and tag
     // word, bus 5's eight words and tag word
@@ -511,8 +569,8 @@ module sched_strip (
     assign group_data = gq_data[gq_rd[1:0]];
 
     always_ff @(posedge clk) begin
-        if (p2_g)
-            gq_data[gq_wr[1:0]] <= p2_data;
+        if (p3_g)
+            gq_data[gq_wr[1:0]] <= p3_data;
     end
 
     // rows of the slot still owed to groups, counted down as they leave
@@ -536,8 +594,8 @@ module sched_strip (
             g_settle <= '0;
             group_rd <= '0;
         end else begin
-            g_inflight <= g_inflight + 2'(g_grant) - 2'(p2_g);
-            if (p2_g)
+            g_inflight <= g_inflight + 2'(g_grant) - 2'(p3_g);
+            if (p3_g)
                 gq_wr <= gq_wr + 1'b1;
             if (group_valid && group_ready)
                 gq_rd <= gq_rd + 1'b1;
@@ -590,8 +648,8 @@ module sched_strip (
     logic [2:0]  wq_wr, wq_rd, wq_room;
     logic [1:0]  w_inflight;
     logic        w_start_ok;
-    logic [1:0]  p1_wmeta_device, p2_wmeta_device;
-    logic        p1_wmeta_last, p2_wmeta_last;
+    logic [1:0]  p1_wmeta_device, p2_wmeta_device, p3_wmeta_device;
+    logic        p1_wmeta_last, p2_wmeta_last, p3_wmeta_last;
     logic        w_last_beat;
     logic [7:0]  w_need;
 
@@ -600,9 +658,19 @@ module sched_strip (
     assign w_written_rows = written[w_slot];
     assign w_new = w_written_rows[w_row];
     assign wq_room = 3'd4 - (wq_wr - wq_rd) - 3'(w_inflight);
+    assign w_req = w_active && w_space;
     assign w_last_beat = w_half == 2'd3 && w_word == 4'd8;
-    assign w_req = w_active && wq_room != 3'd0;
     assign w_need = job_need[job_rd[1:0]];
+    // The start is judged a clock ahead. Its conditions only come true
+    // while the emitter waits, except that a cut takes the job back.
+    logic w_start;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            w_start <= 1'b0;
+        else
+            w_start <= w_start_ok && !w_active && !cut;
+    end
+
     assign w_start_ok = job_rd != job_issue && !w_finished
                         && read_done[job_slot[job_rd[1:0]]] == 4'hF
                         && $signed(captured_count - w_need) >= 0;
@@ -626,15 +694,61 @@ module sched_strip (
         p1_wmeta_last <= w_last_beat;
         p2_wmeta_device <= p1_wmeta_device;
         p2_wmeta_last <= p1_wmeta_last;
-        if (p2_w) begin
-            wq_data[wq_wr[1:0]] <= p2_data;
-            wq_meta[wq_wr[1:0]] <= {p2_wmeta_last, p2_wmeta_device};
+        p3_wmeta_device <= p2_wmeta_device;
+        p3_wmeta_last <= p2_wmeta_last;
+        if (p3_w) begin
+            wq_data[wq_wr[1:0]] <= p3_data;
+            wq_meta[wq_wr[1:0]] <= {p3_wmeta_last, p3_wmeta_device};
         end
     end
 
-    assign wr_valid = wq_wr != wq_rd;
+    // The head of the write-back queue, whether it is there, its device and
+    // its last flag, is kept in registers worked out from the next clock's
+    // pointers, with the word being written passed straight on.
+    logic       wq_head;
+    logic [2:0] wq_head_meta;
+    logic [2:0] wq_rd_next;
+    assign wq_rd_next = wq_rd + 3'(wr_valid && wr_ready);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            wq_head <= 1'b0;
+        else
+            wq_head <= !cut && wq_wr + 3'(p3_w) != wq_rd_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (p3_w && wq_wr[1:0] == wq_rd_next[1:0])
+            wq_head_meta <= {p3_wmeta_last, p3_wmeta_device};
+        else
+            wq_head_meta <= wq_meta[wq_rd_next[1:0]];
+    end
+
+    assign wr_valid = wq_head;
+
+    // Whether each queue has room is registered, worked out from the room,
+    // the grant and the pop of the clock before.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            g_space <= 1'b1;
+            w_space <= 1'b1;
+        end else begin
+            g_space <= gq_room - 3'(g_grant) + 3'(group_valid && group_ready) != 3'd0;
+            w_space <= cut || wq_room - 3'(w_grant) + 3'(wr_valid && wr_ready) != 3'd0;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && (g_space != (gq_room != 3'd0) || w_space != (wq_room != 3'd0)))
+            $error("strip queue room differs from its register");
+        else if (!rst && ram_we && (p1_g || p1_w) && ram_waddr == ram_raddr)
+            $error("a strip word was read where it was written");
+        else if (!rst && (wq_head != (wq_wr != wq_rd) || (wq_head && wq_head_meta != wq_meta[wq_rd[1:0]])))
+            $error("strip write queue head differs from the queue");
+`endif
     assign wr_data = wq_data[wq_rd[1:0]];
-    assign {wr_last, wr_device} = wq_meta[wq_rd[1:0]];
+    assign {wr_last, wr_device} = wq_head_meta;
 
     // ------------------------------------------------------------------
     // Slot and queue state
@@ -649,8 +763,15 @@ module sched_strip (
     assign allocate = any_free && ((pstate == P_FIRST && !found_low[2])
                                    || (pstate == P_SECOND && !same_batch && !found_high[2]));
 
+    // The job's last beat is taken a clock late. w_finished keeps the next
+    // job waiting until then.
     logic write_done;
-    assign write_done = wr_valid && wr_ready && wr_last && wr_device == 2'd3;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            write_done <= 1'b0;
+        else
+            write_done <= wr_valid && wr_ready && wr_last && wr_device == 2'd3;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -700,6 +821,10 @@ module sched_strip (
             same_batch <= 1'b0;
             row_in_low <= 1'b0;
             plan_write <= 1'b0;
+            left_behind <= '0;
+            holds_low <= '0;
+            holds_high <= '0;
+            holds_row <= '0;
             plan_good <= 1'b0;
             plan_last <= 1'b0;
             group_low <= '0;
@@ -707,7 +832,6 @@ module sched_strip (
             group_wr <= '0;
             capture_wr <= '0;
             capture_rd <= '0;
-            resp_turn <= '0;
             w_active <= 1'b0;
             w_finished <= 1'b0;
             w_slot <= '0;
@@ -721,7 +845,7 @@ module sched_strip (
             // plan the reads of the line in hand
             case (pstate)
                 P_IDLE: begin
-                    if (line_start) begin
+                    if (start_seen) begin
                         row <= line_row;
                         plan_write <= line_write;
                         plan_good <= line_good;
@@ -754,6 +878,8 @@ module sched_strip (
                 // rows r - 4t to r + 4t at a start or after a long gap,
                 // otherwise from the row after the last one read
                 P_RANGE: begin
+                    for (int j = 0; j < 4; j++)
+                        left_behind[j] <= behind(batch[j], row[19:3], up);
                     if (!have_frontier || distance > 21'sd9) begin
                         low_row <= start_row;
                         count <= 5'd9;
@@ -772,7 +898,7 @@ module sched_strip (
                 // the swath has left every batch behind the line's own
                 P_CLOSE: begin
                     for (int j = 0; j < 4; j++)
-                        if (current[j] && behind(batch[j], row[19:3], up)) begin
+                        if (current[j] && left_behind[j]) begin
                             closed[j] <= 1'b1;
                             current[j] <= 1'b0;
                         end
@@ -780,15 +906,22 @@ module sched_strip (
                                  : up ? 4'(5'd8 - {2'd0, low_row[2:0]}) : 4'(5'd1 + {2'd0, low_row[2:0]});
                     second_count <= low_row[19:3] == high_row[19:3] ? 4'd0
                                   : up ? 4'(5'd1 + {2'd0, high_row[2:0]}) : 4'(5'd8 - {2'd0, high_row[2:0]});
+                    for (int j = 0; j < 4; j++) begin
+                        holds_low[j] <= batch[j] == low_row[19:3];
+                        holds_high[j] <= batch[j] == high_row[19:3];
+                        holds_row[j] <= batch[j] == row[19:3];
+                    end
+                    same_batch <= low_row[19:3] == high_row[19:3];
+                    row_in_low <= row[19:3] == low_row[19:3];
                     pstate <= P_FIND;
                 end
 
+                // The batches were compared in the state before, and only
+                // the slots of the current swath count.
                 P_FIND: begin
-                    found_low <= find(low_row[19:3], current, batch[0], batch[1], batch[2], batch[3]);
-                    found_high <= find(high_row[19:3], current, batch[0], batch[1], batch[2], batch[3]);
-                    found_row <= find(row[19:3], current, batch[0], batch[1], batch[2], batch[3]);
-                    same_batch <= low_row[19:3] == high_row[19:3];
-                    row_in_low <= row[19:3] == low_row[19:3];
+                    found_low <= find(current & holds_low);
+                    found_high <= find(current & holds_high);
+                    found_row <= find(current & holds_row);
                     if (count == 5'd0)
                         pstate <= P_WAIT;
                     else
@@ -885,7 +1018,6 @@ module sched_strip (
 
             // read data
             if (resp_take) begin
-                resp_turn <= resp_pick + 1'b1;
                 if (resp_word[resp_pick] != 4'd8) begin
                     resp_word[resp_pick] <= resp_word[resp_pick] + 1'b1;
                 end else begin
@@ -913,13 +1045,13 @@ module sched_strip (
             end
 
             // write-back data, device 4 to 7 in turn
-            w_inflight <= w_inflight + 2'(w_grant) - 2'(p2_w);
-            if (p2_w)
+            w_inflight <= w_inflight + 2'(w_grant) - 2'(p3_w);
+            if (p3_w)
                 wq_wr <= wq_wr + 1'b1;
             if (wr_valid && wr_ready)
                 wq_rd <= wq_rd + 1'b1;
             if (!w_active) begin
-                if (w_start_ok) begin
+                if (w_start) begin
                     w_active <= 1'b1;
                     w_slot <= job_slot[job_rd[1:0]];
                     w_device <= '0;
@@ -966,7 +1098,7 @@ module sched_strip (
                         read_done[j] <= '0;
                     end
                 end
-                job_issue <= job_rd;
+                job_issue <= job_rd + 3'(write_done);
                 w_active <= 1'b0;
                 w_finished <= 1'b0;
                 wq_wr <= '0;

@@ -16,7 +16,7 @@ module sched_write_path (
     output logic         stream_ready,
     input  logic [31:0]  stream_data,
     input  logic [2:0]   stream_target,
-    input  logic [8:0]   stream_beat,
+    input  logic         stream_chunk_last,
 
     // write data of lines whose commands a mem reset dropped
     input  logic         skip,
@@ -57,7 +57,24 @@ module sched_write_path (
     // clock after the last beat of each write.
     logic [5:0] order_wr [8];
     logic [5:0] order_rd [8];
-    logic [7:0] push, pop, ring_head, other_head, settled;
+    logic [7:0] push, pop, ring_head, other_head, settled, push_targets;
+    logic       push_any, push_aux;
+    logic       order_clear;
+
+    // Each command's marks are queued a clock after it is issued. Its data
+    // cannot move before the mark has reached the head, and the marks keep
+    // the order of the commands.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            push_any <= 1'b0;
+        else
+            push_any <= issue;
+    end
+
+    always_ff @(posedge clk) begin
+        push_targets <= issue_targets;
+        push_aux <= issue_aux;
+    end
 
     for (genvar k = 0; k < 8; k++) begin : g_order
         logic marks [32];
@@ -67,7 +84,7 @@ module sched_write_path (
 
         always_ff @(posedge clk) begin
             if (push[k])
-                marks[order_wr[k][4:0]] <= issue_aux;
+                marks[order_wr[k][4:0]] <= push_aux;
         end
 
         always_ff @(posedge clk or posedge rst) begin
@@ -78,60 +95,61 @@ module sched_write_path (
             end else begin
                 ring_head[k] <= filled && !head_mark;
                 other_head[k] <= filled && head_mark;
-                settled[k] <= !cut && !push[k] && !pop[k];
+                settled[k] <= !cut && !order_clear && !push[k] && !pop[k];
             end
         end
     end
 
-    // last beat of each controller's chunk of a line
-    logic chunk_last;
-    assign chunk_last = stream_beat == 9'd86 || stream_beat == 9'd173 || stream_beat == 9'd260
-                        || stream_beat == 9'd347 || stream_beat == 9'd429 || stream_beat == 9'd511;
-
     // Both consumers of the line take each beat together with its write
     // data, because the line buffer has one read port.
-    logic ring_room, ring_move;
+    logic ring_room;
     assign ring_room = skip || (ring_head[stream_target] && settled[stream_target] && mem_wr_ready[stream_target]);
     assign live_valid = stream_valid && ring_room && corr_live_ready;
     assign corr_live_valid = stream_valid && ring_room && live_ready;
     assign live_data = stream_data;
     assign stream_ready = ring_room && live_ready && corr_live_ready;
-    assign ring_move = stream_valid && stream_ready && !skip;
 
     logic [2:0] low_target, high_target;
-    logic       low_move, high_move;
     assign low_target = {1'b0, low_device};
     assign high_target = {1'b1, high_device};
     assign low_ready = other_head[low_target] && settled[low_target] && mem_wr_ready[low_target];
     assign high_ready = other_head[high_target] && settled[high_target] && mem_wr_ready[high_target];
-    assign low_move = low_valid && low_ready;
-    assign high_move = high_valid && high_ready;
+
+    // Each controller's moves are decoded from its own flags, so the beats
+    // and pops need no selection by the source's controller.
+    logic [7:0] ring_here, other_here, open_here;
+    logic       ring_offer;
+    assign ring_offer = stream_valid && !skip && live_ready && corr_live_ready;
 
     for (genvar k = 0; k < 8; k++) begin : g_moves
-        assign push[k] = issue && issue_targets[k];
-        assign pop[k] = (ring_move && chunk_last && stream_target == 3'(k))
-                        || (low_move && low_last && low_target == 3'(k))
-                        || (high_move && high_last && high_target == 3'(k));
-    end
-
-    for (genvar k = 0; k < 8; k++) begin : g_data
-        assign mem_wr_valid[k] = (ring_move && stream_target == 3'(k)) || (low_move && low_target == 3'(k))
-                                 || (high_move && high_target == 3'(k));
+        assign open_here[k] = settled[k] && mem_wr_ready[k];
+        assign ring_here[k] = ring_offer && stream_target == 3'(k) && ring_head[k] && open_here[k];
+        if (k < 4) begin : g_low
+            assign other_here[k] = low_valid && low_device == 2'(k) && other_head[k] && open_here[k];
+            assign pop[k] = (ring_here[k] && stream_chunk_last) || (other_here[k] && low_last);
+        end else begin : g_high
+            assign other_here[k] = high_valid && high_device == 2'(k - 4) && other_head[k] && open_here[k];
+            assign pop[k] = (ring_here[k] && stream_chunk_last) || (other_here[k] && high_last);
+        end
+        assign push[k] = push_any && push_targets[k];
+        assign mem_wr_valid[k] = ring_here[k] || other_here[k];
         assign mem_wr_data[32*k +: 32] = !other_head[k] ? stream_data : k < 4 ? low_data : high_data;
     end
 
-    // Clear the counts synchronously, on a cut and from the px reset until
-    // the clock after it ends, so the flip-flops clear them without logic.
-    logic reset_hold;
+    // Clear the pointers synchronously, from the px reset until the clock
+    // after it ends and in the clock after a cut, from a register of their
+    // own that drives the flip-flops' clears directly. Nothing is queued or
+    // moved in that clock, because the scheduler holds and every controller
+    // is unsettled.
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            reset_hold <= 1'b1;
+            order_clear <= 1'b1;
         else
-            reset_hold <= 1'b0;
+            order_clear <= cut;
     end
 
     always_ff @(posedge clk) begin
-        if (reset_hold || cut) begin
+        if (order_clear) begin
             for (int k = 0; k < 8; k++) begin
                 order_wr[k] <= '0;
                 order_rd[k] <= '0;
