@@ -13,18 +13,20 @@ module pipe_credit #(
     output logic [WIDTH-1:0] out_data
 );
 
-    // The receiving port must lower its ready while fewer than three entries
-    // are free (INPUT_STAGES = 2 on a HyperRAM FIFO), because a word can be in
-    // this register and another taken on the ready of the clock before.
-    // out_ready is registered on the way back and the word is written
-    // without a check, so the stage has no data multiplexer and no path
-    // through it.
-    logic ready_q;
+    // The receiving port must lower its ready while fewer than four entries
+    // are free (INPUT_STAGES = 3 on a HyperRAM FIFO), because a word can be in
+    // this register and two more taken on the readies of the clocks before.
+    // out_ready is registered twice on the way back, once beside the port and
+    // once beside the sender, because the eight senders' readies meet in one
+    // decision at the middle of the die. The word is written without a
+    // check, so the stage has no data multiplexer and no path through it.
+    logic ready_far, ready_near;
 
-    assign in_ready = ready_q && !rst;
+    assign in_ready = ready_near && !rst;
 
     always_ff @(posedge clk) begin
-        ready_q <= out_ready && !rst;
+        ready_far <= out_ready && !rst;
+        ready_near <= ready_far && !rst;
         out_valid <= in_valid && in_ready;
         out_data <= in_data;
     end

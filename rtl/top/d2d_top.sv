@@ -361,7 +361,7 @@ module d2d_top (
     // The controllers sit at the top and bottom edges and the registration in
     // the middle, so every handshake crossing that distance gets a registered
     // stage. Commands and write data go through plain registers, because the
-    // controllers' FIFOs lower their ready two entries early (INPUT_STAGES);
+    // controllers' FIFOs lower their ready three entries early (INPUT_STAGES);
     // responses go through two-entry stages. The memory stages also clear on
     // a mem reset, together with the controllers' FIFO ends, so no beat from
     // before the reset survives it.
@@ -443,7 +443,7 @@ module d2d_top (
 
 
     // eight HyperRAM controllers on six buses
-    hyperram_top #(.INPUT_STAGES(2)) memories (
+    hyperram_top #(.INPUT_STAGES(3)) memories (
         .mem_clk       (mem_clk),
         .mem90_clk     (mem90_clk),
         .mem_rst       (mem_rst),
