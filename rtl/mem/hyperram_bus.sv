@@ -88,6 +88,7 @@ module hyperram_bus #(
     logic [9:0]            cs_low_count;
     logic [3:0]            recovery_count;
     logic                  near_limit, abort_now, cut_short, beat_seen;
+    logic                  free;
 
     // Pick the next requester, the trainer ahead of the controllers
     logic [REQUESTERS-1:0] eligible;
@@ -115,13 +116,13 @@ module hyperram_bus #(
             choice = '0;
     end
 
-    logic       choice_device;
-    logic [3:0] choice_latency;
+    logic choice_device;
     assign choice_device = (choice == OWNER_BITS'(DEVICES)) ? trainer_device : choice[0];
-    assign choice_latency = latency[4*choice_device +: 4];
 
+    // free is the registered form of an idle phase with no recovery left,
+    // so the accept decision starts from one flip-flop
     logic accept;
-    assign accept = (phase == IDLE) && (recovery_count == '0) && choice_valid && !drain;
+    assign accept = free && choice_valid && !drain;
 
     always_comb begin
         request_accept = '0;
@@ -129,7 +130,7 @@ module hyperram_bus #(
             request_accept[choice] = 1'b1;
     end
 
-    assign quiet = (phase == IDLE) && (recovery_count == '0);
+    assign quiet = free;
 
     // Command and address: read flag, register space, linear burst
     logic [47:0] ca;
@@ -146,21 +147,25 @@ module hyperram_bus #(
     } stage_t;
 
     stage_t stage;
-    logic   in_data, beat_boundary, cut, stop_now;
-    logic [31:0] beat;
+    logic   in_data, cut, cut_next, stop_now, near_ahead;
+    logic [31:0] beat_stage;
 
     // An abort or a drain ends a transaction only at a beat boundary after
     // its first beat, so the device never sees a command or latency cut
-    // short. The remaining write beats are masked.
+    // short. The remaining write beats are masked. The stop is decided in
+    // the slot before the boundary, from flip-flops only.
     assign in_data = (stage == ST_DATA);
-    assign beat_boundary = in_data && !half && beat_seen;
     assign cut = cut_short || abort_now;
-    assign stop_now = beat_boundary && (cut || near_limit);
-    assign beat = write_beat[32*owner +: 32];
+    assign cut_next = cut || abort[owner] || drain;
 
-    // Pop a write beat as its first half goes out and keep its second half
-    // here, so the next beat shows by the time it is needed
+    // Stage the owner's head beat on every clock and pop it in the slot
+    // before its first half goes out, so the pads see no requester
+    // multiplexer. The second half waits here for its own slot.
     logic [15:0] beat_high;
+
+    always_ff @(posedge clk) begin
+        beat_stage <= write_beat[32*owner +: 32];
+    end
 
     // Slot registers
     logic               slot_read, slot_half;
@@ -169,6 +174,7 @@ module hyperram_bus #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             phase <= IDLE;
+            free <= 1'b1;
             owner <= '0;
             device <= 1'b0;
             kind <= KIND_READ;
@@ -202,16 +208,18 @@ module hyperram_bus #(
             end_valid <= '0;
             end_beats <= '0;
             limit_hit <= '0;
-            write_pop <= '0;
             beat_high <= '0;
         end else begin
             end_valid <= '0;
             limit_hit <= '0;
-            write_pop <= '0;
             slot_read <= 1'b0;
             ck_on <= 1'b0;
 
+            free <= 1'b0;
+
             case (phase)
+                // The request fields load on every idle clock, so that only
+                // the phase and the turn wait for the accept
                 IDLE: begin
                     cs_n_rise <= '1;
                     cs_n_fall <= '1;
@@ -219,15 +227,14 @@ module hyperram_bus #(
                     rwds_enable <= 1'b0;
                     if (recovery_count != '0)
                         recovery_count <= recovery_count - 1'b1;
+                    free <= !accept && (recovery_count <= 4'd1);
+                    owner <= choice;
+                    device <= choice_device;
+                    kind <= request_kind[2*choice +: 2];
+                    address <= request_address[24*choice +: 24];
+                    reg_data <= register_data;
+                    beats <= request_beats[8*choice +: 8];
                     if (accept) begin
-                        owner <= choice;
-                        device <= choice_device;
-                        kind <= request_kind[2*choice +: 2];
-                        address <= request_address[24*choice +: 24];
-                        reg_data <= register_data;
-                        beats <= request_beats[8*choice +: 8];
-                        // Latency slots after the command, 2 x latency - 1
-                        left <= {4'd0, choice_latency, 1'b0} - 9'd1;
                         if (choice != OWNER_BITS'(DEVICES))
                             last_controller <= choice[0];
                         phase <= START;
@@ -239,6 +246,8 @@ module hyperram_bus #(
                 // pulse in this slot, and its rising edge comes while CS# is
                 // still high.
                 START: begin
+                    // Latency slots after the command, 2 x latency - 1
+                    left <= {4'd0, latency[4*device +: 4], 1'b0} - 9'd1;
                     cs_n_fall <= ~(DEVICES'(1) << device);
                     dq_enable <= 1'b1;
                     stage <= ST_COMMAND;
@@ -278,8 +287,8 @@ module hyperram_bus #(
                         end
                         default: begin
                             if (kind == KIND_WRITE) begin
-                                dq_rise <= half ? beat_high[7:0] : beat[7:0];
-                                dq_fall <= half ? beat_high[15:8] : beat[15:8];
+                                dq_rise <= half ? beat_high[7:0] : beat_stage[7:0];
+                                dq_fall <= half ? beat_high[15:8] : beat_stage[15:8];
                                 rwds_enable <= 1'b1;
                                 rwds_rise <= cut;
                                 rwds_fall <= cut;
@@ -332,10 +341,8 @@ module hyperram_bus #(
                                     beats_done <= beats_done + 1'b1;
                                     beat_seen <= 1'b1;
                                 end
-                                if (kind == KIND_WRITE && !half && !cut) begin
-                                    beat_high <= beat[31:16];
-                                    write_pop[owner] <= 1'b1;
-                                end
+                                if (kind == KIND_WRITE && !half && !cut)
+                                    beat_high <= beat_stage[31:16];
                                 if (kind == KIND_READ) begin
                                     slot_read <= 1'b1;
                                     slot_half <= half;
@@ -365,6 +372,7 @@ module hyperram_bus #(
                     end_valid[owner] <= 1'b1;
                     end_beats <= beats_done;
                     recovery_count <= (recovery == '0) ? '0 : recovery - 1'b1;
+                    free <= (recovery <= 4'd1);
                     phase <= IDLE;
                 end
 
@@ -374,14 +382,37 @@ module hyperram_bus #(
     end
 
     // One clock ahead, whether the next beat would take CS# too close to
-    // the limit, and the owner's abort or the drain a clock late
+    // the limit, and the owner's abort or the drain a clock late. The limit
+    // is also judged two clocks ahead, which holds inside the data stage
+    // because CS# low time counts every slot there.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             near_limit <= 1'b0;
+            near_ahead <= 1'b0;
             abort_now <= 1'b0;
         end else begin
             near_limit <= (cs_low_count + GUARD + 10'd1 >= cs_low_limit);
+            near_ahead <= (cs_low_count + GUARD + 10'd2 >= cs_low_limit);
             abort_now <= abort[owner] || drain;
+        end
+    end
+
+    // Decide the stop at the next beat boundary and the pop of the next
+    // write beat in the slot before them. A boundary follows every second
+    // half that is not the last.
+    logic boundary_next;
+    assign boundary_next = (phase == RUN) && in_data && half && !left_last;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stop_now <= 1'b0;
+            write_pop <= '0;
+        end else begin
+            stop_now <= boundary_next && (cut_next || near_ahead);
+            write_pop <= '0;
+            if ((phase == RUN) && (kind == KIND_WRITE) && !cut_next &&
+                ((stage == ST_LATENCY && left_last) || (boundary_next && !near_ahead)))
+                write_pop[owner] <= 1'b1;
         end
     end
 
@@ -517,6 +548,16 @@ module hyperram_bus #(
 `ifndef SYNTHESIS
     // CS# must never stay low for the limit
     always @(posedge clk) begin
+        if (!rst)
+            assert (free == (phase == IDLE && recovery_count == '0))
+                else $error("hyperram_bus: free flag out of step with the phase");
+        if (!rst)
+            assert (stop_now == ((phase == RUN) && in_data && !half && beat_seen && (cut || near_limit)))
+                else $error("hyperram_bus: early stop differs from the boundary rule");
+        if (!rst)
+            assert (write_pop == ((phase == RUN) && in_data && !half && !stop_now && kind == KIND_WRITE && !cut ?
+                                  REQUESTERS'(1) << owner : '0))
+                else $error("hyperram_bus: early pop differs from the beat sent");
         if (cs_n_fall != '1 && phase != IDLE)
             assert (cs_low_count < cs_low_limit)
                 else $error("hyperram_bus: CS# low for %0d clocks, limit %0d", cs_low_count, cs_low_limit);

@@ -120,7 +120,9 @@ module hyperram_controller #(
     logic [2:0]  place_q;
     logic [8:0]  place_pointer_q;
     logic [32:0] place_data_q;
-    logic [9:0]  commit_q [3];
+    logic [9:0]  commit_next [3];
+    logic [9:0]  commit_value;
+    logic [2:0]  commit_strobe;
     logic [2:0]  resp_valid, resp_ready, resp_last, resp_write;
     logic [31:0] resp_data [3];
     logic [7:0]  resp_tag [3];
@@ -147,7 +149,7 @@ module hyperram_controller #(
             .place          (place_q[ch]),
             .place_pointer  (place_pointer_q),
             .place_data     (place_data_q),
-            .commit_pointer (commit_q[ch]),
+            .commit_pointer (resp_commit[ch]),
             .rd_clk         (px_clk),
             .rd_rst_req     (px_rst_req),
             .rd_valid       (resp_valid[ch]),
@@ -300,15 +302,21 @@ module hyperram_controller #(
                                           resp_tag_room[CHANNEL_OTHER]
                                         : resp_room[p_channel] && resp_tag_room[p_channel]);
 
+    // The room is registered before the push decision. Only this planner
+    // takes room away, and only by the push that ends P_ROOM, so a room seen
+    // a clock late is never more than there is.
+    logic room_seen;
+
     always_ff @(posedge mem_clk or posedge port_rst) begin
         if (port_rst) begin
+            room_seen <= 1'b0;
             ctx_push <= 1'b0;
             resp_reserve <= '0;
         end else begin
-            ctx_push <= (plan == P_ROOM) && !ctx_push && room;
+            room_seen <= room;
+            ctx_push <= (plan == P_ROOM) && !ctx_push && room_seen;
             for (int ch = 0; ch < 3; ch++)
-                resp_reserve[ch] <= (plan == P_ROOM) && !ctx_push && room &&
-                                    (p_write ? CHANNEL_OTHER : p_channel) == 2'(ch);
+                resp_reserve[ch] <= (plan == P_ROOM) && !ctx_push && room_seen && p_channel == 2'(ch);
         end
     end
 
@@ -565,17 +573,25 @@ module hyperram_controller #(
     end
 
     // Write the response FIFOs from registers, and commit a clock later so
-    // that every committed entry is already written
+    // that every committed entry is already written. The receiver decides a
+    // commit in the beat's clock and the committed end moves in the next,
+    // so its own reads of the committed ends take the decided value.
     always_ff @(posedge mem_clk or posedge port_rst) begin
         if (port_rst) begin
             place_q <= '0;
             for (int ch = 0; ch < 3; ch++)
-                commit_q[ch] <= '0;
+                resp_commit[ch] <= '0;
         end else begin
             place_q <= resp_place;
             for (int ch = 0; ch < 3; ch++)
-                commit_q[ch] <= resp_commit[ch];
+                if (commit_strobe[ch])
+                    resp_commit[ch] <= commit_value;
         end
+    end
+
+    always_comb begin
+        for (int ch = 0; ch < 3; ch++)
+            commit_next[ch] = commit_strobe[ch] ? commit_value : resp_commit[ch];
     end
 
     always_ff @(posedge mem_clk) begin
@@ -604,19 +620,26 @@ module hyperram_controller #(
             r_row_last <= 1'b0;
             r_final_group <= 1'b0;
             r_first_row <= 1'b0;
-            for (int ch = 0; ch < 3; ch++)
-                resp_commit[ch] <= '0;
+            commit_strobe <= '0;
+            commit_value <= '0;
         end else begin
+            // A forward read publishes beat by beat, and a whole group is
+            // published up to its end
+            commit_strobe <= '0;
+            commit_value <= (!r_write && r_group_last) ? r_group_end : r_position + 1'b1;
+
             case (receive)
+                // Load the head context on every idle clock, so that only
+                // the state waits for the queue
                 R_IDLE: begin
+                    r_write <= (ctx_channel == CONTEXT_WRITE);
+                    r_reverse <= (ctx_row_beats != '0);
+                    r_channel <= (ctx_channel == CONTEXT_WRITE) ? CHANNEL_OTHER : ctx_channel;
+                    r_remaining <= ctx_beats;
+                    r_group_beats <= ctx_group_beats;
+                    r_row_beats <= ctx_row_beats;
+                    r_position <= commit_next[CHANNEL_OTHER];
                     if (!ctx_empty) begin
-                        r_write <= (ctx_channel == CONTEXT_WRITE);
-                        r_reverse <= (ctx_row_beats != '0);
-                        r_channel <= (ctx_channel == CONTEXT_WRITE) ? CHANNEL_OTHER : ctx_channel;
-                        r_remaining <= ctx_beats;
-                        r_group_beats <= ctx_group_beats;
-                        r_row_beats <= ctx_row_beats;
-                        r_position <= resp_commit[CHANNEL_OTHER];
                         if (ctx_channel == CONTEXT_WRITE)
                             receive <= R_RUN;
                         else
@@ -632,7 +655,7 @@ module hyperram_controller #(
                         r_gb <= r_remaining;
                         r_below <= '0;
                     end
-                    r_group_start <= resp_commit[r_channel];
+                    r_group_start <= commit_next[r_channel];
                     receive <= R_END;
                 end
 
@@ -660,12 +683,11 @@ module hyperram_controller #(
 
                 R_RUN: begin
                     if (write_completed) begin
-                        resp_commit[CHANNEL_OTHER] <= r_position + 1'b1;
+                        commit_strobe[CHANNEL_OTHER] <= 1'b1;
                         receive <= R_IDLE;
                     end else if (!r_write && beat_valid) begin
-                        // Forward reads publish beat by beat
-                        if (!r_reverse)
-                            resp_commit[r_channel] <= r_position + 1'b1;
+                        if (!r_reverse || r_group_last)
+                            commit_strobe[r_channel] <= 1'b1;
                         if (r_reverse && r_row_last) begin
                             r_first_row <= 1'b0;
                             r_position <= r_next_row;
@@ -680,9 +702,7 @@ module hyperram_controller #(
                         r_group_left <= r_group_left - 1'b1;
                         r_group_last <= (r_group_left == 8'd2);
 
-                        // A whole group is in place, publish up to its end
                         if (r_group_last) begin
-                            resp_commit[r_channel] <= r_group_end;
                             r_remaining <= r_below;
                             if (r_final_group)
                                 receive <= R_IDLE;

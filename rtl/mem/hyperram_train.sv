@@ -125,28 +125,11 @@ module hyperram_train #(
         end
     end
 
-    // Requests to the sequencer
-    always_comb begin
-        request_valid = 1'b0;
-        request_kind = KIND_READ;
-        case (state)
-            CONFIG: begin
-                request_valid = 1'b1;
-                request_kind = KIND_REGISTER;
-            end
-            PATTERN: begin
-                request_valid = 1'b1;
-                request_kind = KIND_WRITE;
-            end
-            READ: begin
-                request_valid = 1'b1;
-                request_kind = KIND_READ;
-            end
-            default: ;
-        endcase
-    end
+    // Requests to the sequencer, set from flip-flops as each request state
+    // is entered and held until it is accepted
+    logic request_config;
 
-    assign request_address = (state == CONFIG) ? CR0_ADDRESS : PATTERN_ADDRESS;
+    assign request_address = request_config ? CR0_ADDRESS : PATTERN_ADDRESS;
     assign request_beats = PATTERN_BEATS;
     assign request_device = dev;
     assign register_data = cr0[16*dev +: 16];
@@ -167,8 +150,10 @@ module hyperram_train #(
         line_pair[0] = next_pair;
     end
 
-    // Offset o reads its first byte at half-clock o after the reference
-    logic [7:0] offset_miss;
+    // Offset o reads its first byte at half-clock o after the reference.
+    // The misses are registered before they join the mismatch, well inside
+    // the drain that follows every read.
+    logic [7:0] offset_miss, offset_miss_q;
 
     always_comb begin
         for (int o = 0; o < 8; o++) begin
@@ -196,8 +181,10 @@ module hyperram_train #(
                 line_pair[k] <= '0;
             dq_q1_prev <= '0;
             rwds_q1_prev <= 1'b0;
+            offset_miss_q <= '0;
             mismatch <= '0;
         end else begin
+            offset_miss_q <= offset_miss;
             dq_q1_prev <= dq_q1;
             rwds_q1_prev <= rwds_q1;
             line_strobe[4:1] <= line_strobe[3:0];
@@ -212,7 +199,7 @@ module hyperram_train #(
                     reference_index <= reference_index + 1'b1;
                     next_pair <= pair_table[reference_index + 1'b1];
                 end
-                mismatch <= mismatch | offset_miss;
+                mismatch <= mismatch | offset_miss_q;
             end
         end
     end
@@ -389,16 +376,25 @@ module hyperram_train #(
             delay_load_n <= 1'b1;
             delay_move <= 1'b0;
             cr0_applied <= {DEVICES{16'h8F1F}};
+            request_valid <= 1'b0;
+            request_kind <= KIND_READ;
+            request_config <= 1'b0;
         end else begin
             delay_move <= 1'b0;
             if (start)
                 pending <= 1'b1;
+            if (request_accept)
+                request_valid <= 1'b0;
 
             case (state)
                 WAIT_POWER: begin
                     dev <= 1'b0;
-                    if (powered)
+                    if (powered) begin
                         state <= CONFIG;
+                        request_valid <= 1'b1;
+                        request_kind <= KIND_REGISTER;
+                        request_config <= 1'b1;
+                    end
                 end
 
                 CONFIG: begin
@@ -411,9 +407,12 @@ module hyperram_train #(
                 CONFIG_WAIT: begin
                     if (end_valid) begin
                         cr0_applied[16*dev +: 16] <= cr0[16*dev +: 16];
+                        request_valid <= 1'b1;
                         if (32'(dev) == DEVICES - 1) begin
                             dev <= 1'b0;
                             state <= PATTERN;
+                            request_kind <= KIND_WRITE;
+                            request_config <= 1'b0;
                         end else begin
                             dev <= 1'b1;
                             state <= CONFIG;
@@ -434,6 +433,7 @@ module hyperram_train #(
                         end else begin
                             dev <= 1'b1;
                             state <= PATTERN;
+                            request_valid <= 1'b1;
                         end
                     end
                 end
@@ -447,9 +447,11 @@ module hyperram_train #(
 
                 SWEEP_SETTLE: begin
                     delay_load_n <= 1'b1;
-                    if (wait_count == '0)
+                    if (wait_count == '0) begin
                         state <= READ;
-                    else
+                        request_valid <= 1'b1;
+                        request_kind <= KIND_READ;
+                    end else
                         wait_count <= wait_count - 1'b1;
                 end
 
@@ -478,6 +480,7 @@ module hyperram_train #(
                     end else begin
                         dev <= 1'b1;
                         state <= READ;
+                        request_valid <= 1'b1;
                     end
                 end
 
@@ -537,6 +540,9 @@ module hyperram_train #(
                         if (pending || start) begin
                             active <= 1'b1;
                             state <= CONFIG;
+                            request_valid <= 1'b1;
+                            request_kind <= KIND_REGISTER;
+                            request_config <= 1'b1;
                         end
                     end
                 end
@@ -545,5 +551,17 @@ module hyperram_train #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // The registered request must follow the state exactly
+    always @(posedge clk) begin
+        if (!rst)
+            assert (request_valid == (state == CONFIG || state == PATTERN || state == READ) &&
+                    (!request_valid || request_kind == ((state == CONFIG) ? KIND_REGISTER :
+                                                        (state == PATTERN) ? KIND_WRITE : KIND_READ)) &&
+                    (!request_valid || request_config == (state == CONFIG)))
+                else $error("hyperram_train: request flags out of step with the state");
+    end
+`endif
 
 endmodule
