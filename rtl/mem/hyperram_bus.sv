@@ -75,7 +75,7 @@ module hyperram_bus #(
         FINISH
     } phase_t;
 
-    phase_t phase;
+    (* fsm_encoding = "one-hot" *) phase_t phase;
     logic [OWNER_BITS-1:0] owner;
     logic                  device;
     logic [1:0]            kind;
@@ -88,7 +88,7 @@ module hyperram_bus #(
     logic [9:0]            cs_low_count;
     logic [3:0]            recovery_count;
     logic                  near_limit, abort_now, cut_short, beat_seen;
-    logic                  free;
+    logic                  engaged;
 
     // Pick the next requester, the trainer ahead of the controllers
     logic [REQUESTERS-1:0] eligible;
@@ -119,10 +119,11 @@ module hyperram_bus #(
     logic choice_device;
     assign choice_device = (choice == OWNER_BITS'(DEVICES)) ? trainer_device : choice[0];
 
-    // free is the registered form of an idle phase with no recovery left,
-    // so the accept decision starts from one flip-flop
+    // engaged is the registered form of a phase other than IDLE or of
+    // recovery still running, so the accept decision starts from one
+    // flip-flop
     logic accept;
-    assign accept = free && choice_valid && !drain;
+    assign accept = !engaged && choice_valid && !drain;
 
     always_comb begin
         request_accept = '0;
@@ -130,7 +131,7 @@ module hyperram_bus #(
             request_accept[choice] = 1'b1;
     end
 
-    assign quiet = free;
+    assign quiet = !engaged;
 
     // Command and address: read flag, register space, linear burst
     logic [47:0] ca;
@@ -146,7 +147,7 @@ module hyperram_bus #(
         ST_DATA
     } stage_t;
 
-    stage_t stage;
+    (* fsm_encoding = "one-hot" *) stage_t stage;
     logic   in_data, cut, cut_next, stop_now, near_ahead;
     logic [31:0] beat_stage;
 
@@ -174,7 +175,7 @@ module hyperram_bus #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             phase <= IDLE;
-            free <= 1'b1;
+            engaged <= 1'b0;
             owner <= '0;
             device <= 1'b0;
             kind <= KIND_READ;
@@ -215,11 +216,11 @@ module hyperram_bus #(
             slot_read <= 1'b0;
             ck_on <= 1'b0;
 
-            free <= 1'b0;
+            engaged <= 1'b1;
 
             case (phase)
-                // The request fields load on every idle clock, so that only
-                // the phase and the turn wait for the accept
+                // The owner loads on every idle clock, so that only the phase
+                // and the turn wait for the accept
                 IDLE: begin
                     cs_n_rise <= '1;
                     cs_n_fall <= '1;
@@ -227,13 +228,9 @@ module hyperram_bus #(
                     rwds_enable <= 1'b0;
                     if (recovery_count != '0)
                         recovery_count <= recovery_count - 1'b1;
-                    free <= !accept && (recovery_count <= 4'd1);
+                    engaged <= accept || (recovery_count > 4'd1);
                     owner <= choice;
                     device <= choice_device;
-                    kind <= request_kind[2*choice +: 2];
-                    address <= request_address[24*choice +: 24];
-                    reg_data <= register_data;
-                    beats <= request_beats[8*choice +: 8];
                     if (accept) begin
                         if (choice != OWNER_BITS'(DEVICES))
                             last_controller <= choice[0];
@@ -245,7 +242,13 @@ module hyperram_bus #(
                 // clock ahead of the first CK rising edge. A shared CK may
                 // pulse in this slot, and its rising edge comes while CS# is
                 // still high.
+                // Take the request from its owner, who holds it until the
+                // transaction ends
                 START: begin
+                    kind <= request_kind[2*owner +: 2];
+                    address <= request_address[24*owner +: 24];
+                    reg_data <= register_data;
+                    beats <= request_beats[8*owner +: 8];
                     // Latency slots after the command, 2 x latency - 1
                     left <= {4'd0, latency[4*device +: 4], 1'b0} - 9'd1;
                     cs_n_fall <= ~(DEVICES'(1) << device);
@@ -372,7 +375,7 @@ module hyperram_bus #(
                     end_valid[owner] <= 1'b1;
                     end_beats <= beats_done;
                     recovery_count <= (recovery == '0) ? '0 : recovery - 1'b1;
-                    free <= (recovery <= 4'd1);
+                    engaged <= (recovery > 4'd1);
                     phase <= IDLE;
                 end
 
@@ -416,14 +419,20 @@ module hyperram_bus #(
         end
     end
 
-    // CS# low time, worst case seen
+    // CS# low time, worst case seen, taken in the clock after FINISH
+    logic longest;
+
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            longest <= 1'b0;
             cs_low_max <= '0;
-        else if (cs_low_max_clear)
-            cs_low_max <= '0;
-        else if (phase == FINISH && cs_low_count > cs_low_max)
-            cs_low_max <= cs_low_count;
+        end else begin
+            longest <= (phase == FINISH) && !cs_low_max_clear && (cs_low_count > cs_low_max);
+            if (cs_low_max_clear)
+                cs_low_max <= '0;
+            else if (longest)
+                cs_low_max <= cs_low_count;
+        end
     end
 
     // Read capture delay lines, one per requester, so that each capture
@@ -548,19 +557,31 @@ module hyperram_bus #(
 `ifndef SYNTHESIS
     // CS# must never stay low for the limit
     always @(posedge clk) begin
-        if (!rst)
-            assert (free == (phase == IDLE && recovery_count == '0))
-                else $error("hyperram_bus: free flag out of step with the phase");
-        if (!rst)
-            assert (stop_now == ((phase == RUN) && in_data && !half && beat_seen && (cut || near_limit)))
-                else $error("hyperram_bus: early stop differs from the boundary rule");
-        if (!rst)
-            assert (write_pop == ((phase == RUN) && in_data && !half && !stop_now && kind == KIND_WRITE && !cut ?
-                                  REQUESTERS'(1) << owner : '0))
-                else $error("hyperram_bus: early pop differs from the beat sent");
         if (cs_n_fall != '1 && phase != IDLE)
             assert (cs_low_count < cs_low_limit)
                 else $error("hyperram_bus: CS# low for %0d clocks, limit %0d", cs_low_count, cs_low_limit);
+    end
+
+    // Check only after the first reset, because the flags start unknown
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge rst)
+        reset_seen <= 1'b1;
+
+    // The flags decided a clock ahead must match the rules they replace.
+    // The reset is taken as in the flip-flops, so lint sees one use of it.
+    always @(posedge clk or posedge rst) begin
+        if (!rst && reset_seen) begin
+            assert (engaged == (phase != IDLE || recovery_count != '0))
+                else $error("hyperram_bus: engaged flag out of step with the phase");
+            assert (stop_now == ((phase == RUN) && in_data && !half && beat_seen && (cut || near_limit)))
+                else $error("hyperram_bus: early stop differs from the boundary rule");
+            assert (write_pop == ((phase == RUN) && in_data && !half && !stop_now && kind == KIND_WRITE && !cut ?
+                                  REQUESTERS'(1) << owner : '0))
+                else $error("hyperram_bus: early pop differs from the beat sent");
+        end
     end
 `endif
 

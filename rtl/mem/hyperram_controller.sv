@@ -223,15 +223,31 @@ module hyperram_controller #(
             cmd_held <= 1'b0;
     end
 
+    // Decode the head as it is loaded, so the planner's take starts from
+    // flip-flops
+    logic        f_write, f_reverse;
+    logic [7:0]  f_beats, f_tag;
+    logic [5:0]  f_row_beats;
+    logic        c_empty, c_grouped, c_misused;
+
+    assign {f_write, f_reverse} = cmd_fifo_data[47:46];
+    assign f_beats = cmd_fifo_data[21:14];
+    assign f_row_beats = cmd_fifo_data[13:8];
+    assign f_tag = cmd_fifo_data[7:0];
+
     always_ff @(posedge mem_clk) begin
-        if (cmd_fifo_valid && !cmd_held)
+        if (cmd_fifo_valid && !cmd_held) begin
             cmd_head <= cmd_fifo_data;
+            c_channel <= f_write ? CHANNEL_OTHER :
+                         (f_tag[7:6] == 2'b00) ? CHANNEL_TEST :
+                         (f_tag[7:6] == 2'b01) ? CHANNEL_EARLIER : CHANNEL_OTHER;
+            c_empty <= (f_beats == '0);
+            c_grouped <= !f_write && f_reverse && f_row_beats != '0;
+            c_misused <= f_reverse && !f_write;
+        end
     end
 
     assign {c_write, c_reverse, c_address, c_beats, c_row_beats, c_tag} = cmd_head;
-    assign c_channel = c_write ? CHANNEL_OTHER :
-                       (c_tag[7:6] == 2'b00) ? CHANNEL_TEST :
-                       (c_tag[7:6] == 2'b01) ? CHANNEL_EARLIER : CHANNEL_OTHER;
 
     always_ff @(posedge mem_clk or posedge port_rst) begin
         if (port_rst)
@@ -298,7 +314,13 @@ module hyperram_controller #(
 
     // Room for the whole burst and a tag entry. The context is pushed and
     // the room reserved from registers, in the clock after the room is seen.
-    assign room = !ctx_full && (p_write ? (wd_level >= {2'b0, p_beats}) && resp_room[CHANNEL_OTHER] &&
+    logic write_ready;
+
+    always_ff @(posedge mem_clk) begin
+        write_ready <= (wd_level >= {2'b0, p_beats});
+    end
+
+    assign room = !ctx_full && (p_write ? write_ready && resp_room[CHANNEL_OTHER] &&
                                           resp_tag_room[CHANNEL_OTHER]
                                         : resp_room[p_channel] && resp_tag_room[p_channel]);
 
@@ -370,16 +392,16 @@ module hyperram_controller #(
                         p_limit <= limit_beats;
                         rows_done <= 1'b0;
                         group_done <= 1'b0;
-                        if (c_beats == '0) begin
+                        if (c_empty) begin
                             // Drop an empty command, it has no response to give
                             protocol_error <= 1'b1;
-                        end else if (!c_write && c_reverse && c_row_beats != '0) begin
+                        end else if (c_grouped) begin
                             p_reverse <= 1'b1;
                             plan <= P_GROUP;
                         end else begin
                             p_reverse <= 1'b0;
                             p_group_beats <= c_beats;
-                            protocol_error <= c_reverse && !c_write;
+                            protocol_error <= c_misused;
                             plan <= P_SIZE;
                         end
                     end

@@ -84,8 +84,20 @@ module hyperram_train #(
     logic   dev;
     logic [6:0] tap;
     logic [5:0] wait_count;
+    logic       waiting;
     logic   pending;
     logic [2:0] beat_index;
+
+`ifndef SYNTHESIS
+    // Check the registered flags only after the first reset, because they
+    // start unknown
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge rst)
+        reset_seen <= 1'b1;
+`endif
 
     // Pattern byte j: an odd multiplier makes every shift of the sequence
     // differ from itself in every byte
@@ -220,15 +232,32 @@ module hyperram_train #(
     end
 
     // Eye tracking for the bus
-    logic [DEVICES-1:0]   tap_pass;
+    logic [DEVICES-1:0]   tap_pass, tap_same;
     logic [3*DEVICES-1:0] tap_offset;
     logic [7:0]           bus_width, best_bus_width;
     logic [6:0]           bus_start, best_bus_start;
     logic [3*DEVICES-1:0] bus_offset, best_bus_offset;
+    logic                 read_pass_q;
+    logic [2:0]           read_offset_q;
+
+    // Register the result of each read, final long before EVALUATE. The
+    // widths only change in SWEEP_LOAD, UPDATE and BEST, so their compares
+    // are also taken from registers in UPDATE.
+    logic bus_running, bus_reaches, best_empty;
+
+    always_ff @(posedge clk) begin
+        read_pass_q <= read_pass;
+        read_offset_q <= read_offset;
+        bus_running <= (bus_width != '0);
+        bus_reaches <= (bus_width >= best_bus_width);
+        best_empty <= (best_bus_width == '0);
+    end
 
     // A run grows while every device passes with the offset it started with
     logic [7:0] next_bus_width;
-    logic       bus_restart, bus_wider;
+    logic       bus_grows, bus_restart, bus_wider;
+
+    assign bus_grows = &tap_pass && bus_running && &tap_same;
 
     // Decide in UPDATE whether the grown run will be the widest, without the
     // increment: width + 1 beats the best exactly when width reaches it
@@ -236,13 +265,12 @@ module hyperram_train #(
         if (rst)
             bus_wider <= 1'b0;
         else if (state == UPDATE)
-            bus_wider <= (&tap_pass && bus_width != '0 && tap_offset == bus_offset) ?
-                         (bus_width >= best_bus_width) : (&tap_pass && best_bus_width == '0);
+            bus_wider <= bus_grows ? bus_reaches : (&tap_pass && best_empty);
     end
 
     always_comb begin
         bus_restart = 1'b0;
-        if (&tap_pass && bus_width != '0 && tap_offset == bus_offset) begin
+        if (bus_grows) begin
             next_bus_width = bus_width + 1'b1;
         end else if (&tap_pass) begin
             next_bus_width = 8'd1;
@@ -255,6 +283,7 @@ module hyperram_train #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             tap_pass <= '0;
+            tap_same <= '0;
             tap_offset <= '0;
             bus_width <= '0;
             bus_start <= '0;
@@ -266,8 +295,9 @@ module hyperram_train #(
             bus_width <= '0;
             best_bus_width <= '0;
         end else if (state == EVALUATE) begin
-            tap_pass[dev] <= read_pass;
-            tap_offset[3*dev +: 3] <= read_offset;
+            tap_pass[dev] <= read_pass_q;
+            tap_offset[3*dev +: 3] <= read_offset_q;
+            tap_same[dev] <= (read_offset_q == bus_offset[3*dev +: 3]);
         end else if (state == UPDATE) begin
             bus_width <= next_bus_width;
             if (bus_restart) begin
@@ -293,22 +323,36 @@ module hyperram_train #(
         logic [8*DEVICES-1:0] run_width, next_width;
         logic [7*DEVICES-1:0] run_start;
         logic [3*DEVICES-1:0] run_offset;
-        logic [DEVICES-1:0]   restart, run_wider;
+        logic [DEVICES-1:0]   restart, run_wider, run_same, run_running, run_reaches, eye_empty;
+
+        always_ff @(posedge clk) begin
+            for (int d = 0; d < DEVICES; d++) begin
+                run_running[d] <= (run_width[8*d +: 8] != '0);
+                run_reaches[d] <= (run_width[8*d +: 8] >= eye_width[8*d +: 8]);
+                eye_empty[d] <= (eye_width[8*d +: 8] == '0);
+            end
+        end
+
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                run_same <= '0;
+            else if (state == EVALUATE)
+                run_same[dev] <= (read_offset_q == run_offset[3*dev +: 3]);
+        end
 
         always_ff @(posedge clk or posedge rst) begin
             if (rst) begin
                 run_wider <= '0;
             end else if (state == UPDATE) begin
                 for (int d = 0; d < DEVICES; d++)
-                    run_wider[d] <= (tap_pass[d] && !restart[d]) ? (run_width[8*d +: 8] >= eye_width[8*d +: 8])
-                                                                 : (tap_pass[d] && eye_width[8*d +: 8] == '0);
+                    run_wider[d] <= (tap_pass[d] && !restart[d]) ? run_reaches[d] : (tap_pass[d] && eye_empty[d]);
             end
         end
 
         always_comb begin
             for (int d = 0; d < DEVICES; d++) begin
                 restart[d] = 1'b0;
-                if (tap_pass[d] && run_width[8*d +: 8] != '0 && tap_offset[3*d +: 3] == run_offset[3*d +: 3]) begin
+                if (tap_pass[d] && run_running[d] && run_same[d]) begin
                     next_width[8*d +: 8] = run_width[8*d +: 8] + 1'b1;
                 end else if (tap_pass[d]) begin
                     next_width[8*d +: 8] = 8'd1;
@@ -348,6 +392,18 @@ module hyperram_train #(
                 end
             end
         end
+
+`ifndef SYNTHESIS
+        always @(posedge clk or posedge rst) begin
+            if (!rst && reset_seen && state == UPDATE)
+                for (int d = 0; d < DEVICES; d++)
+                    assert (run_same[d] == (tap_offset[3*d +: 3] == run_offset[3*d +: 3]) &&
+                            run_running[d] == (run_width[8*d +: 8] != '0) &&
+                            run_reaches[d] == (run_width[8*d +: 8] >= eye_width[8*d +: 8]) &&
+                            eye_empty[d] == (eye_width[8*d +: 8] == '0))
+                        else $error("hyperram_train: registered device run compares out of step");
+        end
+`endif
     end
 
     assign shared_start = best_bus_start;
@@ -367,6 +423,7 @@ module hyperram_train #(
             dev <= 1'b0;
             tap <= '0;
             wait_count <= '0;
+            waiting <= 1'b0;
             pending <= 1'b0;
             active <= 1'b1;
             ready <= 1'b0;
@@ -442,17 +499,20 @@ module hyperram_train #(
                     delay_load_n <= 1'b0;
                     tap <= '0;
                     wait_count <= SETTLE;
+                    waiting <= 1'b1;
                     state <= SWEEP_SETTLE;
                 end
 
                 SWEEP_SETTLE: begin
                     delay_load_n <= 1'b1;
-                    if (wait_count == '0) begin
+                    if (!waiting) begin
                         state <= READ;
                         request_valid <= 1'b1;
                         request_kind <= KIND_READ;
-                    end else
+                    end else begin
                         wait_count <= wait_count - 1'b1;
+                        waiting <= (wait_count != 6'd1);
+                    end
                 end
 
                 READ: begin
@@ -462,15 +522,18 @@ module hyperram_train #(
 
                 READ_WAIT: begin
                     wait_count <= DRAIN;
+                    waiting <= 1'b1;
                     if (end_valid)
                         state <= READ_DRAIN;
                 end
 
                 READ_DRAIN: begin
-                    if (wait_count == '0)
+                    if (!waiting)
                         state <= EVALUATE;
-                    else
+                    else begin
                         wait_count <= wait_count - 1'b1;
+                        waiting <= (wait_count != 6'd1);
+                    end
                 end
 
                 EVALUATE: begin
@@ -493,6 +556,7 @@ module hyperram_train #(
                         delay_move <= 1'b1;
                         tap <= tap + 1'b1;
                         wait_count <= SETTLE;
+                        waiting <= 1'b1;
                         state <= SWEEP_SETTLE;
                     end
                 end
@@ -505,15 +569,18 @@ module hyperram_train #(
                     capture_offset <= best_bus_offset;
                     delay_load_n <= 1'b0;
                     wait_count <= SETTLE;
+                    waiting <= 1'b1;
                     state <= APPLY_LOAD;
                 end
 
                 APPLY_LOAD: begin
                     delay_load_n <= 1'b1;
-                    if (wait_count == '0)
+                    if (!waiting)
                         state <= APPLY_STEP;
-                    else
+                    else begin
                         wait_count <= wait_count - 1'b1;
+                        waiting <= (wait_count != 6'd1);
+                    end
                 end
 
                 // Step the delays up from zero to the chosen delay, counting
@@ -521,6 +588,7 @@ module hyperram_train #(
                 APPLY_STEP: begin
                     if (tap == delay) begin
                         wait_count <= SETTLE;
+                        waiting <= 1'b1;
                         state <= DONE;
                     end else begin
                         delay_move <= 1'b1;
@@ -532,8 +600,9 @@ module hyperram_train #(
                 APPLY_GAP: state <= APPLY_STEP;
 
                 DONE: begin
-                    if (wait_count != '0) begin
+                    if (waiting) begin
                         wait_count <= wait_count - 1'b1;
+                        waiting <= (wait_count != 6'd1);
                     end else begin
                         active <= 1'b0;
                         ready <= 1'b1;
@@ -553,9 +622,24 @@ module hyperram_train #(
     end
 
 `ifndef SYNTHESIS
+    // The registered compares must equal the live ones where they are used.
+    // The reset is taken as in the flip-flops, so lint sees one use of it.
+    always @(posedge clk or posedge rst) begin
+        if (!rst && reset_seen && state == UPDATE)
+            assert (bus_grows == (&tap_pass && bus_width != '0 && tap_offset == bus_offset) &&
+                    bus_reaches == (bus_width >= best_bus_width) && best_empty == (best_bus_width == '0))
+                else $error("hyperram_train: registered run compares out of step");
+        if (!rst && reset_seen && state == EVALUATE)
+            assert (read_pass_q == read_pass && read_offset_q == read_offset)
+                else $error("hyperram_train: read result still changing in EVALUATE");
+    end
+
     // The registered request must follow the state exactly
-    always @(posedge clk) begin
-        if (!rst)
+    always @(posedge clk or posedge rst) begin
+        if (!rst && reset_seen)
+            assert (waiting == (wait_count != '0))
+                else $error("hyperram_train: wait flag out of step with the count");
+        if (!rst && reset_seen)
             assert (request_valid == (state == CONFIG || state == PATTERN || state == READ) &&
                     (!request_valid || request_kind == ((state == CONFIG) ? KIND_REGISTER :
                                                         (state == PATTERN) ? KIND_WRITE : KIND_READ)) &&
