@@ -187,12 +187,9 @@ module hyperram_bus #(
             left <= '0;
             left_last <= 1'b0;
             left_near <= 1'b0;
-            half <= 1'b0;
-            beats_done <= '0;
             cs_low_count <= '0;
             recovery_count <= '0;
             cut_short <= 1'b0;
-            beat_seen <= 1'b0;
             last_controller <= 1'b0;
             cs_n_rise <= '1;
             cs_n_fall <= '1;
@@ -257,9 +254,6 @@ module hyperram_bus #(
                     ca_index <= '0;
                     left_last <= 1'b0;
                     left_near <= 1'b0;
-                    half <= 1'b0;
-                    beats_done <= '0;
-                    beat_seen <= 1'b0;
                     cut_short <= 1'b0;
                     cs_low_count <= 10'd1;
                     phase <= RUN;
@@ -339,11 +333,6 @@ module hyperram_bus #(
                             end
 
                             default: begin
-                                half <= !half;
-                                if (half) begin
-                                    beats_done <= beats_done + 1'b1;
-                                    beat_seen <= 1'b1;
-                                end
                                 if (kind == KIND_WRITE && !half && !cut)
                                     beat_high <= beat_stage[31:16];
                                 if (kind == KIND_READ) begin
@@ -381,6 +370,29 @@ module hyperram_bus #(
 
                 default: phase <= IDLE;
             endcase
+        end
+    end
+
+    // Count the halves and beats of the data stage. A stop only comes at a
+    // first half, so every second half completes its beat.
+    logic data_slot;
+    assign data_slot = (phase == RUN) && in_data;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            half <= 1'b0;
+            beats_done <= '0;
+            beat_seen <= 1'b0;
+        end else if (phase == START) begin
+            half <= 1'b0;
+            beats_done <= '0;
+            beat_seen <= 1'b0;
+        end else if (data_slot && half) begin
+            half <= 1'b0;
+            beats_done <= beats_done + 1'b1;
+            beat_seen <= 1'b1;
+        end else if (data_slot && !stop_now) begin
+            half <= 1'b1;
         end
     end
 

@@ -187,7 +187,12 @@ module hyperram_controller #(
     assign port_rst = cmd_rd_in_reset | wd_rd_in_reset | (|resp_in_reset);
     assign port_in_reset = port_rst;
 
-    // Hold the sequencer off this port while it restarts
+    // Hold the sequencer off this port while it restarts. The same flag
+    // resets the port's own logic a clock after the FIFO ends, whose read
+    // sides stay empty for longer than that. It is kept apart from the
+    // identical flag of every other port, so that no single flip-flop
+    // releases the logic of a whole bus.
+    (* keep *)
     always_ff @(posedge mem_clk or posedge port_rst) begin
         if (port_rst)
             abort <= 1'b1;
@@ -214,8 +219,8 @@ module hyperram_controller #(
 
     assign cmd_fifo_ready = !cmd_held;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort)
             cmd_held <= 1'b0;
         else if (cmd_fifo_valid && !cmd_held)
             cmd_held <= 1'b1;
@@ -249,8 +254,8 @@ module hyperram_controller #(
 
     assign {c_write, c_reverse, c_address, c_beats, c_row_beats, c_tag} = cmd_head;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort)
             limit_beats <= 8'd1;
         else
             limit_beats <= (max_beats == '0) ? 8'd1 : max_beats;
@@ -303,6 +308,18 @@ module hyperram_controller #(
     assign rows_diff = {1'b0, p_rows_left} - {3'd0, p_row_beats};
     assign group_diff = {1'b0, p_group_left} - {3'd0, p_row_beats};
 
+    // Judge the search from registers. Each remainder stops in the clock
+    // its borrow is seen, so both are final one clock before both searches
+    // are done.
+    logic       rows_over, group_full;
+    logic [7:0] group_fill;
+
+    always_ff @(posedge mem_clk) begin
+        rows_over <= (p_rows_left != '0);
+        group_full <= (p_group_left == p_limit);
+        group_fill <= p_limit - p_group_left;
+    end
+
     assign cmd_take = (plan == P_WAIT) && settled && cmd_held;
     assign reserve_beats = p_write ? 9'd1 : {1'b0, p_beats};
     assign reserve_tag = {p_write, p_tag};
@@ -320,7 +337,16 @@ module hyperram_controller #(
         write_ready <= (wd_level >= {2'b0, p_beats});
     end
 
-    assign room = !ctx_full && (p_write ? write_ready && resp_room[CHANNEL_OTHER] &&
+    // The queue is judged full from the clock before. Only the push that
+    // ends P_ROOM fills it, so a late view is never less full than the
+    // queue.
+    logic ctx_full_seen;
+
+    always_ff @(posedge mem_clk) begin
+        ctx_full_seen <= ctx_full;
+    end
+
+    assign room = !ctx_full_seen && (p_write ? write_ready && resp_room[CHANNEL_OTHER] &&
                                           resp_tag_room[CHANNEL_OTHER]
                                         : resp_room[p_channel] && resp_tag_room[p_channel]);
 
@@ -329,8 +355,8 @@ module hyperram_controller #(
     // a clock late is never more than there is.
     logic room_seen;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort) begin
             room_seen <= 1'b0;
             ctx_push <= 1'b0;
             resp_reserve <= '0;
@@ -342,8 +368,8 @@ module hyperram_controller #(
         end
     end
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort) begin
             plan <= P_WAIT;
             settled <= 1'b0;
             reserved <= 1'b0;
@@ -377,30 +403,31 @@ module hyperram_controller #(
                 settled <= 1'b1;
 
             case (plan)
+                // Load the head on every waiting clock, so that only the
+                // state and the error wait for the take
                 P_WAIT: begin
                     reserved <= 1'b0;
+                    p_write <= c_write;
+                    p_channel <= c_channel;
+                    p_beats <= c_beats;
+                    p_remaining <= c_beats;
+                    p_row_beats <= c_row_beats;
+                    p_tag <= c_tag;
+                    p_start <= c_address;
+                    p_rows_left <= c_beats;
+                    p_group_left <= limit_beats;
+                    p_limit <= limit_beats;
+                    rows_done <= 1'b0;
+                    group_done <= 1'b0;
+                    p_reverse <= c_grouped;
+                    p_group_beats <= c_beats;
                     if (cmd_take) begin
-                        p_write <= c_write;
-                        p_channel <= c_channel;
-                        p_beats <= c_beats;
-                        p_remaining <= c_beats;
-                        p_row_beats <= c_row_beats;
-                        p_tag <= c_tag;
-                        p_start <= c_address;
-                        p_rows_left <= c_beats;
-                        p_group_left <= limit_beats;
-                        p_limit <= limit_beats;
-                        rows_done <= 1'b0;
-                        group_done <= 1'b0;
                         if (c_empty) begin
                             // Drop an empty command, it has no response to give
                             protocol_error <= 1'b1;
                         end else if (c_grouped) begin
-                            p_reverse <= 1'b1;
                             plan <= P_GROUP;
                         end else begin
-                            p_reverse <= 1'b0;
-                            p_group_beats <= c_beats;
                             protocol_error <= c_misused;
                             plan <= P_SIZE;
                         end
@@ -423,14 +450,14 @@ module hyperram_controller #(
                             p_group_left <= group_diff[7:0];
                     end
                     if (rows_done && group_done) begin
-                        if (p_rows_left != '0) begin
+                        if (rows_over) begin
                             protocol_error <= 1'b1;
                             p_reverse <= 1'b0;
                             p_group_beats <= p_beats;
-                        end else if (p_group_left == p_limit) begin
+                        end else if (group_full) begin
                             p_group_beats <= {2'b0, p_row_beats};
                         end else begin
-                            p_group_beats <= p_limit - p_group_left;
+                            p_group_beats <= group_fill;
                         end
                         plan <= P_SIZE;
                     end
@@ -508,16 +535,26 @@ module hyperram_controller #(
 
     assign write_finished = (plan == P_CHECK) && p_write && (p_left == '0) && (p_below == '0);
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    // Keep a flag beside the count, so the receiver's completion starts
+    // from flip-flops
+    logic [2:0] writes_next;
+    logic       writes_pending;
+
+    assign writes_next = writes_done + {2'b0, write_finished} - {2'b0, write_completed};
+
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort) begin
             writes_done <= '0;
-        else
-            writes_done <= writes_done + {2'b0, write_finished} - {2'b0, write_completed};
+            writes_pending <= 1'b0;
+        end else begin
+            writes_done <= writes_next;
+            writes_pending <= (writes_next != '0);
+        end
     end
 
     // Context queue
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort) begin
             ctx_wr <= '0;
             ctx_rd <= '0;
         end else begin
@@ -547,6 +584,7 @@ module hyperram_controller #(
         R_SIZE,
         R_END,
         R_ROW,
+        R_START,
         R_RUN
     } receive_t;
 
@@ -555,7 +593,7 @@ module hyperram_controller #(
     logic [1:0] r_channel;
     logic [7:0] r_group_beats, r_remaining, r_gb, r_below, r_group_left;
     logic [5:0] r_row_beats, r_row_left;
-    logic [9:0] r_group_start, r_group_end, r_position, r_next_row;
+    logic [9:0] r_group_start, r_group_end, r_position, r_next_row, r_row_start;
     logic       r_group_last, r_row_last, r_last, r_final_group, r_first_row;
 
     // The burst's last beat is its last position. A reversed read places
@@ -567,8 +605,8 @@ module hyperram_controller #(
     logic        beat_valid;
     logic [31:0] beat_data;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort)
             beat_valid <= 1'b0;
         else
             beat_valid <= read_valid;
@@ -578,7 +616,7 @@ module hyperram_controller #(
         beat_data <= read_data;
     end
 
-    assign write_completed = (receive == R_RUN) && r_write && (writes_done != '0);
+    assign write_completed = (receive == R_RUN) && r_write && writes_pending;
     assign ctx_pop = write_completed ||
                      ((receive == R_RUN) && !r_write && beat_valid && r_group_last && r_final_group);
 
@@ -598,8 +636,8 @@ module hyperram_controller #(
     // that every committed entry is already written. The receiver decides a
     // commit in the beat's clock and the committed end moves in the next,
     // so its own reads of the committed ends take the decided value.
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort) begin
             place_q <= '0;
             for (int ch = 0; ch < 3; ch++)
                 resp_commit[ch] <= '0;
@@ -621,8 +659,8 @@ module hyperram_controller #(
         place_data_q <= place_data;
     end
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge abort) begin
+        if (abort) begin
             receive <= R_IDLE;
             r_write <= 1'b0;
             r_reverse <= 1'b0;
@@ -638,6 +676,7 @@ module hyperram_controller #(
             r_group_end <= '0;
             r_position <= '0;
             r_next_row <= '0;
+            r_row_start <= '0;
             r_group_last <= 1'b0;
             r_row_last <= 1'b0;
             r_final_group <= 1'b0;
@@ -660,10 +699,10 @@ module hyperram_controller #(
                     r_remaining <= ctx_beats;
                     r_group_beats <= ctx_group_beats;
                     r_row_beats <= ctx_row_beats;
-                    r_position <= commit_next[CHANNEL_OTHER];
+                    r_row_start <= commit_next[CHANNEL_OTHER];
                     if (!ctx_empty) begin
                         if (ctx_channel == CONTEXT_WRITE)
-                            receive <= R_RUN;
+                            receive <= R_START;
                         else
                             receive <= R_SIZE;
                     end
@@ -695,11 +734,18 @@ module hyperram_controller #(
                 // The first row to arrive is the last one of the group
                 R_ROW: begin
                     if (r_reverse) begin
-                        r_position <= r_group_end - {4'd0, r_row_beats};
+                        r_row_start <= r_group_end - {4'd0, r_row_beats};
                         r_next_row <= r_group_end - {3'd0, r_row_beats, 1'b0};
                     end else begin
-                        r_position <= r_group_start;
+                        r_row_start <= r_group_start;
                     end
+                    receive <= R_START;
+                end
+
+                // The position loads from one register only, so its input
+                // keeps a short multiplexer
+                R_START: begin
+                    r_position <= r_row_start;
                     receive <= R_RUN;
                 end
 
@@ -740,6 +786,19 @@ module hyperram_controller #(
     end
 
 `ifndef SYNTHESIS
+    // The flags and remainders kept a clock ahead must match the values they
+    // stand for where they are used
+    always @(posedge mem_clk or posedge abort) begin
+        if (!abort) begin
+            assert (writes_pending == (writes_done != '0))
+                else $error("hyperram_controller: write flag out of step with the count");
+            if (plan == P_GROUP && rows_done && group_done)
+                assert (rows_over == (p_rows_left != '0) && group_full == (p_group_left == p_limit) &&
+                        group_fill == p_limit - p_group_left)
+                    else $error("hyperram_controller: group search judged before it settled");
+        end
+    end
+
     // Every read beat must find its context
     always @(posedge mem_clk) begin
         if (settled && !abort && beat_valid)

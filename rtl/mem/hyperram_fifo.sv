@@ -36,6 +36,19 @@ module hyperram_fifo #(
     assign wr_in_reset = wr_rst;
     assign rd_in_reset = rd_rst;
 
+    // Release the read side a clock after the bridge, from a flip-flop that
+    // synthesis keeps apart from the same one in every other FIFO, so no
+    // single flip-flop releases the read sides of a whole bus
+    logic rd_hold;
+
+    (* keep *)
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+        if (rd_rst)
+            rd_hold <= 1'b1;
+        else
+            rd_hold <= 1'b0;
+    end
+
     logic [AW:0] wr_bin, rd_bin, rd_bin_w, wr_bin_r;
 
     // Write side
@@ -76,13 +89,13 @@ module hyperram_fifo #(
         .source_rst  (wr_rst),
         .source_value(wr_bin),
         .target_clk  (rd_clk),
-        .target_rst  (rd_rst),
+        .target_rst  (rd_hold),
         .target_value(wr_bin_r)
     );
 
     hyperram_pointer_sync #(.WIDTH(AW + 1)) read_pointer (
         .source_clk  (rd_clk),
-        .source_rst  (rd_rst),
+        .source_rst  (rd_hold),
         .source_value(rd_bin),
         .target_clk  (wr_clk),
         .target_rst  (wr_rst),
@@ -94,12 +107,20 @@ module hyperram_fifo #(
     logic [WIDTH-1:0] out_data;
 
     // The level is one clock late. Only the controller pops, and never in
-    // the clock before it looks at the level.
-    always_ff @(posedge rd_clk or posedge rd_rst) begin
-        if (rd_rst)
+    // the clock before it looks at the level. It counts from the words the
+    // output has handed over, which equal the words read less those held in
+    // the latch and the output register, so one subtraction gives it.
+    logic [AW:0] taken_bin;
+
+    always_ff @(posedge rd_clk or posedge rd_hold) begin
+        if (rd_hold) begin
+            taken_bin <= '0;
             rd_level <= '0;
-        else
-            rd_level <= (wr_bin_r - rd_bin) + {{AW{1'b0}}, ram_q_valid} + {{AW{1'b0}}, out_valid};
+        end else begin
+            if (out_take)
+                taken_bin <= taken_bin + 1'b1;
+            rd_level <= wr_bin_r - taken_bin;
+        end
     end
 
     assign out_take = out_valid && rd_ready;
@@ -110,9 +131,35 @@ module hyperram_fifo #(
     logic out_fill;
 
     if (DEPTH_LOG2 == 9 && WIDTH <= 36) begin : g_block
+        // Judge the unread words from the pointers of the clock before, so
+        // the read enable starts from flip-flops. The written pointer never
+        // falls, so two words then, or one and no read since, leave at
+        // least one now.
+        logic unread_one, unread_two, ram_rd_last;
+
+        always_ff @(posedge rd_clk or posedge rd_hold) begin
+            if (rd_hold) begin
+                unread_one <= 1'b0;
+                unread_two <= 1'b0;
+                ram_rd_last <= 1'b0;
+            end else begin
+                unread_one <= (wr_bin_r != rd_bin);
+                unread_two <= ((wr_bin_r - rd_bin) > (AW + 1)'(1));
+                ram_rd_last <= ram_rd;
+            end
+        end
+
         assign q_take = ram_q_valid && (!out_valid || out_take);
-        assign ram_rd = (wr_bin_r != rd_bin) && (!ram_q_valid || q_take);
+        assign ram_rd = (unread_two || (unread_one && !ram_rd_last)) && (!ram_q_valid || q_take);
         assign out_fill = q_take;
+
+`ifndef SYNTHESIS
+        always @(posedge rd_clk or posedge rd_hold) begin
+            if (!rd_hold)
+                assert (!ram_rd || wr_bin_r != rd_bin)
+                    else $error("hyperram_fifo: read of an empty block");
+        end
+`endif
 
         hyperram_ram #(.WIDTH(WIDTH)) ram (
             .write_clk    (wr_clk),
@@ -126,8 +173,8 @@ module hyperram_fifo #(
             .read_data    (out_data)
         );
 
-        always_ff @(posedge rd_clk or posedge rd_rst) begin
-            if (rd_rst)
+        always_ff @(posedge rd_clk or posedge rd_hold) begin
+            if (rd_hold)
                 ram_q_valid <= 1'b0;
             else if (ram_rd)
                 ram_q_valid <= 1'b1;
@@ -155,8 +202,8 @@ module hyperram_fifo #(
         end
     end
 
-    always_ff @(posedge rd_clk or posedge rd_rst) begin
-        if (rd_rst) begin
+    always_ff @(posedge rd_clk or posedge rd_hold) begin
+        if (rd_hold) begin
             rd_bin <= '0;
             out_valid <= 1'b0;
         end else begin
@@ -171,5 +218,13 @@ module hyperram_fifo #(
 
     assign rd_valid = out_valid;
     assign rd_data = out_data;
+
+`ifndef SYNTHESIS
+    always @(posedge rd_clk or posedge rd_hold) begin
+        if (!rd_hold)
+            assert (taken_bin == rd_bin - (AW + 1)'(ram_q_valid) - (AW + 1)'(out_valid))
+                else $error("hyperram_fifo: handed-over count out of step with the read pointer");
+    end
+`endif
 
 endmodule

@@ -310,13 +310,16 @@ module hyperram_regs #(
 
 `ifndef SYNTHESIS
     // A pending count must never wrap before its controller is visited. The
-    // reset holds the counts at zero, so the check needs no reset term.
-    always @(posedge clk) begin
-        for (int k = 0; k < CONTROLLERS; k++) begin
-            assert (!(read_started[k] && pend_reads[k]) && !(write_started[k] && pend_writes[k]) &&
-                    !(limit_hit[k] && pend_splits[k]) && !(strobe_error[k] && &pend_strobe[k]) &&
-                    !(protocol_error[k] && &pend_protocol[k]))
-                else $error("hyperram_regs: pending count of controller %0d overflows", k);
+    // reset is taken as in the flip-flops, so lint sees one use of it, and
+    // a four-state run does not check the unknown counts before it.
+    always @(posedge clk or posedge rst) begin
+        if (!rst) begin
+            for (int k = 0; k < CONTROLLERS; k++) begin
+                assert (!(read_started[k] && pend_reads[k]) && !(write_started[k] && pend_writes[k]) &&
+                        !(limit_hit[k] && pend_splits[k]) && !(strobe_error[k] && &pend_strobe[k]) &&
+                        !(protocol_error[k] && &pend_protocol[k]))
+                    else $error("hyperram_regs: pending count of controller %0d overflows", k);
+            end
         end
     end
 `endif

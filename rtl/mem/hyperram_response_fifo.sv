@@ -47,6 +47,19 @@ module hyperram_response_fifo #(
     assign wr_in_reset = wr_rst;
     assign rd_in_reset = rd_rst;
 
+    // Release the write side a clock after the bridge, from a flip-flop
+    // that synthesis keeps apart from the same one in every other FIFO, so
+    // no single flip-flop releases the write sides of a whole bus
+    logic wr_hold;
+
+    (* keep *)
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+        if (wr_rst)
+            wr_hold <= 1'b1;
+        else
+            wr_hold <= 1'b0;
+    end
+
     // Only the low TAG_BITS of {write, tag} differ between the bursts of a
     // channel, the rest is TAG_FIXED
     logic [TAG_BITS-1:0] tag_mem [TAG_DEPTH];
@@ -69,8 +82,8 @@ module hyperram_response_fifo #(
             tag_mem[tag_wr[TAW-1:0]] <= reserve_tag[TAG_BITS-1:0];
     end
 
-    always_ff @(posedge wr_clk or posedge wr_rst) begin
-        if (wr_rst) begin
+    always_ff @(posedge wr_clk or posedge wr_hold) begin
+        if (wr_hold) begin
             reserved <= '0;
             tag_wr <= '0;
             reserve_end_q <= '0;
@@ -90,7 +103,7 @@ module hyperram_response_fifo #(
     // Pointer crossings. The committed end may jump by a whole group.
     hyperram_pointer_sync #(.WIDTH(AW + 1)) commit_crossing (
         .source_clk  (wr_clk),
-        .source_rst  (wr_rst),
+        .source_rst  (wr_hold),
         .source_value(commit_pointer),
         .target_clk  (rd_clk),
         .target_rst  (rd_rst),
@@ -102,7 +115,7 @@ module hyperram_response_fifo #(
         .source_rst  (rd_rst),
         .source_value({tag_rd, rd_bin}),
         .target_clk  (wr_clk),
-        .target_rst  (wr_rst),
+        .target_rst  (wr_hold),
         .target_value({tag_rd_w, rd_bin_w})
     );
 

@@ -138,8 +138,17 @@ module hyperram_train #(
     end
 
     // Requests to the sequencer, set from flip-flops as each request state
-    // is entered and held until it is accepted
-    logic request_config;
+    // is entered and held until it is accepted. The state moves on a clock
+    // after the accept, which only shortens the wait for the end that
+    // follows, so training keeps its clock count.
+    logic request_config, accepted;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            accepted <= 1'b0;
+        else
+            accepted <= request_accept;
+    end
 
     assign request_address = request_config ? CR0_ADDRESS : PATTERN_ADDRESS;
     assign request_beats = PATTERN_BEATS;
@@ -148,10 +157,10 @@ module hyperram_train #(
 
     // Compare every capture offset at once
     logic [3:0]  reference_index;
-    logic [4:0]  line_strobe;
-    logic [15:0] line_pair [5];
-    logic [7:0]  dq_q1_prev;
-    logic        rwds_q1_prev;
+    logic [5:0]  line_strobe;
+    logic [15:0] line_pair [6];
+    logic [7:0]  sample_q0, sample_q1, sample_q1_prev;
+    logic        sample_r0, sample_r1, sample_r1_prev;
     logic [7:0]  mismatch;
 
     // The expected pair of the next strobe waits in a register
@@ -163,11 +172,14 @@ module hyperram_train #(
     end
 
     // Offset o reads its first byte at half-clock o after the reference.
-    // The misses are registered before they join the mismatch, well inside
-    // the drain that follows every read.
-    logic [7:0] offset_miss, offset_miss_q;
+    // The samples are copied here first, so the compare is a clock later
+    // and takes the strobe and pair one place further down the line. Each
+    // byte is compared in one clock and the offset judged in the next, and
+    // the misses are registered again before they join the mismatch, all
+    // well inside the drain that follows every read.
+    logic [7:0] offset_miss, offset_miss_q, low_match, high_match, strobe_ok, judged;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int o = 0; o < 8; o++) begin
             int k;
             logic odd;
@@ -175,32 +187,44 @@ module hyperram_train #(
             logic rwds_first, rwds_second;
             odd = (o % 2) == 1;
             k = o / 2 + o % 2;
-            first = odd ? dq_q1_prev : dq_q0;
-            second = odd ? dq_q0 : dq_q1;
-            rwds_first = odd ? rwds_q1_prev : rwds_q0;
-            rwds_second = odd ? rwds_q0 : rwds_q1;
-            offset_miss[o] = line_strobe[k] &&
-                             ({second, first} != line_pair[k] || !rwds_first || rwds_second);
+            first = odd ? sample_q1_prev : sample_q0;
+            second = odd ? sample_q0 : sample_q1;
+            rwds_first = odd ? sample_r1_prev : sample_r0;
+            rwds_second = odd ? sample_r0 : sample_r1;
+            low_match[o] <= (first == line_pair[k + 1][7:0]);
+            high_match[o] <= (second == line_pair[k + 1][15:8]);
+            strobe_ok[o] <= rwds_first && !rwds_second;
+            judged[o] <= line_strobe[k + 1];
         end
     end
+
+    assign offset_miss = judged & ~(low_match & high_match & strobe_ok);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             reference_index <= '0;
             next_pair <= '0;
-            line_strobe[4:1] <= '0;
-            for (int k = 1; k < 5; k++)
+            line_strobe[5:1] <= '0;
+            for (int k = 1; k < 6; k++)
                 line_pair[k] <= '0;
-            dq_q1_prev <= '0;
-            rwds_q1_prev <= 1'b0;
+            sample_q0 <= '0;
+            sample_q1 <= '0;
+            sample_q1_prev <= '0;
+            sample_r0 <= 1'b0;
+            sample_r1 <= 1'b0;
+            sample_r1_prev <= 1'b0;
             offset_miss_q <= '0;
             mismatch <= '0;
         end else begin
             offset_miss_q <= offset_miss;
-            dq_q1_prev <= dq_q1;
-            rwds_q1_prev <= rwds_q1;
-            line_strobe[4:1] <= line_strobe[3:0];
-            for (int k = 1; k < 5; k++)
+            sample_q0 <= dq_q0;
+            sample_q1 <= dq_q1;
+            sample_q1_prev <= sample_q1;
+            sample_r0 <= rwds_q0;
+            sample_r1 <= rwds_q1;
+            sample_r1_prev <= sample_r1;
+            line_strobe[5:1] <= line_strobe[4:0];
+            for (int k = 1; k < 6; k++)
                 line_pair[k] <= line_pair[k-1];
             if (state == READ) begin
                 reference_index <= '0;
@@ -220,11 +244,19 @@ module hyperram_train #(
     logic       read_pass;
     logic [2:0] read_offset;
 
+    // Encode from a copy of the mismatch, which is final long before
+    // EVALUATE
+    logic [7:0] mismatch_seen;
+
+    always_ff @(posedge clk) begin
+        mismatch_seen <= mismatch;
+    end
+
     always_comb begin
         read_pass = 1'b0;
         read_offset = '0;
         for (int o = 7; o >= 0; o--) begin
-            if (!mismatch[o]) begin
+            if (!mismatch_seen[o]) begin
                 read_pass = 1'b1;
                 read_offset = 3'(o);
             end
@@ -412,9 +444,29 @@ module hyperram_train #(
     // the end of the DELAYF range counting as a failing step. Only this side
     // is checked, because the centre is rounded down and the failing step
     // below is always at least as far.
-    logic [7:0] edge_right;
-    assign edge_right = best_bus_width - {1'b0, best_bus_width[7:1]};
+    // The edge is the rounded-up half of the width, so it falls short of
+    // EDGE_MIN exactly when the width is below twice EDGE_MIN less one. The
+    // limits are set up from the settings ahead of CHOOSE, which then needs
+    // only two compares side by side.
+    logic [8:0] edge_limit;
+    logic       edge_short, width_short;
+
+    always_ff @(posedge clk) begin
+        edge_limit <= (edge_min == '0) ? '0 : {edge_min, 1'b0} - 9'd1;
+    end
+
+    assign edge_short = ({1'b0, best_bus_width} < edge_limit);
+    assign width_short = (best_bus_width < eye_min);
     assign shared_width = best_bus_width;
+
+    // Compare the tap a clock ahead. It only moves in BEST and APPLY_STEP,
+    // and is never compared in the clock after it moves.
+    logic tap_last, tap_reached;
+
+    always_ff @(posedge clk) begin
+        tap_last <= (tap == 7'd127);
+        tap_reached <= (tap == delay);
+    end
 
     // Sequence
     always_ff @(posedge clk or posedge rst) begin
@@ -457,7 +509,7 @@ module hyperram_train #(
                 CONFIG: begin
                     active <= 1'b1;
                     pending <= 1'b0;
-                    if (request_accept)
+                    if (accepted)
                         state <= CONFIG_WAIT;
                 end
 
@@ -478,7 +530,7 @@ module hyperram_train #(
                 end
 
                 PATTERN: begin
-                    if (request_accept)
+                    if (accepted)
                         state <= PATTERN_WAIT;
                 end
 
@@ -516,7 +568,7 @@ module hyperram_train #(
                 end
 
                 READ: begin
-                    if (request_accept)
+                    if (accepted)
                         state <= READ_WAIT;
                 end
 
@@ -550,7 +602,7 @@ module hyperram_train #(
                 UPDATE: state <= BEST;
 
                 BEST: begin
-                    if (tap == 7'd127) begin
+                    if (tap_last) begin
                         state <= CHOOSE;
                     end else begin
                         delay_move <= 1'b1;
@@ -562,8 +614,7 @@ module hyperram_train #(
                 end
 
                 CHOOSE: begin
-                    failed <= (best_bus_width == '0) || (best_bus_width < eye_min) ||
-                              (edge_right < edge_min);
+                    failed <= (best_bus_width == '0) || width_short || edge_short;
                     delay <= best_bus_start + best_bus_width[7:1];
                     tap <= '0;
                     capture_offset <= best_bus_offset;
@@ -586,7 +637,7 @@ module hyperram_train #(
                 // Step the delays up from zero to the chosen delay, counting
                 // the steps in tap
                 APPLY_STEP: begin
-                    if (tap == delay) begin
+                    if (tap_reached) begin
                         wait_count <= SETTLE;
                         waiting <= 1'b1;
                         state <= DONE;
@@ -630,17 +681,24 @@ module hyperram_train #(
                     bus_reaches == (bus_width >= best_bus_width) && best_empty == (best_bus_width == '0))
                 else $error("hyperram_train: registered run compares out of step");
         if (!rst && reset_seen && state == EVALUATE)
-            assert (read_pass_q == read_pass && read_offset_q == read_offset)
+            assert (read_pass_q == read_pass && read_offset_q == read_offset && mismatch_seen == mismatch)
                 else $error("hyperram_train: read result still changing in EVALUATE");
+        if (!rst && reset_seen && state == CHOOSE)
+            assert (edge_short == ((best_bus_width - {1'b0, best_bus_width[7:1]}) < edge_min))
+                else $error("hyperram_train: edge limit differs from the half width rule");
+        if (!rst && reset_seen && (state == BEST || state == APPLY_STEP))
+            assert (tap_last == (tap == 7'd127) && tap_reached == (tap == delay))
+                else $error("hyperram_train: tap compare taken while the tap moves");
     end
 
-    // The registered request must follow the state exactly
+    // The registered request must follow the state, which leaves its request
+    // state in the clock after the accept
     always @(posedge clk or posedge rst) begin
         if (!rst && reset_seen)
             assert (waiting == (wait_count != '0))
                 else $error("hyperram_train: wait flag out of step with the count");
         if (!rst && reset_seen)
-            assert (request_valid == (state == CONFIG || state == PATTERN || state == READ) &&
+            assert ((request_valid || accepted) == (state == CONFIG || state == PATTERN || state == READ) &&
                     (!request_valid || request_kind == ((state == CONFIG) ? KIND_REGISTER :
                                                         (state == PATTERN) ? KIND_WRITE : KIND_READ)) &&
                     (!request_valid || request_config == (state == CONFIG)))
