@@ -187,17 +187,36 @@ module hyperram_controller #(
     assign port_rst = cmd_rd_in_reset | wd_rd_in_reset | (|resp_in_reset);
     assign port_in_reset = port_rst;
 
-    // Hold the sequencer off this port while it restarts. The same flag
-    // resets the port's own logic a clock after the FIFO ends, whose read
-    // sides stay empty for longer than that. It is kept apart from the
-    // identical flag of every other port, so that no single flip-flop
-    // releases the logic of a whole bus.
+    // Hold the sequencer off this port while it restarts. Copies of the
+    // same flag reset the port's own logic a clock after the FIFO ends,
+    // whose read sides stay empty for longer than that. Synthesis keeps
+    // every copy apart, so that no single flip-flop releases the logic of a
+    // whole bus.
     (* keep *)
     always_ff @(posedge mem_clk or posedge port_rst) begin
         if (port_rst)
             abort <= 1'b1;
         else
             abort <= 1'b0;
+    end
+
+    // Release the planner and the receiver
+    logic plan_hold, receive_hold;
+
+    (* keep *)
+    always_ff @(posedge mem_clk or posedge port_rst) begin
+        if (port_rst)
+            plan_hold <= 1'b1;
+        else
+            plan_hold <= 1'b0;
+    end
+
+    (* keep *)
+    always_ff @(posedge mem_clk or posedge port_rst) begin
+        if (port_rst)
+            receive_hold <= 1'b1;
+        else
+            receive_hold <= 1'b0;
     end
 
     // px-side reset flags and spare response bits
@@ -219,8 +238,8 @@ module hyperram_controller #(
 
     assign cmd_fifo_ready = !cmd_held;
 
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort)
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold)
             cmd_held <= 1'b0;
         else if (cmd_fifo_valid && !cmd_held)
             cmd_held <= 1'b1;
@@ -254,8 +273,8 @@ module hyperram_controller #(
 
     assign {c_write, c_reverse, c_address, c_beats, c_row_beats, c_tag} = cmd_head;
 
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort)
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold)
             limit_beats <= 8'd1;
         else
             limit_beats <= (max_beats == '0) ? 8'd1 : max_beats;
@@ -355,8 +374,8 @@ module hyperram_controller #(
     // a clock late is never more than there is.
     logic room_seen;
 
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort) begin
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold) begin
             room_seen <= 1'b0;
             ctx_push <= 1'b0;
             resp_reserve <= '0;
@@ -368,8 +387,8 @@ module hyperram_controller #(
         end
     end
 
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort) begin
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold) begin
             plan <= P_WAIT;
             settled <= 1'b0;
             reserved <= 1'b0;
@@ -542,8 +561,8 @@ module hyperram_controller #(
 
     assign writes_next = writes_done + {2'b0, write_finished} - {2'b0, write_completed};
 
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort) begin
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold) begin
             writes_done <= '0;
             writes_pending <= 1'b0;
         end else begin
@@ -553,8 +572,8 @@ module hyperram_controller #(
     end
 
     // Context queue
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort) begin
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold) begin
             ctx_wr <= '0;
             ctx_rd <= '0;
         end else begin
@@ -605,8 +624,8 @@ module hyperram_controller #(
     logic        beat_valid;
     logic [31:0] beat_data;
 
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort)
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold)
             beat_valid <= 1'b0;
         else
             beat_valid <= read_valid;
@@ -636,8 +655,8 @@ module hyperram_controller #(
     // that every committed entry is already written. The receiver decides a
     // commit in the beat's clock and the committed end moves in the next,
     // so its own reads of the committed ends take the decided value.
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort) begin
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold) begin
             place_q <= '0;
             for (int ch = 0; ch < 3; ch++)
                 resp_commit[ch] <= '0;
@@ -659,8 +678,8 @@ module hyperram_controller #(
         place_data_q <= place_data;
     end
 
-    always_ff @(posedge mem_clk or posedge abort) begin
-        if (abort) begin
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold) begin
             receive <= R_IDLE;
             r_write <= 1'b0;
             r_reverse <= 1'b0;
@@ -788,8 +807,8 @@ module hyperram_controller #(
 `ifndef SYNTHESIS
     // The flags and remainders kept a clock ahead must match the values they
     // stand for where they are used
-    always @(posedge mem_clk or posedge abort) begin
-        if (!abort) begin
+    always @(posedge mem_clk or posedge plan_hold) begin
+        if (!plan_hold) begin
             assert (writes_pending == (writes_done != '0))
                 else $error("hyperram_controller: write flag out of step with the count");
             if (plan == P_GROUP && rows_done && group_done)

@@ -468,14 +468,37 @@ module hyperram_train #(
         tap_reached <= (tap == delay);
     end
 
+    // Count every wait down in any state and load it where a wait starts.
+    // Only the waiting states look at it, each is entered through a load,
+    // and every other state finds it at zero.
+    logic wait_settle, wait_drain;
+
+    assign wait_settle = (state == SWEEP_LOAD) || (state == BEST && !tap_last) || (state == CHOOSE) ||
+                         (state == APPLY_STEP && tap_reached);
+    assign wait_drain = (state == READ_WAIT);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            wait_count <= '0;
+            waiting <= 1'b0;
+        end else if (wait_settle) begin
+            wait_count <= SETTLE;
+            waiting <= 1'b1;
+        end else if (wait_drain) begin
+            wait_count <= DRAIN;
+            waiting <= 1'b1;
+        end else if (waiting) begin
+            wait_count <= wait_count - 1'b1;
+            waiting <= (wait_count != 6'd1);
+        end
+    end
+
     // Sequence
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= WAIT_POWER;
             dev <= 1'b0;
             tap <= '0;
-            wait_count <= '0;
-            waiting <= 1'b0;
             pending <= 1'b0;
             active <= 1'b1;
             ready <= 1'b0;
@@ -550,8 +573,6 @@ module hyperram_train #(
                 SWEEP_LOAD: begin
                     delay_load_n <= 1'b0;
                     tap <= '0;
-                    wait_count <= SETTLE;
-                    waiting <= 1'b1;
                     state <= SWEEP_SETTLE;
                 end
 
@@ -561,9 +582,6 @@ module hyperram_train #(
                         state <= READ;
                         request_valid <= 1'b1;
                         request_kind <= KIND_READ;
-                    end else begin
-                        wait_count <= wait_count - 1'b1;
-                        waiting <= (wait_count != 6'd1);
                     end
                 end
 
@@ -573,8 +591,6 @@ module hyperram_train #(
                 end
 
                 READ_WAIT: begin
-                    wait_count <= DRAIN;
-                    waiting <= 1'b1;
                     if (end_valid)
                         state <= READ_DRAIN;
                 end
@@ -582,10 +598,6 @@ module hyperram_train #(
                 READ_DRAIN: begin
                     if (!waiting)
                         state <= EVALUATE;
-                    else begin
-                        wait_count <= wait_count - 1'b1;
-                        waiting <= (wait_count != 6'd1);
-                    end
                 end
 
                 EVALUATE: begin
@@ -607,8 +619,6 @@ module hyperram_train #(
                     end else begin
                         delay_move <= 1'b1;
                         tap <= tap + 1'b1;
-                        wait_count <= SETTLE;
-                        waiting <= 1'b1;
                         state <= SWEEP_SETTLE;
                     end
                 end
@@ -619,8 +629,6 @@ module hyperram_train #(
                     tap <= '0;
                     capture_offset <= best_bus_offset;
                     delay_load_n <= 1'b0;
-                    wait_count <= SETTLE;
-                    waiting <= 1'b1;
                     state <= APPLY_LOAD;
                 end
 
@@ -628,18 +636,12 @@ module hyperram_train #(
                     delay_load_n <= 1'b1;
                     if (!waiting)
                         state <= APPLY_STEP;
-                    else begin
-                        wait_count <= wait_count - 1'b1;
-                        waiting <= (wait_count != 6'd1);
-                    end
                 end
 
                 // Step the delays up from zero to the chosen delay, counting
                 // the steps in tap
                 APPLY_STEP: begin
                     if (tap_reached) begin
-                        wait_count <= SETTLE;
-                        waiting <= 1'b1;
                         state <= DONE;
                     end else begin
                         delay_move <= 1'b1;
@@ -651,10 +653,7 @@ module hyperram_train #(
                 APPLY_GAP: state <= APPLY_STEP;
 
                 DONE: begin
-                    if (waiting) begin
-                        wait_count <= wait_count - 1'b1;
-                        waiting <= (wait_count != 6'd1);
-                    end else begin
+                    if (!waiting) begin
                         active <= 1'b0;
                         ready <= 1'b1;
                         if (pending || start) begin
