@@ -557,12 +557,18 @@ module hyperram_bus #(
         end
     end
 
-    // Transaction or capture in flight, per requester
-    always_comb begin
-        for (int r = 0; r < REQUESTERS; r++) begin
-            busy[r] = (phase != IDLE && owner == OWNER_BITS'(r)) || (line_read[r] != '0);
-            if (r < DEVICES && (read_valid[r] || (pair_valid && pair_device == 1'(r))))
-                busy[r] = 1'b1;
+    // Transaction or capture in flight, per requester, registered. A port
+    // waits for it to fall only once after its own reset, so the late view
+    // costs that port one clock and never lets it start early.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            busy <= '0;
+        end else begin
+            for (int r = 0; r < REQUESTERS; r++) begin
+                busy[r] <= (phase != IDLE && owner == OWNER_BITS'(r)) || (line_read[r] != '0);
+                if (r < DEVICES && (read_valid[r] || (pair_valid && pair_device == 1'(r))))
+                    busy[r] <= 1'b1;
+            end
         end
     end
 

@@ -555,7 +555,9 @@ module hyperram_controller #(
     assign write_finished = (plan == P_CHECK) && p_write && (p_left == '0) && (p_below == '0);
 
     // Keep a flag beside the count, so the receiver's completion starts
-    // from flip-flops
+    // from flip-flops. A completion needs a pending write, so the flag stays
+    // set after a finish, and otherwise while two are pending or one is
+    // pending and not completed.
     logic [2:0] writes_next;
     logic       writes_pending;
 
@@ -567,7 +569,8 @@ module hyperram_controller #(
             writes_pending <= 1'b0;
         end else begin
             writes_done <= writes_next;
-            writes_pending <= (writes_next != '0);
+            writes_pending <= write_finished || (writes_done[2:1] != '0) ||
+                              (writes_done[0] && !write_completed);
         end
     end
 
