@@ -301,6 +301,7 @@ module hyperram_controller #(
         P_WAIT,
         P_GROUP,
         P_SIZE,
+        P_SPLIT,
         P_REQUEST,
         P_LIMIT,
         P_ROOM,
@@ -319,13 +320,17 @@ module hyperram_controller #(
     logic [5:0]  p_row_beats;
     logic [7:0]  p_tag;
     logic [7:0]  p_rows_left, p_group_left, p_limit;
-    logic [8:0]  rows_diff, group_diff;
+    logic [8:0]  rows_less, group_less, rows_diff, group_diff;
     logic        rows_done, group_done;
+    logic        size_short, left_zero, below_zero;
+    logic [7:0]  size_rest;
 
     // Rows are taken off the burst and off the limit one per clock, the
-    // borrow of each subtraction ending its search
-    assign rows_diff = {1'b0, p_rows_left} - {3'd0, p_row_beats};
-    assign group_diff = {1'b0, p_group_left} - {3'd0, p_row_beats};
+    // borrow of each subtraction ending its search. Each remainder keeps the
+    // next one, one row less, beside it, so the borrow that decides the step
+    // comes from a flip-flop.
+    assign rows_diff = {1'b0, rows_less[7:0]} - {3'd0, p_row_beats};
+    assign group_diff = {1'b0, group_less[7:0]} - {3'd0, p_row_beats};
 
     // Judge the search from registers. Each remainder stops in the clock
     // its borrow is seen, so both are final one clock before both searches
@@ -334,6 +339,7 @@ module hyperram_controller #(
     logic [7:0] group_fill;
 
     always_ff @(posedge mem_clk) begin
+        below_zero <= (p_below == '0);
         rows_over <= (p_rows_left != '0);
         group_full <= (p_group_left == p_limit);
         group_fill <= p_limit - p_group_left;
@@ -408,6 +414,11 @@ module hyperram_controller #(
             p_tag <= '0;
             p_rows_left <= '0;
             p_group_left <= '0;
+            rows_less <= '0;
+            group_less <= '0;
+            size_short <= 1'b0;
+            size_rest <= '0;
+            left_zero <= 1'b0;
             p_limit <= '0;
             rows_done <= 1'b0;
             group_done <= 1'b0;
@@ -435,6 +446,8 @@ module hyperram_controller #(
                     p_start <= c_address;
                     p_rows_left <= c_beats;
                     p_group_left <= limit_beats;
+                    rows_less <= {1'b0, c_beats} - {3'd0, c_row_beats};
+                    group_less <= {1'b0, limit_beats} - {3'd0, c_row_beats};
                     p_limit <= limit_beats;
                     rows_done <= 1'b0;
                     group_done <= 1'b0;
@@ -457,16 +470,20 @@ module hyperram_controller #(
                 // burst
                 P_GROUP: begin
                     if (!rows_done) begin
-                        if (rows_diff[8])
+                        if (rows_less[8]) begin
                             rows_done <= 1'b1;
-                        else
-                            p_rows_left <= rows_diff[7:0];
+                        end else begin
+                            p_rows_left <= rows_less[7:0];
+                            rows_less <= rows_diff;
+                        end
                     end
                     if (!group_done) begin
-                        if (group_diff[8])
+                        if (group_less[8]) begin
                             group_done <= 1'b1;
-                        else
-                            p_group_left <= group_diff[7:0];
+                        end else begin
+                            p_group_left <= group_less[7:0];
+                            group_less <= group_diff;
+                        end
                     end
                     if (rows_done && group_done) begin
                         if (rows_over) begin
@@ -486,16 +503,24 @@ module hyperram_controller #(
                 // group, so a group starts p_below beats above the command's
                 // address, and each request p_offset beats above it.
                 P_SIZE: begin
-                    if (p_group_beats < p_remaining) begin
+                    size_short <= (p_group_beats < p_remaining);
+                    size_rest <= p_remaining - p_group_beats;
+                    plan <= P_SPLIT;
+                end
+
+                // Take the group from the sizes registered in P_SIZE, in the
+                // clock that P_REQUEST would otherwise spend
+                P_SPLIT: begin
+                    if (size_short) begin
                         p_left <= p_group_beats;
-                        p_below <= p_remaining - p_group_beats;
-                        p_offset <= p_remaining - p_group_beats;
+                        p_below <= size_rest;
+                        p_offset <= size_rest;
                     end else begin
                         p_left <= p_remaining;
                         p_below <= '0;
                         p_offset <= '0;
                     end
-                    plan <= P_REQUEST;
+                    plan <= P_LIMIT;
                 end
 
                 P_REQUEST: plan <= P_LIMIT;
@@ -526,15 +551,16 @@ module hyperram_controller #(
                 P_END: begin
                     if (end_valid) begin
                         p_left <= p_left - end_beats;
+                        left_zero <= (p_left == end_beats);
                         p_offset <= p_offset + end_beats;
                         plan <= P_CHECK;
                     end
                 end
 
                 P_CHECK: begin
-                    if (p_left == '0) begin
+                    if (left_zero) begin
                         p_remaining <= p_below;
-                        if (p_below == '0)
+                        if (below_zero)
                             plan <= P_WAIT;
                         else
                             plan <= P_SIZE;
@@ -552,7 +578,7 @@ module hyperram_controller #(
     logic [2:0] writes_done;
     logic       write_finished, write_completed;
 
-    assign write_finished = (plan == P_CHECK) && p_write && (p_left == '0) && (p_below == '0);
+    assign write_finished = (plan == P_CHECK) && p_write && left_zero && below_zero;
 
     // Keep a flag beside the count, so the receiver's completion starts
     // from flip-flops. A completion needs a pending write, so the flag stays
@@ -814,6 +840,15 @@ module hyperram_controller #(
         if (!plan_hold) begin
             assert (writes_pending == (writes_done != '0))
                 else $error("hyperram_controller: write flag out of step with the count");
+            if (plan == P_GROUP && !rows_done)
+                assert (rows_less == {1'b0, p_rows_left} - {3'd0, p_row_beats})
+                    else $error("hyperram_controller: next row remainder out of step");
+            if (plan == P_GROUP && !group_done)
+                assert (group_less == {1'b0, p_group_left} - {3'd0, p_row_beats})
+                    else $error("hyperram_controller: next limit remainder out of step");
+            if (plan == P_CHECK)
+                assert (left_zero == (p_left == '0) && below_zero == (p_below == '0))
+                    else $error("hyperram_controller: burst end flags out of step");
             if (plan == P_GROUP && rows_done && group_done)
                 assert (rows_over == (p_rows_left != '0) && group_full == (p_group_left == p_limit) &&
                         group_fill == p_limit - p_group_left)
