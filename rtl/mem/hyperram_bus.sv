@@ -119,6 +119,17 @@ module hyperram_bus #(
     logic choice_device;
     assign choice_device = (choice == OWNER_BITS'(DEVICES)) ? trainer_device : choice[0];
 
+    // Latency slots after the command, 2 x latency - 1, from each device's
+    // latency of the clock before. A new latency applies only after the
+    // trainer sees the end of its register write, and its next request
+    // comes a clock after that, so START never finds a stale count.
+    logic [8:0] latency_slots [DEVICES];
+
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < DEVICES; d++)
+            latency_slots[d] <= {4'd0, latency[4*d +: 4], 1'b0} - 9'd1;
+    end
+
     // engaged is the registered form of a phase other than IDLE or of
     // recovery still running, so the accept decision starts from one
     // flip-flop
@@ -246,8 +257,7 @@ module hyperram_bus #(
                     address <= request_address[24*owner +: 24];
                     reg_data <= register_data;
                     beats <= request_beats[8*owner +: 8];
-                    // Latency slots after the command, 2 x latency - 1
-                    left <= {4'd0, latency[4*device +: 4], 1'b0} - 9'd1;
+                    left <= latency_slots[device];
                     cs_n_fall <= ~(DEVICES'(1) << device);
                     dq_enable <= 1'b1;
                     stage <= ST_COMMAND;
@@ -594,6 +604,9 @@ module hyperram_bus #(
         if (!rst && reset_seen) begin
             assert (engaged == (phase != IDLE || recovery_count != '0))
                 else $error("hyperram_bus: engaged flag out of step with the phase");
+            if (phase == START)
+                assert (latency_slots[device] == {4'd0, latency[4*device +: 4], 1'b0} - 9'd1)
+                    else $error("hyperram_bus: latency count taken before it settled");
             assert (stop_now == ((phase == RUN) && in_data && !half && beat_seen && (cut || near_limit)))
                 else $error("hyperram_bus: early stop differs from the boundary rule");
             assert (write_pop == ((phase == RUN) && in_data && !half && !stop_now && kind == KIND_WRITE && !cut ?
