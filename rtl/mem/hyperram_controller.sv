@@ -630,6 +630,7 @@ module hyperram_controller #(
     typedef enum logic [2:0] {
         R_IDLE,
         R_SIZE,
+        R_SPLIT,
         R_END,
         R_ROW,
         R_START,
@@ -639,7 +640,8 @@ module hyperram_controller #(
     receive_t   receive;
     logic       r_write, r_reverse;
     logic [1:0] r_channel;
-    logic [7:0] r_group_beats, r_remaining, r_gb, r_below, r_group_left;
+    logic [7:0] r_group_beats, r_remaining, r_gb, r_below, r_group_left, r_size_rest;
+    logic       r_size_short;
     logic [5:0] r_row_beats, r_row_left;
     logic [9:0] r_group_start, r_group_end, r_position, r_next_row, r_row_start;
     logic       r_group_last, r_row_last, r_last, r_final_group, r_first_row;
@@ -725,6 +727,8 @@ module hyperram_controller #(
             r_position <= '0;
             r_next_row <= '0;
             r_row_start <= '0;
+            r_size_short <= 1'b0;
+            r_size_rest <= '0;
             r_group_last <= 1'b0;
             r_row_last <= 1'b0;
             r_final_group <= 1'b0;
@@ -757,14 +761,21 @@ module hyperram_controller #(
                 end
 
                 R_SIZE: begin
-                    if (r_group_beats < r_remaining) begin
+                    r_size_short <= (r_group_beats < r_remaining);
+                    r_size_rest <= r_remaining - r_group_beats;
+                    r_group_start <= commit_next[r_channel];
+                    receive <= R_SPLIT;
+                end
+
+                // Take the group from the sizes registered in R_SIZE
+                R_SPLIT: begin
+                    if (r_size_short) begin
                         r_gb <= r_group_beats;
-                        r_below <= r_remaining - r_group_beats;
+                        r_below <= r_size_rest;
                     end else begin
                         r_gb <= r_remaining;
                         r_below <= '0;
                     end
-                    r_group_start <= commit_next[r_channel];
                     receive <= R_END;
                 end
 
