@@ -651,8 +651,9 @@ module hyperram_controller #(
     assign r_last = r_final_group && (r_reverse ? (r_first_row && r_row_last) : r_group_last);
 
     // Take read beats through a register, because the sequencer sits by
-    // the pads
-    logic        beat_valid;
+    // the pads. A second copy of the valid flag, kept apart by synthesis,
+    // steps the receiver, so neither copy drives every enable of a beat.
+    logic        beat_valid, beat_step;
     logic [31:0] beat_data;
 
     always_ff @(posedge mem_clk or posedge receive_hold) begin
@@ -660,6 +661,14 @@ module hyperram_controller #(
             beat_valid <= 1'b0;
         else
             beat_valid <= read_valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold)
+            beat_step <= 1'b0;
+        else
+            beat_step <= read_valid;
     end
 
     always_ff @(posedge mem_clk) begin
@@ -812,7 +821,7 @@ module hyperram_controller #(
                     if (write_completed) begin
                         commit_strobe[CHANNEL_OTHER] <= 1'b1;
                         receive <= R_IDLE;
-                    end else if (!r_write && beat_valid) begin
+                    end else if (!r_write && beat_step) begin
                         if (!r_reverse || r_group_last)
                             commit_strobe[r_channel] <= 1'b1;
                         if (r_reverse && r_row_last) begin
