@@ -75,7 +75,7 @@ module hyperram_bus #(
         FINISH
     } phase_t;
 
-    phase_t phase;
+    (* fsm_encoding = "one-hot" *) phase_t phase;
     logic [OWNER_BITS-1:0] owner;
     logic                  device;
     logic [1:0]            kind;
@@ -88,6 +88,7 @@ module hyperram_bus #(
     logic [9:0]            cs_low_count;
     logic [3:0]            recovery_count;
     logic                  near_limit, abort_now, cut_short, beat_seen;
+    logic                  engaged;
 
     // Pick the next requester, the trainer ahead of the controllers
     logic [REQUESTERS-1:0] eligible;
@@ -115,13 +116,25 @@ module hyperram_bus #(
             choice = '0;
     end
 
-    logic       choice_device;
-    logic [3:0] choice_latency;
+    logic choice_device;
     assign choice_device = (choice == OWNER_BITS'(DEVICES)) ? trainer_device : choice[0];
-    assign choice_latency = latency[4*choice_device +: 4];
 
+    // Latency slots after the command, 2 x latency - 1, from each device's
+    // latency of the clock before. A new latency applies only after the
+    // trainer sees the end of its register write, and its next request
+    // comes a clock after that, so START never finds a stale count.
+    logic [8:0] latency_slots [DEVICES];
+
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < DEVICES; d++)
+            latency_slots[d] <= {4'd0, latency[4*d +: 4], 1'b0} - 9'd1;
+    end
+
+    // engaged is the registered form of a phase other than IDLE or of
+    // recovery still running, so the accept decision starts from one
+    // flip-flop
     logic accept;
-    assign accept = (phase == IDLE) && (recovery_count == '0) && choice_valid && !drain;
+    assign accept = !engaged && choice_valid && !drain;
 
     always_comb begin
         request_accept = '0;
@@ -129,7 +142,7 @@ module hyperram_bus #(
             request_accept[choice] = 1'b1;
     end
 
-    assign quiet = (phase == IDLE) && (recovery_count == '0);
+    assign quiet = !engaged;
 
     // Command and address: read flag, register space, linear burst
     logic [47:0] ca;
@@ -145,22 +158,26 @@ module hyperram_bus #(
         ST_DATA
     } stage_t;
 
-    stage_t stage;
-    logic   in_data, beat_boundary, cut, stop_now;
-    logic [31:0] beat;
+    (* fsm_encoding = "one-hot" *) stage_t stage;
+    logic   in_data, cut, cut_next, stop_now, near_ahead;
+    logic [31:0] beat_stage;
 
     // An abort or a drain ends a transaction only at a beat boundary after
     // its first beat, so the device never sees a command or latency cut
-    // short. The remaining write beats are masked.
+    // short. The remaining write beats are masked. The stop is decided in
+    // the slot before the boundary, from flip-flops only.
     assign in_data = (stage == ST_DATA);
-    assign beat_boundary = in_data && !half && beat_seen;
     assign cut = cut_short || abort_now;
-    assign stop_now = beat_boundary && (cut || near_limit);
-    assign beat = write_beat[32*owner +: 32];
+    assign cut_next = cut || abort[owner] || drain;
 
-    // Pop a write beat as its first half goes out and keep its second half
-    // here, so the next beat shows by the time it is needed
+    // Stage the owner's head beat on every clock and pop it in the slot
+    // before its first half goes out, so the pads see no requester
+    // multiplexer. The second half waits here for its own slot.
     logic [15:0] beat_high;
+
+    always_ff @(posedge clk) begin
+        beat_stage <= write_beat[32*owner +: 32];
+    end
 
     // Slot registers
     logic               slot_read, slot_half;
@@ -169,6 +186,7 @@ module hyperram_bus #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             phase <= IDLE;
+            engaged <= 1'b0;
             owner <= '0;
             device <= 1'b0;
             kind <= KIND_READ;
@@ -180,12 +198,9 @@ module hyperram_bus #(
             left <= '0;
             left_last <= 1'b0;
             left_near <= 1'b0;
-            half <= 1'b0;
-            beats_done <= '0;
             cs_low_count <= '0;
             recovery_count <= '0;
             cut_short <= 1'b0;
-            beat_seen <= 1'b0;
             last_controller <= 1'b0;
             cs_n_rise <= '1;
             cs_n_fall <= '1;
@@ -202,16 +217,18 @@ module hyperram_bus #(
             end_valid <= '0;
             end_beats <= '0;
             limit_hit <= '0;
-            write_pop <= '0;
             beat_high <= '0;
         end else begin
             end_valid <= '0;
             limit_hit <= '0;
-            write_pop <= '0;
             slot_read <= 1'b0;
             ck_on <= 1'b0;
 
+            engaged <= 1'b1;
+
             case (phase)
+                // The owner loads on every idle clock, so that only the phase
+                // and the turn wait for the accept
                 IDLE: begin
                     cs_n_rise <= '1;
                     cs_n_fall <= '1;
@@ -219,15 +236,10 @@ module hyperram_bus #(
                     rwds_enable <= 1'b0;
                     if (recovery_count != '0)
                         recovery_count <= recovery_count - 1'b1;
+                    engaged <= accept || (recovery_count > 4'd1);
+                    owner <= choice;
+                    device <= choice_device;
                     if (accept) begin
-                        owner <= choice;
-                        device <= choice_device;
-                        kind <= request_kind[2*choice +: 2];
-                        address <= request_address[24*choice +: 24];
-                        reg_data <= register_data;
-                        beats <= request_beats[8*choice +: 8];
-                        // Latency slots after the command, 2 x latency - 1
-                        left <= {4'd0, choice_latency, 1'b0} - 9'd1;
                         if (choice != OWNER_BITS'(DEVICES))
                             last_controller <= choice[0];
                         phase <= START;
@@ -238,16 +250,20 @@ module hyperram_bus #(
                 // clock ahead of the first CK rising edge. A shared CK may
                 // pulse in this slot, and its rising edge comes while CS# is
                 // still high.
+                // Take the request from its owner, who holds it until the
+                // transaction ends
                 START: begin
+                    kind <= request_kind[2*owner +: 2];
+                    address <= request_address[24*owner +: 24];
+                    reg_data <= register_data;
+                    beats <= request_beats[8*owner +: 8];
+                    left <= latency_slots[device];
                     cs_n_fall <= ~(DEVICES'(1) << device);
                     dq_enable <= 1'b1;
                     stage <= ST_COMMAND;
                     ca_index <= '0;
                     left_last <= 1'b0;
                     left_near <= 1'b0;
-                    half <= 1'b0;
-                    beats_done <= '0;
-                    beat_seen <= 1'b0;
                     cut_short <= 1'b0;
                     cs_low_count <= 10'd1;
                     phase <= RUN;
@@ -278,8 +294,8 @@ module hyperram_bus #(
                         end
                         default: begin
                             if (kind == KIND_WRITE) begin
-                                dq_rise <= half ? beat_high[7:0] : beat[7:0];
-                                dq_fall <= half ? beat_high[15:8] : beat[15:8];
+                                dq_rise <= half ? beat_high[7:0] : beat_stage[7:0];
+                                dq_fall <= half ? beat_high[15:8] : beat_stage[15:8];
                                 rwds_enable <= 1'b1;
                                 rwds_rise <= cut;
                                 rwds_fall <= cut;
@@ -327,15 +343,8 @@ module hyperram_bus #(
                             end
 
                             default: begin
-                                half <= !half;
-                                if (half) begin
-                                    beats_done <= beats_done + 1'b1;
-                                    beat_seen <= 1'b1;
-                                end
-                                if (kind == KIND_WRITE && !half && !cut) begin
-                                    beat_high <= beat[31:16];
-                                    write_pop[owner] <= 1'b1;
-                                end
+                                if (kind == KIND_WRITE && !half && !cut)
+                                    beat_high <= beat_stage[31:16];
                                 if (kind == KIND_READ) begin
                                     slot_read <= 1'b1;
                                     slot_half <= half;
@@ -365,6 +374,7 @@ module hyperram_bus #(
                     end_valid[owner] <= 1'b1;
                     end_beats <= beats_done;
                     recovery_count <= (recovery == '0) ? '0 : recovery - 1'b1;
+                    engaged <= (recovery > 4'd1);
                     phase <= IDLE;
                 end
 
@@ -373,26 +383,78 @@ module hyperram_bus #(
         end
     end
 
+    // Count the halves and beats of the data stage. A stop only comes at a
+    // first half, so every second half completes its beat.
+    logic data_slot;
+    assign data_slot = (phase == RUN) && in_data;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            half <= 1'b0;
+            beats_done <= '0;
+            beat_seen <= 1'b0;
+        end else if (phase == START) begin
+            half <= 1'b0;
+            beats_done <= '0;
+            beat_seen <= 1'b0;
+        end else if (data_slot && half) begin
+            half <= 1'b0;
+            beats_done <= beats_done + 1'b1;
+            beat_seen <= 1'b1;
+        end else if (data_slot && !stop_now) begin
+            half <= 1'b1;
+        end
+    end
+
     // One clock ahead, whether the next beat would take CS# too close to
-    // the limit, and the owner's abort or the drain a clock late
+    // the limit, and the owner's abort or the drain a clock late. The limit
+    // is also judged two clocks ahead, which holds inside the data stage
+    // because CS# low time counts every slot there.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             near_limit <= 1'b0;
+            near_ahead <= 1'b0;
             abort_now <= 1'b0;
         end else begin
             near_limit <= (cs_low_count + GUARD + 10'd1 >= cs_low_limit);
+            near_ahead <= (cs_low_count + GUARD + 10'd2 >= cs_low_limit);
             abort_now <= abort[owner] || drain;
         end
     end
 
-    // CS# low time, worst case seen
+    // Decide the stop at the next beat boundary and the pop of the next
+    // write beat in the slot before them. A boundary follows every second
+    // half that is not the last.
+    logic boundary_next;
+    assign boundary_next = (phase == RUN) && in_data && half && !left_last;
+
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            stop_now <= 1'b0;
+            write_pop <= '0;
+        end else begin
+            stop_now <= boundary_next && (cut_next || near_ahead);
+            write_pop <= '0;
+            if ((phase == RUN) && (kind == KIND_WRITE) && !cut_next &&
+                ((stage == ST_LATENCY && left_last) || (boundary_next && !near_ahead)))
+                write_pop[owner] <= 1'b1;
+        end
+    end
+
+    // CS# low time, worst case seen, taken in the clock after FINISH
+    logic longest;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            longest <= 1'b0;
             cs_low_max <= '0;
-        else if (cs_low_max_clear)
-            cs_low_max <= '0;
-        else if (phase == FINISH && cs_low_count > cs_low_max)
-            cs_low_max <= cs_low_count;
+        end else begin
+            longest <= (phase == FINISH) && !cs_low_max_clear && (cs_low_count > cs_low_max);
+            if (cs_low_max_clear)
+                cs_low_max <= '0;
+            else if (longest)
+                cs_low_max <= cs_low_count;
+        end
     end
 
     // Read capture delay lines, one per requester, so that each capture
@@ -505,12 +567,18 @@ module hyperram_bus #(
         end
     end
 
-    // Transaction or capture in flight, per requester
-    always_comb begin
-        for (int r = 0; r < REQUESTERS; r++) begin
-            busy[r] = (phase != IDLE && owner == OWNER_BITS'(r)) || (line_read[r] != '0);
-            if (r < DEVICES && (read_valid[r] || (pair_valid && pair_device == 1'(r))))
-                busy[r] = 1'b1;
+    // Transaction or capture in flight, per requester, registered. A port
+    // waits for it to fall only once after its own reset, so the late view
+    // costs that port one clock and never lets it start early.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            busy <= '0;
+        end else begin
+            for (int r = 0; r < REQUESTERS; r++) begin
+                busy[r] <= (phase != IDLE && owner == OWNER_BITS'(r)) || (line_read[r] != '0);
+                if (r < DEVICES && (read_valid[r] || (pair_valid && pair_device == 1'(r))))
+                    busy[r] <= 1'b1;
+            end
         end
     end
 
@@ -520,6 +588,31 @@ module hyperram_bus #(
         if (cs_n_fall != '1 && phase != IDLE)
             assert (cs_low_count < cs_low_limit)
                 else $error("hyperram_bus: CS# low for %0d clocks, limit %0d", cs_low_count, cs_low_limit);
+    end
+
+    // Check only after the first reset, because the flags start unknown
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge rst)
+        reset_seen <= 1'b1;
+
+    // The flags decided a clock ahead must match the rules they replace.
+    // The reset is taken as in the flip-flops, so lint sees one use of it.
+    always @(posedge clk or posedge rst) begin
+        if (!rst && reset_seen) begin
+            assert (engaged == (phase != IDLE || recovery_count != '0))
+                else $error("hyperram_bus: engaged flag out of step with the phase");
+            if (phase == START)
+                assert (latency_slots[device] == {4'd0, latency[4*device +: 4], 1'b0} - 9'd1)
+                    else $error("hyperram_bus: latency count taken before it settled");
+            assert (stop_now == ((phase == RUN) && in_data && !half && beat_seen && (cut || near_limit)))
+                else $error("hyperram_bus: early stop differs from the boundary rule");
+            assert (write_pop == ((phase == RUN) && in_data && !half && !stop_now && kind == KIND_WRITE && !cut ?
+                                  REQUESTERS'(1) << owner : '0))
+                else $error("hyperram_bus: early pop differs from the beat sent");
+        end
     end
 `endif
 

@@ -120,7 +120,9 @@ module hyperram_controller #(
     logic [2:0]  place_q;
     logic [8:0]  place_pointer_q;
     logic [32:0] place_data_q;
-    logic [9:0]  commit_q [3];
+    logic [9:0]  commit_next [3];
+    logic [9:0]  commit_value;
+    logic [2:0]  commit_strobe;
     logic [2:0]  resp_valid, resp_ready, resp_last, resp_write;
     logic [31:0] resp_data [3];
     logic [7:0]  resp_tag [3];
@@ -147,7 +149,7 @@ module hyperram_controller #(
             .place          (place_q[ch]),
             .place_pointer  (place_pointer_q),
             .place_data     (place_data_q),
-            .commit_pointer (commit_q[ch]),
+            .commit_pointer (resp_commit[ch]),
             .rd_clk         (px_clk),
             .rd_rst_req     (px_rst_req),
             .rd_valid       (resp_valid[ch]),
@@ -185,12 +187,36 @@ module hyperram_controller #(
     assign port_rst = cmd_rd_in_reset | wd_rd_in_reset | (|resp_in_reset);
     assign port_in_reset = port_rst;
 
-    // Hold the sequencer off this port while it restarts
+    // Hold the sequencer off this port while it restarts. Copies of the
+    // same flag reset the port's own logic a clock after the FIFO ends,
+    // whose read sides stay empty for longer than that. Synthesis keeps
+    // every copy apart, so that no single flip-flop releases the logic of a
+    // whole bus.
+    (* keep *)
     always_ff @(posedge mem_clk or posedge port_rst) begin
         if (port_rst)
             abort <= 1'b1;
         else
             abort <= 1'b0;
+    end
+
+    // Release the planner and the receiver
+    logic plan_hold, receive_hold;
+
+    (* keep *)
+    always_ff @(posedge mem_clk or posedge port_rst) begin
+        if (port_rst)
+            plan_hold <= 1'b1;
+        else
+            plan_hold <= 1'b0;
+    end
+
+    (* keep *)
+    always_ff @(posedge mem_clk or posedge port_rst) begin
+        if (port_rst)
+            receive_hold <= 1'b1;
+        else
+            receive_hold <= 1'b0;
     end
 
     // px-side reset flags and spare response bits
@@ -212,8 +238,8 @@ module hyperram_controller #(
 
     assign cmd_fifo_ready = !cmd_held;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold)
             cmd_held <= 1'b0;
         else if (cmd_fifo_valid && !cmd_held)
             cmd_held <= 1'b1;
@@ -221,18 +247,34 @@ module hyperram_controller #(
             cmd_held <= 1'b0;
     end
 
+    // Decode the head as it is loaded, so the planner's take starts from
+    // flip-flops
+    logic        f_write, f_reverse;
+    logic [7:0]  f_beats, f_tag;
+    logic [5:0]  f_row_beats;
+    logic        c_empty, c_grouped, c_misused;
+
+    assign {f_write, f_reverse} = cmd_fifo_data[47:46];
+    assign f_beats = cmd_fifo_data[21:14];
+    assign f_row_beats = cmd_fifo_data[13:8];
+    assign f_tag = cmd_fifo_data[7:0];
+
     always_ff @(posedge mem_clk) begin
-        if (cmd_fifo_valid && !cmd_held)
+        if (cmd_fifo_valid && !cmd_held) begin
             cmd_head <= cmd_fifo_data;
+            c_channel <= f_write ? CHANNEL_OTHER :
+                         (f_tag[7:6] == 2'b00) ? CHANNEL_TEST :
+                         (f_tag[7:6] == 2'b01) ? CHANNEL_EARLIER : CHANNEL_OTHER;
+            c_empty <= (f_beats == '0);
+            c_grouped <= !f_write && f_reverse && f_row_beats != '0;
+            c_misused <= f_reverse && !f_write;
+        end
     end
 
     assign {c_write, c_reverse, c_address, c_beats, c_row_beats, c_tag} = cmd_head;
-    assign c_channel = c_write ? CHANNEL_OTHER :
-                       (c_tag[7:6] == 2'b00) ? CHANNEL_TEST :
-                       (c_tag[7:6] == 2'b01) ? CHANNEL_EARLIER : CHANNEL_OTHER;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold)
             limit_beats <= 8'd1;
         else
             limit_beats <= (max_beats == '0) ? 8'd1 : max_beats;
@@ -259,6 +301,7 @@ module hyperram_controller #(
         P_WAIT,
         P_GROUP,
         P_SIZE,
+        P_SPLIT,
         P_REQUEST,
         P_LIMIT,
         P_ROOM,
@@ -277,13 +320,30 @@ module hyperram_controller #(
     logic [5:0]  p_row_beats;
     logic [7:0]  p_tag;
     logic [7:0]  p_rows_left, p_group_left, p_limit;
-    logic [8:0]  rows_diff, group_diff;
+    logic [8:0]  rows_less, group_less, rows_diff, group_diff;
     logic        rows_done, group_done;
+    logic        size_short, left_zero, below_zero;
+    logic [7:0]  size_rest;
 
     // Rows are taken off the burst and off the limit one per clock, the
-    // borrow of each subtraction ending its search
-    assign rows_diff = {1'b0, p_rows_left} - {3'd0, p_row_beats};
-    assign group_diff = {1'b0, p_group_left} - {3'd0, p_row_beats};
+    // borrow of each subtraction ending its search. Each remainder keeps the
+    // next one, one row less, beside it, so the borrow that decides the step
+    // comes from a flip-flop.
+    assign rows_diff = {1'b0, rows_less[7:0]} - {3'd0, p_row_beats};
+    assign group_diff = {1'b0, group_less[7:0]} - {3'd0, p_row_beats};
+
+    // Judge the search from registers. Each remainder stops in the clock
+    // its borrow is seen, so both are final one clock before both searches
+    // are done.
+    logic       rows_over, group_full;
+    logic [7:0] group_fill;
+
+    always_ff @(posedge mem_clk) begin
+        below_zero <= (p_below == '0);
+        rows_over <= (p_rows_left != '0);
+        group_full <= (p_group_left == p_limit);
+        group_fill <= p_limit - p_group_left;
+    end
 
     assign cmd_take = (plan == P_WAIT) && settled && cmd_held;
     assign reserve_beats = p_write ? 9'd1 : {1'b0, p_beats};
@@ -296,24 +356,45 @@ module hyperram_controller #(
 
     // Room for the whole burst and a tag entry. The context is pushed and
     // the room reserved from registers, in the clock after the room is seen.
-    assign room = !ctx_full && (p_write ? (wd_level >= {2'b0, p_beats}) && resp_room[CHANNEL_OTHER] &&
+    logic write_ready;
+
+    always_ff @(posedge mem_clk) begin
+        write_ready <= (wd_level >= {2'b0, p_beats});
+    end
+
+    // The queue is judged full from the clock before. Only the push that
+    // ends P_ROOM fills it, so a late view is never less full than the
+    // queue.
+    logic ctx_full_seen;
+
+    always_ff @(posedge mem_clk) begin
+        ctx_full_seen <= ctx_full;
+    end
+
+    assign room = !ctx_full_seen && (p_write ? write_ready && resp_room[CHANNEL_OTHER] &&
                                           resp_tag_room[CHANNEL_OTHER]
                                         : resp_room[p_channel] && resp_tag_room[p_channel]);
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    // The room is registered before the push decision. Only this planner
+    // takes room away, and only by the push that ends P_ROOM, so a room seen
+    // a clock late is never more than there is.
+    logic room_seen;
+
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold) begin
+            room_seen <= 1'b0;
             ctx_push <= 1'b0;
             resp_reserve <= '0;
         end else begin
-            ctx_push <= (plan == P_ROOM) && !ctx_push && room;
+            room_seen <= room;
+            ctx_push <= (plan == P_ROOM) && !ctx_push && room_seen;
             for (int ch = 0; ch < 3; ch++)
-                resp_reserve[ch] <= (plan == P_ROOM) && !ctx_push && room &&
-                                    (p_write ? CHANNEL_OTHER : p_channel) == 2'(ch);
+                resp_reserve[ch] <= (plan == P_ROOM) && !ctx_push && room_seen && p_channel == 2'(ch);
         end
     end
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold) begin
             plan <= P_WAIT;
             settled <= 1'b0;
             reserved <= 1'b0;
@@ -333,6 +414,11 @@ module hyperram_controller #(
             p_tag <= '0;
             p_rows_left <= '0;
             p_group_left <= '0;
+            rows_less <= '0;
+            group_less <= '0;
+            size_short <= 1'b0;
+            size_rest <= '0;
+            left_zero <= 1'b0;
             p_limit <= '0;
             rows_done <= 1'b0;
             group_done <= 1'b0;
@@ -347,31 +433,34 @@ module hyperram_controller #(
                 settled <= 1'b1;
 
             case (plan)
+                // Load the head on every waiting clock, so that only the
+                // state and the error wait for the take
                 P_WAIT: begin
                     reserved <= 1'b0;
+                    p_write <= c_write;
+                    p_channel <= c_channel;
+                    p_beats <= c_beats;
+                    p_remaining <= c_beats;
+                    p_row_beats <= c_row_beats;
+                    p_tag <= c_tag;
+                    p_start <= c_address;
+                    p_rows_left <= c_beats;
+                    p_group_left <= limit_beats;
+                    rows_less <= {1'b0, c_beats} - {3'd0, c_row_beats};
+                    group_less <= {1'b0, limit_beats} - {3'd0, c_row_beats};
+                    p_limit <= limit_beats;
+                    rows_done <= 1'b0;
+                    group_done <= 1'b0;
+                    p_reverse <= c_grouped;
+                    p_group_beats <= c_beats;
                     if (cmd_take) begin
-                        p_write <= c_write;
-                        p_channel <= c_channel;
-                        p_beats <= c_beats;
-                        p_remaining <= c_beats;
-                        p_row_beats <= c_row_beats;
-                        p_tag <= c_tag;
-                        p_start <= c_address;
-                        p_rows_left <= c_beats;
-                        p_group_left <= limit_beats;
-                        p_limit <= limit_beats;
-                        rows_done <= 1'b0;
-                        group_done <= 1'b0;
-                        if (c_beats == '0) begin
+                        if (c_empty) begin
                             // Drop an empty command, it has no response to give
                             protocol_error <= 1'b1;
-                        end else if (!c_write && c_reverse && c_row_beats != '0) begin
-                            p_reverse <= 1'b1;
+                        end else if (c_grouped) begin
                             plan <= P_GROUP;
                         end else begin
-                            p_reverse <= 1'b0;
-                            p_group_beats <= c_beats;
-                            protocol_error <= c_reverse && !c_write;
+                            protocol_error <= c_misused;
                             plan <= P_SIZE;
                         end
                     end
@@ -381,26 +470,30 @@ module hyperram_controller #(
                 // burst
                 P_GROUP: begin
                     if (!rows_done) begin
-                        if (rows_diff[8])
+                        if (rows_less[8]) begin
                             rows_done <= 1'b1;
-                        else
-                            p_rows_left <= rows_diff[7:0];
+                        end else begin
+                            p_rows_left <= rows_less[7:0];
+                            rows_less <= rows_diff;
+                        end
                     end
                     if (!group_done) begin
-                        if (group_diff[8])
+                        if (group_less[8]) begin
                             group_done <= 1'b1;
-                        else
-                            p_group_left <= group_diff[7:0];
+                        end else begin
+                            p_group_left <= group_less[7:0];
+                            group_less <= group_diff;
+                        end
                     end
                     if (rows_done && group_done) begin
-                        if (p_rows_left != '0) begin
+                        if (rows_over) begin
                             protocol_error <= 1'b1;
                             p_reverse <= 1'b0;
                             p_group_beats <= p_beats;
-                        end else if (p_group_left == p_limit) begin
+                        end else if (group_full) begin
                             p_group_beats <= {2'b0, p_row_beats};
                         end else begin
-                            p_group_beats <= p_limit - p_group_left;
+                            p_group_beats <= group_fill;
                         end
                         plan <= P_SIZE;
                     end
@@ -410,16 +503,24 @@ module hyperram_controller #(
                 // group, so a group starts p_below beats above the command's
                 // address, and each request p_offset beats above it.
                 P_SIZE: begin
-                    if (p_group_beats < p_remaining) begin
+                    size_short <= (p_group_beats < p_remaining);
+                    size_rest <= p_remaining - p_group_beats;
+                    plan <= P_SPLIT;
+                end
+
+                // Take the group from the sizes registered in P_SIZE, in the
+                // clock that P_REQUEST would otherwise spend
+                P_SPLIT: begin
+                    if (size_short) begin
                         p_left <= p_group_beats;
-                        p_below <= p_remaining - p_group_beats;
-                        p_offset <= p_remaining - p_group_beats;
+                        p_below <= size_rest;
+                        p_offset <= size_rest;
                     end else begin
                         p_left <= p_remaining;
                         p_below <= '0;
                         p_offset <= '0;
                     end
-                    plan <= P_REQUEST;
+                    plan <= P_LIMIT;
                 end
 
                 P_REQUEST: plan <= P_LIMIT;
@@ -450,15 +551,16 @@ module hyperram_controller #(
                 P_END: begin
                     if (end_valid) begin
                         p_left <= p_left - end_beats;
+                        left_zero <= (p_left == end_beats);
                         p_offset <= p_offset + end_beats;
                         plan <= P_CHECK;
                     end
                 end
 
                 P_CHECK: begin
-                    if (p_left == '0) begin
+                    if (left_zero) begin
                         p_remaining <= p_below;
-                        if (p_below == '0)
+                        if (below_zero)
                             plan <= P_WAIT;
                         else
                             plan <= P_SIZE;
@@ -476,18 +578,31 @@ module hyperram_controller #(
     logic [2:0] writes_done;
     logic       write_finished, write_completed;
 
-    assign write_finished = (plan == P_CHECK) && p_write && (p_left == '0) && (p_below == '0);
+    assign write_finished = (plan == P_CHECK) && p_write && left_zero && below_zero;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    // Keep a flag beside the count, so the receiver's completion starts
+    // from flip-flops. A completion needs a pending write, so the flag stays
+    // set after a finish, and otherwise while two are pending or one is
+    // pending and not completed.
+    logic [2:0] writes_next;
+    logic       writes_pending;
+
+    assign writes_next = writes_done + {2'b0, write_finished} - {2'b0, write_completed};
+
+    always_ff @(posedge mem_clk or posedge plan_hold) begin
+        if (plan_hold) begin
             writes_done <= '0;
-        else
-            writes_done <= writes_done + {2'b0, write_finished} - {2'b0, write_completed};
+            writes_pending <= 1'b0;
+        end else begin
+            writes_done <= writes_next;
+            writes_pending <= write_finished || (writes_done[2:1] != '0) ||
+                              (writes_done[0] && !write_completed);
+        end
     end
 
     // Context queue
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold) begin
             ctx_wr <= '0;
             ctx_rd <= '0;
         end else begin
@@ -515,17 +630,20 @@ module hyperram_controller #(
     typedef enum logic [2:0] {
         R_IDLE,
         R_SIZE,
+        R_SPLIT,
         R_END,
         R_ROW,
+        R_START,
         R_RUN
     } receive_t;
 
     receive_t   receive;
     logic       r_write, r_reverse;
     logic [1:0] r_channel;
-    logic [7:0] r_group_beats, r_remaining, r_gb, r_below, r_group_left;
+    logic [7:0] r_group_beats, r_remaining, r_gb, r_below, r_group_left, r_size_rest;
+    logic       r_size_short;
     logic [5:0] r_row_beats, r_row_left;
-    logic [9:0] r_group_start, r_group_end, r_position, r_next_row;
+    logic [9:0] r_group_start, r_group_end, r_position, r_next_row, r_row_start;
     logic       r_group_last, r_row_last, r_last, r_final_group, r_first_row;
 
     // The burst's last beat is its last position. A reversed read places
@@ -533,22 +651,31 @@ module hyperram_controller #(
     assign r_last = r_final_group && (r_reverse ? (r_first_row && r_row_last) : r_group_last);
 
     // Take read beats through a register, because the sequencer sits by
-    // the pads
-    logic        beat_valid;
+    // the pads. A second copy of the valid flag, kept apart by synthesis,
+    // steps the receiver, so neither copy drives every enable of a beat.
+    logic        beat_valid, beat_step;
     logic [31:0] beat_data;
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst)
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold)
             beat_valid <= 1'b0;
         else
             beat_valid <= read_valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold)
+            beat_step <= 1'b0;
+        else
+            beat_step <= read_valid;
     end
 
     always_ff @(posedge mem_clk) begin
         beat_data <= read_data;
     end
 
-    assign write_completed = (receive == R_RUN) && r_write && (writes_done != '0);
+    assign write_completed = (receive == R_RUN) && r_write && writes_pending;
     assign ctx_pop = write_completed ||
                      ((receive == R_RUN) && !r_write && beat_valid && r_group_last && r_final_group);
 
@@ -565,17 +692,25 @@ module hyperram_controller #(
     end
 
     // Write the response FIFOs from registers, and commit a clock later so
-    // that every committed entry is already written
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    // that every committed entry is already written. The receiver decides a
+    // commit in the beat's clock and the committed end moves in the next,
+    // so its own reads of the committed ends take the decided value.
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold) begin
             place_q <= '0;
             for (int ch = 0; ch < 3; ch++)
-                commit_q[ch] <= '0;
+                resp_commit[ch] <= '0;
         end else begin
             place_q <= resp_place;
             for (int ch = 0; ch < 3; ch++)
-                commit_q[ch] <= resp_commit[ch];
+                if (commit_strobe[ch])
+                    resp_commit[ch] <= commit_value;
         end
+    end
+
+    always_comb begin
+        for (int ch = 0; ch < 3; ch++)
+            commit_next[ch] = commit_strobe[ch] ? commit_value : resp_commit[ch];
     end
 
     always_ff @(posedge mem_clk) begin
@@ -583,8 +718,8 @@ module hyperram_controller #(
         place_data_q <= place_data;
     end
 
-    always_ff @(posedge mem_clk or posedge port_rst) begin
-        if (port_rst) begin
+    always_ff @(posedge mem_clk or posedge receive_hold) begin
+        if (receive_hold) begin
             receive <= R_IDLE;
             r_write <= 1'b0;
             r_reverse <= 1'b0;
@@ -600,39 +735,56 @@ module hyperram_controller #(
             r_group_end <= '0;
             r_position <= '0;
             r_next_row <= '0;
+            r_row_start <= '0;
+            r_size_short <= 1'b0;
+            r_size_rest <= '0;
             r_group_last <= 1'b0;
             r_row_last <= 1'b0;
             r_final_group <= 1'b0;
             r_first_row <= 1'b0;
-            for (int ch = 0; ch < 3; ch++)
-                resp_commit[ch] <= '0;
+            commit_strobe <= '0;
+            commit_value <= '0;
         end else begin
+            // A forward read publishes beat by beat, and a whole group is
+            // published up to its end
+            commit_strobe <= '0;
+            commit_value <= (!r_write && r_group_last) ? r_group_end : r_position + 1'b1;
+
             case (receive)
+                // Load the head context on every idle clock, so that only
+                // the state waits for the queue
                 R_IDLE: begin
+                    r_write <= (ctx_channel == CONTEXT_WRITE);
+                    r_reverse <= (ctx_row_beats != '0);
+                    r_channel <= (ctx_channel == CONTEXT_WRITE) ? CHANNEL_OTHER : ctx_channel;
+                    r_remaining <= ctx_beats;
+                    r_group_beats <= ctx_group_beats;
+                    r_row_beats <= ctx_row_beats;
+                    r_row_start <= commit_next[CHANNEL_OTHER];
                     if (!ctx_empty) begin
-                        r_write <= (ctx_channel == CONTEXT_WRITE);
-                        r_reverse <= (ctx_row_beats != '0);
-                        r_channel <= (ctx_channel == CONTEXT_WRITE) ? CHANNEL_OTHER : ctx_channel;
-                        r_remaining <= ctx_beats;
-                        r_group_beats <= ctx_group_beats;
-                        r_row_beats <= ctx_row_beats;
-                        r_position <= resp_commit[CHANNEL_OTHER];
                         if (ctx_channel == CONTEXT_WRITE)
-                            receive <= R_RUN;
+                            receive <= R_START;
                         else
                             receive <= R_SIZE;
                     end
                 end
 
                 R_SIZE: begin
-                    if (r_group_beats < r_remaining) begin
+                    r_size_short <= (r_group_beats < r_remaining);
+                    r_size_rest <= r_remaining - r_group_beats;
+                    r_group_start <= commit_next[r_channel];
+                    receive <= R_SPLIT;
+                end
+
+                // Take the group from the sizes registered in R_SIZE
+                R_SPLIT: begin
+                    if (r_size_short) begin
                         r_gb <= r_group_beats;
-                        r_below <= r_remaining - r_group_beats;
+                        r_below <= r_size_rest;
                     end else begin
                         r_gb <= r_remaining;
                         r_below <= '0;
                     end
-                    r_group_start <= resp_commit[r_channel];
                     receive <= R_END;
                 end
 
@@ -650,22 +802,28 @@ module hyperram_controller #(
                 // The first row to arrive is the last one of the group
                 R_ROW: begin
                     if (r_reverse) begin
-                        r_position <= r_group_end - {4'd0, r_row_beats};
+                        r_row_start <= r_group_end - {4'd0, r_row_beats};
                         r_next_row <= r_group_end - {3'd0, r_row_beats, 1'b0};
                     end else begin
-                        r_position <= r_group_start;
+                        r_row_start <= r_group_start;
                     end
+                    receive <= R_START;
+                end
+
+                // The position loads from one register only, so its input
+                // keeps a short multiplexer
+                R_START: begin
+                    r_position <= r_row_start;
                     receive <= R_RUN;
                 end
 
                 R_RUN: begin
                     if (write_completed) begin
-                        resp_commit[CHANNEL_OTHER] <= r_position + 1'b1;
+                        commit_strobe[CHANNEL_OTHER] <= 1'b1;
                         receive <= R_IDLE;
-                    end else if (!r_write && beat_valid) begin
-                        // Forward reads publish beat by beat
-                        if (!r_reverse)
-                            resp_commit[r_channel] <= r_position + 1'b1;
+                    end else if (!r_write && beat_step) begin
+                        if (!r_reverse || r_group_last)
+                            commit_strobe[r_channel] <= 1'b1;
                         if (r_reverse && r_row_last) begin
                             r_first_row <= 1'b0;
                             r_position <= r_next_row;
@@ -680,9 +838,7 @@ module hyperram_controller #(
                         r_group_left <= r_group_left - 1'b1;
                         r_group_last <= (r_group_left == 8'd2);
 
-                        // A whole group is in place, publish up to its end
                         if (r_group_last) begin
-                            resp_commit[r_channel] <= r_group_end;
                             r_remaining <= r_below;
                             if (r_final_group)
                                 receive <= R_IDLE;
@@ -698,6 +854,28 @@ module hyperram_controller #(
     end
 
 `ifndef SYNTHESIS
+    // The flags and remainders kept a clock ahead must match the values they
+    // stand for where they are used
+    always @(posedge mem_clk or posedge plan_hold) begin
+        if (!plan_hold) begin
+            assert (writes_pending == (writes_done != '0))
+                else $error("hyperram_controller: write flag out of step with the count");
+            if (plan == P_GROUP && !rows_done)
+                assert (rows_less == {1'b0, p_rows_left} - {3'd0, p_row_beats})
+                    else $error("hyperram_controller: next row remainder out of step");
+            if (plan == P_GROUP && !group_done)
+                assert (group_less == {1'b0, p_group_left} - {3'd0, p_row_beats})
+                    else $error("hyperram_controller: next limit remainder out of step");
+            if (plan == P_CHECK)
+                assert (left_zero == (p_left == '0) && below_zero == (p_below == '0))
+                    else $error("hyperram_controller: burst end flags out of step");
+            if (plan == P_GROUP && rows_done && group_done)
+                assert (rows_over == (p_rows_left != '0) && group_full == (p_group_left == p_limit) &&
+                        group_fill == p_limit - p_group_left)
+                    else $error("hyperram_controller: group search judged before it settled");
+        end
+    end
+
     // Every read beat must find its context
     always @(posedge mem_clk) begin
         if (settled && !abort && beat_valid)
