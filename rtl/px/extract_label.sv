@@ -237,13 +237,18 @@ module extract_label #(
     // Table read addresses are registers, so read data is valid from the third clock
     // after an address is set and stays valid while the address is held.
     typedef enum logic [4:0] {
-        S_IDLE, S_ROW, S_FETCH, S_SCAN, S_SCAN_CHECK, S_FIND, S_FIND_CHECK, S_CONNECT, S_MERGE, S_TAKE,
-        S_ASSIGN, S_FLAGS, S_APPLY, S_WRITE, S_CLOSE, S_CLOSE_ROOT, S_CLOSE_DATA, S_CLOSE_CHECK, S_PREPARE,
+        S_IDLE, S_ROW, S_FETCH, S_SCAN, S_SCAN_CHECK, S_FIND, S_FIND_CHECK, S_CONNECT, S_TAKE,
+        S_ASSIGN, S_FLAGS, S_APPLY, S_WRITE, S_CLOSE, S_CLOSE_ROOT, S_CLOSE_CHECK, S_PREPARE,
         S_REFILL, S_RECORD,
         S_RESOLVE, S_RESOLVE_ROOT, S_RESOLVE_WRITE, S_ROW_END, S_SWATH, S_SETTLE
     } state_t;
 
-    state_t        state, find_return;
+    // Where a root search returns to is kept as a code, so every next state is a constant
+    // and Yosys can recode the state machine one-hot.
+    typedef enum logic [1:0] {F_CONNECT, F_CLOSE, F_RESOLVE} find_t;
+
+    state_t        state;
+    find_t         find_return;
     logic [1:0]    wait_count;
     logic [255:0]  row;
     logic          half;
@@ -367,6 +372,23 @@ module extract_label #(
         fresh_left <= fresh != (LW+1)'(LABELS);
     end
 
+    // S_CONNECT is entered only from S_FIND_CHECK, which changes neither the found label
+    // nor the survivor on that transition, so the compare can be registered.
+    logic same_survivor;
+    always_ff @(posedge clk)
+        same_survivor <= have_survivor && find_label == survivor;
+
+    // The root's features are valid in the clock that finds the root and held in the one
+    // after it, S_CLOSE_CHECK, which reads this compare.
+    logic continued;
+    always_ff @(posedge clk)
+        continued <= data_q.last_row == row_index;
+
+    // The flags are formed every clock and used only in the clock after S_TAKE or S_FLAGS.
+    // With take set they are all ones, which is what a blob taken whole needs.
+    always_ff @(posedge clk)
+        flags <= merge_flags(acc, merge_in, take);
+
     assign row_pop = row_take;
     assign run_pop = state == S_FETCH && run_valid;
     assign rec_valid = record_fill != 4'd0 && !load_defect && !load_swath;
@@ -422,7 +444,7 @@ module extract_label #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= S_IDLE;
-            find_return <= S_IDLE;
+            find_return <= F_CONNECT;
             wait_count <= '0;
             half <= 1'b0;
             prev_count <= '0;
@@ -579,7 +601,7 @@ module extract_label #(
                             state <= S_SCAN;
                         end else if (scan_touch) begin
                             find_label <= list_q.label;
-                            find_return <= S_CONNECT;
+                            find_return <= F_CONNECT;
                             state <= S_FIND;
                         end else begin
                             state <= S_ASSIGN;
@@ -588,8 +610,11 @@ module extract_label #(
                 end
 
                 // follow the merge map to the root label
+                // Read the blob features along with the map, so they are ready when the
+                // root is found.
                 S_FIND: begin
                     map_raddr <= find_label;
+                    data_raddr <= find_label;
                     wait_count <= 2'd2;
                     state <= S_FIND_CHECK;
                 end
@@ -597,9 +622,16 @@ module extract_label #(
                 S_FIND_CHECK: begin
                     if (wait_count == 2'd0) begin
                         root_open <= map_q[LW];
-                        if (map_q[LW-1:0] == find_label)
-                            state <= find_return;
-                        else begin
+                        if (map_q[LW-1:0] == find_label) begin
+                            case (find_return)
+                                F_CONNECT: state <= S_CONNECT;
+                                F_CLOSE: begin
+                                    closing_load <= 1'b1;
+                                    state <= S_CLOSE_CHECK;
+                                end
+                                default: state <= S_RESOLVE_WRITE;
+                            endcase
+                        end else begin
                             find_label <= map_q[LW-1:0];
                             state <= S_FIND;
                         end
@@ -608,18 +640,10 @@ module extract_label #(
 
                 // join the touching blob to the run's blob
                 S_CONNECT: begin
-                    if (have_survivor && find_label == survivor) begin
+                    if (same_survivor) begin
                         scan <= scan + 1'b1;
                         state <= S_SCAN;
                     end else begin
-                        data_raddr <= find_label;
-                        wait_count <= 2'd2;
-                        state <= S_MERGE;
-                    end
-                end
-
-                S_MERGE: begin
-                    if (wait_count == 2'd0) begin
                         merge_load <= 1'b1;
                         merge_from_run <= 1'b0;
                         take <= !have_survivor;
@@ -643,7 +667,6 @@ module extract_label #(
                 // a blob taken whole needs no comparison
                 S_TAKE: begin
                     if (take) begin
-                        flags <= {5'b11111, 16'd0};
                         apply_now <= 1'b1;
                         state <= S_APPLY;
                     end else begin
@@ -652,7 +675,6 @@ module extract_label #(
                 end
 
                 S_FLAGS: begin
-                    flags <= merge_flags(acc, merge_in, take);
                     apply_now <= 1'b1;
                     state <= S_APPLY;
                 end
@@ -719,27 +741,17 @@ module extract_label #(
                 S_CLOSE_ROOT: begin
                     if (wait_count == 2'd0) begin
                         find_label <= list_q.label;
-                        find_return <= S_CLOSE_DATA;
+                        find_return <= F_CLOSE;
                         state <= S_FIND;
                     end
                 end
 
-                S_CLOSE_DATA: begin
-                    data_raddr <= find_label;
-                    wait_count <= 2'd2;
-                    state <= S_CLOSE_CHECK;
-                end
-
                 S_CLOSE_CHECK: begin
-                    if (wait_count == 2'd1)
-                        closing_load <= 1'b1;
-                    if (wait_count == 2'd0) begin
-                        if (root_open && data_q.last_row != row_index)
-                            state <= S_PREPARE;
-                        else begin
-                            walk <= walk + 1'b1;
-                            state <= S_CLOSE;
-                        end
+                    if (root_open && !continued) begin
+                        state <= S_PREPARE;
+                    end else begin
+                        walk <= walk + 1'b1;
+                        state <= S_CLOSE;
                     end
                 end
 
@@ -790,7 +802,7 @@ module extract_label #(
                     if (wait_count == 2'd0) begin
                         walk_entry <= list_q;
                         find_label <= list_q.label;
-                        find_return <= S_RESOLVE_WRITE;
+                        find_return <= F_RESOLVE;
                         state <= S_FIND;
                     end
                 end

@@ -227,6 +227,7 @@ module extract_runs #(
     // segment B cannot all close at once.
     logic t_valid, t_tail, t_first, t_tail_run;
     logic t_carry_close, t_a_close, t_b_close;
+    logic t_pick_carry, t_pick_first, t_second_first;
     run_t t_carry, t_first_seg, t_b;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -261,6 +262,11 @@ module extract_runs #(
         t_first_seg <= first_seg;
         t_b <= s2_b;
         t_tail_run <= tail_run;
+
+        // output selects, so stage 4 only muxes
+        t_pick_carry <= !s2_valid || (open_in && !joined);
+        t_pick_first <= s2_valid && !(open_in && !joined) && s2_has_a && !s2_a_right;
+        t_second_first <= s2_valid && open_in && !joined && s2_has_a && !s2_a_right;
     end
 
     // ------------------------------------------------------------------
@@ -271,18 +277,22 @@ module extract_runs #(
     logic [1:0]    closed;
     logic [RW-1:0] row_runs, runs_before, room;
     logic [1:0]    kept;
-    logic          row_lost, tail_lost;
+    logic          row_lost, row_full, tail_keep, tail_lost;
+    logic [RW-1:0] runs_after;
     assign closed = 2'(t_carry_close) + 2'(t_a_close) + 2'(t_b_close);
     assign runs_before = t_first ? '0 : row_runs;
     assign room = RW'(RUNS_PER_ROW) - runs_before;
     assign kept = RW'(closed) > room ? 2'(room) : closed;
-    assign tail_lost = row_lost || (t_tail_run && row_runs == RW'(RUNS_PER_ROW));
+    assign runs_after = runs_before + RW'(kept);
+    assign tail_keep = t_tail_run && !row_full;
+    assign tail_lost = row_lost || (t_tail_run && row_full);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             out_count <= '0;
             out_dropped <= '0;
             row_runs <= '0;
+            row_full <= 1'b0;
             row_lost <= 1'b0;
         end else begin
             out_count <= '0;
@@ -290,12 +300,14 @@ module extract_runs #(
             if (t_valid) begin
                 out_count <= kept;
                 out_dropped <= closed - kept;
-                row_runs <= runs_before + RW'(kept);
+                row_runs <= runs_after;
+                row_full <= runs_after == RW'(RUNS_PER_ROW);
                 row_lost <= (row_lost && !t_first) || kept != closed;
             end else if (t_tail) begin
-                if (t_tail_run && row_runs != RW'(RUNS_PER_ROW)) begin
+                if (tail_keep) begin
                     out_count <= 2'd2;
                     row_runs <= row_runs + 1'b1;
+                    row_full <= row_runs + 1'b1 == RW'(RUNS_PER_ROW);
                 end else begin
                     out_count <= 2'd1;
                     out_dropped <= 2'(t_tail_run);
@@ -306,13 +318,14 @@ module extract_runs #(
 
     // The row marker carries in bit 0 whether any run of its row was dropped.
     always_ff @(posedge clk) begin
-        if (t_tail) begin
-            out_run0 <= t_tail_run && row_runs != RW'(RUNS_PER_ROW) ? t_carry : {1'b1, 57'd0, tail_lost};
+        if (t_tail && !tail_keep)
+            out_run0 <= {1'b1, 57'd0, tail_lost};
+        else
+            out_run0 <= t_pick_carry ? t_carry : (t_pick_first ? t_first_seg : t_b);
+        if (t_tail)
             out_run1 <= {1'b1, 57'd0, tail_lost};
-        end else begin
-            out_run0 <= t_carry_close ? t_carry : (t_a_close ? t_first_seg : t_b);
-            out_run1 <= (t_carry_close && t_a_close) ? t_first_seg : t_b;
-        end
+        else
+            out_run1 <= t_second_first ? t_first_seg : t_b;
     end
 
 endmodule
