@@ -415,19 +415,22 @@ module extract_crop #(
     assign crop_data = waiting[waiting_rp][31:0];
     assign crop_last = waiting[waiting_rp][32];
     assign advance = outstanding < 4'd8;
-    assign crops_idle = capture == C_IDLE && !queue_any && outstanding == 4'd0 && !crop_new;
 
     always_ff @(posedge clk)
         if (beat_valid)
             waiting[waiting_wp] <= beat_data;
 
+    // The labeller waits for eight idle clocks in a row, and nothing but its own requests
+    // can make the crops busy again, so the idle flag can come a clock late.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             waiting_wp <= '0;
             waiting_rp <= '0;
             waiting_count <= '0;
             outstanding <= '0;
+            crops_idle <= 1'b1;
         end else begin
+            crops_idle <= capture == C_IDLE && !queue_any && outstanding == 4'd0 && !crop_new;
             outstanding <= outstanding + ((issue && tag_issue.beat) ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
             waiting_count <= waiting_count + (beat_valid ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
             if (pop)

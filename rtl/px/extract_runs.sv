@@ -192,35 +192,46 @@ module extract_runs #(
     logic tail_pending, tail_run;
     run_t tail_entry;
 
-    function automatic run_t join_runs(input run_t left, input run_t right);
-        run_t r;
-        r = left;
-        r.last = right.last;
-        if (right.strength > left.strength) begin
-            r.strength = right.strength;
-            r.peak = right.peak;
-            r.n = right.n;
-            r.bright = right.bright;
-        end
-        return r;
-    endfunction
-
     // runs closed in this beat, and the run left open
     logic open_in, joined, next_open;
     run_t first_seg, next_carry;
 
+    // The strength compare of a join is the one late select of this stage. The open run
+    // and segment A are muxed under it directly, and the run left open takes segment B
+    // under a select straight from a register.
+    logic carry_peak, keep_carry;
+    assign carry_peak = !(s2_a.strength > carry.strength);
+    assign keep_carry = !s2_carry_a || (joined && carry_peak);
+
     always_comb begin
         open_in = open && !s2_first;
         joined = open_in && s2_has_a && s2_a_left;
-        first_seg = joined ? join_runs(carry, s2_a) : s2_a;
 
-        // the run left open at the right edge, with its selects straight from registers
+        first_seg = s2_a;
+        if (joined) begin
+            first_seg.first = carry.first;
+            if (carry_peak) begin
+                first_seg.strength = carry.strength;
+                first_seg.peak = carry.peak;
+                first_seg.n = carry.n;
+                first_seg.bright = carry.bright;
+            end
+        end
+
+        // the run left open at the right edge
         next_open = s2_carry_a || s2_carry_b;
-        next_carry = carry;
+        next_carry = s2_a;
+        next_carry.first = (joined || !s2_carry_a) ? carry.first : s2_a.first;
+        next_carry.last = s2_carry_a ? s2_a.last : carry.last;
+        if (keep_carry) begin
+            next_carry.strength = carry.strength;
+            next_carry.peak = carry.peak;
+            next_carry.n = carry.n;
+            next_carry.bright = carry.bright;
+        end
+        next_carry.marker = 1'b0;
         if (s2_carry_b)
             next_carry = s2_b;
-        else if (s2_carry_a)
-            next_carry = first_seg;
     end
 
     // A beat closes at most two runs: the carried run before pixel 0, segment A and

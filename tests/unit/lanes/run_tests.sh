@@ -50,6 +50,7 @@ for seed in 1 2; do
     run ext_overrun_$seed $build/obj_ext/tb_extract $cases/ext_overrun.in $cases/ext_overrun.exp $seed
 done
 run ext_gap $build/obj_ext/tb_extract $cases/ext_gap.in $cases/ext_gap.exp 1
+run ext_ties $build/obj_ext/tb_extract $cases/ext_ties.in $cases/ext_ties.exp 2
 run pipe_defects $build/obj_pipe/tb_pipeline $cases/pipe_defects.in $cases/pipe_defects.exp 1
 run pipe_reset $build/obj_pipe/tb_pipeline $cases/pipe_reset.in $cases/pipe_reset.exp 3
 run pipe_offsets $build/obj_pipe/tb_pipeline $cases/pipe_offsets.in $cases/pipe_offsets.exp 2
