@@ -378,6 +378,20 @@ module extract_label #(
     always_ff @(posedge clk)
         same_survivor <= have_survivor && find_label == survivor;
 
+    // Whether a scan or a walk has entries left is kept in a flag beside its index, set
+    // from these compares when the index moves. Each index and its bound hold still in
+    // the clock before the move, so the registered compares are exact.
+    logic scan_more, walk_more;
+    logic start_more, scan_next_more, walk_next_prev, walk_next_cur, prev_any, cur_any;
+    always_ff @(posedge clk) begin
+        start_more <= scan_start < prev_count;
+        scan_next_more <= scan + 1'b1 < prev_count;
+        walk_next_prev <= walk + 1'b1 < prev_count;
+        walk_next_cur <= walk + 1'b1 < cur_count;
+        prev_any <= prev_count != '0;
+        cur_any <= cur_count != '0;
+    end
+
     // The root's features are valid in the clock that finds the root and held in the one
     // after it, S_CLOSE_CHECK, which reads this compare.
     logic continued;
@@ -452,6 +466,8 @@ module extract_label #(
             scan_start <= '0;
             scan <= '0;
             walk <= '0;
+            scan_more <= 1'b0;
+            walk_more <= 1'b0;
             have_survivor <= 1'b0;
             fresh <= '0;
             free_wp <= '0;
@@ -567,6 +583,7 @@ module extract_label #(
                             if (run_data[0])
                                 runs_lost <= 1'b1;
                             walk <= '0;
+                            walk_more <= prev_any;
                             state <= S_CLOSE;
                         end else begin
                             run_first <= run_data[57:47];
@@ -577,6 +594,7 @@ module extract_label #(
                             run_bright <= run_data[0];
                             have_survivor <= 1'b0;
                             scan <= scan_start;
+                            scan_more <= start_more;
                             state <= S_SCAN;
                         end
                     end
@@ -584,7 +602,7 @@ module extract_label #(
 
                 // walk the previous row's runs that can touch this one
                 S_SCAN: begin
-                    if (scan < prev_count) begin
+                    if (scan_more) begin
                         list_raddr <= {!half, scan[7:0]};
                         wait_count <= 2'd3;
                         state <= S_SCAN_CHECK;
@@ -597,6 +615,7 @@ module extract_label #(
                     if (wait_count == 2'd0) begin
                         if (scan_behind) begin
                             scan <= scan + 1'b1;
+                            scan_more <= scan_next_more;
                             scan_start <= scan + 1'b1;
                             state <= S_SCAN;
                         end else if (scan_touch) begin
@@ -642,6 +661,7 @@ module extract_label #(
                 S_CONNECT: begin
                     if (same_survivor) begin
                         scan <= scan + 1'b1;
+                        scan_more <= scan_next_more;
                         state <= S_SCAN;
                     end else begin
                         merge_load <= 1'b1;
@@ -649,6 +669,7 @@ module extract_label #(
                         take <= !have_survivor;
                         merge_to_write <= 1'b0;
                         scan <= scan + 1'b1;
+                        scan_more <= scan_next_more;
                         state <= S_TAKE;
                         if (!have_survivor) begin
                             survivor <= find_label;
@@ -724,12 +745,13 @@ module extract_label #(
 
                 // close the blobs of the previous row that did not continue
                 S_CLOSE: begin
-                    if (walk < prev_count) begin
+                    if (walk_more) begin
                         list_raddr <= {!half, walk[7:0]};
                         wait_count <= 2'd2;
                         state <= S_CLOSE_ROOT;
                     end else begin
                         walk <= '0;
+                        walk_more <= cur_any;
                         resolving <= merged;
                         if (merged)
                             state <= S_RESOLVE;
@@ -751,6 +773,7 @@ module extract_label #(
                         state <= S_PREPARE;
                     end else begin
                         walk <= walk + 1'b1;
+                        walk_more <= walk_next_prev;
                         state <= S_CLOSE;
                     end
                 end
@@ -783,13 +806,14 @@ module extract_label #(
                         free_we <= 1'b1;
                         free_wdata <= find_label;
                         walk <= walk + 1'b1;
+                        walk_more <= walk_next_prev;
                         state <= S_CLOSE;
                     end
                 end
 
                 // point this row's runs at their roots before they become the previous row
                 S_RESOLVE: begin
-                    if (walk < cur_count) begin
+                    if (walk_more) begin
                         list_raddr <= {half, walk[7:0]};
                         wait_count <= 2'd2;
                         state <= S_RESOLVE_ROOT;
@@ -812,6 +836,7 @@ module extract_label #(
                         list_we <= 1'b1;
                     end
                     walk <= walk + 1'b1;
+                    walk_more <= walk_next_cur;
                     state <= S_RESOLVE;
                 end
 
