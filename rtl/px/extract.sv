@@ -88,7 +88,7 @@ module extract #(
     // row entries for the labeller
     logic [255:0] row_fifo [8];
     logic [3:0]   row_wp, row_rp;
-    logic         row_push, row_pop;
+    logic         row_push, row_pop, row_ready;
     logic [255:0] row_entry;
 
     assign suppressed_now = suppressed + 32'(beat_suppressed);
@@ -276,7 +276,7 @@ module extract #(
         .run_valid     (lab_run_valid),
         .run_data      (lab_run),
         .run_pop       (lab_run_pop),
-        .row_valid     (row_wp != row_rp),
+        .row_valid     (row_ready),
         .row_data      (row_fifo[row_rp[2:0]]),
         .row_pop       (row_pop),
         .crops_dropped (swath_crop_drops),
@@ -305,11 +305,17 @@ module extract #(
         .label_overflow(label_overflow)
     );
 
+    // The labeller takes a row at least two clocks after its previous one, so a row
+    // flag a clock late is exact for the read side and only delays a new row.
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             row_rp <= '0;
-        else if (row_pop)
-            row_rp <= row_rp + 1'b1;
+            row_ready <= 1'b0;
+        end else begin
+            if (row_pop)
+                row_rp <= row_rp + 1'b1;
+            row_ready <= row_wp != row_rp;
+        end
     end
 
     // per-swath drops and overflow, restarted by each swath record

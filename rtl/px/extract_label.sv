@@ -284,6 +284,12 @@ module extract_label #(
     assign row_index = row[R_INDEX +: 16];
     assign row_slot = row[R_SLOT +: 5];
 
+    // The run's length is first needed in the clock after S_ASSIGN, at least two clocks
+    // after the run is taken, so it is registered to keep its two carry chains apart.
+    logic [15:0] run_length;
+    always_ff @(posedge clk)
+        run_length <= 16'(run_last - run_first) + 16'd1;
+
     // blob of the run being placed
     always_comb begin
         run_blob = '0;
@@ -291,7 +297,7 @@ module extract_label #(
         run_blob.last_row = row_index;
         run_blob.first_col = run_first;
         run_blob.last_col = run_last;
-        run_blob.count = 16'(run_last - run_first) + 16'd1;
+        run_blob.count = run_length;
         run_blob.peak_strength = run_strength;
         run_blob.peak_row = row_index;
         run_blob.peak_col = run_peak;
