@@ -64,19 +64,22 @@ module extract_crop #(
     logic [3:0]  outstanding;
     logic [8:0]  read_word;
     logic [4:0]  read_slot;
-    logic [1:0]  read_group, block_group, near_group;
-    logic [63:0] hist_q2;
+    logic        read_image;
+    logic [31:0] word_q;
     logic [64*GROUPS-1:0] hist_q, hist_near;
 
     logic [8:0]  hw_word;
     logic [8:0]  write_word;
     assign write_word = hw_first ? 9'd0 : hw_word;
 
+    // Each block clears its output register unless it holds the word asked for, so the
+    // words of all blocks are simply ORed, with no select routed across the device.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         for (genvar h = 0; h < 2; h++) begin : g_half
             (* no_rw_check *) logic [31:0] rows [4096];
             (* keep *) logic        write_enable;
             (* keep *) logic [11:0] write_address, read_address;
+            (* keep *) logic        hit_address, hit_block;
             logic [31:0] write_data;
 
             (* keep *) always_ff @(posedge clk) begin
@@ -90,10 +93,20 @@ module extract_crop #(
 
                 if (read_slot[4:3] == 2'(g))
                     read_address <= {read_slot[2:0], read_word};
+                hit_address <= read_slot[4:3] == 2'(g) && read_image == 1'(h);
+                hit_block <= hit_address;
                 hist_q[64*g + 32*h +: 32] <= rows[read_address];
-                hist_near[64*g + 32*h +: 32] <= hist_q[64*g + 32*h +: 32];
+                hist_near[64*g + 32*h +: 32] <= hit_block ? hist_q[64*g + 32*h +: 32] : 32'd0;
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        logic [31:0] any;
+        any = '0;
+        for (int k = 0; k < 2 * GROUPS; k++)
+            any = any | hist_near[32*k +: 32];
+        word_q <= any;
     end
 
     // slot information: test line, inspected, swath sequence, row index
@@ -365,43 +378,44 @@ module extract_crop #(
     end
 
     assign read_slot = slot_now;
+    assign read_image = image;
     assign read_word = column_word > 10'd511 ? 9'd511 : column_word[8:0];
 
     always_ff @(posedge clk) begin
-        read_group <= slot_now[4:3];
-        block_group <= read_group;
-        near_group <= block_group;
-        hist_q2 <= hist_near[64*near_group +: 64];
         tag_address <= tag_issue;
         tag_block <= tag_address;
         tag_near <= tag_block;
         tag_out <= tag_near;
     end
 
-    // assemble each beat from two neighbouring words
-    logic [31:0] word_now, word_prev;
+    // Assemble each beat from two neighbouring words, and register it before the queue.
+    // The entry holds still while its crop is read, so its header word and byte offset
+    // are copied into registers beside the assembly.
+    logic [31:0] word_prev, header_word;
     logic [63:0] pair;
     logic [1:0]  sub;
-    logic [31:0] header_word;
     logic        beat_valid;
     logic [32:0] beat_data;
-    assign word_now = tag_out.image ? hist_q2[63:32] : hist_q2[31:0];
-    assign pair = {word_now, word_prev};
-    assign sub = entry.left[1:0];
-    assign beat_valid = tag_valid[3] && tag_out.beat;
+    assign pair = {word_q, word_prev};
 
-    always_comb begin
-        case (tag_out.field)
-            2'd0: header_word = entry.number;
-            2'd1: header_word = top_line;
-            default: header_word = {21'd0, entry.left};
+    always_ff @(posedge clk) begin
+        case (tag_near.field)
+            2'd0: header_word <= entry.number;
+            2'd1: header_word <= top_line;
+            default: header_word <= {21'd0, entry.left};
         endcase
-        beat_data = {tag_out.last, tag_out.header ? header_word : (tag_out.keep ? pair[8*sub +: 32] : 32'd0)};
+        sub <= entry.left[1:0];
+        beat_data <= {tag_out.last, tag_out.header ? header_word : (tag_out.keep ? pair[8*sub +: 32] : 32'd0)};
+        if (tag_valid[3])
+            word_prev <= word_q;
     end
 
-    always_ff @(posedge clk)
-        if (tag_valid[3])
-            word_prev <= word_now;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= tag_valid[3] && tag_out.beat;
+    end
 
     // Beats wait in a small queue, so the block reads never stop. A beat is issued only
     // while the queue has room for it and for every beat still in flight.
