@@ -72,14 +72,15 @@ module extract_crop #(
     logic [8:0]  write_word;
     assign write_word = hw_first ? 9'd0 : hw_word;
 
-    // Each block clears its output register unless it holds the word asked for, so the
-    // words of all blocks are simply ORed, with no select routed across the device.
+    // Each block reads zero unless it holds the word asked for, through the read reset of
+    // the block, so the words of all blocks are simply ORed, with no select routed across
+    // the device and a plain register beside each block.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         for (genvar h = 0; h < 2; h++) begin : g_half
             (* no_rw_check *) logic [31:0] rows [4096];
             (* keep *) logic        write_enable;
             (* keep *) logic [11:0] write_address, read_address;
-            (* keep *) logic        hit_address, hit_block;
+            (* keep *) logic        hit_address;
             logic [31:0] write_data;
 
             (* keep *) always_ff @(posedge clk) begin
@@ -94,9 +95,11 @@ module extract_crop #(
                 if (read_slot[4:3] == 2'(g))
                     read_address <= {read_slot[2:0], read_word};
                 hit_address <= read_slot[4:3] == 2'(g) && read_image == 1'(h);
-                hit_block <= hit_address;
-                hist_q[64*g + 32*h +: 32] <= rows[read_address];
-                hist_near[64*g + 32*h +: 32] <= hit_block ? hist_q[64*g + 32*h +: 32] : 32'd0;
+                if (hit_address)
+                    hist_q[64*g + 32*h +: 32] <= rows[read_address];
+                else
+                    hist_q[64*g + 32*h +: 32] <= 32'd0;
+                hist_near[64*g + 32*h +: 32] <= hist_q[64*g + 32*h +: 32];
             end
         end
     end

@@ -804,13 +804,13 @@ module extract_label #(
                 S_RECORD: begin
                     top_depth <= row_index - top_row;
                     peak_depth <= closing.peak_row - top_row;
+                    map_waddr <= find_label;
+                    map_wdata <= {1'b0, find_label};
+                    free_wdata <= find_label;
                     if (row[R_INVALID] || record_fill == 4'd0) begin
                         record_commit <= !row[R_INVALID];
                         map_we <= 1'b1;
-                        map_waddr <= find_label;
-                        map_wdata <= {1'b0, find_label};
                         free_we <= 1'b1;
-                        free_wdata <= find_label;
                         walk <= walk + 1'b1;
                         walk_more <= walk_next_prev;
                         state <= S_CLOSE;
