@@ -297,6 +297,7 @@ module registration #(
     logic              reading_phantom;
     logic [DESC_W-1:0] rd_desc;
     logic [9:0]        beat_k;
+    logic              beat_last;
     logic [15:0]       row_index;
     logic [4:0]        row_slot;
     logic [1:0]        lbuf_cur, lbuf_prev, tbuf_cur, ebuf0, ebuf1;
@@ -400,6 +401,7 @@ module registration #(
             swath_open <= 1'b0;
             reading_phantom <= 1'b0;
             beat_k <= '0;
+            beat_last <= 1'b0;
             row_index <= '0;
             row_slot <= '0;
             prev_present <= 1'b0;
@@ -500,25 +502,28 @@ module registration #(
                         invalid_sticky <= (invalid_sticky && swath_open && !rd_desc[D_START])
                                           || rd_desc[D_INVALID];
                         swath_open <= 1'b1;
+                        // the row checks of this line are done, and only the next line reads these
+                        prev_present <= 1'b1;
+                        prev_line <= r_line;
+                        if (rd_desc[D_END])
+                            phantom_pending <= 1'b1;
                     end
                     beat_k <= '0;
+                    beat_last <= 1'b0;
                     read_state <= R_BEATS;
                 end
 
+                // the last beat is flagged a beat ahead, off the issue path
                 R_BEATS: begin
                     if (issue) begin
                         beat_k <= beat_k + 1'b1;
-                        if (beat_k == 10'd512) begin
+                        beat_last <= beat_k == 10'd511;
+                        if (beat_last) begin
                             read_state <= R_IDLE;
                             row_index <= row_index + 1'b1;
                             row_slot <= (row_slot == 5'd23) ? 5'd0 : row_slot + 1'b1;
-                            if (!reading_phantom) begin
+                            if (!reading_phantom)
                                 rd_count <= rd_count + 1'b1;
-                                prev_present <= 1'b1;
-                                prev_line <= r_line;
-                                if (rd_desc[D_END])
-                                    phantom_pending <= 1'b1;
-                            end
                         end
                     end
                 end
