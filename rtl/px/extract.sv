@@ -86,8 +86,8 @@ module extract #(
     assign seq_now = (in_first && in_info[I_START]) ? seq + 1'b1 : seq;
 
     // row entries for the labeller
-    logic [255:0] row_fifo [8];
     logic [3:0]   row_wp, row_rp;
+    logic [255:0] row_data;
     logic         row_push, row_pop, row_ready;
     logic [255:0] row_entry;
 
@@ -146,10 +146,8 @@ module extract #(
             end else begin
                 suppressed <= suppressed_now;
             end
-            if (row_push) begin
-                row_fifo[row_wp[2:0]] <= row_entry;
+            if (row_push)
                 row_wp <= row_wp + 1'b1;
-            end
         end
     end
 
@@ -277,7 +275,7 @@ module extract #(
         .run_data      (lab_run),
         .run_pop       (lab_run_pop),
         .row_valid     (row_ready),
-        .row_data      (row_fifo[row_rp[2:0]]),
+        .row_data      (row_data),
         .row_pop       (row_pop),
         .crops_dropped (swath_crop_drops),
         .log_overflow  (swath_log_overflow),
@@ -304,6 +302,27 @@ module extract #(
         .crop_dropped  (crop_dropped),
         .label_overflow(label_overflow)
     );
+
+    // The row entries are read through four copies of the read pointer, each beside its
+    // quarter of the LUT RAM, because one pointer cannot reach all 64 of them in a clock.
+    // The copies are kept, or Yosys merges them.
+    for (genvar q = 0; q < 4; q++) begin : g_row_part
+        logic [63:0] part [8];
+        (* keep *) logic [2:0] read_pointer;
+
+        always_ff @(posedge clk)
+            if (in_valid && row_push)
+                part[row_wp[2:0]] <= row_entry[64*q +: 64];
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                read_pointer <= '0;
+            else if (row_pop)
+                read_pointer <= read_pointer + 1'b1;
+        end
+
+        assign row_data[64*q +: 64] = part[read_pointer];
+    end
 
     // The labeller takes a row at least two clocks after its previous one, so a row
     // flag a clock late is exact for the read side and only delays a new row.

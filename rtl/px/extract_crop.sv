@@ -218,6 +218,7 @@ module extract_crop #(
     logic        image;
     logic [3:0]  row;
     logic [2:0]  word;
+    logic [9:0]  column;
     logic [4:0]  slot_now;
     logic        keep_now;
     logic [15:0] look_index;
@@ -247,6 +248,7 @@ module extract_crop #(
             image <= 1'b0;
             row <= '0;
             word <= '0;
+            column <= '0;
             slot_now <= '0;
             look_slot <= '0;
             look_index <= '0;
@@ -304,6 +306,7 @@ module extract_crop #(
                         image <= 1'b0;
                         row <= '0;
                         word <= '0;
+                        column <= 10'(entry.left[10:2]);
                         slot_now <= entry.slot;
                         keep_now <= look_keep;
                         look_slot <= entry.slot == 5'(SLOTS - 1) ? 5'd0 : entry.slot + 1'b1;
@@ -320,6 +323,7 @@ module extract_crop #(
                                 in_rows <= 1'b1;
                         end else if (word == 3'd4) begin
                             word <= '0;
+                            column <= 10'(entry.left[10:2]);
                             row <= row + 1'b1;
                             slot_now <= look_slot;
                             keep_now <= look_keep;
@@ -334,6 +338,7 @@ module extract_crop #(
                                 image <= 1'b1;
                         end else begin
                             word <= word + 1'b1;
+                            column <= column + 1'b1;
                         end
                         if (last_op) begin
                             crop_made <= 1'b1;
@@ -347,9 +352,8 @@ module extract_crop #(
         end
     end
 
-    // register the history address, which fans out to every block
-    logic [9:0] column_word;
-    assign column_word = 10'(entry.left[10:2]) + 10'(word);
+    // The history word of the read is counted beside the word within the row, so no adder
+    // sits in front of the address registers of the blocks.
 
     // operation tags through the address register, the block, the register beside it and the
     // group select
@@ -382,7 +386,7 @@ module extract_crop #(
 
     assign read_slot = slot_now;
     assign read_image = image;
-    assign read_word = column_word > 10'd511 ? 9'd511 : column_word[8:0];
+    assign read_word = column[9] ? 9'd511 : column[8:0];
 
     always_ff @(posedge clk) begin
         tag_address <= tag_issue;

@@ -398,6 +398,13 @@ module extract_label #(
         cur_any <= cur_count != '0;
     end
 
+    // A record may be made once the record buffer is empty. The flag is a clock late, which
+    // only delays a record, because the buffer is never refilled in the clock before
+    // S_RECORD.
+    logic record_go;
+    always_ff @(posedge clk)
+        record_go <= row[R_INVALID] || record_fill == 4'd0;
+
     // The root's features are valid in the clock that finds the root and held in the one
     // after it, S_CLOSE_CHECK, which reads this compare.
     logic continued;
@@ -784,7 +791,11 @@ module extract_label #(
                     end
                 end
 
+                // The walk moves on here, as every close ends in S_CLOSE after its record, so
+                // the wait for the record buffer loads no index.
                 S_PREPARE: begin
+                    walk <= walk + 1'b1;
+                    walk_more <= walk_next_prev;
                     by_peak <= top_by_peak;
                     by_last <= top_by_last;
                     credit_gap <= quiet_rows;
@@ -807,12 +818,10 @@ module extract_label #(
                     map_waddr <= find_label;
                     map_wdata <= {1'b0, find_label};
                     free_wdata <= find_label;
-                    if (row[R_INVALID] || record_fill == 4'd0) begin
+                    if (record_go) begin
                         record_commit <= !row[R_INVALID];
                         map_we <= 1'b1;
                         free_we <= 1'b1;
-                        walk <= walk + 1'b1;
-                        walk_more <= walk_next_prev;
                         state <= S_CLOSE;
                     end
                 end
