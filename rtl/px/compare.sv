@@ -195,11 +195,22 @@ module compare #(
         return 10'(f[7:0]);
     endfunction
 
-    always_ff @(posedge clk or posedge rst) begin
+    // The valid flag loads about 230 held registers, so the holding control gets a copy
+    // of its own. Both are kept, or Yosys merges them.
+    (* keep *) logic valid_b_copy;
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
         if (rst)
             valid_b <= 1'b0;
         else
             valid_b <= valid_a2 && emit_row;
+    end
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            valid_b_copy <= 1'b0;
+        else
+            valid_b_copy <= valid_a2 && emit_row;
     end
 
     always_ff @(posedge clk) begin
@@ -228,12 +239,12 @@ module compare #(
     logic [31:0]        held_t, held_rl;
     logic               emit;
 
-    assign emit = held_valid && (valid_b || held_last);
+    assign emit = held_valid && (valid_b_copy || held_last);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             held_valid <= 1'b0;
-        else if (valid_b)
+        else if (valid_b_copy)
             held_valid <= 1'b1;
         else if (emit)
             held_valid <= 1'b0;
