@@ -303,22 +303,27 @@ module extract #(
         .label_overflow(label_overflow)
     );
 
-    // The row entries are read through four copies of the read pointer, each beside its
-    // quarter of the LUT RAM, because one pointer cannot reach all 64 of them in a clock.
-    // The copies are kept, or Yosys merges them.
+    // The row entries are written and read through four copies of the pointers, each
+    // beside its quarter of the LUT RAM, because one pointer cannot reach all 64 of them in
+    // a clock. The copies are kept, or Yosys merges them.
     for (genvar q = 0; q < 4; q++) begin : g_row_part
         logic [63:0] part [8];
-        (* keep *) logic [2:0] read_pointer;
+        (* keep *) logic [2:0] write_pointer, read_pointer;
 
         always_ff @(posedge clk)
             if (in_valid && row_push)
-                part[row_wp[2:0]] <= row_entry[64*q +: 64];
+                part[write_pointer] <= row_entry[64*q +: 64];
 
         (* keep *) always_ff @(posedge clk or posedge rst) begin
-            if (rst)
+            if (rst) begin
+                write_pointer <= '0;
                 read_pointer <= '0;
-            else if (row_pop)
-                read_pointer <= read_pointer + 1'b1;
+            end else begin
+                if (in_valid && row_push)
+                    write_pointer <= write_pointer + 1'b1;
+                if (row_pop)
+                    read_pointer <= read_pointer + 1'b1;
+            end
         end
 
         assign row_data[64*q +: 64] = part[read_pointer];
