@@ -257,8 +257,8 @@ module extract_label #(
     logic [11:0]   run_strength, run_n;
     logic          run_bright;
     logic [LW-1:0] survivor, find_label;
-    logic          have_survivor, take, root_open, merge_load, merge_from_run;
-    logic          apply_now, closing_load, row_take, merged, resolving;
+    logic          have_survivor, take, root_open;
+    logic          row_take, merged, resolving;
     logic          record_commit, swath_commit;
     logic [2:0]    settle;
     run_entry_t    walk_entry;
@@ -442,15 +442,51 @@ module extract_label #(
                                 : {survivor, run_last, run_first};
     end
 
-    always_ff @(posedge clk) begin
-        if (merge_load)
-            merge_in <= merge_from_run ? run_blob : data_q;
-        if (apply_now)
-            acc <= merge_apply(acc, merge_in, flags, take);
-        if (closing_load)
-            closing <= data_q;
-        if (row_take)
-            row <= row_data;
+    // Each wide register loads in four parts, each on its own kept copy of the enable, so
+    // no single enable has to reach 182 or 256 registers spread over the unit. The copies
+    // decode the same states as the pulses of the control process.
+    localparam int PART = (BLOB_W + 3) / 4;
+
+    logic  merge_start, apply_start, closing_start, row_start;
+    blob_t acc_next;
+    assign merge_start = (state == S_CONNECT && !same_survivor) || state == S_ASSIGN;
+    assign apply_start = (state == S_TAKE && take) || state == S_FLAGS;
+    assign closing_start = state == S_FIND_CHECK && wait_count == 2'd0 && map_q[LW-1:0] == find_label
+                           && find_return == F_CLOSE;
+    assign row_start = state == S_IDLE && row_valid;
+    assign acc_next = merge_apply(acc, merge_in, flags, take);
+
+    for (genvar q = 0; q < 4; q++) begin : g_part
+        localparam int LO = q * PART;
+        localparam int W = q == 3 ? BLOB_W - 3 * PART : PART;
+        (* keep *) logic merge_load, merge_from_run, apply_now, closing_load, row_load;
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                merge_load <= 1'b0;
+                merge_from_run <= 1'b0;
+                apply_now <= 1'b0;
+                closing_load <= 1'b0;
+                row_load <= 1'b0;
+            end else begin
+                merge_load <= merge_start;
+                merge_from_run <= state == S_ASSIGN;
+                apply_now <= apply_start;
+                closing_load <= closing_start;
+                row_load <= row_start;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (merge_load)
+                merge_in[LO +: W] <= merge_from_run ? run_blob[LO +: W] : data_q[LO +: W];
+            if (apply_now)
+                acc[LO +: W] <= acc_next[LO +: W];
+            if (closing_load)
+                closing[LO +: W] <= data_q[LO +: W];
+            if (row_load)
+                row[64*q +: 64] <= row_data[64*q +: 64];
+        end
     end
 
     // Both record layouts are formed every clock and loaded by a registered pulse, one
@@ -502,9 +538,6 @@ module extract_label #(
             defect_record <= 1'b0;
             swath_record <= 1'b0;
             crop_dropped <= 1'b0;
-            merge_load <= 1'b0;
-            apply_now <= 1'b0;
-            closing_load <= 1'b0;
             row_take <= 1'b0;
             merged <= 1'b0;
             resolving <= 1'b0;
@@ -528,9 +561,6 @@ module extract_label #(
             swath_record <= 1'b0;
             crop_dropped <= 1'b0;
             label_overflow <= 1'b0;
-            merge_load <= 1'b0;
-            apply_now <= 1'b0;
-            closing_load <= 1'b0;
             row_take <= 1'b0;
             if (wait_count != 2'd0)
                 wait_count <= wait_count - 1'b1;
@@ -657,10 +687,7 @@ module extract_label #(
                         if (map_q[LW-1:0] == find_label) begin
                             case (find_return)
                                 F_CONNECT: state <= S_CONNECT;
-                                F_CLOSE: begin
-                                    closing_load <= 1'b1;
-                                    state <= S_CLOSE_CHECK;
-                                end
+                                F_CLOSE: state <= S_CLOSE_CHECK;
                                 default: state <= S_RESOLVE_WRITE;
                             endcase
                         end else begin
@@ -677,8 +704,6 @@ module extract_label #(
                         scan_more <= scan_next_more;
                         state <= S_SCAN;
                     end else begin
-                        merge_load <= 1'b1;
-                        merge_from_run <= 1'b0;
                         take <= !have_survivor;
                         merge_to_write <= 1'b0;
                         scan <= scan + 1'b1;
@@ -699,19 +724,9 @@ module extract_label #(
                 end
 
                 // a blob taken whole needs no comparison
-                S_TAKE: begin
-                    if (take) begin
-                        apply_now <= 1'b1;
-                        state <= S_APPLY;
-                    end else begin
-                        state <= S_FLAGS;
-                    end
-                end
+                S_TAKE: state <= take ? S_APPLY : S_FLAGS;
 
-                S_FLAGS: begin
-                    apply_now <= 1'b1;
-                    state <= S_APPLY;
-                end
+                S_FLAGS: state <= S_APPLY;
 
                 S_APPLY: begin
                     if (merge_to_write)
@@ -722,8 +737,6 @@ module extract_label #(
 
                 // label the run
                 S_ASSIGN: begin
-                    merge_load <= 1'b1;
-                    merge_from_run <= 1'b1;
                     take <= !have_survivor;
                     merge_to_write <= 1'b1;
                     if (have_survivor) begin

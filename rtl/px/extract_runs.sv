@@ -159,7 +159,7 @@ module extract_runs #(
 
     logic       s2_valid, s2_first, s2_last;
     logic       s2_has_a, s2_has_b, s2_a_left, s2_a_right, s2_b_right;
-    logic       s2_carry_a, s2_carry_b;
+    logic       s2_carry_a, s2_carry_b, s2_joinable, s2_group_always, s2_group_if;
     run_t       s2_a, s2_b;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -179,6 +179,9 @@ module extract_runs #(
         s2_b_right <= s1_mask_b[3];
         s2_carry_b <= s1_mask_b[3];
         s2_carry_a <= s1_mask_a[3] && s1_mask_b == 4'd0;
+        s2_joinable <= !s1_first && s1_mask_a[0];
+        s2_group_always <= s1_mask_b[3] || (s1_mask_a[3] && s1_mask_b == 4'd0 && !(!s1_first && s1_mask_a[0]));
+        s2_group_if <= s1_mask_a[3] && s1_mask_b == 4'd0 && !s1_first && s1_mask_a[0];
         s2_a <= segment(s1_mask_a, s1_beats, s1_word, s1_strength, s1_n, s1_bright);
         s2_b <= segment(s1_mask_b, s1_beats, s1_word, s1_strength, s1_n, s1_bright);
     end
@@ -190,48 +193,55 @@ module extract_runs #(
     logic open;
     run_t carry;
     logic tail_pending, tail_run;
-    run_t tail_entry;
 
     // runs closed in this beat, and the run left open
     logic open_in, joined, next_open;
-    run_t first_seg, next_carry;
+    run_t first_seg;
 
-    // The strength compare of a join is the one late select of this stage. The open run
-    // and segment A are muxed under it directly, and the run left open takes segment B
-    // under a select straight from a register.
-    logic carry_peak, keep_carry;
-    assign carry_peak = !(s2_a.strength > carry.strength);
-    assign keep_carry = !s2_carry_a || (joined && carry_peak);
+    // The strength compare of a join is the one late signal of this stage. It has two
+    // copies, one for the joined segment and one for the load of the open run, whose
+    // other conditions come from stage 2, so one LUT follows each compare.
+    logic carry_peak_first, carry_peak_load, group_load;
+    assign carry_peak_first = !(s2_a.strength > carry.strength);
+    assign carry_peak_load = carry.strength >= s2_a.strength;
+    assign group_load = s2_group_always || (s2_group_if && !(open && carry_peak_load));
 
     always_comb begin
         open_in = open && !s2_first;
-        joined = open_in && s2_has_a && s2_a_left;
+        joined = open && s2_joinable;
 
         first_seg = s2_a;
         if (joined) begin
             first_seg.first = carry.first;
-            if (carry_peak) begin
+            if (carry_peak_first) begin
                 first_seg.strength = carry.strength;
                 first_seg.peak = carry.peak;
                 first_seg.n = carry.n;
                 first_seg.bright = carry.bright;
             end
         end
-
-        // the run left open at the right edge
         next_open = s2_carry_a || s2_carry_b;
-        next_carry = s2_a;
-        next_carry.first = (joined || !s2_carry_a) ? carry.first : s2_a.first;
-        next_carry.last = s2_carry_a ? s2_a.last : carry.last;
-        if (keep_carry) begin
-            next_carry.strength = carry.strength;
-            next_carry.peak = carry.peak;
-            next_carry.n = carry.n;
-            next_carry.bright = carry.bright;
+    end
+
+    // the run left open at the right edge
+    always_ff @(posedge clk) begin
+        if (s2_valid) begin
+            carry.marker <= 1'b0;
+            if (s2_carry_b)
+                carry.first <= s2_b.first;
+            else if (s2_carry_a && !joined)
+                carry.first <= s2_a.first;
+            if (s2_carry_b)
+                carry.last <= s2_b.last;
+            else if (s2_carry_a)
+                carry.last <= s2_a.last;
+            if (group_load) begin
+                carry.strength <= s2_carry_b ? s2_b.strength : s2_a.strength;
+                carry.peak <= s2_carry_b ? s2_b.peak : s2_a.peak;
+                carry.n <= s2_carry_b ? s2_b.n : s2_a.n;
+                carry.bright <= s2_carry_b ? s2_b.bright : s2_a.bright;
+            end
         end
-        next_carry.marker = 1'b0;
-        if (s2_carry_b)
-            next_carry = s2_b;
     end
 
     // A beat closes at most two runs: the carried run before pixel 0, segment A and
@@ -253,11 +263,9 @@ module extract_runs #(
             t_tail <= !s2_valid && tail_pending;
             if (s2_valid) begin
                 open <= next_open && !s2_last;
-                carry <= next_carry;
                 // the row's last run and the row marker follow on the next clock
                 tail_pending <= s2_last;
                 tail_run <= next_open;
-                tail_entry <= next_carry;
             end else if (tail_pending) begin
                 tail_pending <= 1'b0;
             end
@@ -269,7 +277,7 @@ module extract_runs #(
         t_carry_close <= open_in && !joined;
         t_a_close <= s2_has_a && !s2_a_right;
         t_b_close <= s2_has_b && !s2_b_right;
-        t_carry <= s2_valid ? carry : tail_entry;
+        t_carry <= carry;
         t_first_seg <= first_seg;
         t_b <= s2_b;
         t_tail_run <= tail_run;
