@@ -172,16 +172,36 @@ module extract_label #(
         return diff[15];
     endfunction
 
-    // a beats b as the peak
-    function automatic logic better(input blob_t a, input blob_t b);
-        if (a.peak_strength != b.peak_strength)
-            return a.peak_strength > b.peak_strength;
-        if (a.peak_row != b.peak_row)
-            return earlier(a.peak_row, b.peak_row);
-        return a.peak_col < b.peak_col;
+    // Merging is split in three clocks: compare the fields, decide, then select them.
+    typedef struct packed {
+        logic        first_row;
+        logic        last_row;
+        logic        first_col;
+        logic        last_col;
+        logic        strength_above;
+        logic        strength_same;
+        logic        row_earlier;
+        logic        row_same;
+        logic        col_left;
+        logic [16:0] total;
+    } compare_t;
+
+    // where b stands against a
+    function automatic compare_t merge_compare(input blob_t a, input blob_t b);
+        compare_t c;
+        c.first_row = earlier(b.first_row, a.first_row);
+        c.last_row = earlier(a.last_row, b.last_row);
+        c.first_col = b.first_col < a.first_col;
+        c.last_col = b.last_col > a.last_col;
+        c.strength_above = b.peak_strength > a.peak_strength;
+        c.strength_same = b.peak_strength == a.peak_strength;
+        c.row_earlier = earlier(b.peak_row, a.peak_row);
+        c.row_same = b.peak_row == a.peak_row;
+        c.col_left = b.peak_col < a.peak_col;
+        c.total = 17'(a.count) + 17'(b.count);
+        return c;
     endfunction
 
-    // Merging is split in two clocks: compare the fields, then select them.
     typedef struct packed {
         logic        first_row;
         logic        last_row;
@@ -191,17 +211,17 @@ module extract_label #(
         logic [15:0] count;
     } merge_t;
 
-    // With take set, b replaces a whole.
-    function automatic merge_t merge_flags(input blob_t a, input blob_t b, input logic take);
+    // With take set, b replaces a whole. Otherwise b takes the peak if it is stronger, or
+    // as strong and in an earlier row, or in the same row and further left.
+    function automatic merge_t merge_flags(input compare_t c, input blob_t b, input logic take);
         merge_t f;
-        logic [16:0] total;
-        f.first_row = take || earlier(b.first_row, a.first_row);
-        f.last_row = take || earlier(a.last_row, b.last_row);
-        f.first_col = take || b.first_col < a.first_col;
-        f.last_col = take || b.last_col > a.last_col;
-        f.peak = take || better(b, a);
-        total = 17'(a.count) + 17'(b.count);
-        f.count = take ? b.count : (total[16] ? 16'hFFFF : total[15:0]);
+        f.first_row = take || c.first_row;
+        f.last_row = take || c.last_row;
+        f.first_col = take || c.first_col;
+        f.last_col = take || c.last_col;
+        f.peak = take || c.strength_above
+                 || (c.strength_same && (c.row_earlier || (c.row_same && c.col_left)));
+        f.count = take ? b.count : (c.total[16] ? 16'hFFFF : c.total[15:0]);
         return f;
     endfunction
 
@@ -411,10 +431,17 @@ module extract_label #(
     always_ff @(posedge clk)
         continued <= data_q.last_row == row_index;
 
-    // The flags are formed every clock and used only in the clock after S_TAKE or S_FLAGS.
-    // With take set they are all ones, which is what a blob taken whole needs.
-    always_ff @(posedge clk)
-        flags <= merge_flags(acc, merge_in, take);
+    // The compares are formed every clock from the value that the merge input loads, so
+    // they belong to it from the clock after S_TAKE. The flags are formed every clock and
+    // used only in the clock after S_TAKE or S_FLAGS. With take set they are all ones,
+    // which is what a blob taken whole needs.
+    compare_t compares;
+    blob_t    merge_source;
+
+    always_ff @(posedge clk) begin
+        compares <= merge_compare(acc, merge_source);
+        flags <= merge_flags(compares, merge_in, take);
+    end
 
     assign row_pop = row_take;
     assign run_pop = state == S_FETCH && run_valid;
@@ -461,6 +488,8 @@ module extract_label #(
         localparam int W = q == 3 ? BLOB_W - 3 * PART : PART;
         (* keep *) logic merge_load, merge_from_run, apply_now, closing_load, row_load;
 
+        assign merge_source[LO +: W] = merge_from_run ? run_blob[LO +: W] : data_q[LO +: W];
+
         (* keep *) always_ff @(posedge clk or posedge rst) begin
             if (rst) begin
                 merge_load <= 1'b0;
@@ -479,7 +508,7 @@ module extract_label #(
 
         always_ff @(posedge clk) begin
             if (merge_load)
-                merge_in[LO +: W] <= merge_from_run ? run_blob[LO +: W] : data_q[LO +: W];
+                merge_in[LO +: W] <= merge_source[LO +: W];
             if (apply_now)
                 acc[LO +: W] <= acc_next[LO +: W];
             if (closing_load)
