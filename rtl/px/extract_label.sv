@@ -753,7 +753,12 @@ module extract_label #(
                 end
 
                 // a blob taken whole needs no comparison
-                S_TAKE: state <= take ? S_APPLY : S_FLAGS;
+                S_TAKE: begin
+                    if (take)
+                        state <= S_APPLY;
+                    else
+                        state <= S_FLAGS;
+                end
 
                 S_FLAGS: state <= S_APPLY;
 
