@@ -231,7 +231,6 @@ module extract #(
             end else if (fetching) begin
                 if (fetch_wait == 2'd0) begin
                     fetching <= 1'b0;
-                    word <= run_q;
                     word_valid <= 1'b1;
                     word_second <= 1'b0;
                     run_rp <= run_rp + 1'b1;
@@ -247,6 +246,23 @@ module extract #(
                     word_valid <= 1'b0;
             end
         end
+    end
+
+    // The run word loads on two kept pulses registered a clock ahead, one for each run,
+    // so its 119 enables come straight from registers near them.
+    for (genvar h = 0; h < 2; h++) begin : g_word
+        (* keep *) logic load;
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                load <= 1'b0;
+            else
+                load <= fetching && fetch_wait == 2'd1;
+        end
+
+        always_ff @(posedge clk)
+            if (load)
+                word[59*h +: 59 + h] <= run_q[59*h +: 59 + h];
     end
 
     // ------------------------------------------------------------------

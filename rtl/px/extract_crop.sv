@@ -60,13 +60,13 @@ module extract_crop #(
     localparam int GROUPS = (SLOTS + 7) / 8;
 
     logic        advance;
-    logic [3:0]  tag_valid;
+    logic [4:0]  tag_valid;
     logic [3:0]  outstanding;
     logic [8:0]  read_word;
     logic [4:0]  read_slot;
     logic        read_image;
     logic [31:0] word_q;
-    logic [64*GROUPS-1:0] hist_q, hist_near;
+    logic [64*GROUPS-1:0] hist_q, hist_near, hist_far;
 
     logic [8:0]  hw_word;
     logic [8:0]  write_word;
@@ -74,7 +74,9 @@ module extract_crop #(
 
     // Each block reads zero unless it holds the word asked for, through the read reset of
     // the block, so the words of all blocks are simply ORed, with no select routed across
-    // the device and a plain register beside each block.
+    // the device. The block output has two plain registers before the OR, so the first
+    // has no load but the second and can sit beside the block, whose clock to output
+    // leaves little time for routing.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         for (genvar h = 0; h < 2; h++) begin : g_half
             (* no_rw_check *) logic [31:0] rows [4096];
@@ -100,6 +102,7 @@ module extract_crop #(
                 else
                     hist_q[64*g + 32*h +: 32] <= 32'd0;
                 hist_near[64*g + 32*h +: 32] <= hist_q[64*g + 32*h +: 32];
+                hist_far[64*g + 32*h +: 32] <= hist_near[64*g + 32*h +: 32];
             end
         end
     end
@@ -108,7 +111,7 @@ module extract_crop #(
         logic [31:0] any;
         any = '0;
         for (int k = 0; k < 2 * GROUPS; k++)
-            any = any | hist_near[32*k +: 32];
+            any = any | hist_far[32*k +: 32];
         word_q <= any;
     end
 
@@ -268,9 +271,9 @@ module extract_crop #(
                 held_close <= crop_top + 16'(crop_depth);
 
             case (capture)
-                // the beats still in the read pipeline use the entry
+                // the beats still in the read pipeline carry what they need in their tags
                 C_IDLE: begin
-                    if (queue_any && tag_valid == 4'd0) begin
+                    if (queue_any) begin
                         fetch_wait <= 2'd2;
                         capture <= C_FETCH;
                     end else if (!queue_any && !crop_new) begin
@@ -355,8 +358,7 @@ module extract_crop #(
     // The history word of the read is counted beside the word within the row, so no adder
     // sits in front of the address registers of the blocks.
 
-    // operation tags through the address register, the block, the register beside it and the
-    // group select
+    // operation tags through the address register, the block, its two registers and the OR
     typedef struct packed {
         logic       beat;
         logic       header;
@@ -364,9 +366,10 @@ module extract_crop #(
         logic       image;
         logic       keep;
         logic       last;
+        logic [1:0] sub;
     } tag_t;
 
-    tag_t tag_issue, tag_address, tag_block, tag_near, tag_out;
+    tag_t tag_issue, tag_address, tag_block, tag_near, tag_far, tag_out;
 
     always_comb begin
         tag_issue.beat = !(in_rows && word == 3'd0);
@@ -375,13 +378,14 @@ module extract_crop #(
         tag_issue.image = image;
         tag_issue.keep = keep_now;
         tag_issue.last = last_op;
+        tag_issue.sub = entry.left[1:0];
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             tag_valid <= '0;
         else
-            tag_valid <= {tag_valid[2:0], issue};
+            tag_valid <= {tag_valid[3:0], issue};
     end
 
     assign read_slot = slot_now;
@@ -392,28 +396,28 @@ module extract_crop #(
         tag_address <= tag_issue;
         tag_block <= tag_address;
         tag_near <= tag_block;
-        tag_out <= tag_near;
+        tag_far <= tag_near;
+        tag_out <= tag_far;
     end
 
     // Assemble each beat from two neighbouring words, and register it before the queue.
-    // The entry holds still while its crop is read, so its header word and byte offset
-    // are copied into registers beside the assembly.
+    // The header word is formed a clock ahead from the entry, which holds still from
+    // the first header beat of its crop to the last.
     logic [31:0] word_prev, header_word;
     logic [63:0] pair;
-    logic [1:0]  sub;
     logic        beat_valid;
     logic [32:0] beat_data;
     assign pair = {word_q, word_prev};
 
     always_ff @(posedge clk) begin
-        case (tag_near.field)
+        case (tag_far.field)
             2'd0: header_word <= entry.number;
             2'd1: header_word <= top_line;
             default: header_word <= {21'd0, entry.left};
         endcase
-        sub <= entry.left[1:0];
-        beat_data <= {tag_out.last, tag_out.header ? header_word : (tag_out.keep ? pair[8*sub +: 32] : 32'd0)};
-        if (tag_valid[3])
+        beat_data <= {tag_out.last,
+                      tag_out.header ? header_word : (tag_out.keep ? pair[8*tag_out.sub +: 32] : 32'd0)};
+        if (tag_valid[4])
             word_prev <= word_q;
     end
 
@@ -421,7 +425,7 @@ module extract_crop #(
         if (rst)
             beat_valid <= 1'b0;
         else
-            beat_valid <= tag_valid[3] && tag_out.beat;
+            beat_valid <= tag_valid[4] && tag_out.beat;
     end
 
     // Beats wait in a small queue, so the block reads never stop. A beat is issued only
