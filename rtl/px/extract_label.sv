@@ -446,6 +446,29 @@ module extract_label #(
     assign row_pop = row_take;
     assign run_pop = state == S_FETCH && run_valid;
     assign rec_valid = record_fill != 4'd0 && !load_defect && !load_swath;
+
+    // The record loads and the record events follow the commits a clock later. The loads
+    // reach the record buffer and the events the counters far away, so each pair is kept
+    // apart from the other.
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            load_defect <= 1'b0;
+            load_swath <= 1'b0;
+        end else begin
+            load_defect <= record_commit;
+            load_swath <= swath_commit;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            defect_record <= 1'b0;
+            swath_record <= 1'b0;
+        end else begin
+            defect_record <= record_commit;
+            swath_record <= swath_commit;
+        end
+    end
     assign record_beat = 3'(4'd8 - record_fill);
     assign rec_data = record_swath ? swath_hold[32*record_beat +: 32] : defect_hold[32*record_beat +: 32];
     assign rec_last = record_fill == 4'd1;
@@ -555,8 +578,6 @@ module extract_label #(
             numbered <= 1'b0;
             swath_defects <= '0;
             record_fill <= '0;
-            load_defect <= 1'b0;
-            load_swath <= 1'b0;
             done_row <= 16'hFFFF;
             list_we <= 1'b0;
             map_we <= 1'b0;
@@ -564,8 +585,6 @@ module extract_label #(
             free_we <= 1'b0;
             crop_new <= 1'b0;
             swath_done <= 1'b0;
-            defect_record <= 1'b0;
-            swath_record <= 1'b0;
             crop_dropped <= 1'b0;
             row_take <= 1'b0;
             merged <= 1'b0;
@@ -586,8 +605,6 @@ module extract_label #(
             free_we <= 1'b0;
             crop_new <= 1'b0;
             swath_done <= 1'b0;
-            defect_record <= 1'b0;
-            swath_record <= 1'b0;
             crop_dropped <= 1'b0;
             label_overflow <= 1'b0;
             row_take <= 1'b0;
@@ -599,20 +616,16 @@ module extract_label #(
             // shift the record out
             if (rec_valid && rec_ready)
                 record_fill <= record_fill - 1'b1;
-            load_defect <= 1'b0;
-            load_swath <= 1'b0;
 
             // Make a record a clock after the decision, on a registered enable, because
             // it loads many registers. The values it uses hold still for that clock.
             record_commit <= 1'b0;
             swath_commit <= 1'b0;
             if (record_commit) begin
-                load_defect <= 1'b1;
                 record_fill <= 4'd8;
                 number <= number + 1'b1;
                 numbered <= 1'b1;
                 swath_defects <= swath_defects + 1'b1;
-                defect_record <= 1'b1;
                 crop_new <= credit_now != 5'd0;
                 crop_dropped <= credit_now == 5'd0;
                 credit <= credit_now - 5'(credit_now != 5'd0);
@@ -626,12 +639,10 @@ module extract_label #(
                 crop_top_line <= closing.peak_line - 32'(peak_depth);
             end
             if (swath_commit) begin
-                load_swath <= 1'b1;
                 record_fill <= 4'd8;
                 number <= number + 1'b1;
                 numbered <= 1'b1;
                 swath_defects <= '0;
-                swath_record <= 1'b1;
                 credit <= 5'(CROP_BURST);
                 runs_lost <= 1'b0;
                 prev_count <= '0;
