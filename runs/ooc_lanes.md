@@ -11,10 +11,116 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
     --json build/lanes/syn/<unit>.json --freq 147 --seed <seed> --report <unit>_s<seed>.json --log <unit>_s<seed>.log
 ```
 
-The machine carried a load of 30 to 70 on 15 cores during these runs, which
-changes nothing in the results but made each run take 5 to 8 minutes.
+The machine carried a load of 30 to 70 on 15 cores during the earlier
+rounds and 10 to 30 during the last, which changes nothing in the results but
+made each run take 3 to 8 minutes. The last round added
+`--detailed-timing-report` to read the critical paths.
 
 ## Result
+
+| Unit | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | LUT4 | CCU2C | LUT RAM | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| extract, before | 5c214ea | 118.2 | 147.9 | 142.4 | 135.3 | 145.3 | 2,924 | 593 | 71 | 5,127 | 66 | 0 |
+| extract, after | 2943802 | 162.4 | 154.0 | 159.6 | 157.9 | 151.2 | 2,559 | 598 | 71 | 5,483 | 66 | 0 |
+| registration, before | 5c214ea | 153.6 | 156.0 | 157.1 | 146.3 | not run | 1,766 | 451 | 114 | 3,902 | 9 | 32 |
+| registration, after | 42f0535 | 150.1 | 151.1 | 155.7 | 147.3 | not run | 1,755 | 456 | 114 | 3,903 | 9 | 32 |
+| compare, before | 5c214ea | 166.7 | not run | 145.3 | 171.2 | not run | 1,447 | 397 | 38 | 2,583 | 8 | 4 |
+| compare, after | 04f63e4 | 173.1 | 165.6 | 153.1 | 160.9 | not run | 1,439 | 397 | 38 | 2,584 | 8 | 4 |
+
+Figures are in MHz at 147 MHz requested. The extraction meets 147 MHz on all
+five seeds with at least 4.2 MHz to spare, and the registration and the
+compare meet it on every seed run. The registration's seed 4 keeps only 0.3
+MHz. The extraction RTL of 5c214ea is that of d1d836b, and the seed 1 and 2
+figures of the registration and of the compare before are those of 69875fd
+and 5879c8d, whose RTL 5c214ea still has.
+
+## Every seed
+
+At the start every seed had a different worst path, and each was routing
+across the extraction rather than deep logic: the close check's 16-bit row
+compare (seed 1), the merge flags with the state's constant load on them
+(seeds 2 and 3), the run extractor's output select (seed 4) and the survivor
+compare (seed 5), each feeding the labeller's next-state logic or a wide clock
+enable. Seed 1 of 5c214ea:
+
+```
+clk-to-q  0.40  0.40 Source label.row_TRELLIS_FF_Q_42.Q
+routing   2.43  2.82 Net label.row[14] (47,47) -> (46,47)
+routing   2.47  6.43 Net label.credit_sum_..._Z[3] (46,47) -> (90,47)
+setup     0.00  8.46 (1.32 ns logic, 7.14 ns routing)
+```
+
+The labeller's state register was binary, because the root search stored the
+state to return to, which kept Yosys from extracting the state machine. With
+the return kept as a code, Yosys recodes it one-hot. Every compare that
+decided a transition was then registered where the operands hold still a
+clock ahead (survivor, continued row, record buffer empty, and flags for the
+scan, close and resolve walks kept beside their indices), or moved a clock
+earlier (the merge compares, the run length). Wide registers load on kept
+copies of their enables, one per part, because Yosys merges identical
+registers and a single enable had to reach 119 to 256 loads (the run word,
+the merge input, the accumulator, the closing blob, the row, the row FIFO
+pointers, the record loads). The blob features are now read together with
+the merge map, which saves three clocks on each merge and each close check.
+
+The crop capture needed the most rework. Its history blocks read zero through
+their own read reset unless they hold the word asked for, so the six blocks
+are ORed with no select routed across the device, and each block output has
+two plain registers, because the block's clock to output of 4.26 ns left the
+placer no room when the first register also fed the OR:
+
+```
+clk-to-q  4.26  4.26 Source crop.g_group[1].g_half[1].rows.0.7.DOB0
+routing   3.63  7.89 Net crop.hist_q[124] (107,46) -> (58,45)
+```
+
+A read now carries its byte offset in its tag, so a crop no longer waits for
+the read pipeline to drain. That more than pays for the added register: the
+paced case `ext_limit` lags the line rate by at most 1,506 clocks (1,508 at
+5c214ea, limit 1,689).
+
+| Run | Commit | Seeds: MHz | Path named by the report | Fix that followed |
+|---|---|---|---|---|
+| 10 | 5c214ea | 1: 118.2, 2: 147.9, 3: 142.4, 4: 135.3, 5: 145.3 | see above | one-hot state, registered compares, registered selects in the run extractor |
+| 11 | c23dd1b | 1: 154.8, 4: 129.6, 5: 144.8 | crop idle flag from a queue pointer compare into the settle count; the join compare through three mux levels | idle flag from a register; join muxed directly under the compare |
+| 12 | 86b1a67 | 2: 149.6, 4: 138.2, 5: 152.5 | walk against the previous row's count into the close step's enables | walk and scan flags |
+| 13 | 934186b | 3: 143.3, 4: 119.7, 5: 134.3 | row pointer compare across the unit (4.84 ns); run length subtract and increment into the merge input | registered row-ready flag; registered run length |
+| 14 | 283b32f | 1: 155.1, 2: 157.7, 3: 148.3, 4: 150.1, 5: 161.0 | beat assembly from the crop entry; history group select 5.61 ns | OR of the blocks; registered beat |
+| 15 | 2da0e5e | 3: 142.9, 4: 148.2 | history block output into a register placed 51 tiles away | read reset in the block, plain register beside it |
+| 16 | 22d7474 | 3: 117.4, 5: 148.0 | record buffer count into the record step's enables (7.22 ns routing); the crop's column adder into the block addresses | registered record flag; column counter |
+| 17 | uncommitted, d622141 without the pointer copies | 3: 146.2, 5: 154.7 | row FIFO read pointer to the LUT RAM (6.15 ns) | kept read pointer copies per quarter |
+| 18 | d622141 | 3: 139.2, 4: 154.1 | row FIFO write pointer to a far quarter of the LUT RAM (6.72 ns) | kept write pointer copies |
+| 19 | 9a10a6a | 1: 152.8, 2: 146.3, 3: 142.4 | join compare into the open run's enable; merge-input enable (6.63 ns) | enable from stage-2 flags; kept enable copies |
+| 20 | 04a1cf1 | 2: 144.0, 3: 147.4, 4: 156.8 | merge flags: three compares in series with the peak select | compares a clock ahead |
+| 21 | 6926e72 | 1: 149.3, 2: 144.6, 3: 126.7 | run word enable (3.91 ns); history block output again (3.63 ns) | kept load pulses; second history register |
+| 22 | b3a0484 | 1: 171.0, 2: 154.9, 3: 158.3, 4: 170.2, 5: 150.5 | record load merged with the record event, 5.17 ns | kept apart |
+| 23 | 2943802 | 1: 162.4, 2: 154.0, 3: 159.6, 4: 157.9, 5: 151.2 | crop slot lookup compare (seed 5), root compare of the find step (seed 3) | none |
+
+Run 16's seed 3 also showed how much the results still swing: a path that
+met 147 MHz on every seed before fell to 117 MHz when unrelated logic moved.
+283b32f met the target on all five seeds and the next change broke seed 3.
+b3a0484 and 2943802 meet it on all five, but with swings of up to 30 MHz
+between neighbouring commits the figures of one commit are no promise for the
+full device.
+
+The registration's seed 4 missed by a hair at 5c214ea (146.3 MHz): the last
+beat compare `beat_k == 512` fed the issue decision and its 60 enables. It is
+now flagged a beat ahead, and the previous line and phantom request are taken
+in R_SETUP, where the row checks that read them are done (42f0535, 147.3 MHz,
+now limited by the early buffer select after a 3.05 ns route). The compare's
+seed 3 missed (145.3 MHz) on a beat valid flag that enabled about 230 held
+registers and also the holding control, 5.16 ns away. The control has its own
+kept copy (04f63e4, 153.1 MHz, now limited by a multiplier).
+
+At 2943802 the worst paths are the merge compares from the merge source
+(seed 1, 6.16 ns), the crop queue compare into the capture control (seed 2),
+the root compare of the find step (seed 3), a block RAM's clock to output with
+the route to its register (seed 4, 6.33 ns of which 4.26 ns in the block) and
+the crop slot lookup compare (seed 5). The next steps would be the output
+register of the block RAMs, which Yosys does not infer for the ECP5, and the
+root and slot compares registered a clock ahead.
+
+## Earlier rounds
 
 | Unit | Commit | Seed 1 | Seed 2 | Seed 3 | LUT4 | CCU2C | LUT RAM | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -54,17 +160,22 @@ candidates and picks one a clock later. Neither is done.
 ## Extraction logic
 
 The requirements estimate the extraction at 4,500 LUTs. Counting a CCU2C as
-two LUT4, the extraction now takes 2,870 + 2 x 608 = 4,086, and with each
-TRELLIS_DPR16X4 counted as six cells, 4,512.
+two LUT4, the extraction now takes 2,559 + 2 x 598 = 3,755, and with each
+TRELLIS_DPR16X4 counted as six cells, 4,181.
 
-| Measure | 0b9e58f | 3d6b671 |
-|---|---|---|
-| LUT4 | 5,508 | 2,870 |
-| CCU2C | 615 | 608 |
-| TRELLIS_DPR16X4 | 156 | 71 |
-| LUT4 + 2 CCU2C | 6,738 | 4,086 |
-| TRELLIS_FF | 6,562 | 5,114 |
-| DP16KD | 52 | 66 |
+| Measure | 0b9e58f | 3d6b671 | 5c214ea | 2943802 |
+|---|---|---|---|---|
+| LUT4 | 5,508 | 2,870 | 2,924 | 2,559 |
+| CCU2C | 615 | 608 | 593 | 598 |
+| TRELLIS_DPR16X4 | 156 | 71 | 71 | 71 |
+| LUT4 + 2 CCU2C | 6,738 | 4,086 | 4,110 | 3,755 |
+| TRELLIS_FF | 6,562 | 5,114 | 5,127 | 5,483 |
+| DP16KD | 52 | 66 | 66 | 66 |
+
+In the last round the one-hot state and the rewritten run extractor joins took
+out about 340 LUT4. The flip-flops grew by 356 (7 %): 192 for the second
+history register, the rest for registered compares, flags and kept enable
+copies.
 
 Three changes did most of it. Yosys builds bypass logic around every block
 RAM whose write and read share a process, to give a read in the clock of a
@@ -113,6 +224,12 @@ spreads out.
 
 Hold was not looked at, because the units were placed without their
 neighbours. The whole px pipeline was synthesized for the lint target only,
-and was not placed. The compare unit was run on seed 1 only, and seed 3 was
-run for the extraction only. The whole design was not synthesized again at
-these commits, so the instance figures of the full synthesis are not updated.
+and was not placed. Seed 5 was run for the extraction only. The whole design
+was not synthesized again at these commits, so the instance figures of the
+full synthesis and of `runs/unit_breakdown.md` are not updated. Commits
+04a1cf1 and 6926e72 fail `make lint-lanes` (Icarus refuses a conditional
+expression assigned to the state enum), which 6b965a7 fixes. The unit tests
+reach only part of what the last round changed: a scan, close or resolve walk
+that runs one entry past its end, or a resolve walk that stops one entry
+short, still passes `make test-lanes`, so those flags are exact by
+construction, not by test.
