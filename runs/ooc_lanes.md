@@ -23,9 +23,9 @@ made each run take 3 to 8 minutes. The last round added
 | extract, before | 5c214ea | 118.2 | 147.9 | 142.4 | 135.3 | 145.3 | 2,924 | 593 | 71 | 5,127 | 66 | 0 |
 | extract, after | 2943802 | 162.4 | 154.0 | 159.6 | 157.9 | 151.2 | 2,559 | 598 | 71 | 5,483 | 66 | 0 |
 | registration, before | 5c214ea | 153.6 | 156.0 | 157.1 | 146.3 | not run | 1,766 | 451 | 114 | 3,902 | 9 | 32 |
-| registration, after | 42f0535 | 150.1 | 151.1 | 155.7 | 147.3 | not run | 1,755 | 456 | 114 | 3,903 | 9 | 32 |
+| registration, after | 42f0535 | 150.1 | 151.1 | 155.7 | 147.3 | 157.9 | 1,755 | 456 | 114 | 3,903 | 9 | 32 |
 | compare, before | 5c214ea | 166.7 | not run | 145.3 | 171.2 | not run | 1,447 | 397 | 38 | 2,583 | 8 | 4 |
-| compare, after | 04f63e4 | 173.1 | 165.6 | 153.1 | 160.9 | not run | 1,439 | 397 | 38 | 2,584 | 8 | 4 |
+| compare, after | 04f63e4 | 173.1 | 165.6 | 153.1 | 160.9 | 170.2 | 1,439 | 397 | 38 | 2,584 | 8 | 4 |
 
 Figures are in MHz at 147 MHz requested. The extraction meets 147 MHz on all
 five seeds with at least 4.2 MHz to spare, and the registration and the
@@ -224,7 +224,8 @@ spreads out.
 
 Hold was not looked at, because the units were placed without their
 neighbours. The whole px pipeline was synthesized for the lint target only,
-and was not placed. Seed 5 was run for the extraction only. The whole design
+and was not placed. Seed 5 was not run for the registration and the compare
+before the change. The whole design
 was not synthesized again at these commits, so the instance figures of the
 full synthesis and of `runs/unit_breakdown.md` are not updated. Commits
 04a1cf1 and 6926e72 fail `make lint-lanes` (Icarus refuses a conditional
