@@ -86,9 +86,9 @@ module extract #(
     assign seq_now = (in_first && in_info[I_START]) ? seq + 1'b1 : seq;
 
     // row entries for the labeller
-    logic [255:0] row_fifo [8];
     logic [3:0]   row_wp, row_rp;
-    logic         row_push, row_pop;
+    logic [255:0] row_data;
+    logic         row_push, row_pop, row_ready;
     logic [255:0] row_entry;
 
     assign suppressed_now = suppressed + 32'(beat_suppressed);
@@ -146,10 +146,8 @@ module extract #(
             end else begin
                 suppressed <= suppressed_now;
             end
-            if (row_push) begin
-                row_fifo[row_wp[2:0]] <= row_entry;
+            if (row_push)
                 row_wp <= row_wp + 1'b1;
-            end
         end
     end
 
@@ -233,7 +231,6 @@ module extract #(
             end else if (fetching) begin
                 if (fetch_wait == 2'd0) begin
                     fetching <= 1'b0;
-                    word <= run_q;
                     word_valid <= 1'b1;
                     word_second <= 1'b0;
                     run_rp <= run_rp + 1'b1;
@@ -249,6 +246,23 @@ module extract #(
                     word_valid <= 1'b0;
             end
         end
+    end
+
+    // The run word loads on two kept pulses registered a clock ahead, one for each run,
+    // so its 119 enables come straight from registers near them.
+    for (genvar h = 0; h < 2; h++) begin : g_word
+        (* keep *) logic load;
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                load <= 1'b0;
+            else
+                load <= fetching && fetch_wait == 2'd1;
+        end
+
+        always_ff @(posedge clk)
+            if (load)
+                word[59*h +: 59 + h] <= run_q[59*h +: 59 + h];
     end
 
     // ------------------------------------------------------------------
@@ -276,8 +290,8 @@ module extract #(
         .run_valid     (lab_run_valid),
         .run_data      (lab_run),
         .run_pop       (lab_run_pop),
-        .row_valid     (row_wp != row_rp),
-        .row_data      (row_fifo[row_rp[2:0]]),
+        .row_valid     (row_ready),
+        .row_data      (row_data),
         .row_pop       (row_pop),
         .crops_dropped (swath_crop_drops),
         .log_overflow  (swath_log_overflow),
@@ -305,11 +319,43 @@ module extract #(
         .label_overflow(label_overflow)
     );
 
+    // The row entries are written and read through four copies of the pointers, each
+    // beside its quarter of the LUT RAM, because one pointer cannot reach all 64 of them in
+    // a clock. The copies are kept, or Yosys merges them.
+    for (genvar q = 0; q < 4; q++) begin : g_row_part
+        logic [63:0] part [8];
+        (* keep *) logic [2:0] write_pointer, read_pointer;
+
+        always_ff @(posedge clk)
+            if (in_valid && row_push)
+                part[write_pointer] <= row_entry[64*q +: 64];
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                write_pointer <= '0;
+                read_pointer <= '0;
+            end else begin
+                if (in_valid && row_push)
+                    write_pointer <= write_pointer + 1'b1;
+                if (row_pop)
+                    read_pointer <= read_pointer + 1'b1;
+            end
+        end
+
+        assign row_data[64*q +: 64] = part[read_pointer];
+    end
+
+    // The labeller takes a row at least two clocks after its previous one, so a row
+    // flag a clock late is exact for the read side and only delays a new row.
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             row_rp <= '0;
-        else if (row_pop)
-            row_rp <= row_rp + 1'b1;
+            row_ready <= 1'b0;
+        end else begin
+            if (row_pop)
+                row_rp <= row_rp + 1'b1;
+            row_ready <= row_wp != row_rp;
+        end
     end
 
     // per-swath drops and overflow, restarted by each swath record

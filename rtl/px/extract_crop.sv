@@ -60,23 +60,29 @@ module extract_crop #(
     localparam int GROUPS = (SLOTS + 7) / 8;
 
     logic        advance;
-    logic [3:0]  tag_valid;
+    logic [4:0]  tag_valid;
     logic [3:0]  outstanding;
     logic [8:0]  read_word;
     logic [4:0]  read_slot;
-    logic [1:0]  read_group, block_group, near_group;
-    logic [63:0] hist_q2;
-    logic [64*GROUPS-1:0] hist_q, hist_near;
+    logic        read_image;
+    logic [31:0] word_q;
+    logic [64*GROUPS-1:0] hist_q, hist_near, hist_far;
 
     logic [8:0]  hw_word;
     logic [8:0]  write_word;
     assign write_word = hw_first ? 9'd0 : hw_word;
 
+    // Each block reads zero unless it holds the word asked for, through the read reset of
+    // the block, so the words of all blocks are simply ORed, with no select routed across
+    // the device. The block output has two plain registers before the OR, so the first
+    // has no load but the second and can sit beside the block, whose clock to output
+    // leaves little time for routing.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         for (genvar h = 0; h < 2; h++) begin : g_half
             (* no_rw_check *) logic [31:0] rows [4096];
             (* keep *) logic        write_enable;
             (* keep *) logic [11:0] write_address, read_address;
+            (* keep *) logic        hit_address;
             logic [31:0] write_data;
 
             (* keep *) always_ff @(posedge clk) begin
@@ -90,10 +96,23 @@ module extract_crop #(
 
                 if (read_slot[4:3] == 2'(g))
                     read_address <= {read_slot[2:0], read_word};
-                hist_q[64*g + 32*h +: 32] <= rows[read_address];
+                hit_address <= read_slot[4:3] == 2'(g) && read_image == 1'(h);
+                if (hit_address)
+                    hist_q[64*g + 32*h +: 32] <= rows[read_address];
+                else
+                    hist_q[64*g + 32*h +: 32] <= 32'd0;
                 hist_near[64*g + 32*h +: 32] <= hist_q[64*g + 32*h +: 32];
+                hist_far[64*g + 32*h +: 32] <= hist_near[64*g + 32*h +: 32];
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        logic [31:0] any;
+        any = '0;
+        for (int k = 0; k < 2 * GROUPS; k++)
+            any = any | hist_far[32*k +: 32];
+        word_q <= any;
     end
 
     // slot information: test line, inspected, swath sequence, row index
@@ -202,6 +221,7 @@ module extract_crop #(
     logic        image;
     logic [3:0]  row;
     logic [2:0]  word;
+    logic [9:0]  column;
     logic [4:0]  slot_now;
     logic        keep_now;
     logic [15:0] look_index;
@@ -231,6 +251,7 @@ module extract_crop #(
             image <= 1'b0;
             row <= '0;
             word <= '0;
+            column <= '0;
             slot_now <= '0;
             look_slot <= '0;
             look_index <= '0;
@@ -250,9 +271,9 @@ module extract_crop #(
                 held_close <= crop_top + 16'(crop_depth);
 
             case (capture)
-                // the beats still in the read pipeline use the entry
+                // the beats still in the read pipeline carry what they need in their tags
                 C_IDLE: begin
-                    if (queue_any && tag_valid == 4'd0) begin
+                    if (queue_any) begin
                         fetch_wait <= 2'd2;
                         capture <= C_FETCH;
                     end else if (!queue_any && !crop_new) begin
@@ -288,6 +309,7 @@ module extract_crop #(
                         image <= 1'b0;
                         row <= '0;
                         word <= '0;
+                        column <= 10'(entry.left[10:2]);
                         slot_now <= entry.slot;
                         keep_now <= look_keep;
                         look_slot <= entry.slot == 5'(SLOTS - 1) ? 5'd0 : entry.slot + 1'b1;
@@ -304,6 +326,7 @@ module extract_crop #(
                                 in_rows <= 1'b1;
                         end else if (word == 3'd4) begin
                             word <= '0;
+                            column <= 10'(entry.left[10:2]);
                             row <= row + 1'b1;
                             slot_now <= look_slot;
                             keep_now <= look_keep;
@@ -318,6 +341,7 @@ module extract_crop #(
                                 image <= 1'b1;
                         end else begin
                             word <= word + 1'b1;
+                            column <= column + 1'b1;
                         end
                         if (last_op) begin
                             crop_made <= 1'b1;
@@ -331,12 +355,10 @@ module extract_crop #(
         end
     end
 
-    // register the history address, which fans out to every block
-    logic [9:0] column_word;
-    assign column_word = 10'(entry.left[10:2]) + 10'(word);
+    // The history word of the read is counted beside the word within the row, so no adder
+    // sits in front of the address registers of the blocks.
 
-    // operation tags through the address register, the block, the register beside it and the
-    // group select
+    // operation tags through the address register, the block, its two registers and the OR
     typedef struct packed {
         logic       beat;
         logic       header;
@@ -344,9 +366,10 @@ module extract_crop #(
         logic       image;
         logic       keep;
         logic       last;
+        logic [1:0] sub;
     } tag_t;
 
-    tag_t tag_issue, tag_address, tag_block, tag_near, tag_out;
+    tag_t tag_issue, tag_address, tag_block, tag_near, tag_far, tag_out;
 
     always_comb begin
         tag_issue.beat = !(in_rows && word == 3'd0);
@@ -355,53 +378,55 @@ module extract_crop #(
         tag_issue.image = image;
         tag_issue.keep = keep_now;
         tag_issue.last = last_op;
+        tag_issue.sub = entry.left[1:0];
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             tag_valid <= '0;
         else
-            tag_valid <= {tag_valid[2:0], issue};
+            tag_valid <= {tag_valid[3:0], issue};
     end
 
     assign read_slot = slot_now;
-    assign read_word = column_word > 10'd511 ? 9'd511 : column_word[8:0];
+    assign read_image = image;
+    assign read_word = column[9] ? 9'd511 : column[8:0];
 
     always_ff @(posedge clk) begin
-        read_group <= slot_now[4:3];
-        block_group <= read_group;
-        near_group <= block_group;
-        hist_q2 <= hist_near[64*near_group +: 64];
         tag_address <= tag_issue;
         tag_block <= tag_address;
         tag_near <= tag_block;
-        tag_out <= tag_near;
+        tag_far <= tag_near;
+        tag_out <= tag_far;
     end
 
-    // assemble each beat from two neighbouring words
-    logic [31:0] word_now, word_prev;
+    // Assemble each beat from two neighbouring words, and register it before the queue.
+    // The header word is formed a clock ahead from the entry, which holds still from
+    // the first header beat of its crop to the last.
+    logic [31:0] word_prev, header_word;
     logic [63:0] pair;
-    logic [1:0]  sub;
-    logic [31:0] header_word;
     logic        beat_valid;
     logic [32:0] beat_data;
-    assign word_now = tag_out.image ? hist_q2[63:32] : hist_q2[31:0];
-    assign pair = {word_now, word_prev};
-    assign sub = entry.left[1:0];
-    assign beat_valid = tag_valid[3] && tag_out.beat;
+    assign pair = {word_q, word_prev};
 
-    always_comb begin
-        case (tag_out.field)
-            2'd0: header_word = entry.number;
-            2'd1: header_word = top_line;
-            default: header_word = {21'd0, entry.left};
+    always_ff @(posedge clk) begin
+        case (tag_far.field)
+            2'd0: header_word <= entry.number;
+            2'd1: header_word <= top_line;
+            default: header_word <= {21'd0, entry.left};
         endcase
-        beat_data = {tag_out.last, tag_out.header ? header_word : (tag_out.keep ? pair[8*sub +: 32] : 32'd0)};
+        beat_data <= {tag_out.last,
+                      tag_out.header ? header_word : (tag_out.keep ? pair[8*tag_out.sub +: 32] : 32'd0)};
+        if (tag_valid[4])
+            word_prev <= word_q;
     end
 
-    always_ff @(posedge clk)
-        if (tag_valid[3])
-            word_prev <= word_now;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= tag_valid[4] && tag_out.beat;
+    end
 
     // Beats wait in a small queue, so the block reads never stop. A beat is issued only
     // while the queue has room for it and for every beat still in flight.
@@ -415,19 +440,22 @@ module extract_crop #(
     assign crop_data = waiting[waiting_rp][31:0];
     assign crop_last = waiting[waiting_rp][32];
     assign advance = outstanding < 4'd8;
-    assign crops_idle = capture == C_IDLE && !queue_any && outstanding == 4'd0 && !crop_new;
 
     always_ff @(posedge clk)
         if (beat_valid)
             waiting[waiting_wp] <= beat_data;
 
+    // The labeller waits for eight idle clocks in a row, and nothing but its own requests
+    // can make the crops busy again, so the idle flag can come a clock late.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             waiting_wp <= '0;
             waiting_rp <= '0;
             waiting_count <= '0;
             outstanding <= '0;
+            crops_idle <= 1'b1;
         end else begin
+            crops_idle <= capture == C_IDLE && !queue_any && outstanding == 4'd0 && !crop_new;
             outstanding <= outstanding + ((issue && tag_issue.beat) ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
             waiting_count <= waiting_count + (beat_valid ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
             if (pop)

@@ -172,16 +172,36 @@ module extract_label #(
         return diff[15];
     endfunction
 
-    // a beats b as the peak
-    function automatic logic better(input blob_t a, input blob_t b);
-        if (a.peak_strength != b.peak_strength)
-            return a.peak_strength > b.peak_strength;
-        if (a.peak_row != b.peak_row)
-            return earlier(a.peak_row, b.peak_row);
-        return a.peak_col < b.peak_col;
+    // Merging is split in three clocks: compare the fields, decide, then select them.
+    typedef struct packed {
+        logic        first_row;
+        logic        last_row;
+        logic        first_col;
+        logic        last_col;
+        logic        strength_above;
+        logic        strength_same;
+        logic        row_earlier;
+        logic        row_same;
+        logic        col_left;
+        logic [16:0] total;
+    } compare_t;
+
+    // where b stands against a
+    function automatic compare_t merge_compare(input blob_t a, input blob_t b);
+        compare_t c;
+        c.first_row = earlier(b.first_row, a.first_row);
+        c.last_row = earlier(a.last_row, b.last_row);
+        c.first_col = b.first_col < a.first_col;
+        c.last_col = b.last_col > a.last_col;
+        c.strength_above = b.peak_strength > a.peak_strength;
+        c.strength_same = b.peak_strength == a.peak_strength;
+        c.row_earlier = earlier(b.peak_row, a.peak_row);
+        c.row_same = b.peak_row == a.peak_row;
+        c.col_left = b.peak_col < a.peak_col;
+        c.total = 17'(a.count) + 17'(b.count);
+        return c;
     endfunction
 
-    // Merging is split in two clocks: compare the fields, then select them.
     typedef struct packed {
         logic        first_row;
         logic        last_row;
@@ -191,17 +211,17 @@ module extract_label #(
         logic [15:0] count;
     } merge_t;
 
-    // With take set, b replaces a whole.
-    function automatic merge_t merge_flags(input blob_t a, input blob_t b, input logic take);
+    // With take set, b replaces a whole. Otherwise b takes the peak if it is stronger, or
+    // as strong and in an earlier row, or in the same row and further left.
+    function automatic merge_t merge_flags(input compare_t c, input blob_t b, input logic take);
         merge_t f;
-        logic [16:0] total;
-        f.first_row = take || earlier(b.first_row, a.first_row);
-        f.last_row = take || earlier(a.last_row, b.last_row);
-        f.first_col = take || b.first_col < a.first_col;
-        f.last_col = take || b.last_col > a.last_col;
-        f.peak = take || better(b, a);
-        total = 17'(a.count) + 17'(b.count);
-        f.count = take ? b.count : (total[16] ? 16'hFFFF : total[15:0]);
+        f.first_row = take || c.first_row;
+        f.last_row = take || c.last_row;
+        f.first_col = take || c.first_col;
+        f.last_col = take || c.last_col;
+        f.peak = take || c.strength_above
+                 || (c.strength_same && (c.row_earlier || (c.row_same && c.col_left)));
+        f.count = take ? b.count : (c.total[16] ? 16'hFFFF : c.total[15:0]);
         return f;
     endfunction
 
@@ -237,13 +257,18 @@ module extract_label #(
     // Table read addresses are registers, so read data is valid from the third clock
     // after an address is set and stays valid while the address is held.
     typedef enum logic [4:0] {
-        S_IDLE, S_ROW, S_FETCH, S_SCAN, S_SCAN_CHECK, S_FIND, S_FIND_CHECK, S_CONNECT, S_MERGE, S_TAKE,
-        S_ASSIGN, S_FLAGS, S_APPLY, S_WRITE, S_CLOSE, S_CLOSE_ROOT, S_CLOSE_DATA, S_CLOSE_CHECK, S_PREPARE,
+        S_IDLE, S_ROW, S_FETCH, S_SCAN, S_SCAN_CHECK, S_FIND, S_FIND_CHECK, S_CONNECT, S_TAKE,
+        S_ASSIGN, S_FLAGS, S_APPLY, S_WRITE, S_CLOSE, S_CLOSE_ROOT, S_CLOSE_CHECK, S_PREPARE,
         S_REFILL, S_RECORD,
         S_RESOLVE, S_RESOLVE_ROOT, S_RESOLVE_WRITE, S_ROW_END, S_SWATH, S_SETTLE
     } state_t;
 
-    state_t        state, find_return;
+    // Where a root search returns to is kept as a code, so every next state is a constant
+    // and Yosys can recode the state machine one-hot.
+    typedef enum logic [1:0] {F_CONNECT, F_CLOSE, F_RESOLVE} find_t;
+
+    state_t        state;
+    find_t         find_return;
     logic [1:0]    wait_count;
     logic [255:0]  row;
     logic          half;
@@ -252,8 +277,8 @@ module extract_label #(
     logic [11:0]   run_strength, run_n;
     logic          run_bright;
     logic [LW-1:0] survivor, find_label;
-    logic          have_survivor, take, root_open, merge_load, merge_from_run;
-    logic          apply_now, closing_load, row_take, merged, resolving;
+    logic          have_survivor, take, root_open;
+    logic          row_take, merged, resolving;
     logic          record_commit, swath_commit;
     logic [2:0]    settle;
     run_entry_t    walk_entry;
@@ -279,6 +304,12 @@ module extract_label #(
     assign row_index = row[R_INDEX +: 16];
     assign row_slot = row[R_SLOT +: 5];
 
+    // The run's length is first needed in the clock after S_ASSIGN, at least two clocks
+    // after the run is taken, so it is registered to keep its two carry chains apart.
+    logic [15:0] run_length;
+    always_ff @(posedge clk)
+        run_length <= 16'(run_last - run_first) + 16'd1;
+
     // blob of the run being placed
     always_comb begin
         run_blob = '0;
@@ -286,7 +317,7 @@ module extract_label #(
         run_blob.last_row = row_index;
         run_blob.first_col = run_first;
         run_blob.last_col = run_last;
-        run_blob.count = 16'(run_last - run_first) + 16'd1;
+        run_blob.count = run_length;
         run_blob.peak_strength = run_strength;
         run_blob.peak_row = row_index;
         run_blob.peak_col = run_peak;
@@ -367,9 +398,77 @@ module extract_label #(
         fresh_left <= fresh != (LW+1)'(LABELS);
     end
 
+    // S_CONNECT is entered only from S_FIND_CHECK, which changes neither the found label
+    // nor the survivor on that transition, so the compare can be registered.
+    logic same_survivor;
+    always_ff @(posedge clk)
+        same_survivor <= have_survivor && find_label == survivor;
+
+    // Whether a scan or a walk has entries left is kept in a flag beside its index, set
+    // from these compares when the index moves. Each index and its bound hold still in
+    // the clock before the move, so the registered compares are exact.
+    logic scan_more, walk_more;
+    logic start_more, scan_next_more, walk_next_prev, walk_next_cur, prev_any, cur_any;
+    always_ff @(posedge clk) begin
+        start_more <= scan_start < prev_count;
+        scan_next_more <= scan + 1'b1 < prev_count;
+        walk_next_prev <= walk + 1'b1 < prev_count;
+        walk_next_cur <= walk + 1'b1 < cur_count;
+        prev_any <= prev_count != '0;
+        cur_any <= cur_count != '0;
+    end
+
+    // A record may be made once the record buffer is empty. The flag is a clock late, which
+    // only delays a record, because the buffer is never refilled in the clock before
+    // S_RECORD.
+    logic record_go;
+    always_ff @(posedge clk)
+        record_go <= row[R_INVALID] || record_fill == 4'd0;
+
+    // The root's features are valid in the clock that finds the root and held in the one
+    // after it, S_CLOSE_CHECK, which reads this compare.
+    logic continued;
+    always_ff @(posedge clk)
+        continued <= data_q.last_row == row_index;
+
+    // The compares are formed every clock from the value that the merge input loads, so
+    // they belong to it from the clock after S_TAKE. The flags are formed every clock and
+    // used only in the clock after S_TAKE or S_FLAGS. With take set they are all ones,
+    // which is what a blob taken whole needs.
+    compare_t compares;
+    blob_t    merge_source;
+
+    always_ff @(posedge clk) begin
+        compares <= merge_compare(acc, merge_source);
+        flags <= merge_flags(compares, merge_in, take);
+    end
+
     assign row_pop = row_take;
     assign run_pop = state == S_FETCH && run_valid;
     assign rec_valid = record_fill != 4'd0 && !load_defect && !load_swath;
+
+    // The record loads and the record events follow the commits a clock later. The loads
+    // reach the record buffer and the events the counters far away, so each pair is kept
+    // apart from the other.
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            load_defect <= 1'b0;
+            load_swath <= 1'b0;
+        end else begin
+            load_defect <= record_commit;
+            load_swath <= swath_commit;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            defect_record <= 1'b0;
+            swath_record <= 1'b0;
+        end else begin
+            defect_record <= record_commit;
+            swath_record <= swath_commit;
+        end
+    end
     assign record_beat = 3'(4'd8 - record_fill);
     assign rec_data = record_swath ? swath_hold[32*record_beat +: 32] : defect_hold[32*record_beat +: 32];
     assign rec_last = record_fill == 4'd1;
@@ -393,15 +492,53 @@ module extract_label #(
                                 : {survivor, run_last, run_first};
     end
 
-    always_ff @(posedge clk) begin
-        if (merge_load)
-            merge_in <= merge_from_run ? run_blob : data_q;
-        if (apply_now)
-            acc <= merge_apply(acc, merge_in, flags, take);
-        if (closing_load)
-            closing <= data_q;
-        if (row_take)
-            row <= row_data;
+    // Each wide register loads in four parts, each on its own kept copy of the enable, so
+    // no single enable has to reach 182 or 256 registers spread over the unit. The copies
+    // decode the same states as the pulses of the control process.
+    localparam int PART = (BLOB_W + 3) / 4;
+
+    logic  merge_start, apply_start, closing_start, row_start;
+    blob_t acc_next;
+    assign merge_start = (state == S_CONNECT && !same_survivor) || state == S_ASSIGN;
+    assign apply_start = (state == S_TAKE && take) || state == S_FLAGS;
+    assign closing_start = state == S_FIND_CHECK && wait_count == 2'd0 && map_q[LW-1:0] == find_label
+                           && find_return == F_CLOSE;
+    assign row_start = state == S_IDLE && row_valid;
+    assign acc_next = merge_apply(acc, merge_in, flags, take);
+
+    for (genvar q = 0; q < 4; q++) begin : g_part
+        localparam int LO = q * PART;
+        localparam int W = q == 3 ? BLOB_W - 3 * PART : PART;
+        (* keep *) logic merge_load, merge_from_run, apply_now, closing_load, row_load;
+
+        assign merge_source[LO +: W] = merge_from_run ? run_blob[LO +: W] : data_q[LO +: W];
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                merge_load <= 1'b0;
+                merge_from_run <= 1'b0;
+                apply_now <= 1'b0;
+                closing_load <= 1'b0;
+                row_load <= 1'b0;
+            end else begin
+                merge_load <= merge_start;
+                merge_from_run <= state == S_ASSIGN;
+                apply_now <= apply_start;
+                closing_load <= closing_start;
+                row_load <= row_start;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (merge_load)
+                merge_in[LO +: W] <= merge_source[LO +: W];
+            if (apply_now)
+                acc[LO +: W] <= acc_next[LO +: W];
+            if (closing_load)
+                closing[LO +: W] <= data_q[LO +: W];
+            if (row_load)
+                row[64*q +: 64] <= row_data[64*q +: 64];
+        end
     end
 
     // Both record layouts are formed every clock and loaded by a registered pulse, one
@@ -422,7 +559,7 @@ module extract_label #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= S_IDLE;
-            find_return <= S_IDLE;
+            find_return <= F_CONNECT;
             wait_count <= '0;
             half <= 1'b0;
             prev_count <= '0;
@@ -430,6 +567,8 @@ module extract_label #(
             scan_start <= '0;
             scan <= '0;
             walk <= '0;
+            scan_more <= 1'b0;
+            walk_more <= 1'b0;
             have_survivor <= 1'b0;
             fresh <= '0;
             free_wp <= '0;
@@ -439,8 +578,6 @@ module extract_label #(
             numbered <= 1'b0;
             swath_defects <= '0;
             record_fill <= '0;
-            load_defect <= 1'b0;
-            load_swath <= 1'b0;
             done_row <= 16'hFFFF;
             list_we <= 1'b0;
             map_we <= 1'b0;
@@ -448,12 +585,7 @@ module extract_label #(
             free_we <= 1'b0;
             crop_new <= 1'b0;
             swath_done <= 1'b0;
-            defect_record <= 1'b0;
-            swath_record <= 1'b0;
             crop_dropped <= 1'b0;
-            merge_load <= 1'b0;
-            apply_now <= 1'b0;
-            closing_load <= 1'b0;
             row_take <= 1'b0;
             merged <= 1'b0;
             resolving <= 1'b0;
@@ -473,13 +605,8 @@ module extract_label #(
             free_we <= 1'b0;
             crop_new <= 1'b0;
             swath_done <= 1'b0;
-            defect_record <= 1'b0;
-            swath_record <= 1'b0;
             crop_dropped <= 1'b0;
             label_overflow <= 1'b0;
-            merge_load <= 1'b0;
-            apply_now <= 1'b0;
-            closing_load <= 1'b0;
             row_take <= 1'b0;
             if (wait_count != 2'd0)
                 wait_count <= wait_count - 1'b1;
@@ -489,20 +616,16 @@ module extract_label #(
             // shift the record out
             if (rec_valid && rec_ready)
                 record_fill <= record_fill - 1'b1;
-            load_defect <= 1'b0;
-            load_swath <= 1'b0;
 
             // Make a record a clock after the decision, on a registered enable, because
             // it loads many registers. The values it uses hold still for that clock.
             record_commit <= 1'b0;
             swath_commit <= 1'b0;
             if (record_commit) begin
-                load_defect <= 1'b1;
                 record_fill <= 4'd8;
                 number <= number + 1'b1;
                 numbered <= 1'b1;
                 swath_defects <= swath_defects + 1'b1;
-                defect_record <= 1'b1;
                 crop_new <= credit_now != 5'd0;
                 crop_dropped <= credit_now == 5'd0;
                 credit <= credit_now - 5'(credit_now != 5'd0);
@@ -516,12 +639,10 @@ module extract_label #(
                 crop_top_line <= closing.peak_line - 32'(peak_depth);
             end
             if (swath_commit) begin
-                load_swath <= 1'b1;
                 record_fill <= 4'd8;
                 number <= number + 1'b1;
                 numbered <= 1'b1;
                 swath_defects <= '0;
-                swath_record <= 1'b1;
                 credit <= 5'(CROP_BURST);
                 runs_lost <= 1'b0;
                 prev_count <= '0;
@@ -545,6 +666,7 @@ module extract_label #(
                             if (run_data[0])
                                 runs_lost <= 1'b1;
                             walk <= '0;
+                            walk_more <= prev_any;
                             state <= S_CLOSE;
                         end else begin
                             run_first <= run_data[57:47];
@@ -555,6 +677,7 @@ module extract_label #(
                             run_bright <= run_data[0];
                             have_survivor <= 1'b0;
                             scan <= scan_start;
+                            scan_more <= start_more;
                             state <= S_SCAN;
                         end
                     end
@@ -562,7 +685,7 @@ module extract_label #(
 
                 // walk the previous row's runs that can touch this one
                 S_SCAN: begin
-                    if (scan < prev_count) begin
+                    if (scan_more) begin
                         list_raddr <= {!half, scan[7:0]};
                         wait_count <= 2'd3;
                         state <= S_SCAN_CHECK;
@@ -575,11 +698,12 @@ module extract_label #(
                     if (wait_count == 2'd0) begin
                         if (scan_behind) begin
                             scan <= scan + 1'b1;
+                            scan_more <= scan_next_more;
                             scan_start <= scan + 1'b1;
                             state <= S_SCAN;
                         end else if (scan_touch) begin
                             find_label <= list_q.label;
-                            find_return <= S_CONNECT;
+                            find_return <= F_CONNECT;
                             state <= S_FIND;
                         end else begin
                             state <= S_ASSIGN;
@@ -588,8 +712,11 @@ module extract_label #(
                 end
 
                 // follow the merge map to the root label
+                // Read the blob features along with the map, so they are ready when the
+                // root is found.
                 S_FIND: begin
                     map_raddr <= find_label;
+                    data_raddr <= find_label;
                     wait_count <= 2'd2;
                     state <= S_FIND_CHECK;
                 end
@@ -597,9 +724,13 @@ module extract_label #(
                 S_FIND_CHECK: begin
                     if (wait_count == 2'd0) begin
                         root_open <= map_q[LW];
-                        if (map_q[LW-1:0] == find_label)
-                            state <= find_return;
-                        else begin
+                        if (map_q[LW-1:0] == find_label) begin
+                            case (find_return)
+                                F_CONNECT: state <= S_CONNECT;
+                                F_CLOSE: state <= S_CLOSE_CHECK;
+                                default: state <= S_RESOLVE_WRITE;
+                            endcase
+                        end else begin
                             find_label <= map_q[LW-1:0];
                             state <= S_FIND;
                         end
@@ -608,23 +739,15 @@ module extract_label #(
 
                 // join the touching blob to the run's blob
                 S_CONNECT: begin
-                    if (have_survivor && find_label == survivor) begin
+                    if (same_survivor) begin
                         scan <= scan + 1'b1;
+                        scan_more <= scan_next_more;
                         state <= S_SCAN;
                     end else begin
-                        data_raddr <= find_label;
-                        wait_count <= 2'd2;
-                        state <= S_MERGE;
-                    end
-                end
-
-                S_MERGE: begin
-                    if (wait_count == 2'd0) begin
-                        merge_load <= 1'b1;
-                        merge_from_run <= 1'b0;
                         take <= !have_survivor;
                         merge_to_write <= 1'b0;
                         scan <= scan + 1'b1;
+                        scan_more <= scan_next_more;
                         state <= S_TAKE;
                         if (!have_survivor) begin
                             survivor <= find_label;
@@ -642,20 +765,13 @@ module extract_label #(
 
                 // a blob taken whole needs no comparison
                 S_TAKE: begin
-                    if (take) begin
-                        flags <= {5'b11111, 16'd0};
-                        apply_now <= 1'b1;
+                    if (take)
                         state <= S_APPLY;
-                    end else begin
+                    else
                         state <= S_FLAGS;
-                    end
                 end
 
-                S_FLAGS: begin
-                    flags <= merge_flags(acc, merge_in, take);
-                    apply_now <= 1'b1;
-                    state <= S_APPLY;
-                end
+                S_FLAGS: state <= S_APPLY;
 
                 S_APPLY: begin
                     if (merge_to_write)
@@ -666,8 +782,6 @@ module extract_label #(
 
                 // label the run
                 S_ASSIGN: begin
-                    merge_load <= 1'b1;
-                    merge_from_run <= 1'b1;
                     take <= !have_survivor;
                     merge_to_write <= 1'b1;
                     if (have_survivor) begin
@@ -702,12 +816,13 @@ module extract_label #(
 
                 // close the blobs of the previous row that did not continue
                 S_CLOSE: begin
-                    if (walk < prev_count) begin
+                    if (walk_more) begin
                         list_raddr <= {!half, walk[7:0]};
                         wait_count <= 2'd2;
                         state <= S_CLOSE_ROOT;
                     end else begin
                         walk <= '0;
+                        walk_more <= cur_any;
                         resolving <= merged;
                         if (merged)
                             state <= S_RESOLVE;
@@ -719,31 +834,26 @@ module extract_label #(
                 S_CLOSE_ROOT: begin
                     if (wait_count == 2'd0) begin
                         find_label <= list_q.label;
-                        find_return <= S_CLOSE_DATA;
+                        find_return <= F_CLOSE;
                         state <= S_FIND;
                     end
                 end
 
-                S_CLOSE_DATA: begin
-                    data_raddr <= find_label;
-                    wait_count <= 2'd2;
-                    state <= S_CLOSE_CHECK;
-                end
-
                 S_CLOSE_CHECK: begin
-                    if (wait_count == 2'd1)
-                        closing_load <= 1'b1;
-                    if (wait_count == 2'd0) begin
-                        if (root_open && data_q.last_row != row_index)
-                            state <= S_PREPARE;
-                        else begin
-                            walk <= walk + 1'b1;
-                            state <= S_CLOSE;
-                        end
+                    if (root_open && !continued) begin
+                        state <= S_PREPARE;
+                    end else begin
+                        walk <= walk + 1'b1;
+                        walk_more <= walk_next_prev;
+                        state <= S_CLOSE;
                     end
                 end
 
+                // The walk moves on here, as every close ends in S_CLOSE after its record, so
+                // the wait for the record buffer loads no index.
                 S_PREPARE: begin
+                    walk <= walk + 1'b1;
+                    walk_more <= walk_next_prev;
                     by_peak <= top_by_peak;
                     by_last <= top_by_last;
                     credit_gap <= quiet_rows;
@@ -763,21 +873,20 @@ module extract_label #(
                 S_RECORD: begin
                     top_depth <= row_index - top_row;
                     peak_depth <= closing.peak_row - top_row;
-                    if (row[R_INVALID] || record_fill == 4'd0) begin
+                    map_waddr <= find_label;
+                    map_wdata <= {1'b0, find_label};
+                    free_wdata <= find_label;
+                    if (record_go) begin
                         record_commit <= !row[R_INVALID];
                         map_we <= 1'b1;
-                        map_waddr <= find_label;
-                        map_wdata <= {1'b0, find_label};
                         free_we <= 1'b1;
-                        free_wdata <= find_label;
-                        walk <= walk + 1'b1;
                         state <= S_CLOSE;
                     end
                 end
 
                 // point this row's runs at their roots before they become the previous row
                 S_RESOLVE: begin
-                    if (walk < cur_count) begin
+                    if (walk_more) begin
                         list_raddr <= {half, walk[7:0]};
                         wait_count <= 2'd2;
                         state <= S_RESOLVE_ROOT;
@@ -790,7 +899,7 @@ module extract_label #(
                     if (wait_count == 2'd0) begin
                         walk_entry <= list_q;
                         find_label <= list_q.label;
-                        find_return <= S_RESOLVE_WRITE;
+                        find_return <= F_RESOLVE;
                         state <= S_FIND;
                     end
                 end
@@ -800,6 +909,7 @@ module extract_label #(
                         list_we <= 1'b1;
                     end
                     walk <= walk + 1'b1;
+                    walk_more <= walk_next_cur;
                     state <= S_RESOLVE;
                 end
 

@@ -159,7 +159,7 @@ module extract_runs #(
 
     logic       s2_valid, s2_first, s2_last;
     logic       s2_has_a, s2_has_b, s2_a_left, s2_a_right, s2_b_right;
-    logic       s2_carry_a, s2_carry_b;
+    logic       s2_carry_a, s2_carry_b, s2_joinable, s2_group_always, s2_group_if;
     run_t       s2_a, s2_b;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -179,6 +179,9 @@ module extract_runs #(
         s2_b_right <= s1_mask_b[3];
         s2_carry_b <= s1_mask_b[3];
         s2_carry_a <= s1_mask_a[3] && s1_mask_b == 4'd0;
+        s2_joinable <= !s1_first && s1_mask_a[0];
+        s2_group_always <= s1_mask_b[3] || (s1_mask_a[3] && s1_mask_b == 4'd0 && !(!s1_first && s1_mask_a[0]));
+        s2_group_if <= s1_mask_a[3] && s1_mask_b == 4'd0 && !s1_first && s1_mask_a[0];
         s2_a <= segment(s1_mask_a, s1_beats, s1_word, s1_strength, s1_n, s1_bright);
         s2_b <= segment(s1_mask_b, s1_beats, s1_word, s1_strength, s1_n, s1_bright);
     end
@@ -190,43 +193,62 @@ module extract_runs #(
     logic open;
     run_t carry;
     logic tail_pending, tail_run;
-    run_t tail_entry;
-
-    function automatic run_t join_runs(input run_t left, input run_t right);
-        run_t r;
-        r = left;
-        r.last = right.last;
-        if (right.strength > left.strength) begin
-            r.strength = right.strength;
-            r.peak = right.peak;
-            r.n = right.n;
-            r.bright = right.bright;
-        end
-        return r;
-    endfunction
 
     // runs closed in this beat, and the run left open
     logic open_in, joined, next_open;
-    run_t first_seg, next_carry;
+    run_t first_seg;
+
+    // The strength compare of a join is the one late signal of this stage. It has two
+    // copies, one for the joined segment and one for the load of the open run, whose
+    // other conditions come from stage 2, so one LUT follows each compare.
+    logic carry_peak_first, carry_peak_load, group_load;
+    assign carry_peak_first = !(s2_a.strength > carry.strength);
+    assign carry_peak_load = carry.strength >= s2_a.strength;
+    assign group_load = s2_group_always || (s2_group_if && !(open && carry_peak_load));
 
     always_comb begin
         open_in = open && !s2_first;
-        joined = open_in && s2_has_a && s2_a_left;
-        first_seg = joined ? join_runs(carry, s2_a) : s2_a;
+        joined = open && s2_joinable;
 
-        // the run left open at the right edge, with its selects straight from registers
+        first_seg = s2_a;
+        if (joined) begin
+            first_seg.first = carry.first;
+            if (carry_peak_first) begin
+                first_seg.strength = carry.strength;
+                first_seg.peak = carry.peak;
+                first_seg.n = carry.n;
+                first_seg.bright = carry.bright;
+            end
+        end
         next_open = s2_carry_a || s2_carry_b;
-        next_carry = carry;
-        if (s2_carry_b)
-            next_carry = s2_b;
-        else if (s2_carry_a)
-            next_carry = first_seg;
+    end
+
+    // the run left open at the right edge
+    always_ff @(posedge clk) begin
+        if (s2_valid) begin
+            carry.marker <= 1'b0;
+            if (s2_carry_b)
+                carry.first <= s2_b.first;
+            else if (s2_carry_a && !joined)
+                carry.first <= s2_a.first;
+            if (s2_carry_b)
+                carry.last <= s2_b.last;
+            else if (s2_carry_a)
+                carry.last <= s2_a.last;
+            if (group_load) begin
+                carry.strength <= s2_carry_b ? s2_b.strength : s2_a.strength;
+                carry.peak <= s2_carry_b ? s2_b.peak : s2_a.peak;
+                carry.n <= s2_carry_b ? s2_b.n : s2_a.n;
+                carry.bright <= s2_carry_b ? s2_b.bright : s2_a.bright;
+            end
+        end
     end
 
     // A beat closes at most two runs: the carried run before pixel 0, segment A and
     // segment B cannot all close at once.
     logic t_valid, t_tail, t_first, t_tail_run;
     logic t_carry_close, t_a_close, t_b_close;
+    logic t_pick_carry, t_pick_first, t_second_first;
     run_t t_carry, t_first_seg, t_b;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -241,11 +263,9 @@ module extract_runs #(
             t_tail <= !s2_valid && tail_pending;
             if (s2_valid) begin
                 open <= next_open && !s2_last;
-                carry <= next_carry;
                 // the row's last run and the row marker follow on the next clock
                 tail_pending <= s2_last;
                 tail_run <= next_open;
-                tail_entry <= next_carry;
             end else if (tail_pending) begin
                 tail_pending <= 1'b0;
             end
@@ -257,10 +277,15 @@ module extract_runs #(
         t_carry_close <= open_in && !joined;
         t_a_close <= s2_has_a && !s2_a_right;
         t_b_close <= s2_has_b && !s2_b_right;
-        t_carry <= s2_valid ? carry : tail_entry;
+        t_carry <= carry;
         t_first_seg <= first_seg;
         t_b <= s2_b;
         t_tail_run <= tail_run;
+
+        // output selects, so stage 4 only muxes
+        t_pick_carry <= !s2_valid || (open_in && !joined);
+        t_pick_first <= s2_valid && !(open_in && !joined) && s2_has_a && !s2_a_right;
+        t_second_first <= s2_valid && open_in && !joined && s2_has_a && !s2_a_right;
     end
 
     // ------------------------------------------------------------------
@@ -271,18 +296,22 @@ module extract_runs #(
     logic [1:0]    closed;
     logic [RW-1:0] row_runs, runs_before, room;
     logic [1:0]    kept;
-    logic          row_lost, tail_lost;
+    logic          row_lost, row_full, tail_keep, tail_lost;
+    logic [RW-1:0] runs_after;
     assign closed = 2'(t_carry_close) + 2'(t_a_close) + 2'(t_b_close);
     assign runs_before = t_first ? '0 : row_runs;
     assign room = RW'(RUNS_PER_ROW) - runs_before;
     assign kept = RW'(closed) > room ? 2'(room) : closed;
-    assign tail_lost = row_lost || (t_tail_run && row_runs == RW'(RUNS_PER_ROW));
+    assign runs_after = runs_before + RW'(kept);
+    assign tail_keep = t_tail_run && !row_full;
+    assign tail_lost = row_lost || (t_tail_run && row_full);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             out_count <= '0;
             out_dropped <= '0;
             row_runs <= '0;
+            row_full <= 1'b0;
             row_lost <= 1'b0;
         end else begin
             out_count <= '0;
@@ -290,12 +319,14 @@ module extract_runs #(
             if (t_valid) begin
                 out_count <= kept;
                 out_dropped <= closed - kept;
-                row_runs <= runs_before + RW'(kept);
+                row_runs <= runs_after;
+                row_full <= runs_after == RW'(RUNS_PER_ROW);
                 row_lost <= (row_lost && !t_first) || kept != closed;
             end else if (t_tail) begin
-                if (t_tail_run && row_runs != RW'(RUNS_PER_ROW)) begin
+                if (tail_keep) begin
                     out_count <= 2'd2;
                     row_runs <= row_runs + 1'b1;
+                    row_full <= row_runs + 1'b1 == RW'(RUNS_PER_ROW);
                 end else begin
                     out_count <= 2'd1;
                     out_dropped <= 2'(t_tail_run);
@@ -306,13 +337,14 @@ module extract_runs #(
 
     // The row marker carries in bit 0 whether any run of its row was dropped.
     always_ff @(posedge clk) begin
-        if (t_tail) begin
-            out_run0 <= t_tail_run && row_runs != RW'(RUNS_PER_ROW) ? t_carry : {1'b1, 57'd0, tail_lost};
+        if (t_tail && !tail_keep)
+            out_run0 <= {1'b1, 57'd0, tail_lost};
+        else
+            out_run0 <= t_pick_carry ? t_carry : (t_pick_first ? t_first_seg : t_b);
+        if (t_tail)
             out_run1 <= {1'b1, 57'd0, tail_lost};
-        end else begin
-            out_run0 <= t_carry_close ? t_carry : (t_a_close ? t_first_seg : t_b);
-            out_run1 <= (t_carry_close && t_a_close) ? t_first_seg : t_b;
-        end
+        else
+            out_run1 <= t_second_first ? t_first_seg : t_b;
     end
 
 endmodule
