@@ -110,7 +110,9 @@ module async_fifo_bram #(
     logic        out_take;
     logic        q_take;
 
-    assign ram_has_data = (gray2bin(wr_gray_r2) != rd_bin);
+    // Compare the Gray pointers, which are equal exactly when the binary
+    // ones are, to keep the pointer decode out of the RAM read enable.
+    assign ram_has_data = wr_gray_r2 != rd_gray;
     assign out_take = out_valid && rd_ready;
     assign q_take = ram_q_valid && (!out_valid || out_take);
     assign ram_rd = ram_has_data && (!ram_q_valid || q_take);

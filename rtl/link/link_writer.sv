@@ -209,7 +209,9 @@ module link_writer #(
     assign place = decide && state == RUN && !decide_loss;
     assign flush_old = state == FLUSH_OLD && old_valid && old_admitted && !fifo_in_reset;
     assign flush_new = state == FLUSH_NEW && new_active && new_admitted && !fifo_in_reset;
-    assign from_guess = flush_old || flush_new || (!judge_good && have_good);
+    // A flush state always takes the guess. Only a flush pushes or places
+    // in those states, so the FIFO reset need not reach the selection.
+    assign from_guess = state != RUN || (!judge_good && have_good);
     assign desc_number = from_guess ? guess_number : judge_line;
     assign desc_row = from_guess ? guess_row : judge_row;
     assign starts_swath = place && judge_good && (!have_good || judge_swath != last_swath);
