@@ -115,7 +115,7 @@ test-eth-bad:
 	@mkdir -p $(ETH_BAD_DIR)
 	sed 's/send_next <= acked;/send_next <= send_next;/' rtl/eth/delivery.sv > $(ETH_BAD_DIR)/delivery.sv
 	! cmp -s rtl/eth/delivery.sv $(ETH_BAD_DIR)/delivery.sv
-	sed "s/assign discard = stale_answers != '0;/assign discard = 1'b0;/" rtl/eth/log_port.sv > $(ETH_BAD_DIR)/log_port.sv
+	sed "s/discard <= requests_taken != answers_seen;/discard <= 1'b0;/" rtl/eth/log_port.sv > $(ETH_BAD_DIR)/log_port.sv
 	! cmp -s rtl/eth/log_port.sv $(ETH_BAD_DIR)/log_port.sv
 	$(VERILATOR) --binary $(ETH_TB_FLAGS) -Wno-UNUSEDSIGNAL -j 2 --top-module tb_host_link -Mdir $(ETH_BAD_DIR)/delivery_verilator \
 	    -o tb_host_link $(ETH_MODELS) $(ETH_TB) $(ETH_BAD_DELIVERY) > $(ETH_BAD_DIR)/delivery_build.log

@@ -28,11 +28,9 @@ module crop_queue #(
     localparam int DEPTH = 1 << DEPTH_LOG2;
     localparam int CROPS_LOG2 = $clog2(DEPTH / BEATS + 1);
     localparam int PW = DEPTH_LOG2 + 1;
-    localparam int BANKS = DEPTH / 512;
-    localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
 
-    if (DEPTH % 512 != 0) begin : size_check
-        $error("crop_queue: the ring is built from 512-word blocks");
+    if (DEPTH_LOG2 < 9 || DEPTH_LOG2 > 11) begin : size_check
+        $error("crop_queue: the ring holds 512 to 2,048 words");
     end
 
     // A ring of words in block RAM. Only whole crops cross: px publishes
@@ -191,8 +189,8 @@ module crop_queue #(
 
     assign unused_ready = head_push_ready;
 
-    // eth side: read one crop at a time into a four-word queue, selecting
-    // the bank a cycle after the block's output register
+    // eth side: read one crop at a time into a four-word queue, through one
+    // register after the block's output register
     logic [PW-1:0] head;
     logic [PW-1:0] read_position;
     logic [7:0]    remaining;
@@ -202,9 +200,7 @@ module crop_queue #(
     logic          ram_valid;
     logic          near_valid;
     logic          read_valid;
-    logic [BANK_BITS-1:0] ram_bank;
-    logic [BANK_BITS-1:0] near_bank;
-    logic [31:0]   bank_out [BANKS];
+    logic [31:0]   ram_out;
     logic [31:0]   read_data;
     logic [31:0]   queue [4];
     logic [1:0]    queue_write;
@@ -219,30 +215,19 @@ module crop_queue #(
     assign word_data = queue[queue_read];
     assign pop = word_valid && word_ready;
 
-    for (genvar b = 0; b < BANKS; b++) begin : bank
-        logic [31:0] data;
-        logic        write_bank;
-
-        assign write_bank = take && keep_now && (BANKS == 1 || 32'(write_position[DEPTH_LOG2-1:0] >> 9) == b);
-
-        block_ram ram (
-            .write_clk    (px_clk),
-            .write_enable (write_bank),
-            .write_address(write_position[8:0]),
-            .write_data   (crop_data),
-            .read_clk     (eth_clk),
-            .read_enable  (issue),
-            .read_address (read_position[8:0]),
-            .read_data    (data)
-        );
-
-        assign bank_out[b] = data;
-    end
+    block_ram #(.DEPTH_LOG2(DEPTH_LOG2)) ram (
+        .write_clk    (px_clk),
+        .write_enable (take && keep_now),
+        .write_address(write_position[DEPTH_LOG2-1:0]),
+        .write_data   (crop_data),
+        .read_clk     (eth_clk),
+        .read_enable  (issue),
+        .read_address (read_position[DEPTH_LOG2-1:0]),
+        .read_data    (ram_out)
+    );
 
     always_ff @(posedge eth_clk) begin
-        ram_bank <= BANK_BITS'(read_position[DEPTH_LOG2-1:0] >> 9);
-        near_bank <= ram_bank;
-        read_data <= bank_out[BANKS > 1 ? near_bank : '0];
+        read_data <= ram_out;
         if (read_valid)
             queue[queue_write] <= read_data;
     end

@@ -205,15 +205,17 @@ module delivery #(
             else if ((step == APPLY && to_acked) || restart)
                 send_next <= acked;
 
+            // The fields follow the offers in every waiting cycle, so only
+            // the step waits for the capture. A refusal is taken only while
+            // no event is offered.
             case (step)
                 WAIT: begin
-                    if (capture) begin
-                        number <= capture_host ? event_number : refused_first;
-                        refused_run <= refused_count;
-                        resend <= capture_host && event_resend;
-                        refusal <= !capture_host;
+                    number <= event_valid ? event_number : refused_first;
+                    refused_run <= refused_count;
+                    resend <= event_valid && event_resend;
+                    refusal <= !event_valid;
+                    if (capture)
                         step <= DIFFERENCE;
-                    end
                 end
 
                 DIFFERENCE: begin

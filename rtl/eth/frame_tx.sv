@@ -144,9 +144,11 @@ module frame_tx #(
                           : {32'h02000000, swap(crop_head[0]), swap(crop_head[1]),
                              crop_head[2][7:0], crop_head[2][15:8], 16'd0};
 
+    // An ARP reply ends after 42 bytes, so the tail it never sends is
+    // shared with the other frames.
     assign prefix_load = kind == ARP
                          ? {to_mac, engine_mac, 16'h0806,
-                            64'h0001_0800_0604_0002, engine_mac, engine_ip, to_mac, to_ip, 128'd0}
+                            64'h0001_0800_0604_0002, engine_mac, engine_ip, to_mac, to_ip, payload_head}
                          : {to_mac, engine_mac, 16'h0800,
                             16'h4500, ip_length, identification, 16'h4000, 16'h4011, checksum,
                             engine_ip, to_ip, port, port, udp_length, 16'h0000, payload_head};
@@ -175,6 +177,21 @@ module frame_tx #(
     assign out_data = state == SEND_PREFIX ? prefix[PREFIX-1] : current[8*byte_index +: 8];
     assign out_last = (state == SEND_PREFIX && prefix_left == 6'd1 && (kind == ARP || kind == RESPONSE))
                       || (state == SEND_BODY && byte_index == 2'd3 && words_left == 11'd1);
+
+    // The prefix loads in LOAD and otherwise turns with every ready byte,
+    // whatever the state, because it is read only in SEND_PREFIX. Both its
+    // select and its clock enable then come from single flops, to keep its
+    // 464 flops off the state decode. It turns rather than shifting in
+    // zeros, so that no synchronous reset is inferred on them.
+    logic loading;
+
+    always_ff @(posedge clk) begin
+        loading <= !rst && state == FOLD;
+        if (loading)
+            prefix <= prefix_load;
+        else if (out_ready)
+            prefix <= {prefix[PREFIX-2:0], prefix[PREFIX-1]};
+    end
 
     logic short_body;
 
@@ -282,7 +299,6 @@ module frame_tx #(
                 end
 
                 LOAD: begin
-                    prefix <= prefix_load;
                     case (kind)
                         ARP:      prefix_left <= 6'd42;
                         RESPONSE: prefix_left <= 6'd54;
@@ -300,7 +316,6 @@ module frame_tx #(
 
                 SEND_PREFIX: begin
                     if (out_ready) begin
-                        prefix <= {prefix[PREFIX-2:0], 8'h00};
                         prefix_left <= prefix_left - 1'b1;
                         at_load <= prefix_left == 6'd2 && (kind == RECORDS || kind == CROP);
                         if (prefix_left == 6'd1 && (kind == ARP || kind == RESPONSE))

@@ -149,8 +149,10 @@ module host_link #(
         .overflow_event(rx_events[4])
     );
 
-    // register requests to ctrl, responses from ctrl
-    async_fifo #(.WIDTH(88), .DEPTH_LOG2(2)) request_fifo (
+    // Register requests to ctrl, responses from ctrl. The receive side
+    // pushes requests and events only into room that it has seen, so its
+    // write enables skip the ready decode.
+    async_fifo #(.WIDTH(88), .DEPTH_LOG2(2), .PUSH_CHECKED(1'b1)) request_fifo (
         .wr_clk     (rgmii_rxc),
         .wr_rst_req (eth_rx_rst),
         .wr_valid   (rx_request_valid),
@@ -193,7 +195,7 @@ module host_link #(
     logic         tx_event_ready;
     logic [113:0] tx_event_data;
 
-    async_fifo #(.WIDTH(114), .DEPTH_LOG2(3)) event_fifo (
+    async_fifo #(.WIDTH(114), .DEPTH_LOG2(3), .PUSH_CHECKED(1'b1)) event_fifo (
         .wr_clk     (rgmii_rxc),
         .wr_rst_req (eth_rx_rst),
         .wr_valid   (rx_event_valid),

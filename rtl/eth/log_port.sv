@@ -111,7 +111,8 @@ module log_port #(
     logic       data_push_ready;
     logic       data_move;
 
-    assign discard = stale_answers != '0;
+    // The discard flag is kept beside the count, so that the log's ready
+    // does not wait for a test of all its bits.
     assign log_data_ready = !px_rst && !crossing_reset && (discard || data_push_ready);
     assign data_move = log_data_valid && log_data_ready;
 
@@ -120,15 +121,19 @@ module log_port #(
             requests_taken <= '0;
             answers_seen <= '0;
             stale_answers <= '0;
+            discard <= 1'b0;
         end else begin
             if (log_read_valid && log_read_ready)
                 requests_taken <= requests_taken + 1'b1;
             if (data_move && log_data_last)
                 answers_seen <= answers_seen + 1'b1;
-            if (crossing_reset)
+            if (crossing_reset) begin
                 stale_answers <= requests_taken - answers_seen;
-            else if (data_move && log_data_last && discard)
+                discard <= requests_taken != answers_seen;
+            end else if (data_move && log_data_last && discard) begin
                 stale_answers <= stale_answers - 1'b1;
+                discard <= stale_answers != 8'd1;
+            end
         end
     end
 
@@ -213,13 +218,15 @@ module log_port #(
         .target_in_reset(status_eth_reset)
     );
 
+    // The numbers load with every pop. A pop never comes while the status
+    // crossing is in reset, so only the valid flag needs the port reset.
     always_ff @(posedge eth_clk) begin
-        if (port_reset) begin
+        if (port_reset)
             status_valid <= 1'b0;
-        end else if (status_pop_valid) begin
+        else if (status_pop_valid)
             status_valid <= 1'b1;
+        if (status_pop_valid)
             {status_next, status_end, status_start} <= status_pop;
-        end
     end
 
 endmodule

@@ -48,13 +48,11 @@ module log_reader #(
     localparam int PW = BUFFER_LOG2 + 1;
     localparam int ENTRIES = 1 << QUEUE_LOG2;
     localparam int QW = QUEUE_LOG2 + 1;
-    localparam int BANKS = WORDS / 512;
-    localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
     localparam int FRAME_WORDS = 8 * FRAME_RECORDS;
 
     // A run that can never fit would stall delivery for good.
-    if (WORDS < FRAME_WORDS || WORDS % 512 != 0) begin : size_check
-        $error("log_reader: the buffer must hold a whole frame in 512-word blocks");
+    if (WORDS < FRAME_WORDS || BUFFER_LOG2 < 9 || BUFFER_LOG2 > 11) begin : size_check
+        $error("log_reader: the buffer must hold a whole frame in 512 to 2,048 words");
     end
 
     // Every request has a queue entry from its take until its words are
@@ -78,6 +76,8 @@ module log_reader #(
     logic [QUEUE_LOG2-1:0] head_index;
     logic [PW-1:0]         answer_words;
     logic [PW-1:0]         head_words;
+    logic [PW-1:0]         read_end;
+    logic [QW-1:0]         head_next;
     logic                  answer_open;
     logic                  head_answered;
 
@@ -87,6 +87,8 @@ module log_reader #(
     assign head_words = PW'({entry_count[head_index], 3'd0});
     assign answer_open = answer_pointer != issue_pointer;
     assign head_answered = head_pointer != answer_pointer;
+    assign read_end = read_base + head_words;
+    assign head_next = head_pointer + 1'b1;
 
     // register each answer beat before it is written
     logic        beat_valid;
@@ -153,18 +155,20 @@ module log_reader #(
             entry_stale <= '0;
         end else begin
             if (release_head) begin
-                head_pointer <= head_pointer + 1'b1;
-                read_base <= read_base + head_words;
+                head_pointer <= head_next;
+                read_base <= read_end;
             end
 
             // Keep only the run being read when the px side goes away. Its
             // answers are complete, so the other regions can be reused.
+            // The sums are formed before the choice, so that a take in the
+            // same cycle only selects.
             if (cut) begin
-                issue_pointer <= head_pointer + QW'(keep_head);
-                answer_pointer <= head_pointer + QW'(keep_head);
-                reserve_end <= read_base + (keep_head ? head_words : '0);
-                write_base <= read_base + (keep_head ? head_words : '0);
-                write_pointer <= read_base + (keep_head ? head_words : '0);
+                issue_pointer <= keep_head ? head_next : head_pointer;
+                answer_pointer <= keep_head ? head_next : head_pointer;
+                reserve_end <= keep_head ? read_end : read_base;
+                write_base <= keep_head ? read_end : read_base;
+                write_pointer <= keep_head ? read_end : read_base;
             end else begin
                 if (request_take) begin
                     issue_pointer <= issue_pointer + 1'b1;
@@ -214,8 +218,8 @@ module log_reader #(
         queue_room <= issue_pointer - head_pointer != QW'(ENTRIES);
     end
 
-    // Read the taken run into a four-word queue, selecting the bank a cycle
-    // after the block's output register.
+    // Read the taken run into a four-word queue, through one register after
+    // the block's output register.
     logic [PW-1:0]        read_address;
     logic [8:0]           remaining;
     logic [8:0]           to_pop;
@@ -226,9 +230,7 @@ module log_reader #(
     logic                 near_valid;
     logic                 read_valid;
     logic [31:0]          read_data;
-    logic [BANK_BITS-1:0] ram_bank;
-    logic [BANK_BITS-1:0] near_bank;
-    logic [31:0]          bank_out [BANKS];
+    logic [31:0]          ram_out;
     logic [31:0]          queue [4];
     logic [1:0]           queue_write;
     logic [1:0]           queue_read;
@@ -241,30 +243,19 @@ module log_reader #(
     assign pop = word_valid && word_ready;
     assign last_pop = pop && to_pop == 9'd1;
 
-    for (genvar b = 0; b < BANKS; b++) begin : bank
-        logic [31:0] data;
-        logic        write_bank;
-
-        assign write_bank = write_here && (BANKS == 1 || 32'(write_pointer[BUFFER_LOG2-1:0] >> 9) == b);
-
-        block_ram ram (
-            .write_clk    (clk),
-            .write_enable (write_bank),
-            .write_address(write_pointer[8:0]),
-            .write_data   (beat_data),
-            .read_clk     (clk),
-            .read_enable  (issue),
-            .read_address (read_address[8:0]),
-            .read_data    (data)
-        );
-
-        assign bank_out[b] = data;
-    end
+    block_ram #(.DEPTH_LOG2(BUFFER_LOG2)) ram (
+        .write_clk    (clk),
+        .write_enable (write_here),
+        .write_address(write_pointer[BUFFER_LOG2-1:0]),
+        .write_data   (beat_data),
+        .read_clk     (clk),
+        .read_enable  (issue),
+        .read_address (read_address[BUFFER_LOG2-1:0]),
+        .read_data    (ram_out)
+    );
 
     always_ff @(posedge clk) begin
-        ram_bank <= BANK_BITS'(read_address[BUFFER_LOG2-1:0] >> 9);
-        near_bank <= ram_bank;
-        read_data <= bank_out[BANKS > 1 ? near_bank : '0];
+        read_data <= ram_out;
         if (read_valid)
             queue[queue_write] <= read_data;
     end

@@ -58,6 +58,18 @@ module packet_rx #(
 
     // The decisions for the next byte are registered with the index: the
     // ones' complement sum of the IPv4 header takes bytes 14 to 33 in pairs.
+    // A byte enters the head a cycle after it arrives, so that the clock
+    // enable of its 432 flops comes straight from one flop.
+    logic       capture;
+    logic [7:0] capture_byte;
+
+    always_ff @(posedge clk) begin
+        capture <= !rst && !frame_end && byte_valid && open;
+        capture_byte <= byte_data;
+        if (capture)
+            head <= {head[LAST-1:0], capture_byte};
+    end
+
     always_ff @(posedge clk) begin
         if (rst || frame_end) begin
             index <= '0;
@@ -66,7 +78,6 @@ module packet_rx #(
             low_turn <= 1'b0;
             sum <= '0;
         end else if (byte_valid && open) begin
-            head <= {head[LAST-1:0], byte_data};
             index <= index + 1'b1;
             open <= index != 6'(LAST);
             high_turn <= index >= 6'd13 && index <= 6'd32 && index[0];
@@ -79,7 +90,8 @@ module packet_rx #(
     end
 
     // Check the captured header in two registered steps every cycle. It is
-    // complete and stable from byte 54 on, long before the frame ends.
+    // complete and stable a cycle after byte 54, long before a good frame
+    // of at least 64 bytes ends.
     logic [15:0] ip_length;
     logic [15:0] udp_length;
     logic [2:0]  mac_match;
@@ -181,45 +193,60 @@ module packet_rx #(
     assign arp_ip = head[LAST-28 -: 4];
     assign number = {head[LAST-49], head[LAST-48], head[LAST-47], head[LAST-46]};
 
-    // register the verdict, then push it
+    // Hold the verdict, build the event from it, then push. Both pushes are
+    // registered, because each queue's write enable drives every one of its
+    // LUT RAMs.
     logic         decided;
     logic         arp_q;
     logic         request_q;
     logic         ack_q;
     logic [113:0] event_q;
     logic         overflow;
+    logic         event_push;
+    logic         request_push;
 
     always_ff @(posedge clk) begin
         decided <= check;
-        arp_q <= is_arp;
-        request_q <= is_request;
-        ack_q <= is_ack;
+        if (check) begin
+            arp_q <= is_arp;
+            request_q <= is_request;
+            ack_q <= is_ack;
+        end
         request_data <= {head[LAST-43], head[LAST-42], head[LAST-44], number,
                          head[LAST-53], head[LAST-52], head[LAST-51], head[LAST-50]};
-        if (is_arp)
+        if (arp_q)
             event_q <= {EVENT_ARP, arp_mac, arp_ip, 32'd0};
-        else if (is_request)
+        else if (request_q)
             event_q <= {EVENT_HOST, source_mac, source_ip, 32'd0};
         else
             event_q <= {head[LAST-42] == 8'h82 ? EVENT_RESEND : EVENT_ACK, source_mac, source_ip, number};
     end
 
-    // The room of both queues is taken a cycle early. Only this side
-    // pushes, so the room can only grow meanwhile. The host address of a
-    // request travels on its own, so a request needs room in both.
+    // The room of both queues is taken two cycles before the push. Only
+    // this side pushes, at most once a frame, so the room can only grow
+    // meanwhile. The host address of a request travels on its own, so a
+    // request needs room in both.
     logic event_room;
     logic request_room;
+    logic request_fits;
 
     always_ff @(posedge clk) begin
         event_room <= event_ready;
         request_room <= request_ready;
     end
 
-    assign event_data = event_q;
-    assign request_valid = decided && request_q && event_room && request_room;
-    assign event_valid = decided && ((arp_q || ack_q) && event_room || request_valid);
+    assign request_fits = request_q && event_room && request_room;
     assign overflow = decided && (arp_q || ack_q || request_q)
                       && !(event_room && (request_room || !request_q));
+
+    always_ff @(posedge clk) begin
+        request_push <= !rst && decided && request_fits;
+        event_push <= !rst && decided && ((arp_q || ack_q) && event_room || request_fits);
+    end
+
+    assign event_data = event_q;
+    assign request_valid = request_push;
+    assign event_valid = event_push;
 
     // count frames
     always_ff @(posedge clk) begin

@@ -103,7 +103,7 @@ module PDPW16KD #(
 );
 
     // Both ports 36 bits wide, 512 words, the read word address on
-    // ADR13..ADR5. Byte enables, chip selects and reset are not modelled.
+    // ADR13..ADR5. Chip selects and reset are not modelled.
     initial begin
         if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36)
             $error("PDPW16KD model: only 36-bit ports");
@@ -121,8 +121,12 @@ module PDPW16KD #(
     assign read_word = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5};
 
     always @(posedge CLKW) begin
-        if (CEW)
-            words[write_word] <= data_in;
+        if (CEW) begin
+            if (BE0) words[write_word][8:0] <= data_in[8:0];
+            if (BE1) words[write_word][17:9] <= data_in[17:9];
+            if (BE2) words[write_word][26:18] <= data_in[26:18];
+            if (BE3) words[write_word][35:27] <= data_in[35:27];
+        end
     end
 
     always @(posedge CLKR) begin
