@@ -94,6 +94,7 @@ LINK_OOC_SEEDS ?= 1 2 3 4 5
 ooc-link-seeds: $(LINK_DIR)/link_core.json $(LINK_DIR)/ooc_clocks.py
 	@for seed in $(LINK_OOC_SEEDS); do \
 	    echo "ooc-link-seeds: seed $$seed"; \
+	    rm -f $(LINK_DIR)/ooc_report_$$seed.json; \
 	    $(NEXTPNR) $(LINK_OOC_FLAGS) --json $(LINK_DIR)/link_core.json \
 	        --pre-pack $(LINK_DIR)/ooc_clocks.py --seed $$seed --detailed-timing-report \
 	        --report $(LINK_DIR)/ooc_report_$$seed.json -l $(LINK_DIR)/ooc_pnr_$$seed.log > /dev/null 2>&1 & \

@@ -232,7 +232,7 @@ module link_core #(
     // FIFOs into the px domain
     // The word side resets with the word domain, so a loss empties both
     // FIFOs on both sides together.
-    async_fifo_bram #(.WIDTH(33), .DEPTH_LOG2(10)) pixel_fifo (
+    async_fifo_bram #(.WIDTH(33), .DEPTH_LOG2(10), .PUSH_CHECKED(1'b1)) pixel_fifo (
         .wr_clk     (word_clk),
         .wr_rst_req (word_rst_req),
         .wr_valid   (pixel_push),
@@ -249,9 +249,9 @@ module link_core #(
     );
 
     // The writer judges the room in both FIFOs from their levels, so their
-    // ready outputs are not needed. The six zero bits of a descriptor are
-    // not stored.
-    async_fifo #(.WIDTH(90), .DEPTH_LOG2(4)) desc_fifo (
+    // ready outputs are not needed and their write enables skip the ready
+    // decode. The six zero bits of a descriptor are not stored.
+    async_fifo #(.WIDTH(90), .DEPTH_LOG2(4), .PUSH_CHECKED(1'b1)) desc_fifo (
         .wr_clk     (word_clk),
         .wr_rst_req (word_rst_req),
         .wr_valid   (desc_push),

@@ -103,6 +103,9 @@ module link_train #(
     logic [6:0]            run_start, best_start;
     logic [7:0]            length_next;
     logic                  run_best;
+    logic                  leading;
+    logic                  verify_window;
+    logic                  verify_mismatch;
     logic [LANES-1:0]      moving;
     logic [3:0]            slip_found [LANES];
     logic [LANES-1:0][1:0] slip_choice;
@@ -123,6 +126,15 @@ module link_train #(
             done <= (state == DONE);
             failed <= (state == FAILED);
         end
+    end
+
+    // compare the lanes a clock ahead of the verification
+    always_ff @(posedge clk) begin
+        verify_window <= state == VERIFY && count[7:4] == 4'd1;
+        verify_mismatch <= 1'b0;
+        for (int i = 0; i < LANES; i++)
+            if (aligned[i] != aligned[FRAME])
+                verify_mismatch <= 1'b1;
     end
 
     // pick the one slip that followed the sequence
@@ -212,10 +224,19 @@ module link_train #(
 
     assign target = targets[count[3:0]];
 
+    // compare a lane's target a clock ahead of the move down
+    logic       arrived;
+    logic [3:0] arrived_lane;
+
+    always_ff @(posedge clk) begin
+        arrived <= state == MOVE_DOWN && tap == ~target;
+        arrived_lane <= count[3:0];
+    end
+
     assign result = results[result_lane];
 
     assign length_next = run_length + 1'b1;
-    assign run_best = scan_bit && run_length >= best_length;
+    assign run_best = scan_bit && leading;
 
     // Find the most delayed lane. The skews lie within the limit by now, so
     // the minimum is the most negative value that any lane shows.
@@ -253,6 +274,7 @@ module link_train #(
             scan_lane <= '0;
             run_length <= '0;
             best_length <= '0;
+            leading <= 1'b1;
             run_start <= '0;
             best_start <= '0;
             moving <= '0;
@@ -314,8 +336,12 @@ module link_train #(
                 end
 
                 // aim every lane at the middle of its widest eye
+                // The run leads while it is at least as long as the best,
+                // a flag kept a clock ahead to keep the length compare out of
+                // the tracker.
                 SCAN: begin
                     run_length <= scan_bit ? length_next : '0;
+                    leading <= scan_bit ? leading || length_next == best_length : best_length == '0;
                     if (scan_bit && run_length == '0)
                         run_start <= tap;
                     if (run_best) begin
@@ -326,6 +352,7 @@ module link_train #(
                     if (tap == 7'd127) begin
                         run_length <= '0;
                         best_length <= '0;
+                        leading <= 1'b1;
                         scan_lane <= scan_lane + 1'b1;
                         if (scan_lane == 4'(LANES - 1)) begin
                             moving <= '1;
@@ -337,19 +364,20 @@ module link_train #(
 
                 // From tap 127 a lane needs 127 - target steps down, which is
                 // the target inverted. Each step checks one lane a clock,
-                // then moves the lanes still short of their targets. Every
-                // eye must be wide enough.
+                // from a compare registered a clock earlier, then moves the
+                // lanes still short of their targets. Every eye must be wide
+                // enough.
                 MOVE_DOWN: begin
                     delay_direction <= 1'b1;
                     for (int i = 0; i < LANES; i++)
-                        if (count == 8'(i) && tap == ~target)
+                        if (arrived && arrived_lane == 4'(i))
                             moving[i] <= 1'b0;
-                    delay_move <= (count == 8'(LANES) || count == 8'(LANES + 1)) ? moving : '0;
-                    if (count == 8'(LANES + 2)) begin
+                    delay_move <= (count == 8'(LANES + 1) || count == 8'(LANES + 2)) ? moving : '0;
+                    if (count == 8'(LANES + 3)) begin
                         tap <= tap + 1'b1;
                         count <= '0;
                     end
-                    if (count == 8'(LANES) && moving == '0) begin
+                    if (count == 8'(LANES + 1) && moving == '0) begin
                         slip_try <= '0;
                         count <= '0;
                         state <= SLIP_SETTLE;
@@ -421,14 +449,12 @@ module link_train #(
                     state <= VERIFY;
                 end
 
-                // all lanes must now carry the same nibble, in words 16 to 31
+                // All lanes must now carry the same nibble, in words 16 to
+                // 31. The compare is registered, so it is judged a clock late.
                 VERIFY: begin
-                    if (count[7:4] == 4'd1) begin
-                        for (int i = 0; i < LANES; i++)
-                            if (aligned[i] != aligned[FRAME])
-                                verify_bad <= 1'b1;
-                    end
-                    if (count == 8'd32) begin
+                    if (verify_window && verify_mismatch)
+                        verify_bad <= 1'b1;
+                    if (count == 8'd33) begin
                         if (verify_bad)
                             state <= FAILED;
                         else

@@ -153,9 +153,21 @@ module link_writer #(
     logic        window_over, over_ahead, jump_ahead, decide_loss;
     logic [63:0] window_bits;
 
+    // The window can only step by one, so its three possible compares with
+    // the limit are registered ahead. The window moves only when a line is
+    // placed, long before the next verdict.
+    logic window_up_over, window_over_now, window_down_over;
+
+    always_ff @(posedge clk) begin
+        window_up_over <= 7'(crc_window + 1'b1) > crc_limit;
+        window_over_now <= crc_window > crc_limit;
+        window_down_over <= 7'(crc_window - 1'b1) > crc_limit;
+    end
+
     assign judge_fail = !judge_good;
     assign jump_ahead = !judge_ahead[32] && (judge_ahead[31:7] != '0 || (judge_ahead[6] && judge_ahead[5:0] != '0));
-    assign over_ahead = (crc_window + judge_fail - window_bits[63]) > crc_limit;
+    assign over_ahead = judge_fail == window_bits[63] ? window_over_now
+                      : judge_fail ? window_up_over : window_down_over;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -178,7 +190,9 @@ module link_writer #(
         end
     end
 
-    // raise a loss
+    // Raise a loss. The verdict's own loss was decided a clock earlier with
+    // the same header and numbering state, so the transition need not wait
+    // for the cause bits.
     logic       loss_now;
     logic [4:0] cause_now;
 
@@ -189,7 +203,7 @@ module link_writer #(
         cause_now[CAUSE_CRC] = decide && window_over;
         cause_now[CAUSE_BACKWARD] = decide && !window_over && judge_good && have_good && behind;
         cause_now[CAUSE_GAP] = decide && !window_over && judge_good && have_good && jump;
-        loss_now = state == RUN && cause_now != '0;
+        loss_now = state == RUN && (framing_loss || overflowed || (decide && decide_loss));
     end
 
     // Build every descriptor from one set of fields. A good line and a line
@@ -215,6 +229,12 @@ module link_writer #(
     assign desc_number = from_guess ? guess_number : judge_line;
     assign desc_row = from_guess ? guess_row : judge_row;
     assign starts_swath = place && judge_good && (!have_good || judge_swath != last_swath);
+
+    // The numbering moves with a placed line that follows a good one and
+    // with a flushed line, always to the number and row of the entry.
+    logic number_write;
+
+    assign number_write = place ? judge_good || have_good : flush_old;
 
     logic [11:0] drain_count;
     logic [3:0]  drain_quiet;
@@ -273,6 +293,11 @@ module link_writer #(
                 event_swath <= judge_last;
             end
 
+            if (number_write) begin
+                last_number <= desc_number;
+                last_row <= desc_row;
+            end
+
             if (place) begin
                 old_valid <= 1'b0;
                 event_missing <= missing;
@@ -281,11 +306,8 @@ module link_writer #(
                     desc_push <= 1'b1;
                     event_line <= 1'b1;
                 end
-                if (judge_good || have_good) begin
+                if (judge_good || have_good)
                     have_good <= !judge_last;
-                    last_number <= desc_number;
-                    last_row <= desc_row;
-                end
                 if (judge_good) begin
                     last_swath <= judge_swath;
                     last_die <= judge_die;
@@ -318,8 +340,6 @@ module link_writer #(
                     if (flush_old) begin
                         desc_push <= 1'b1;
                         event_line <= 1'b1;
-                        last_number <= desc_number;
-                        last_row <= desc_row;
                     end
                     old_valid <= 1'b0;
                     state <= FLUSH_NEW;
