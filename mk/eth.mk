@@ -26,7 +26,7 @@ ETH_LINT_FLAGS := -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET
 # The testbench uses blocking assignments in its event-driven processes.
 ETH_TB_FLAGS := $(ETH_LINT_FLAGS) -Wno-BLKSEQ -Wno-PROCASSINIT --timing --timescale 1ps/1ps
 
-.PHONY: lint-eth test-eth test-log test-eth-bad ooc-eth
+.PHONY: lint-eth test-eth test-log test-eth-bad ooc-eth ooc-eth-seeds
 .SECONDARY: $(ETH_DIR)/ooc_host_link_clocks.py $(ETH_DIR)/ooc_ctrl_unit_clocks.py
 
 # Lint in Verilator, Yosys read_slang and Icarus
@@ -139,15 +139,15 @@ test-eth-bad:
 	@grep -E "FAIL" $(ETH_BAD_DIR)/log.log | head -3
 	@echo "test-eth-bad: pass, all three faults were caught"
 
-# Out-of-context timing, a third above each clock. The DDR and delay cells
-# need pins, so fabric stand-ins take their place. The static placer never
-# legalizes the host link's block RAM and router2 misses eth_tx on its
-# high-fanout nets, so the heap placer and the default router are used.
+# Out-of-context timing, a third above each clock, with the placer and
+# router of the full design. The DDR and delay cells need pins, so fabric
+# stand-ins take their place.
 ETH_OOC_HOST_CLOCKS := rgmii_rxc:167 eth_tx_clk:167 px_clk:147 ctrl_clk:67
 ETH_OOC_CTRL_CLOCKS := ctrl_clk:67 word_clk:133 px_clk:147 mem_clk:200 corr_clk:107 eth_clk:167 eth_rx_clk:167
 ETH_OOC_HOST_NAMES := rgmii_rxc,eth_tx_clk,px_clk,ctrl_clk
 ETH_OOC_CTRL_NAMES := ctrl_clk,word_clk,px_clk,mem_clk,corr_clk,eth_clk,eth_rx_clk
 ETH_SEED ?= 1
+ETH_OOC_FLAGS := $(DEVICE_FLAGS) --out-of-context --placer static --router router2
 
 $(ETH_DIR)/ooc_host_link.json: tests/unit/eth/ooc_io.sv $(ETH_COMMON) $(ETH_RTL) rtl/ctrl/counter_bank.sv
 	@mkdir -p $(ETH_DIR)
@@ -166,7 +166,7 @@ $(ETH_DIR)/ooc_%_clocks.py: mk/eth.mk
 	    echo "ctx.addClock(\"$${clock%%:*}\", $${clock##*:})" >> $@; done
 
 $(ETH_DIR)/ooc_%_report.json: $(ETH_DIR)/ooc_%.json $(ETH_DIR)/ooc_%_clocks.py
-	$(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --json $< --pre-pack $(ETH_DIR)/ooc_$*_clocks.py \
+	$(NEXTPNR) $(ETH_OOC_FLAGS) --json $< --pre-pack $(ETH_DIR)/ooc_$*_clocks.py \
 	    --detailed-timing-report --report $@ --seed $(ETH_SEED) -l $(ETH_DIR)/ooc_$*_nextpnr.log -q
 
 ooc-eth: $(ETH_DIR)/ooc_host_link_report.json $(ETH_DIR)/ooc_ctrl_unit_report.json
@@ -174,3 +174,23 @@ ooc-eth: $(ETH_DIR)/ooc_host_link_report.json $(ETH_DIR)/ooc_ctrl_unit_report.js
 	$(PYTHON) scripts/check_timing.py $(ETH_DIR)/ooc_ctrl_unit_report.json --clocks $(ETH_OOC_CTRL_NAMES)
 	$(PYTHON) scripts/check_crossings.py $(ETH_DIR)/ooc_host_link_report.json --list $(ETH_DIR)/ooc_host_link_crossings.txt
 	$(PYTHON) scripts/check_crossings.py $(ETH_DIR)/ooc_ctrl_unit_report.json --list $(ETH_DIR)/ooc_ctrl_unit_crossings.txt
+
+# The host link on several seeds side by side, each checked on its own
+ETH_OOC_SEEDS ?= 1 2 3
+
+ooc-eth-seeds: $(ETH_DIR)/ooc_host_link.json $(ETH_DIR)/ooc_host_link_clocks.py
+	@for seed in $(ETH_OOC_SEEDS); do \
+	    echo "ooc-eth-seeds: placing and routing seed $$seed"; \
+	    rm -f $(ETH_DIR)/ooc_host_link_report_$$seed.json; \
+	    $(NEXTPNR) $(ETH_OOC_FLAGS) --json $(ETH_DIR)/ooc_host_link.json \
+	        --pre-pack $(ETH_DIR)/ooc_host_link_clocks.py --seed $$seed --detailed-timing-report \
+	        --report $(ETH_DIR)/ooc_host_link_report_$$seed.json -l $(ETH_DIR)/ooc_host_link_nextpnr_$$seed.log \
+	        > /dev/null 2>&1 & \
+	done; wait
+	@failed=""; \
+	for seed in $(ETH_OOC_SEEDS); do \
+	    echo "ooc-eth-seeds: seed $$seed"; \
+	    $(PYTHON) scripts/check_timing.py $(ETH_DIR)/ooc_host_link_report_$$seed.json \
+	        --clocks $(ETH_OOC_HOST_NAMES) || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ooc-eth-seeds: missed on seeds$$failed"; exit 1; fi

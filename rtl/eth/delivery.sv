@@ -76,6 +76,7 @@ module delivery #(
     logic        behind;
     logic        beyond;
     logic        forward;
+    logic [3:0]  same_part;
     logic        same;
     logic        accept;
     logic        to_number;
@@ -105,6 +106,8 @@ module delivery #(
     assign capture = capture_host || refused_ready;
     assign tick = prescale == 7'(CLOCKS_PER_US - 1);
     assign restart = tracking && step == WAIT && expired && !request_valid;
+    // the equality is judged in bytes, which APPLY combines
+    assign same = &same_part;
     assign progress = step == APPLY && accept && !same;
     assign hold = step != WAIT || expired;
     assign flush = restart || (step == APPLY && (to_number || to_acked));
@@ -147,17 +150,23 @@ module delivery #(
         request_count <= wanted;
     end
 
-    // the frame builder's takes move sent_top three cycles later
+    // The frame builder's takes move sent_top four cycles later, after the
+    // end, its distance from sent_top and the sign of that distance, each
+    // in a cycle of its own.
     logic        frame_seen;
+    logic        frame_measured;
     logic        frame_judged;
     logic        frame_later;
     logic [31:0] frame_end;
+    logic [21:0] frame_ahead;
 
     always_ff @(posedge clk) begin
         frame_seen <= !rst && frame_valid;
-        frame_judged <= !rst && frame_seen;
+        frame_measured <= !rst && frame_seen;
+        frame_judged <= !rst && frame_measured;
         frame_end <= frame_valid ? frame_first + {26'd0, frame_count} : frame_end;
-        frame_later <= $signed(frame_end[21:0] - sent_top[21:0]) > 0;
+        frame_ahead <= frame_end[21:0] - sent_top[21:0];
+        frame_later <= !frame_ahead[21] && frame_ahead != '0;
     end
 
     always_ff @(posedge clk) begin
@@ -222,7 +231,8 @@ module delivery #(
                     behind <= $signed(number - acked) < 0;
                     beyond <= $signed(sent_top - number) < 0;
                     forward <= $signed(send_next - number) < 0;
-                    same <= number == acked;
+                    for (int part = 0; part < 4; part++)
+                        same_part[part] <= number[8*part +: 8] == acked[8*part +: 8];
                     step <= JUDGE;
                 end
 

@@ -49,6 +49,7 @@ module frame_tx #(
     // to the MAC
     output logic        out_valid,
     input  logic        out_ready,
+    input  logic        out_ready_next,
     output logic [7:0]  out_data,
     output logic        out_last,
 
@@ -173,24 +174,31 @@ module frame_tx #(
     assign crop_word_ready = kind == CROP && pop;
     assign record_word_ready = kind == RECORDS && pop;
 
+    // The last prefix byte and the last body word are flagged a byte
+    // ahead, so no count compare reaches the state or the last flag. A body
+    // is at least eight words long.
+    logic prefix_end;
+    logic body_end;
+
     assign out_valid = state == SEND_PREFIX || state == SEND_BODY;
     assign out_data = state == SEND_PREFIX ? prefix[PREFIX-1] : current[8*byte_index +: 8];
-    assign out_last = (state == SEND_PREFIX && prefix_left == 6'd1 && (kind == ARP || kind == RESPONSE))
-                      || (state == SEND_BODY && byte_index == 2'd3 && words_left == 11'd1);
+    assign out_last = (state == SEND_PREFIX && prefix_end && (kind == ARP || kind == RESPONSE))
+                      || (state == SEND_BODY && byte_index == 2'd3 && body_end);
 
     // The prefix loads in LOAD and otherwise turns with every ready byte,
-    // whatever the state, because it is read only in SEND_PREFIX. Both its
-    // select and its clock enable then come from single flops, to keep its
-    // 464 flops off the state decode. It turns rather than shifting in
-    // zeros, so that no synchronous reset is inferred on them.
+    // whatever the state, because it is read only in SEND_PREFIX. Its
+    // select and its clock enable are flops of their own, set a cycle ahead
+    // from the next state and the skid buffer's next ready, to keep its 464
+    // flops off the state decode and the handshake. It turns rather than
+    // shifting in zeros, so that no synchronous reset is inferred on them.
     logic loading;
+    logic prefix_move;
 
     always_ff @(posedge clk) begin
         loading <= !rst && state == FOLD;
-        if (loading)
-            prefix <= prefix_load;
-        else if (out_ready)
-            prefix <= {prefix[PREFIX-2:0], prefix[PREFIX-1]};
+        prefix_move <= (!rst && state == FOLD) || out_ready_next;
+        if (prefix_move)
+            prefix <= loading ? prefix_load : {prefix[PREFIX-2:0], prefix[PREFIX-1]};
     end
 
     logic short_body;
@@ -306,6 +314,8 @@ module frame_tx #(
                         default:  prefix_left <= 6'd58;
                     endcase
                     words_left <= kind == RECORDS ? {2'd0, record_count, 3'd0} : 11'(CROP_WORDS);
+                    prefix_end <= 1'b0;
+                    body_end <= 1'b0;
                     byte_index <= '0;
                     at_load <= 1'b0;
                     short_body <= 1'b0;
@@ -317,10 +327,11 @@ module frame_tx #(
                 SEND_PREFIX: begin
                     if (out_ready) begin
                         prefix_left <= prefix_left - 1'b1;
+                        prefix_end <= prefix_left == 6'd2;
                         at_load <= prefix_left == 6'd2 && (kind == RECORDS || kind == CROP);
-                        if (prefix_left == 6'd1 && (kind == ARP || kind == RESPONSE))
+                        if (prefix_end && (kind == ARP || kind == RESPONSE))
                             state <= IDLE;
-                        else if (prefix_left == 6'd1)
+                        else if (prefix_end)
                             state <= SEND_BODY;
                         if (load && !word_valid)
                             short_body <= 1'b1;
@@ -332,12 +343,13 @@ module frame_tx #(
                 SEND_BODY: begin
                     if (out_ready) begin
                         byte_index <= byte_index + 1'b1;
-                        at_load <= byte_index == 2'd2 && words_left != 11'd1;
+                        at_load <= byte_index == 2'd2 && !body_end;
                         if (byte_index == 2'd3) begin
                             words_left <= words_left - 1'b1;
+                            body_end <= words_left == 11'd2;
                             if (load && !word_valid)
                                 short_body <= 1'b1;
-                            if (words_left == 11'd1) begin
+                            if (body_end) begin
                                 underrun_event <= short_body;
                                 state <= IDLE;
                             end

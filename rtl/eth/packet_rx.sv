@@ -164,10 +164,15 @@ module packet_rx #(
 
     assign header_sum = sum[15:0] + {15'd0, sum[16]};
 
+    // The frame's length is known only in the cycle of its end, so the IP
+    // length plus the Ethernet header and FCS is formed ahead from the head.
+    logic [16:0] ip_need;
+
     always_ff @(posedge clk) begin
         check <= !rst && frame_end && frame_good && config_valid && !open;
         header_sum_ok <= header_sum == 16'hFFFF;
-        length_ok <= ip_length <= frame_length - 16'd18;
+        ip_need <= {1'b0, ip_length} + 17'd18;
+        length_ok <= ip_need <= {1'b0, frame_length};
     end
 
     logic is_arp;
