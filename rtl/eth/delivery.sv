@@ -182,7 +182,6 @@ module delivery #(
         end else if (!tracking) begin
             // start from the oldest record that the log holds
             tracking <= 1'b1;
-            acked <= log_start;
             send_next <= log_start;
             sent_top <= log_start;
         end else begin
@@ -246,14 +245,22 @@ module delivery #(
                 end
 
                 default: begin
-                    if (accept)
-                        acked <= number;
                     if (refusal)
                         refusal_wait <= 2'(REFUSAL_WAIT_US);
                     step <= WAIT;
                 end
             endcase
         end
+    end
+
+    // The acknowledged number has an enable of its own, from a flag of the
+    // accept set with the judgement, to keep the step decode off its flops.
+    logic accepting;
+
+    always_ff @(posedge clk) begin
+        accepting <= !rst && log_valid && tracking && step == JUDGE && !refusal && !behind && !beyond;
+        if (!rst && log_valid && (!tracking || accepting))
+            acked <= tracking ? number : log_start;
     end
 
     // pass the acknowledged number to the log whenever it moves

@@ -186,19 +186,22 @@ module frame_tx #(
                       || (state == SEND_BODY && byte_index == 2'd3 && body_end);
 
     // The prefix loads in LOAD and otherwise turns with every ready byte,
-    // whatever the state, because it is read only in SEND_PREFIX. Its
-    // select and its clock enable are flops of their own, set a cycle ahead
-    // from the next state and the skid buffer's next ready, to keep its 464
-    // flops off the state decode and the handshake. It turns rather than
-    // shifting in zeros, so that no synchronous reset is inferred on them.
+    // whatever the state, because it is read only in SEND_PREFIX. The load
+    // and the turn are flops of their own, set a cycle ahead from the next
+    // state and the skid buffer's next ready, to keep its 464 flops off the
+    // state decode and the handshake. Its constant bits then reset from the
+    // load flop alone. It turns rather than shifting in zeros, so that no
+    // other bit is reset.
     logic loading;
-    logic prefix_move;
+    logic prefix_turn;
 
     always_ff @(posedge clk) begin
         loading <= !rst && state == FOLD;
-        prefix_move <= (!rst && state == FOLD) || out_ready_next;
-        if (prefix_move)
-            prefix <= loading ? prefix_load : {prefix[PREFIX-2:0], prefix[PREFIX-1]};
+        prefix_turn <= out_ready_next;
+        if (loading)
+            prefix <= prefix_load;
+        else if (prefix_turn)
+            prefix <= {prefix[PREFIX-2:0], prefix[PREFIX-1]};
     end
 
     logic short_body;

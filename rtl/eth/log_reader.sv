@@ -87,7 +87,6 @@ module log_reader #(
     assign head_words = PW'({entry_count[head_index], 3'd0});
     assign answer_open = answer_pointer != issue_pointer;
     assign head_answered = head_pointer != answer_pointer;
-    assign read_end = read_base + head_words;
     assign head_next = head_pointer + 1'b1;
 
     // register each answer beat before it is written
@@ -116,11 +115,21 @@ module log_reader #(
     logic release_head;
     logic last_pop;
 
-    // the run being read stays at the head until the cycle after its last word
+    // The run being read stays at the head until the cycle after its last
+    // word. The end of the head's region is registered, so it is a cycle
+    // old after each release, and a skip waits for that cycle. A kept run
+    // is never released in the cycle before.
+    logic released;
+
     assign keep_head = reading || finishing || fetch_valid;
-    assign skip = !cut && head_answered && !keep_head && !send_valid && !offered
+    assign skip = !cut && head_answered && !keep_head && !send_valid && !offered && !released
                   && entry_stale[head_index];
     assign release_head = skip || finishing;
+
+    always_ff @(posedge clk) begin
+        released <= !rst && release_head;
+        read_end <= read_base + head_words;
+    end
 
     always_ff @(posedge clk) begin
         offered <= send_valid;
