@@ -128,6 +128,7 @@ module delivery #(
     logic [2:0]  quiet;
     logic        moved;
     logic        offer;
+    logic [31:0] request_end;
 
     assign wanted_now = none_left ? 6'd0 : few_left && left < run_limit ? left : run_limit;
     assign moved = request_take || step != WAIT || restart || !tracking;
@@ -148,6 +149,7 @@ module delivery #(
         request_valid <= !rst && offer;
         request_first <= send_next;
         request_count <= wanted;
+        request_end <= send_next + {26'd0, wanted};
     end
 
     // The frame builder's takes move sent_top four cycles later, after the
@@ -169,8 +171,17 @@ module delivery #(
         frame_later <= !frame_ahead[21] && frame_ahead != '0;
     end
 
+    // The delivery halts a cycle after the log's numbers go, from a flop,
+    // to keep the status flag off the reset of every register below. No
+    // request is offered in that cycle, because the offer looks at the flag
+    // itself.
+    logic halt;
+
+    always_ff @(posedge clk)
+        halt <= rst || !log_valid;
+
     always_ff @(posedge clk) begin
-        if (rst || !log_valid) begin
+        if (halt) begin
             tracking <= 1'b0;
             step <= WAIT;
             prescale <= '0;
@@ -207,7 +218,7 @@ module delivery #(
                 sent_top <= frame_end;
 
             if (request_take)
-                send_next <= send_next + {26'd0, request_count};
+                send_next <= request_end;
             else if (step == APPLY && to_number)
                 send_next <= number;
             else if ((step == APPLY && to_acked) || restart)

@@ -49,7 +49,8 @@ module frame_tx #(
     // to the MAC
     output logic        out_valid,
     input  logic        out_ready,
-    input  logic        out_ready_next,
+    output logic        mac_start,
+    input  logic        mac_data_soon,
     output logic [7:0]  out_data,
     output logic        out_last,
 
@@ -136,18 +137,24 @@ module frame_tx #(
         return {value[7:0], value[15:8], value[23:16], value[31:24]};
     endfunction
 
-    assign port = kind == RESPONSE ? REGISTER_PORT : DATA_PORT;
+    // The kind is kept a second time as flags, which select the prefix, to
+    // spread its fanout over the 464 bits.
+    logic is_arp;
+    logic is_response;
+    logic is_records;
+
+    assign port = is_response ? REGISTER_PORT : DATA_PORT;
 
     // payload ahead of the body: response, records header or crop header
-    assign payload_head = kind == RESPONSE ? {response[87:80], response[95:88], response[79:64],
-                                              swap(response[63:32]), swap(response[31:0]), 32'd0}
-                          : kind == RECORDS ? {8'h01, 2'd0, record_count, 16'd0, 96'd0}
+    assign payload_head = is_response ? {response[87:80], response[95:88], response[79:64],
+                                         swap(response[63:32]), swap(response[31:0]), 32'd0}
+                          : is_records ? {8'h01, 2'd0, record_count, 16'd0, 96'd0}
                           : {32'h02000000, swap(crop_head[0]), swap(crop_head[1]),
                              crop_head[2][7:0], crop_head[2][15:8], 16'd0};
 
     // An ARP reply ends after 42 bytes, so the tail it never sends is
     // shared with the other frames.
-    assign prefix_load = kind == ARP
+    assign prefix_load = is_arp
                          ? {to_mac, engine_mac, 16'h0806,
                             64'h0001_0800_0604_0002, engine_mac, engine_ip, to_mac, to_ip, payload_head}
                          : {to_mac, engine_mac, 16'h0800,
@@ -185,24 +192,26 @@ module frame_tx #(
     assign out_last = (state == SEND_PREFIX && prefix_end && (kind == ARP || kind == RESPONSE))
                       || (state == SEND_BODY && byte_index == 2'd3 && body_end);
 
-    // The prefix loads in LOAD and otherwise turns with every ready byte,
-    // whatever the state, because it is read only in SEND_PREFIX. The load
-    // and the turn are flops of their own, set a cycle ahead from the next
-    // state and the skid buffer's next ready, to keep its 464 flops off the
-    // state decode and the handshake. Its constant bits then reset from the
-    // load flop alone. It turns rather than shifting in zeros, so that no
-    // other bit is reset.
+    // LOAD asks the MAC for a frame and waits for its preamble, so that
+    // from the first byte on the MAC takes one every cycle. The prefix then
+    // loads as LOAD ends and turns in every other cycle, without a clock
+    // enable, because it is read only in SEND_PREFIX. Its load select is a
+    // flop, and its constant bits reset from that flop. It turns rather
+    // than shifting in zeros, so that no other bit is reset.
     logic loading;
-    logic prefix_turn;
+
+    assign mac_start = state == LOAD;
 
     always_ff @(posedge clk) begin
-        loading <= !rst && state == FOLD;
-        prefix_turn <= out_ready_next;
-        if (loading)
-            prefix <= prefix_load;
-        else if (prefix_turn)
-            prefix <= {prefix[PREFIX-2:0], prefix[PREFIX-1]};
+        loading <= !rst && state == LOAD && mac_data_soon;
+        prefix <= loading ? prefix_load : {prefix[PREFIX-2:0], prefix[PREFIX-1]};
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && out_valid && !out_ready)
+            $error("%m: the MAC refused a byte");
+`endif
 
     logic short_body;
 
@@ -240,6 +249,9 @@ module frame_tx #(
                 // the registered picks are the take pulses of this cycle
                 TAKE: begin
                     state <= IDLE;
+                    is_arp <= arp_done;
+                    is_response <= !arp_done && response_ready;
+                    is_records <= !arp_done && !response_ready && send_taken;
                     if (arp_done) begin
                         kind <= ARP;
                         to_mac <= arp_mac;
@@ -279,11 +291,13 @@ module frame_tx #(
                     end
                 end
 
-                // record number, top row and left column ahead of the pixels,
-                // every other cycle because the pop is registered
+                // Record number, top row and left column ahead of the pixels,
+                // every other cycle because the pop is registered. A head
+                // word follows the queue until it is taken, so only the index
+                // enables it.
                 CROP_HEAD: begin
+                    crop_head[head_index] <= crop_word;
                     if (crop_word_valid && !pop) begin
-                        crop_head[head_index] <= crop_word;
                         pop <= 1'b1;
                         head_index <= head_index + 1'b1;
                         if (head_index == 2'd2)
@@ -322,9 +336,11 @@ module frame_tx #(
                     byte_index <= '0;
                     at_load <= 1'b0;
                     short_body <= 1'b0;
-                    if (kind != ARP)
-                        identification <= identification + 1'b1;
-                    state <= SEND_PREFIX;
+                    if (loading) begin
+                        if (kind != ARP)
+                            identification <= identification + 1'b1;
+                        state <= SEND_PREFIX;
+                    end
                 end
 
                 SEND_PREFIX: begin

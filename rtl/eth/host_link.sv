@@ -521,7 +521,8 @@ module host_link #(
 
     logic        mac_valid;
     logic        mac_ready;
-    logic        mac_ready_next;
+    logic        mac_start;
+    logic        mac_data_soon;
     logic [7:0]  mac_data;
     logic        mac_last;
     logic        arp_event;
@@ -565,7 +566,8 @@ module host_link #(
         .crop_word        (crop_word),
         .out_valid        (mac_valid),
         .out_ready        (mac_ready),
-        .out_ready_next   (mac_ready_next),
+        .mac_start        (mac_start),
+        .mac_data_soon    (mac_data_soon),
         .out_data         (mac_data),
         .out_last         (mac_last),
         .arp_event        (arp_event),
@@ -582,15 +584,14 @@ module host_link #(
     logic       byte_last_q;
 
     skid_buffer #(.WIDTH(9)) transmit_skid (
-        .clk          (eth_tx_clk),
-        .rst          (eth_tx_rst),
-        .in_valid     (mac_valid),
-        .in_ready     (mac_ready),
-        .in_ready_next(mac_ready_next),
-        .in_data      ({mac_last, mac_data}),
-        .out_valid    (byte_valid_q),
-        .out_ready    (byte_ready_q),
-        .out_data     ({byte_last_q, byte_q})
+        .clk      (eth_tx_clk),
+        .rst      (eth_tx_rst),
+        .in_valid (mac_valid),
+        .in_ready (mac_ready),
+        .in_data  ({mac_last, mac_data}),
+        .out_valid(byte_valid_q),
+        .out_ready(byte_ready_q),
+        .out_data ({byte_last_q, byte_q})
     );
 
     logic [7:0] tx_data;
@@ -602,6 +603,8 @@ module host_link #(
     mac_tx transmit_mac (
         .clk       (eth_tx_clk),
         .rst       (eth_tx_rst),
+        .start     (mac_start),
+        .data_soon (mac_data_soon),
         .in_valid  (byte_valid_q),
         .in_ready  (byte_ready_q),
         .in_data   (byte_q),

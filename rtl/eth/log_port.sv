@@ -108,12 +108,18 @@ module log_port #(
     logic [7:0] answers_seen;
     logic [7:0] stale_answers;
     logic       discard;
-    logic       data_push_ready;
     logic       data_move;
 
-    // The discard flag is kept beside the count, so that the log's ready
-    // does not wait for a test of all its bits.
-    assign log_data_ready = !px_rst && !crossing_reset && (discard || data_push_ready);
+    // The discard flag is kept beside the count, and the room in the data
+    // queue is judged from its level a clock late, with one entry spare for
+    // the push of that clock, so that the log's ready waits for neither.
+    logic [DATA_LOG2:0] data_level;
+    logic               data_room;
+
+    always_ff @(posedge px_clk)
+        data_room <= data_level <= (DATA_LOG2 + 1)'((1 << DATA_LOG2) - 2);
+
+    assign log_data_ready = !px_rst && !crossing_reset && (discard || data_room);
     assign data_move = log_data_valid && log_data_ready;
 
     always_ff @(posedge px_clk) begin
@@ -137,13 +143,13 @@ module log_port #(
         end
     end
 
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(DATA_LOG2)) data_fifo (
+    async_fifo #(.WIDTH(34), .DEPTH_LOG2(DATA_LOG2), .PUSH_CHECKED(1'b1)) data_fifo (
         .wr_clk     (px_clk),
         .wr_rst_req (px_rst),
         .wr_valid   (data_move && !discard),
-        .wr_ready   (data_push_ready),
+        .wr_ready   (),
         .wr_data    ({log_data_error, log_data_last, log_data}),
-        .wr_level   (),
+        .wr_level   (data_level),
         .rd_clk     (eth_clk),
         .rd_rst_req (eth_rst),
         .rd_valid   (answer_valid),

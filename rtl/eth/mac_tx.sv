@@ -4,6 +4,8 @@ module mac_tx (
     input  logic       clk,
     input  logic       rst,
 
+    input  logic       start,
+    output logic       data_soon,
     input  logic       in_valid,
     output logic       in_ready,
     input  logic [7:0] in_data,
@@ -27,7 +29,18 @@ module mac_tx (
     logic        fold;
     logic [31:0] fcs;
 
+    // A frame starts on the source's request, and the source sends its
+    // first byte when told, so that every byte meets a ready MAC. The first
+    // byte arrives three cycles after data_soon, through the source's load
+    // flop and the skid buffer.
     assign in_ready = !rst && state == DATA;
+    assign data_soon = state == PREAMBLE && count == 4'd5;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && state == DATA && !in_valid)
+            $error("%m: the frame source missed a byte");
+`endif
 
     // The CRC takes each byte from tx_data one cycle after it is sent, so
     // the first FCS byte comes from the CRC that includes the last byte.
@@ -54,7 +67,7 @@ module mac_tx (
                     count <= '0;
                     data_count <= '0;
                     crc <= 32'hFFFFFFFF;
-                    if (in_valid)
+                    if (start)
                         state <= PREAMBLE;
                 end
 

@@ -8,7 +8,6 @@ module skid_buffer #(
 
     input  logic             in_valid,
     output logic             in_ready,
-    output logic             in_ready_next,
     input  logic [WIDTH-1:0] in_data,
 
     output logic             out_valid,
@@ -21,11 +20,6 @@ module skid_buffer #(
     logic [WIDTH-1:0] skid;
 
     assign in_ready = !rst && !skid_valid;
-
-    // The ready of the next cycle without the reset of that cycle, for a
-    // source that registers it and handles the reset itself.
-    assign in_ready_next = rst || ((out_ready || !out_valid) ? 1'b1
-                                   : !(skid_valid || (in_valid && in_ready)));
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -1063,6 +1063,7 @@ module tb_host_link #(
         int drops_before;
         int drops_at_reset;
         logic [7:0] owed;
+        logic [7:0] taken_at_reset;
         $display("[%0t ns] case eth_reset: eth reset in mid-traffic", $time / 1000);
         target = host_next + 300;
         records_target = 32'(target);
@@ -1087,9 +1088,18 @@ module tb_host_link #(
                  $time / 1000, host_next, target, owed);
         check(owed != 0, "answers owed by the log at the reset");
         @(negedge eth_rx_rst);
-        log_stall = 1'b0;
+        earlier = responses_seen;
         send_request(next_seq + 16'd1, 8'h01, 32'h0000, 0);
-        await_response(next_seq + 16'd1, responses_seen, 40_000, answered);
+
+        // Keep the owed answers back until the eth side has asked for a
+        // new run, so that a port which passed them on would hand them to
+        // that run.
+        taken_at_reset = link.port.requests_taken;
+        for (int i = 0; i < 1000 && link.port.requests_taken == taken_at_reset; i++)
+            wait_ns(100);
+        check(link.port.requests_taken != taken_at_reset, "a new run asked for before the owed answers");
+        log_stall = 1'b0;
+        await_response(next_seq + 16'd1, earlier, 40_000, answered);
         check(answered && response_status == 8'd0 && response_word == 32'h43443244,
               "read sent in the first cycle after the reset answered");
         earlier = responses_seen;
@@ -1102,6 +1112,7 @@ module tb_host_link #(
 
         wait_records(target, 2000);
         check(host_next == target, $sformatf("host has %0d of %0d records after the reset", host_next, target));
+        check(link.port.stale_answers == 0, "answers owed from before the reset dropped at the px end");
         check(record_errors == 0, "record contents after the reset");
         read_register(32'h5024, value);
         check(int'(value) == target, $sformatf("LOG_END %0d after the reset", value));
