@@ -195,6 +195,7 @@ module crop_queue #(
     logic [PW-1:0] read_position;
     logic [7:0]    remaining;
     logic [7:0]    delivered;
+    logic          final_beat;
     logic [2:0]    occupied;
     logic          issue;
     logic          ram_valid;
@@ -240,6 +241,7 @@ module crop_queue #(
             tail <= '0;
             remaining <= '0;
             delivered <= '0;
+            final_beat <= 1'b0;
             busy <= 1'b0;
             ending <= 1'b0;
             crop_available <= 1'b0;
@@ -259,6 +261,7 @@ module crop_queue #(
                 busy <= 1'b1;
                 remaining <= 8'(BEATS);
                 delivered <= '0;
+                final_beat <= 1'b0;
             end else if (issue) begin
                 remaining <= remaining - 1'b1;
             end
@@ -266,10 +269,12 @@ module crop_queue #(
                 read_position <= read_position + 1'b1;
 
             // Hand a crop's place back to px only once its frame has left
-            // the MAC, so a crop cut off by a reset counts as lost.
+            // the MAC, so a crop cut off by a reset counts as lost. The
+            // last beat is flagged a beat ahead.
             if (pop) begin
                 delivered <= delivered + 1'b1;
-                if (delivered == 8'(BEATS - 1)) begin
+                final_beat <= delivered == 8'(BEATS - 2);
+                if (final_beat) begin
                     busy <= 1'b0;
                     ending <= 1'b1;
                 end

@@ -87,9 +87,11 @@ module delivery #(
     logic [6:0]  prescale;
     logic [15:0] elapsed;
     logic        tick;
+    logic [3:0]  outstanding_part;
     logic        outstanding;
     logic        expired;
     logic        restart;
+    logic        restarting;
     logic [1:0]  refusal_wait;
 
     // A request is offered only into known room in the request queue, so
@@ -105,12 +107,16 @@ module delivery #(
                            && refused_valid;
     assign capture = capture_host || refused_ready;
     assign tick = prescale == 7'(CLOCKS_PER_US - 1);
-    assign restart = tracking && step == WAIT && expired && !request_valid;
-    // the equality is judged in bytes, which APPLY combines
+    assign restart = restarting;
+    // The equalities are judged in bytes, and an accept that moves the
+    // acknowledged number is flagged as JUDGE ends, for the timer in APPLY.
+    logic progressing;
+
     assign same = &same_part;
-    assign progress = step == APPLY && accept && !same;
+    assign outstanding = |outstanding_part;
+    assign progress = progressing;
     assign hold = step != WAIT || expired;
-    assign flush = restart || (step == APPLY && (to_number || to_acked));
+    assign flush = restart || to_number || to_acked;
 
     // Offer the next run from registers. The offer waits three cycles after
     // every move of send_next, which is as long as its inputs take to
@@ -183,10 +189,13 @@ module delivery #(
     always_ff @(posedge clk) begin
         if (halt) begin
             tracking <= 1'b0;
+            to_number <= 1'b0;
+            to_acked <= 1'b0;
+            restarting <= 1'b0;
             step <= WAIT;
             prescale <= '0;
             elapsed <= '0;
-            outstanding <= 1'b0;
+            outstanding_part <= '0;
             expired <= 1'b0;
             refusal_wait <= '0;
             run_limit <= 6'(FRAME_RECORDS);
@@ -196,8 +205,12 @@ module delivery #(
             send_next <= log_start;
             sent_top <= log_start;
         end else begin
+            // A time-out restarts the runs from a flop, a clock after it
+            // expired. Nothing is captured or offered while it is expired.
+            restarting <= step == WAIT && expired && !request_valid && !restarting;
             prescale <= tick ? 7'd0 : prescale + 1'b1;
-            outstanding <= acked != sent_top;
+            for (int part = 0; part < 4; part++)
+                outstanding_part[part] <= acked[8*part +: 8] != sent_top[8*part +: 8];
             expired <= outstanding && elapsed >= timeout_us && !restart && !progress;
             if (progress || restart || !outstanding)
                 elapsed <= '0;
@@ -219,14 +232,17 @@ module delivery #(
 
             if (request_take)
                 send_next <= request_end;
-            else if (step == APPLY && to_number)
+            else if (to_number)
                 send_next <= number;
-            else if ((step == APPLY && to_acked) || restart)
+            else if (to_acked || restart)
                 send_next <= acked;
 
             // The fields follow the offers in every waiting cycle, so only
             // the step waits for the capture. A refusal is taken only while
-            // no event is offered.
+            // no event is offered. The moves of send_next are set only for
+            // APPLY, so they need no step decode.
+            to_number <= 1'b0;
+            to_acked <= 1'b0;
             case (step)
                 WAIT: begin
                     number <= event_valid ? event_number : refused_first;
@@ -270,6 +286,7 @@ module delivery #(
 
     always_ff @(posedge clk) begin
         accepting <= !rst && log_valid && tracking && step == JUDGE && !refusal && !behind && !beyond;
+        progressing <= !halt && tracking && step == JUDGE && !refusal && !behind && !beyond && !same;
         if (!rst && log_valid && (!tracking || accepting))
             acked <= tracking ? number : log_start;
     end

@@ -166,9 +166,14 @@ module eth_regs #(
             refusals <= refusals + 1'b1;
     end
 
-    // decode in the request cycle, answer one cycle later
+    // Decode in the request cycle, answer one cycle later. The table is
+    // read as two halves of eight in the request cycle, the upper pair
+    // taking the place of the upper half, and the half or the counter is
+    // chosen in the answer cycle.
     logic        pending;
-    logic [31:0] read_value;
+    logic [31:0] read_low;
+    logic [31:0] read_high;
+    logic        read_from_high;
     logic        read_error;
     logic        read_counter;
 
@@ -188,7 +193,9 @@ module eth_regs #(
             read_counter <= is_counter;
 
             if (rb_req) begin
-                read_value <= in_upper ? (rb_addr[2] ? refusals : log_next) : table_value[rb_addr[5:2]];
+                read_low <= table_value[{1'b0, rb_addr[4:2]}];
+                read_high <= in_upper ? (rb_addr[2] ? refusals : log_next) : table_value[{1'b1, rb_addr[4:2]}];
+                read_from_high <= rb_addr[5] || in_upper;
                 read_error <= !in_table && !is_counter && !in_upper;
 
                 if (rb_we) begin
@@ -208,7 +215,7 @@ module eth_regs #(
             if (pending) begin
                 rb_ack <= 1'b1;
                 rb_err <= read_error;
-                rb_rdata <= read_counter ? counter_value : read_value;
+                rb_rdata <= read_counter ? counter_value : read_from_high ? read_high : read_low;
             end
         end
     end

@@ -118,17 +118,21 @@ module log_reader #(
     // The run being read stays at the head until the cycle after its last
     // word. The end of the head's region is registered, so it is a cycle
     // old after each release, and a skip waits for that cycle. A kept run
-    // is never released in the cycle before.
+    // is never released in the cycle before. A stale head is found a cycle
+    // ahead, and only the conditions that can change in a cycle are looked
+    // at again. Only a release or a cut ends an answered, stale head, and a
+    // cut clears the flag.
     logic released;
+    logic stale_head;
 
     assign keep_head = reading || finishing || fetch_valid;
-    assign skip = !cut && head_answered && !keep_head && !send_valid && !offered && !released
-                  && entry_stale[head_index];
+    assign skip = stale_head && !cut && !keep_head && !send_valid && !offered && !released;
     assign release_head = skip || finishing;
 
     always_ff @(posedge clk) begin
         released <= !rst && release_head;
         read_end <= read_base + head_words;
+        stale_head <= !rst && !cut && head_answered && entry_stale[head_index];
     end
 
     always_ff @(posedge clk) begin

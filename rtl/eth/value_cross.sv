@@ -46,7 +46,8 @@ module value_cross #(
 
     // The held value stays still from its request toggle until the toggle
     // has come back, so the target samples it two clocks after it settled.
-    // The target acknowledges a value when it takes it.
+    // The target acknowledges a value when it takes it. Between transfers
+    // the held value follows the source, so its enable is the ready alone.
     logic             request;
     logic             acknowledge;
     logic             acknowledge_seen;
@@ -63,7 +64,7 @@ module value_cross #(
     end
 
     always_ff @(posedge source_clk) begin
-        if (source_valid && source_ready)
+        if (source_ready)
             held <= source_value;
     end
 
