@@ -12,13 +12,16 @@ out-of-context run has none of, so `tests/unit/eth/ooc_io.sv` puts fabric
 flip-flops of the same clocking in their place. The I/O timing itself is in
 the RGMII section of the external timing budgets.
 
-The commands are the `ooc-eth` target of `mk/eth.mk`, two jobs at a time:
+The commands are the `ooc-eth` target of `mk/eth.mk`, two jobs at a time,
+and `ooc-eth-seeds` runs the host link on seeds 1 to 3 side by side. Both use
+the static placer and router2 of the full design since commit f7a99d4; the
+runs of the sections after the next one used the heap placer and router1:
 
 ```
 TMPDIR=/tmp yosys -q -l build/eth/ooc_host_link_yosys.log -p 'read_slang --top host_link tests/unit/eth/ooc_io.sv rtl/common/*.sv rtl/eth/*.sv rtl/ctrl/counter_bank.sv; synth_ecp5 -top host_link -json build/eth/ooc_host_link.json'
 TMPDIR=/tmp yosys -q -l build/eth/ooc_ctrl_unit_yosys.log -p 'read_verilog -lib +/ecp5/cells_sim.v; read_slang -v <ecp5>/cells_bb.v --top ctrl_unit rtl/common/*.sv rtl/ctrl/*.sv; synth_ecp5 -top ctrl_unit -json build/eth/ooc_ctrl_unit.json'
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json build/eth/ooc_host_link.json \
-    --pre-pack build/eth/ooc_host_link_clocks.py --detailed-timing-report \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 \
+    --json build/eth/ooc_host_link.json --pre-pack build/eth/ooc_host_link_clocks.py --detailed-timing-report \
     --report build/eth/ooc_host_link_report.json --seed 1 -l build/eth/ooc_host_link_nextpnr.log -q
 (the same for ctrl_unit)
 python3 scripts/check_timing.py build/eth/ooc_host_link_report.json --clocks rgmii_rxc,eth_tx_clk,px_clk,ctrl_clk
@@ -29,6 +32,142 @@ python3 scripts/check_crossings.py build/eth/ooc_ctrl_unit_report.json --list bu
 
 The clock files hold one `ctx.addClock("<net>", <MHz>)` line per clock.
 Seeds 2 to 4 were run by hand with the same nextpnr command and `--seed`.
+
+## Static placer and router2
+
+The full device places with the static placer and routes with router2, so
+the host link's out-of-context runs moved to them in this round. At the start
+(commit 5c214ea) the static placer never legalised the host link: after
+7,600 iterations the block RAM overlap stayed at 50 % and the run was
+stopped, as in the round before. The run buffer and the crop ring each held
+two 512-word blocks, one for each half of the addresses, with the same write
+data, address and read enable nets and their outputs into the same select,
+and the placer never pulled two such blocks apart. Each block now holds a
+16-bit slice of every word instead, two words to a 36-bit entry, written
+through the byte enables, so the blocks differ in their data nets. The
+select of a word's lanes after the read takes the place of the bank select.
+The first run after the change (run 1 below, with the DP16KD version of the
+next paragraph) legalised with the block RAM overlap at 0 %, and so did every
+run of the PDPW16KD version after it.
+
+A first version of the change used DP16KD blocks with 18-bit ports. Yosys
+reads DP16KD only as a black box from `cells_sim.v`, without its parameters,
+so `read_slang` stopped on the parameter overrides in `lint-eth` and would
+have stopped the full synthesis too. The PDPW16KD with byte enables keeps to
+the cells that `cells_bb.v` declares.
+
+Each run below fixed the paths that the previous run's reports named, on
+seeds 1 to 3 (seed 1 alone for run 1).
+
+| Run | eth_tx | rgmii_rxc | Paths named by the reports | Fix |
+|---|---|---|---|---|
+| 1 (DP16KD version) | 165.9 | 143.3 | receive byte valid into the clock enable of the 432-bit header; frame take into the reader's write pointer | header bytes enter a cycle late from one flop; the run's end added before the choice |
+| 2 | 100.4 to 147.2 | 152.5 to 177.7 | frame builder state into the enable of the 464-bit prefix; the receive verdict into the event word; the delivery's capture into the refused run | prefix enable from two flops; the receive verdict held and both pushes registered and checked; the captured fields follow the offers in every waiting cycle |
+| 3 | 139.2 to 155.2 | 182.7 to 192.7 | prefix reset inferred from the shifted-in zeros; the keep flag through an adder into the reader's pointers; the log port's status load and discard flag | the prefix turns instead of shifting; the pointer sums formed before the choice; the status loads on every pop, the discard flag kept beside its count |
+| 4 | 146.2 to 162.9 | 172.3 to 187.0 | the skid buffer's ready into the prefix enable; the frame and body counters into the last flag; a taken frame's compare with sent_top | the enable from the skid buffer's next ready; the last byte and word flagged a byte ahead; the distance from sent_top in a cycle of its own |
+| 5 | 137.7 to 160.2 | 166.9 to 183.8 | the delivery's 32-bit equality; the receive length check | the equality in bytes; the IP length plus 18 formed ahead |
+| 6 (f7a99d4) | 148.9 to 154.4 | 195.2 to 231.1 | the prefix's constant bits reset through a LUT; the reader's head length through its end; the accept into the acknowledged number | the load from its own flop so the constant bits reset from it; the end of the head's region registered, with a skip held a cycle after a release; the acknowledged number on an enable of its own |
+| 7 (f9655f3) | 149.6 to 152.7 | 189.5 to 228.7 | the prefix enable as a LUT of the load and the turn; the eth counter bank; the body word's zero fill | the frame starts on a request to the MAC and sends its first byte as the preamble ends, so the prefix needs no enable at all |
+| 8 | 155.9 to 163.1 | 191.1 to 227.1 | the crop header's enable from the queue's valid; the prefix load by the frame kind; the log port's data queue ready | the crop header words taken by index; the prefix selected by flags of the kind; the data queue's room judged a clock late |
+| 9 | 161.8 to 169.8 | 182.6 to 207.9 | the delivery's next send number adder; the status flag into the delivery's reset | the run's end added ahead of its take; the delivery halts from a flop |
+| 10 (70c2e38) | 152.1 to 172.6 | 188.8 to 213.0 | the delivery's progress into the resend timer; the reader's skip | the progress flagged as JUDGE ends; a stale head found a cycle ahead |
+| 11 | 138.8 to 168.8 | 186.4 to 209.7 | the delivery's outstanding compare; the value crossing's enable | the compare in bytes; the held value follows the source between transfers |
+| 12 | 154.0 to 168.4 | 189.4 to 198.0 | the delivery's send number enable through the step decode | the moves of send_next set only for APPLY |
+| 13 | 155.8 to 162.1 | 217.6 to 234.4 | the eth register read multiplexer, on all three seeds | the table read in two halves in the request cycle |
+| 14 | 145.1 to 165.4 | 170.6 to 217.0 | the resend timer through the time-out; the crop queue's last beat; the receive event through the refusal capture | the time-out restart from a flop; the last beat flagged ahead |
+| 15 (b10d7f7) | 144.2 to 179.4 | 198.2 to 216.8 | the refusal capture into the reader's stale flags (seed 1, 6.93 ns); the frame builder's pop into the reader's reading flag (seed 2, 6.26 ns) | none, the round ended here |
+
+The fixes that change timing inside the unit: a transmit frame now asks the
+MAC to start and sends its first byte as the preamble ends, so the builder
+waits in LOAD during the preamble instead of stalling in the prefix, and the
+frame leaves the MAC as before. A received request or event is pushed a
+cycle later. A taken frame moves sent_top four cycles later instead of three.
+The delivery halts a cycle after the log's numbers go, restarts a cycle
+after a time-out expires, and the reader skips a stale head a cycle later
+after a release. A register read answers in the same cycle as before.
+
+Router2 is what costs the unit its margin. On the placement of run 7, seed 1,
+router1 reaches what the placement estimate promises and more, router2 does
+not, and the heap placer with router2 is as slow:
+
+```
+Info: Max frequency for clock 'eth_tx_clk': 157.85 MHz (FAIL at 167.00 MHz)    placement estimate
+Info: Max frequency for clock 'eth_tx_clk': 182.58 MHz (PASS at 167.00 MHz)    static, router1
+ERROR: Max frequency for clock 'eth_tx_clk': 149.57 MHz (FAIL at 167.00 MHz)   static, router2
+ERROR: Max frequency for clock 'eth_tx_clk': 156.25 MHz (FAIL at 167.00 MHz)   heap, router2
+```
+
+The worst paths of the later runs have 0.6 to 1.3 ns of logic and 4.8 to
+6.1 ns of routing, with single hops of 2 to 4 ns. Each run's fix removed
+its paths, and the next placement found others of the same length in
+another block, so the spread between seeds (up to 30 MHz on one netlist) is
+larger than what a fix gains.
+
+### Result at commit b10d7f7
+
+rgmii_rxc, px and ctrl are met on seeds 1 to 3. eth_tx is met on seed 3 and
+missed on seeds 1 and 2, so the target of 167 MHz on three seeds is not
+reached.
+
+| Seed | eth_tx, 167 MHz | rgmii_rxc, 167 MHz | px, 147 MHz | ctrl, 67 MHz |
+|---|---|---|---|---|
+| 1 | 144.2 MHz, missed | 199.9 MHz | 170.8 MHz | 247.2 MHz |
+| 2 | 159.6 MHz, missed | 216.8 MHz | 176.3 MHz | 236.5 MHz |
+| 3 | 179.4 MHz | 198.2 MHz | 184.7 MHz | 204.5 MHz |
+
+```
+Info: Max frequency for clock 'eth_tx_clk': 179.37 MHz (PASS at 167.00 MHz)    seed 3
+Info: Max frequency for clock  'rgmii_rxc': 198.18 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock     'px_clk': 184.74 MHz (PASS at 147.02 MHz)
+Info:     Total LUT4s:      4941/83640     5%
+Info:         logic LUTs:   3265/83640     3%
+Info:         carry LUTs:    944/83640     1%
+Info:      Total DFFs:      4598/83640     5%
+Info: 	        TRELLIS_COMB:    5247/  83640     6%
+check_crossings: 303 crossing endpoints, 303 bounded, worst at 44 % of its bound   (seed 1)
+check_crossings: 303 crossing endpoints, 303 bounded, worst at 35 % of its bound   (seed 3)
+```
+
+Both eth_tx misses are in the delivery and the log reader on eth_tx, where
+the capture of an event or a refusal, the reader's head and the frame
+builder's pops meet: four to six LUTs with single routes of 1 to 2.4 ns. The
+other runs of this round met eth_tx on one or two seeds (run 9 on seed 1,
+runs 10 and 11 on one seed, run 12 on seeds 2 and 3), never on all three.
+`scripts/check_timing.py --log` found no hold violation in any of the three
+logs.
+
+The control unit, whose sources this round did not change, was placed and
+routed again with the new flags (seed 1, the sources of b10d7f7): ctrl 121.5 MHz, and the domain
+sides of its crossings word 204.3, px 207.9, mem 241.2, corr 184.3, eth_tx
+190.7 and eth_rx 705.7 MHz, with 416 crossing endpoints bounded, the worst at
+35 %.
+
+| Host link, out-of-context synthesis | 5c214ea (start) | b10d7f7 |
+|---|---|---|
+| LUT4 | 3,233 | 3,265 |
+| CCU2C | 476 | 472 |
+| LUT4 + 2 x CCU2C | 4,185 | 4,209 |
+| LUT RAM (DPR16X4) | 122 | 122 |
+| FF | 4,428 | 4,598 |
+| Block RAM | 4 PDPW16KD | 4 PDPW16KD |
+| TRELLIS_COMB after packing | 5,227 | 5,247 |
+
+The LUT sites grew by 24 (0.6 %) and the flip-flops by 170 (3.8 %), most of
+them the register table's second half (32), the next run's end (32), the
+reader's region end (11), the taken frame's distance (22), the IP length
+ahead (17) and the flags of this round.
+
+What failed or went unchecked. The planted port fault of `test-eth-bad` (a
+log port that passes on the answers owed from before an eth reset) passed the
+testbench once on the timing of run 9, because the owed answers then reached
+the eth side before it had asked for a new run, and the reader dropped them
+as unasked. The eth reset case now holds the log's answers until a new run
+is asked for, and checks that the port's count of owed answers returns to
+zero; the fault is caught again. The full design was not placed with this
+host link. The heap placer and router1 were run only on the netlist of run 7,
+as a comparison. The RGMII I/O cells were not touched, so the RGMII section
+of the external timing budgets still holds as written; it was read, not
+rerun.
 
 ## Smaller host link and record log
 
@@ -289,7 +428,10 @@ one cycle later.
 
 - The DDR and delay cells are stand-ins here. The RGMII input and output
   timing, including the open hold item on receive, is not part of these runs.
-- Hold is not reported by nextpnr out of context.
+- Hold: nextpnr prints a hold line only when it finds a violation, and
+  `scripts/check_timing.py --log` found none in the three logs of b10d7f7.
 - The PDPW16KD pin use (36-bit write and read ports, read address on ADR13 to
-  ADR5) follows the cell's own ports. It was checked in simulation against the
-  project's model only, not on a board.
+  ADR5, and since this round the byte enables BE0 to BE3 choosing the 9-bit
+  lanes of a two-word entry) follows the cell's own ports. It was checked in
+  simulation against the project's models only (the unit test's and the
+  top-level testbench's), not on a board.
