@@ -191,6 +191,7 @@ ooc-eth-seeds: $(ETH_DIR)/ooc_host_link.json $(ETH_DIR)/ooc_host_link_clocks.py
 	for seed in $(ETH_OOC_SEEDS); do \
 	    echo "ooc-eth-seeds: seed $$seed"; \
 	    $(PYTHON) scripts/check_timing.py $(ETH_DIR)/ooc_host_link_report_$$seed.json \
+	        --log $(ETH_DIR)/ooc_host_link_nextpnr_$$seed.log \
 	        --clocks $(ETH_OOC_HOST_NAMES) || failed="$$failed $$seed"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ooc-eth-seeds: missed on seeds$$failed"; exit 1; fi

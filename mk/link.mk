@@ -103,6 +103,7 @@ ooc-link-seeds: $(LINK_DIR)/link_core.json $(LINK_DIR)/ooc_clocks.py
 	for seed in $(LINK_OOC_SEEDS); do \
 	    echo "ooc-link-seeds: seed $$seed"; \
 	    $(PYTHON) scripts/check_timing.py $(LINK_DIR)/ooc_report_$$seed.json \
+	        --log $(LINK_DIR)/ooc_pnr_$$seed.log \
 	        --clocks word_clk,px_clk,ctrl_clk || failed="$$failed $$seed"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ooc-link-seeds: missed on seeds$$failed"; exit 1; fi
