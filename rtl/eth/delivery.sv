@@ -76,6 +76,7 @@ module delivery #(
     logic        behind;
     logic        beyond;
     logic        forward;
+    logic [3:0]  same_part;
     logic        same;
     logic        accept;
     logic        to_number;
@@ -86,9 +87,11 @@ module delivery #(
     logic [6:0]  prescale;
     logic [15:0] elapsed;
     logic        tick;
+    logic [3:0]  outstanding_part;
     logic        outstanding;
     logic        expired;
     logic        restart;
+    logic        restarting;
     logic [1:0]  refusal_wait;
 
     // A request is offered only into known room in the request queue, so
@@ -104,10 +107,16 @@ module delivery #(
                            && refused_valid;
     assign capture = capture_host || refused_ready;
     assign tick = prescale == 7'(CLOCKS_PER_US - 1);
-    assign restart = tracking && step == WAIT && expired && !request_valid;
-    assign progress = step == APPLY && accept && !same;
+    assign restart = restarting;
+    // The equalities are judged in bytes, and an accept that moves the
+    // acknowledged number is flagged as JUDGE ends, for the timer in APPLY.
+    logic progressing;
+
+    assign same = &same_part;
+    assign outstanding = |outstanding_part;
+    assign progress = progressing;
     assign hold = step != WAIT || expired;
-    assign flush = restart || (step == APPLY && (to_number || to_acked));
+    assign flush = restart || to_number || to_acked;
 
     // Offer the next run from registers. The offer waits three cycles after
     // every move of send_next, which is as long as its inputs take to
@@ -125,6 +134,7 @@ module delivery #(
     logic [2:0]  quiet;
     logic        moved;
     logic        offer;
+    logic [31:0] request_end;
 
     assign wanted_now = none_left ? 6'd0 : few_left && left < run_limit ? left : run_limit;
     assign moved = request_take || step != WAIT || restart || !tracking;
@@ -145,40 +155,62 @@ module delivery #(
         request_valid <= !rst && offer;
         request_first <= send_next;
         request_count <= wanted;
+        request_end <= send_next + {26'd0, wanted};
     end
 
-    // the frame builder's takes move sent_top three cycles later
+    // The frame builder's takes move sent_top four cycles later, after the
+    // end, its distance from sent_top and the sign of that distance, each
+    // in a cycle of its own.
     logic        frame_seen;
+    logic        frame_measured;
     logic        frame_judged;
     logic        frame_later;
     logic [31:0] frame_end;
+    logic [21:0] frame_ahead;
 
     always_ff @(posedge clk) begin
         frame_seen <= !rst && frame_valid;
-        frame_judged <= !rst && frame_seen;
+        frame_measured <= !rst && frame_seen;
+        frame_judged <= !rst && frame_measured;
         frame_end <= frame_valid ? frame_first + {26'd0, frame_count} : frame_end;
-        frame_later <= $signed(frame_end[21:0] - sent_top[21:0]) > 0;
+        frame_ahead <= frame_end[21:0] - sent_top[21:0];
+        frame_later <= !frame_ahead[21] && frame_ahead != '0;
     end
 
+    // The delivery halts a cycle after the log's numbers go, from a flop,
+    // to keep the status flag off the reset of every register below. No
+    // request is offered in that cycle, because the offer looks at the flag
+    // itself.
+    logic halt;
+
+    always_ff @(posedge clk)
+        halt <= rst || !log_valid;
+
     always_ff @(posedge clk) begin
-        if (rst || !log_valid) begin
+        if (halt) begin
             tracking <= 1'b0;
+            to_number <= 1'b0;
+            to_acked <= 1'b0;
+            restarting <= 1'b0;
             step <= WAIT;
             prescale <= '0;
             elapsed <= '0;
-            outstanding <= 1'b0;
+            outstanding_part <= '0;
             expired <= 1'b0;
             refusal_wait <= '0;
             run_limit <= 6'(FRAME_RECORDS);
         end else if (!tracking) begin
             // start from the oldest record that the log holds
             tracking <= 1'b1;
-            acked <= log_start;
             send_next <= log_start;
             sent_top <= log_start;
         end else begin
+            // A time-out restarts the runs from a flop, a clock after it
+            // expired. Nothing is captured or offered while it is expired.
+            restarting <= step == WAIT && expired && !request_valid && !restarting;
             prescale <= tick ? 7'd0 : prescale + 1'b1;
-            outstanding <= acked != sent_top;
+            for (int part = 0; part < 4; part++)
+                outstanding_part[part] <= acked[8*part +: 8] != sent_top[8*part +: 8];
             expired <= outstanding && elapsed >= timeout_us && !restart && !progress;
             if (progress || restart || !outstanding)
                 elapsed <= '0;
@@ -199,28 +231,34 @@ module delivery #(
                 sent_top <= frame_end;
 
             if (request_take)
-                send_next <= send_next + {26'd0, request_count};
-            else if (step == APPLY && to_number)
+                send_next <= request_end;
+            else if (to_number)
                 send_next <= number;
-            else if ((step == APPLY && to_acked) || restart)
+            else if (to_acked || restart)
                 send_next <= acked;
 
+            // The fields follow the offers in every waiting cycle, so only
+            // the step waits for the capture. A refusal is taken only while
+            // no event is offered. The moves of send_next are set only for
+            // APPLY, so they need no step decode.
+            to_number <= 1'b0;
+            to_acked <= 1'b0;
             case (step)
                 WAIT: begin
-                    if (capture) begin
-                        number <= capture_host ? event_number : refused_first;
-                        refused_run <= refused_count;
-                        resend <= capture_host && event_resend;
-                        refusal <= !capture_host;
+                    number <= event_valid ? event_number : refused_first;
+                    refused_run <= refused_count;
+                    resend <= event_valid && event_resend;
+                    refusal <= !event_valid;
+                    if (capture)
                         step <= DIFFERENCE;
-                    end
                 end
 
                 DIFFERENCE: begin
                     behind <= $signed(number - acked) < 0;
                     beyond <= $signed(sent_top - number) < 0;
                     forward <= $signed(send_next - number) < 0;
-                    same <= number == acked;
+                    for (int part = 0; part < 4; part++)
+                        same_part[part] <= number[8*part +: 8] == acked[8*part +: 8];
                     step <= JUDGE;
                 end
 
@@ -234,14 +272,23 @@ module delivery #(
                 end
 
                 default: begin
-                    if (accept)
-                        acked <= number;
                     if (refusal)
                         refusal_wait <= 2'(REFUSAL_WAIT_US);
                     step <= WAIT;
                 end
             endcase
         end
+    end
+
+    // The acknowledged number has an enable of its own, from a flag of the
+    // accept set with the judgement, to keep the step decode off its flops.
+    logic accepting;
+
+    always_ff @(posedge clk) begin
+        accepting <= !rst && log_valid && tracking && step == JUDGE && !refusal && !behind && !beyond;
+        progressing <= !halt && tracking && step == JUDGE && !refusal && !behind && !beyond && !same;
+        if (!rst && log_valid && (!tracking || accepting))
+            acked <= tracking ? number : log_start;
     end
 
     // pass the acknowledged number to the log whenever it moves

@@ -49,6 +49,8 @@ module frame_tx #(
     // to the MAC
     output logic        out_valid,
     input  logic        out_ready,
+    output logic        mac_start,
+    input  logic        mac_data_soon,
     output logic [7:0]  out_data,
     output logic        out_last,
 
@@ -135,18 +137,26 @@ module frame_tx #(
         return {value[7:0], value[15:8], value[23:16], value[31:24]};
     endfunction
 
-    assign port = kind == RESPONSE ? REGISTER_PORT : DATA_PORT;
+    // The kind is kept a second time as flags, which select the prefix, to
+    // spread its fanout over the 464 bits.
+    logic is_arp;
+    logic is_response;
+    logic is_records;
+
+    assign port = is_response ? REGISTER_PORT : DATA_PORT;
 
     // payload ahead of the body: response, records header or crop header
-    assign payload_head = kind == RESPONSE ? {response[87:80], response[95:88], response[79:64],
-                                              swap(response[63:32]), swap(response[31:0]), 32'd0}
-                          : kind == RECORDS ? {8'h01, 2'd0, record_count, 16'd0, 96'd0}
+    assign payload_head = is_response ? {response[87:80], response[95:88], response[79:64],
+                                         swap(response[63:32]), swap(response[31:0]), 32'd0}
+                          : is_records ? {8'h01, 2'd0, record_count, 16'd0, 96'd0}
                           : {32'h02000000, swap(crop_head[0]), swap(crop_head[1]),
                              crop_head[2][7:0], crop_head[2][15:8], 16'd0};
 
-    assign prefix_load = kind == ARP
+    // An ARP reply ends after 42 bytes, so the tail it never sends is
+    // shared with the other frames.
+    assign prefix_load = is_arp
                          ? {to_mac, engine_mac, 16'h0806,
-                            64'h0001_0800_0604_0002, engine_mac, engine_ip, to_mac, to_ip, 128'd0}
+                            64'h0001_0800_0604_0002, engine_mac, engine_ip, to_mac, to_ip, payload_head}
                          : {to_mac, engine_mac, 16'h0800,
                             16'h4500, ip_length, identification, 16'h4000, 16'h4011, checksum,
                             engine_ip, to_ip, port, port, udp_length, 16'h0000, payload_head};
@@ -171,10 +181,37 @@ module frame_tx #(
     assign crop_word_ready = kind == CROP && pop;
     assign record_word_ready = kind == RECORDS && pop;
 
+    // The last prefix byte and the last body word are flagged a byte
+    // ahead, so no count compare reaches the state or the last flag. A body
+    // is at least eight words long.
+    logic prefix_end;
+    logic body_end;
+
     assign out_valid = state == SEND_PREFIX || state == SEND_BODY;
     assign out_data = state == SEND_PREFIX ? prefix[PREFIX-1] : current[8*byte_index +: 8];
-    assign out_last = (state == SEND_PREFIX && prefix_left == 6'd1 && (kind == ARP || kind == RESPONSE))
-                      || (state == SEND_BODY && byte_index == 2'd3 && words_left == 11'd1);
+    assign out_last = (state == SEND_PREFIX && prefix_end && (kind == ARP || kind == RESPONSE))
+                      || (state == SEND_BODY && byte_index == 2'd3 && body_end);
+
+    // LOAD asks the MAC for a frame and waits for its preamble, so that
+    // from the first byte on the MAC takes one every cycle. The prefix then
+    // loads as LOAD ends and turns in every other cycle, without a clock
+    // enable, because it is read only in SEND_PREFIX. Its load select is a
+    // flop, and its constant bits reset from that flop. It turns rather
+    // than shifting in zeros, so that no other bit is reset.
+    logic loading;
+
+    assign mac_start = state == LOAD;
+
+    always_ff @(posedge clk) begin
+        loading <= !rst && state == LOAD && mac_data_soon;
+        prefix <= loading ? prefix_load : {prefix[PREFIX-2:0], prefix[PREFIX-1]};
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && out_valid && !out_ready)
+            $error("%m: the MAC refused a byte");
+`endif
 
     logic short_body;
 
@@ -212,6 +249,9 @@ module frame_tx #(
                 // the registered picks are the take pulses of this cycle
                 TAKE: begin
                     state <= IDLE;
+                    is_arp <= arp_done;
+                    is_response <= !arp_done && response_ready;
+                    is_records <= !arp_done && !response_ready && send_taken;
                     if (arp_done) begin
                         kind <= ARP;
                         to_mac <= arp_mac;
@@ -251,11 +291,13 @@ module frame_tx #(
                     end
                 end
 
-                // record number, top row and left column ahead of the pixels,
-                // every other cycle because the pop is registered
+                // Record number, top row and left column ahead of the pixels,
+                // every other cycle because the pop is registered. A head
+                // word follows the queue until it is taken, so only the index
+                // enables it.
                 CROP_HEAD: begin
+                    crop_head[head_index] <= crop_word;
                     if (crop_word_valid && !pop) begin
-                        crop_head[head_index] <= crop_word;
                         pop <= 1'b1;
                         head_index <= head_index + 1'b1;
                         if (head_index == 2'd2)
@@ -282,7 +324,6 @@ module frame_tx #(
                 end
 
                 LOAD: begin
-                    prefix <= prefix_load;
                     case (kind)
                         ARP:      prefix_left <= 6'd42;
                         RESPONSE: prefix_left <= 6'd54;
@@ -290,22 +331,26 @@ module frame_tx #(
                         default:  prefix_left <= 6'd58;
                     endcase
                     words_left <= kind == RECORDS ? {2'd0, record_count, 3'd0} : 11'(CROP_WORDS);
+                    prefix_end <= 1'b0;
+                    body_end <= 1'b0;
                     byte_index <= '0;
                     at_load <= 1'b0;
                     short_body <= 1'b0;
-                    if (kind != ARP)
-                        identification <= identification + 1'b1;
-                    state <= SEND_PREFIX;
+                    if (loading) begin
+                        if (kind != ARP)
+                            identification <= identification + 1'b1;
+                        state <= SEND_PREFIX;
+                    end
                 end
 
                 SEND_PREFIX: begin
                     if (out_ready) begin
-                        prefix <= {prefix[PREFIX-2:0], 8'h00};
                         prefix_left <= prefix_left - 1'b1;
+                        prefix_end <= prefix_left == 6'd2;
                         at_load <= prefix_left == 6'd2 && (kind == RECORDS || kind == CROP);
-                        if (prefix_left == 6'd1 && (kind == ARP || kind == RESPONSE))
+                        if (prefix_end && (kind == ARP || kind == RESPONSE))
                             state <= IDLE;
-                        else if (prefix_left == 6'd1)
+                        else if (prefix_end)
                             state <= SEND_BODY;
                         if (load && !word_valid)
                             short_body <= 1'b1;
@@ -317,12 +362,13 @@ module frame_tx #(
                 SEND_BODY: begin
                     if (out_ready) begin
                         byte_index <= byte_index + 1'b1;
-                        at_load <= byte_index == 2'd2 && words_left != 11'd1;
+                        at_load <= byte_index == 2'd2 && !body_end;
                         if (byte_index == 2'd3) begin
                             words_left <= words_left - 1'b1;
+                            body_end <= words_left == 11'd2;
                             if (load && !word_valid)
                                 short_body <= 1'b1;
-                            if (words_left == 11'd1) begin
+                            if (body_end) begin
                                 underrun_event <= short_body;
                                 state <= IDLE;
                             end

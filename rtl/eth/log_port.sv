@@ -108,11 +108,18 @@ module log_port #(
     logic [7:0] answers_seen;
     logic [7:0] stale_answers;
     logic       discard;
-    logic       data_push_ready;
     logic       data_move;
 
-    assign discard = stale_answers != '0;
-    assign log_data_ready = !px_rst && !crossing_reset && (discard || data_push_ready);
+    // The discard flag is kept beside the count, and the room in the data
+    // queue is judged from its level a clock late, with one entry spare for
+    // the push of that clock, so that the log's ready waits for neither.
+    logic [DATA_LOG2:0] data_level;
+    logic               data_room;
+
+    always_ff @(posedge px_clk)
+        data_room <= data_level <= (DATA_LOG2 + 1)'((1 << DATA_LOG2) - 2);
+
+    assign log_data_ready = !px_rst && !crossing_reset && (discard || data_room);
     assign data_move = log_data_valid && log_data_ready;
 
     always_ff @(posedge px_clk) begin
@@ -120,25 +127,29 @@ module log_port #(
             requests_taken <= '0;
             answers_seen <= '0;
             stale_answers <= '0;
+            discard <= 1'b0;
         end else begin
             if (log_read_valid && log_read_ready)
                 requests_taken <= requests_taken + 1'b1;
             if (data_move && log_data_last)
                 answers_seen <= answers_seen + 1'b1;
-            if (crossing_reset)
+            if (crossing_reset) begin
                 stale_answers <= requests_taken - answers_seen;
-            else if (data_move && log_data_last && discard)
+                discard <= requests_taken != answers_seen;
+            end else if (data_move && log_data_last && discard) begin
                 stale_answers <= stale_answers - 1'b1;
+                discard <= stale_answers != 8'd1;
+            end
         end
     end
 
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(DATA_LOG2)) data_fifo (
+    async_fifo #(.WIDTH(34), .DEPTH_LOG2(DATA_LOG2), .PUSH_CHECKED(1'b1)) data_fifo (
         .wr_clk     (px_clk),
         .wr_rst_req (px_rst),
         .wr_valid   (data_move && !discard),
-        .wr_ready   (data_push_ready),
+        .wr_ready   (),
         .wr_data    ({log_data_error, log_data_last, log_data}),
-        .wr_level   (),
+        .wr_level   (data_level),
         .rd_clk     (eth_clk),
         .rd_rst_req (eth_rst),
         .rd_valid   (answer_valid),
@@ -213,13 +224,15 @@ module log_port #(
         .target_in_reset(status_eth_reset)
     );
 
+    // The numbers load with every pop. A pop never comes while the status
+    // crossing is in reset, so only the valid flag needs the port reset.
     always_ff @(posedge eth_clk) begin
-        if (port_reset) begin
+        if (port_reset)
             status_valid <= 1'b0;
-        end else if (status_pop_valid) begin
+        else if (status_pop_valid)
             status_valid <= 1'b1;
+        if (status_pop_valid)
             {status_next, status_end, status_start} <= status_pop;
-        end
     end
 
 endmodule
