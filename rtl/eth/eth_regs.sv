@@ -47,6 +47,26 @@ module eth_regs #(
     input  logic                     mdio_in
 );
 
+    // Take each request into registers beside the window first, because the
+    // port stage and the window's counter bank lie apart. The ack follows a
+    // clock later.
+    logic        req, we;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            req <= 1'b0;
+        else
+            req <= rb_req;
+    end
+
+    always_ff @(posedge clk) begin
+        we <= rb_we;
+        addr <= rb_addr;
+        wdata <= rb_wdata;
+    end
+
     localparam logic [47:0] DEFAULT_MAC = 48'h02_00_00_00_00_01;
     localparam logic [31:0] DEFAULT_IP = {8'd192, 8'd168, 8'd10, 8'd2};
     localparam logic [11:0] COUNTER_BASE = 12'h040;
@@ -54,8 +74,8 @@ module eth_regs #(
     logic        is_counter;
     logic [3:0]  counter_index;
 
-    assign is_counter = rb_addr >= COUNTER_BASE && rb_addr < COUNTER_BASE + 12'(4 * COUNTERS) && rb_addr[1:0] == '0;
-    assign counter_index = 4'(rb_addr[11:2] - COUNTER_BASE[11:2]);
+    assign is_counter = addr >= COUNTER_BASE && addr < COUNTER_BASE + 12'(4 * COUNTERS) && addr[1:0] == '0;
+    assign counter_index = 4'(addr[11:2] - COUNTER_BASE[11:2]);
 
     // counters, cleared or set by a write
     logic [31:0] counter_value;
@@ -64,10 +84,10 @@ module eth_regs #(
         .clk       (clk),
         .rst       (rst),
         .events    (events),
-        .access    (rb_req && is_counter),
-        .write     (rb_we),
+        .access    (req && is_counter),
+        .write     (we),
         .index     (counter_index),
-        .write_data(rb_wdata),
+        .write_data(wdata),
         .read_data (counter_value)
     );
 
@@ -76,16 +96,16 @@ module eth_regs #(
     logic [15:0] mdio_read_data;
     logic        mdio_start;
 
-    assign mdio_start = rb_req && rb_we && rb_addr == 12'h010 && !mdio_busy;
+    assign mdio_start = req && we && addr == 12'h010 && !mdio_busy;
 
     mdio_master mdio (
         .clk         (clk),
         .rst         (rst),
         .start       (mdio_start),
-        .read        (rb_wdata[10]),
-        .phy         (rb_wdata[9:5]),
-        .phy_register(rb_wdata[4:0]),
-        .write_data  (rb_wdata[31:16]),
+        .read        (wdata[10]),
+        .phy         (wdata[9:5]),
+        .phy_register(wdata[4:0]),
+        .write_data  (wdata[31:16]),
         .busy        (mdio_busy),
         .read_data   (mdio_read_data),
         .mdc         (mdc),
@@ -147,21 +167,21 @@ module eth_regs #(
     assign table_value[13] = sent_top;
     assign table_value[14] = {17'd0, delay_taps, 1'b0, delay_target};
     assign table_value[15] = '0;
-    assign in_table = rb_addr[11:6] == '0 && rb_addr[5:2] != 4'd15 && rb_addr[1:0] == '0;
+    assign in_table = addr[11:6] == '0 && addr[5:2] != 4'd15 && addr[1:0] == '0;
 
     // LOG_NEXT and the refusal count sit above the counter bank
     logic [31:0] refusals;
     logic        in_upper;
     logic        refusal_write;
 
-    assign in_upper = rb_addr[11:3] == 9'h010 && rb_addr[1:0] == '0;
-    assign refusal_write = rb_req && rb_we && rb_addr == 12'h084;
+    assign in_upper = addr[11:3] == 9'h010 && addr[1:0] == '0;
+    assign refusal_write = req && we && addr == 12'h084;
 
     always_ff @(posedge clk) begin
         if (rst)
             refusals <= '0;
         else if (refusal_write)
-            refusals <= rb_wdata;
+            refusals <= wdata;
         else if (refused_event)
             refusals <= refusals + 1'b1;
     end
@@ -188,26 +208,26 @@ module eth_regs #(
             delay_target <= '0;
             pending <= 1'b0;
         end else begin
-            pending <= rb_req;
+            pending <= req;
             read_error <= 1'b0;
             read_counter <= is_counter;
 
-            if (rb_req) begin
-                read_low <= table_value[{1'b0, rb_addr[4:2]}];
-                read_high <= in_upper ? (rb_addr[2] ? refusals : log_next) : table_value[{1'b1, rb_addr[4:2]}];
-                read_from_high <= rb_addr[5] || in_upper;
+            if (req) begin
+                read_low <= table_value[{1'b0, addr[4:2]}];
+                read_high <= in_upper ? (addr[2] ? refusals : log_next) : table_value[{1'b1, addr[4:2]}];
+                read_from_high <= addr[5] || in_upper;
                 read_error <= !in_table && !is_counter && !in_upper;
 
-                if (rb_we) begin
-                    case (rb_addr)
-                        12'h000: engine_mac[47:32] <= rb_wdata[15:0];
-                        12'h004: engine_mac[31:0] <= rb_wdata;
-                        12'h008: engine_ip <= rb_wdata;
-                        12'h00C: timeout_us <= rb_wdata[15:0] == '0 ? 16'd1 : rb_wdata[15:0];
-                        12'h038: delay_target <= rb_wdata[6:0];
+                if (we) begin
+                    case (addr)
+                        12'h000: engine_mac[47:32] <= wdata[15:0];
+                        12'h004: engine_mac[31:0] <= wdata;
+                        12'h008: engine_ip <= wdata;
+                        12'h00C: timeout_us <= wdata[15:0] == '0 ? 16'd1 : wdata[15:0];
+                        12'h038: delay_target <= wdata[6:0];
                         default: ;
                     endcase
-                    if (rb_addr <= 12'h008)
+                    if (addr <= 12'h008)
                         address_write <= 1'b1;
                 end
             end

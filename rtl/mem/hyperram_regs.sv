@@ -46,6 +46,26 @@ module hyperram_regs #(
     input  logic [CONTROLLERS-1:0]    protocol_error
 );
 
+    // Take each request into registers beside the window first, because the
+    // port stage sits in the middle of the die and the window's LUT RAMs and
+    // counters beside the controllers' status. The ack follows a clock later.
+    logic        req, we;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            req <= 1'b0;
+        else
+            req <= rb_req;
+    end
+
+    always_ff @(posedge clk) begin
+        we <= rb_we;
+        addr <= rb_addr;
+        wdata <= rb_wdata;
+    end
+
     localparam logic [7:0] STATUS = 8'h00;
     localparam logic [7:0] CONTROL = 8'h04;
     localparam logic [7:0] TRAINING = 8'h08;
@@ -61,9 +81,9 @@ module hyperram_regs #(
     logic [7:0] offset;
     logic       in_range;
 
-    assign index = rb_addr[10:8];
-    assign offset = rb_addr[7:0];
-    assign in_range = !rb_addr[11] && (32'(index) < CONTROLLERS) && (offset[1:0] == 2'b00) &&
+    assign index = addr[10:8];
+    assign offset = addr[7:0];
+    assign in_range = !addr[11] && (32'(index) < CONTROLLERS) && (offset[1:0] == 2'b00) &&
                       (offset <= ERRORS);
 
     // Unpack the status, so that the read selects from arrays
@@ -88,10 +108,10 @@ module hyperram_regs #(
     logic [14:0] timing_in;
     logic [25:0] limits_in;
 
-    assign max_beats_in = (rb_wdata[23:16] == '0) ? 8'd1 : rb_wdata[23:16];
-    assign cs_low_limit_in = (rb_wdata[9:0] < 10'd64) ? 10'd64 : rb_wdata[9:0];
-    assign timing_in = {max_beats_in, rb_wdata[10:8], rb_wdata[3:0]};
-    assign limits_in = {rb_wdata[31:24], rb_wdata[23:16], cs_low_limit_in};
+    assign max_beats_in = (wdata[23:16] == '0) ? 8'd1 : wdata[23:16];
+    assign cs_low_limit_in = (wdata[9:0] < 10'd64) ? 10'd64 : wdata[9:0];
+    assign timing_in = {max_beats_in, wdata[10:8], wdata[3:0]};
+    assign limits_in = {wdata[31:24], wdata[23:16], cs_low_limit_in};
 
     // The settings are read back from LUT RAM copies, which are cheaper than
     // a multiplexer over every controller's flip-flops. A copy that has not
@@ -105,13 +125,13 @@ module hyperram_regs #(
     logic [25:0] limits_read;
     logic        write_config, write_timing, write_limits;
 
-    assign write_config = rb_req && rb_we && in_range && offset == CONFIG;
-    assign write_timing = rb_req && rb_we && in_range && offset == TIMING;
-    assign write_limits = rb_req && rb_we && in_range && offset == LIMITS;
+    assign write_config = req && we && in_range && offset == CONFIG;
+    assign write_timing = req && we && in_range && offset == TIMING;
+    assign write_limits = req && we && in_range && offset == LIMITS;
 
     always_ff @(posedge clk) begin
         if (write_config)
-            config_copy[index] <= rb_wdata[15:0];
+            config_copy[index] <= wdata[15:0];
         if (write_timing)
             timing_copy[index] <= timing_in;
         if (write_limits)
@@ -160,7 +180,7 @@ module hyperram_regs #(
     logic [4:0] pend_strobe [CONTROLLERS];
     logic [3:0] pend_protocol [CONTROLLERS];
 
-    assign visit = rb_req ? index : sweep;
+    assign visit = req ? index : sweep;
     assign stored = count_valid[visit] ? count_ram[visit] : '0;
 
     // Add the pending events of the visited controller
@@ -199,10 +219,10 @@ module hyperram_regs #(
     // Take the host value of a written counter register
     logic write_transfers, write_errors;
 
-    assign write_transfers = rb_req && rb_we && in_range && offset == TRANSFERS;
-    assign write_errors = rb_req && rb_we && in_range && offset == ERRORS;
-    assign written[31:0] = write_transfers ? rb_wdata : updated[31:0];
-    assign written[55:32] = write_errors ? rb_wdata[23:0] : updated[55:32];
+    assign write_transfers = req && we && in_range && offset == TRANSFERS;
+    assign write_errors = req && we && in_range && offset == ERRORS;
+    assign written[31:0] = write_transfers ? wdata : updated[31:0];
+    assign written[55:32] = write_errors ? wdata[23:0] : updated[55:32];
 
     always_ff @(posedge clk) begin
         count_ram[visit] <= written;
@@ -222,7 +242,7 @@ module hyperram_regs #(
                 pend_protocol[k] <= '0;
             end
         end else begin
-            if (!rb_req)
+            if (!req)
                 sweep <= sweep + 1'b1;
             count_valid[visit] <= 1'b1;
             for (int k = 0; k < CONTROLLERS; k++) begin
@@ -260,13 +280,13 @@ module hyperram_regs #(
                 edge_min[8*k +: 8] <= 8'd10;
             end
         end else begin
-            rb_ack <= rb_req;
-            rb_err <= rb_req && !in_range;
+            rb_ack <= req;
+            rb_err <= req && !in_range;
             train_request <= '0;
             cs_low_max_clear <= '0;
 
             // Read
-            if (rb_req) begin
+            if (req) begin
                 rb_rdata <= '0;
                 if (in_range) begin
                     case (offset)
@@ -286,19 +306,19 @@ module hyperram_regs #(
 
             // Write
             for (int k = 0; k < CONTROLLERS; k++) begin
-                if (rb_req && rb_we && in_range && 32'(index) == k) begin
+                if (req && we && in_range && 32'(index) == k) begin
                     case (offset)
-                        CONTROL: train_request[k] <= rb_wdata[0];
-                        CONFIG: cr0[16*k +: 16] <= rb_wdata[15:0];
+                        CONTROL: train_request[k] <= wdata[0];
+                        CONFIG: cr0[16*k +: 16] <= wdata[15:0];
                         TIMING: begin
-                            recovery[4*k +: 4] <= rb_wdata[3:0];
-                            read_base[3*k +: 3] <= rb_wdata[10:8];
+                            recovery[4*k +: 4] <= wdata[3:0];
+                            read_base[3*k +: 3] <= wdata[10:8];
                             max_beats[8*k +: 8] <= max_beats_in;
                         end
                         LIMITS: begin
                             cs_low_limit[10*k +: 10] <= cs_low_limit_in;
-                            eye_min[8*k +: 8] <= rb_wdata[23:16];
-                            edge_min[8*k +: 8] <= rb_wdata[31:24];
+                            eye_min[8*k +: 8] <= wdata[23:16];
+                            edge_min[8*k +: 8] <= wdata[31:24];
                         end
                         CS_LOW_MAX: cs_low_max_clear[k] <= 1'b1;
                         default: ;
