@@ -136,6 +136,22 @@ runs 10 and 11 on one seed, run 12 on seeds 2 and 3), never on all three.
 `scripts/check_timing.py --log` found no hold violation in any of the three
 logs.
 
+Router2's timing-driven ripup (`--tmg-ripup`) closes the gap on the same
+netlist and seeds. It was run once on each seed of b10d7f7, because the
+reports showed routing, not logic, as the cause. It changes nothing where
+timing already passes (seed 3, and seed 1 of the link receiver at 3ce952b,
+came out identical), and on the two failing seeds it met eth_tx:
+
+| Seed | eth_tx, router2 | eth_tx, router2 with `--tmg-ripup` | rgmii_rxc and px with `--tmg-ripup` |
+|---|---|---|---|
+| 1 | 144.2 MHz | 171.0 MHz | 196.0 and 170.8 MHz |
+| 2 | 159.6 MHz | 177.2 MHz | 215.1 and 161.1 MHz |
+| 3 | 179.4 MHz | 179.4 MHz | 198.2 and 184.7 MHz |
+
+The router took 9 to 10 s with the option and 12 to 13 s without. The
+`ooc-eth` targets keep the flags of the full design, which does not use the
+option, so they still miss on seeds 1 and 2.
+
 The control unit, whose sources this round did not change, was placed and
 routed again with the new flags (seed 1, the sources of b10d7f7): ctrl 121.5 MHz, and the domain
 sides of its crossings word 204.3, px 207.9, mem 241.2, corr 184.3, eth_tx
