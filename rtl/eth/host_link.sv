@@ -414,14 +414,14 @@ module host_link #(
 
     // hold one event at a time, then dispatch it on eth_tx
     logic         held_valid;
-    logic         held_new;
+    logic         datagram_held;
     logic [113:0] held_event;
     logic         held_taken;
 
     assign tx_event_ready = !held_valid;
 
     always_ff @(posedge eth_tx_clk) begin
-        held_new <= !eth_tx_rst && !held_valid && tx_event_valid;
+        datagram_held <= !eth_tx_rst && !held_valid && tx_event_valid && tx_event_data[113:112] != EVENT_ARP;
         if (eth_tx_rst) begin
             held_valid <= 1'b0;
         end else if (!held_valid) begin
@@ -449,9 +449,11 @@ module host_link #(
                         : event_kind == EVENT_HOST ? 1'b1
                         : delivery_event_ready;
 
-    // the host address follows every datagram as soon as it is held
+    // The host address follows every datagram as soon as it is held. The
+    // kind is judged as the event enters the holding register, so the
+    // address flops load from one flop.
     always_ff @(posedge eth_tx_clk) begin
-        if (held_new && event_kind != EVENT_ARP) begin
+        if (datagram_held) begin
             host_valid <= 1'b1;
             host_mac <= event_mac;
             host_ip <= event_ip;

@@ -129,7 +129,13 @@ module log_reader #(
     assign skip = stale_head && !cut && !keep_head && !send_valid && !offered && !released;
     assign release_head = skip || finishing;
 
+    // A refused run is marked stale a cycle after its refusal is taken,
+    // from a flop. The head stays, and nothing is offered meanwhile,
+    // because the delivery holds while it judges the refusal.
+    logic refused_taken;
+
     always_ff @(posedge clk) begin
+        refused_taken <= !rst && refused_ready;
         released <= !rst && release_head;
         read_end <= read_base + head_words;
         stale_head <= !rst && !cut && head_answered && entry_stale[head_index];
@@ -200,7 +206,7 @@ module log_reader #(
 
             if (flush)
                 entry_stale <= '1;
-            if (refused_ready)
+            if (refused_taken)
                 entry_stale[head_index] <= 1'b1;
             if (request_take && !cut)
                 entry_stale[issue_pointer[QUEUE_LOG2-1:0]] <= 1'b0;
