@@ -75,7 +75,9 @@ seeds 1 to 3 (seed 1 alone for run 1).
 | 12 | 154.0 to 168.4 | 189.4 to 198.0 | the delivery's send number enable through the step decode | the moves of send_next set only for APPLY |
 | 13 | 155.8 to 162.1 | 217.6 to 234.4 | the eth register read multiplexer, on all three seeds | the table read in two halves in the request cycle |
 | 14 | 145.1 to 165.4 | 170.6 to 217.0 | the resend timer through the time-out; the crop queue's last beat; the receive event through the refusal capture | the time-out restart from a flop; the last beat flagged ahead |
-| 15 (b10d7f7) | 144.2 to 179.4 | 198.2 to 216.8 | the refusal capture into the reader's stale flags (seed 1, 6.93 ns); the frame builder's pop into the reader's reading flag (seed 2, 6.26 ns) | none, the round ended here |
+| 15 (b10d7f7) | 144.2 to 179.4 | 198.2 to 216.8 | the refusal capture into the reader's stale flags (seed 1, 6.93 ns); the frame builder's pop into the reader's reading flag (seed 2, 6.26 ns) | the refused run marked stale from a flop a cycle later |
+| 16 | 165.9 to 172.7 | 199.3 to 210.4 | the held event's kind into the enable of the host address (seed 2, 6.03 ns) | the kind judged as the event enters the holding register |
+| 17 (45771b7) | 158.2 to 181.1 | 186.0 to 210.9 | the frame builder's take into the reset of the IP length (seed 3, 6.32 ns) | none, the round ended here |
 
 The fixes that change timing inside the unit: a transmit frame now asks the
 MAC to start and sends its first byte as the preamble ends, so the builder
@@ -103,72 +105,74 @@ its paths, and the next placement found others of the same length in
 another block, so the spread between seeds (up to 30 MHz on one netlist) is
 larger than what a fix gains.
 
-### Result at commit b10d7f7
+### Result at commit 45771b7
 
-rgmii_rxc, px and ctrl are met on seeds 1 to 3. eth_tx is met on seed 3 and
-missed on seeds 1 and 2, so the target of 167 MHz on three seeds is not
-reached.
+rgmii_rxc, px and ctrl are met on seeds 1 to 3. eth_tx is met on seeds 1 and
+2 and missed on seed 3 by 1.4 ns, so the target of 167 MHz on three seeds is
+not reached.
 
 | Seed | eth_tx, 167 MHz | rgmii_rxc, 167 MHz | px, 147 MHz | ctrl, 67 MHz |
 |---|---|---|---|---|
-| 1 | 144.2 MHz, missed | 199.9 MHz | 170.8 MHz | 247.2 MHz |
-| 2 | 159.6 MHz, missed | 216.8 MHz | 176.3 MHz | 236.5 MHz |
-| 3 | 179.4 MHz | 198.2 MHz | 184.7 MHz | 204.5 MHz |
+| 1 | 181.1 MHz | 200.4 MHz | 168.5 MHz | 210.0 MHz |
+| 2 | 170.7 MHz | 186.0 MHz | 187.7 MHz | 233.3 MHz |
+| 3 | 158.2 MHz, missed | 210.9 MHz | 169.0 MHz | 246.6 MHz |
 
 ```
-Info: Max frequency for clock 'eth_tx_clk': 179.37 MHz (PASS at 167.00 MHz)    seed 3
-Info: Max frequency for clock  'rgmii_rxc': 198.18 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock     'px_clk': 184.74 MHz (PASS at 147.02 MHz)
-Info:     Total LUT4s:      4941/83640     5%
-Info:         logic LUTs:   3265/83640     3%
+Info: Max frequency for clock 'eth_tx_clk': 181.09 MHz (PASS at 167.00 MHz)    seed 1
+Info: Max frequency for clock  'rgmii_rxc': 200.36 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock     'px_clk': 168.49 MHz (PASS at 147.02 MHz)
+Info:     Total LUT4s:      4939/83640     5%
+Info:         logic LUTs:   3263/83640     3%
 Info:         carry LUTs:    944/83640     1%
-Info:      Total DFFs:      4598/83640     5%
-Info: 	        TRELLIS_COMB:    5247/  83640     6%
-check_crossings: 303 crossing endpoints, 303 bounded, worst at 44 % of its bound   (seed 1)
-check_crossings: 303 crossing endpoints, 303 bounded, worst at 35 % of its bound   (seed 3)
+Info:      Total DFFs:      4599/83640     5%
+Info: 	        TRELLIS_COMB:    5245/  83640     6%
+check_crossings: 303 crossing endpoints, 303 bounded, worst at 33 % of its bound   (seeds 2 and 3, 32 % on seed 1)
 ```
 
-Both eth_tx misses are in the delivery and the log reader on eth_tx, where
-the capture of an event or a refusal, the reader's head and the frame
-builder's pops meet: four to six LUTs with single routes of 1 to 2.4 ns. The
-other runs of this round met eth_tx on one or two seeds (run 9 on seed 1,
-runs 10 and 11 on one seed, run 12 on seeds 2 and 3), never on all three.
-`scripts/check_timing.py --log` found no hold violation in any of the three
-logs.
+The miss on seed 3 is the frame builder's take of a frame into the
+synchronous reset that Yosys infers for the constant bits of the IP length:
+four LUTs from the state with routes of 1.2 to 1.8 ns. The misses of the
+runs before lay in the delivery and the log reader on eth_tx, where the
+capture of an event or a refusal, the reader's head and the frame builder's
+pops meet. No run of this round met eth_tx on all three seeds; runs 12, 16
+and 17 met it on two. `scripts/check_timing.py --log` found no hold
+violation in the three logs of 45771b7.
 
 Router2's timing-driven ripup (`--tmg-ripup`) closes the gap on the same
-netlist and seeds. It was run once on each seed of b10d7f7, because the
-reports showed routing, not logic, as the cause. It changes nothing where
-timing already passes (seed 3, and seed 1 of the link receiver at 3ce952b,
-came out identical), and on the two failing seeds it met eth_tx:
+netlists and seeds. It was run on the seeds that the reports of b10d7f7 and
+45771b7 showed limited by routing, not logic. It changes nothing where timing
+already passes (seed 3 of b10d7f7, and seed 1 of the link receiver at
+3ce952b, came out identical), and on every failing seed it met eth_tx:
 
-| Seed | eth_tx, router2 | eth_tx, router2 with `--tmg-ripup` | rgmii_rxc and px with `--tmg-ripup` |
+| Commit, seed | eth_tx, router2 | eth_tx, router2 with `--tmg-ripup` | rgmii_rxc and px with `--tmg-ripup` |
 |---|---|---|---|
-| 1 | 144.2 MHz | 171.0 MHz | 196.0 and 170.8 MHz |
-| 2 | 159.6 MHz | 177.2 MHz | 215.1 and 161.1 MHz |
-| 3 | 179.4 MHz | 179.4 MHz | 198.2 and 184.7 MHz |
+| b10d7f7, 1 | 144.2 MHz | 171.0 MHz | 196.0 and 170.8 MHz |
+| b10d7f7, 2 | 159.6 MHz | 177.2 MHz | 215.1 and 161.1 MHz |
+| b10d7f7, 3 | 179.4 MHz | 179.4 MHz | 198.2 and 184.7 MHz |
+| 45771b7, 3 | 158.2 MHz | 181.1 MHz | 210.1 and 173.8 MHz |
 
-The router took 9 to 10 s with the option and 12 to 13 s without. The
-`ooc-eth` targets keep the flags of the full design, which does not use the
-option, so they still miss on seeds 1 and 2.
+With the option, 45771b7 therefore meets every clock on seeds 1 to 3 (seeds
+1 and 2 met without it). The router took 9 to 10 s with the option and 12 to
+13 s without. The `ooc-eth` targets keep the flags of the full design, which
+does not use the option, so `ooc-eth-seeds` still misses on seed 3.
 
 The control unit, whose sources this round did not change, was placed and
-routed again with the new flags (seed 1, the sources of b10d7f7): ctrl 121.5 MHz, and the domain
+routed again with the new flags (seed 1, the sources of 45771b7): ctrl 121.5 MHz, and the domain
 sides of its crossings word 204.3, px 207.9, mem 241.2, corr 184.3, eth_tx
 190.7 and eth_rx 705.7 MHz, with 416 crossing endpoints bounded, the worst at
 35 %.
 
-| Host link, out-of-context synthesis | 5c214ea (start) | b10d7f7 |
+| Host link, out-of-context synthesis | 5c214ea (start) | 45771b7 |
 |---|---|---|
-| LUT4 | 3,233 | 3,265 |
+| LUT4 | 3,233 | 3,263 |
 | CCU2C | 476 | 472 |
-| LUT4 + 2 x CCU2C | 4,185 | 4,209 |
+| LUT4 + 2 x CCU2C | 4,185 | 4,207 |
 | LUT RAM (DPR16X4) | 122 | 122 |
-| FF | 4,428 | 4,598 |
+| FF | 4,428 | 4,599 |
 | Block RAM | 4 PDPW16KD | 4 PDPW16KD |
-| TRELLIS_COMB after packing | 5,227 | 5,247 |
+| TRELLIS_COMB after packing | 5,227 | 5,245 |
 
-The LUT sites grew by 24 (0.6 %) and the flip-flops by 170 (3.8 %), most of
+The LUT sites grew by 22 (0.5 %) and the flip-flops by 171 (3.9 %), most of
 them the register table's second half (32), the next run's end (32), the
 reader's region end (11), the taken frame's distance (22), the IP length
 ahead (17) and the flags of this round.
@@ -445,7 +449,7 @@ one cycle later.
 - The DDR and delay cells are stand-ins here. The RGMII input and output
   timing, including the open hold item on receive, is not part of these runs.
 - Hold: nextpnr prints a hold line only when it finds a violation, and
-  `scripts/check_timing.py --log` found none in the three logs of b10d7f7.
+  `scripts/check_timing.py --log` found none in the three logs of 45771b7.
 - The PDPW16KD pin use (36-bit write and read ports, read address on ADR13 to
   ADR5, and since this round the byte enables BE0 to BE3 choosing the 9-bit
   lanes of a two-word entry) follows the cell's own ports. It was checked in
