@@ -59,7 +59,7 @@ the cells that `cells_bb.v` declares.
 Each run below fixed the paths that the previous run's reports named, on
 seeds 1 to 3 (seed 1 alone for run 1).
 
-| Run | eth_tx | rgmii_rxc | Paths named by the reports | Fix |
+| Run | eth_tx (MHz) | rgmii_rxc (MHz) | Paths named by the reports | Fix |
 |---|---|---|---|---|
 | 1 (DP16KD version) | 165.9 | 143.3 | receive byte valid into the clock enable of the 432-bit header; frame take into the reader's write pointer | header bytes enter a cycle late from one flop; the run's end added before the choice |
 | 2 | 100.4 to 147.2 | 152.5 to 177.7 | frame builder state into the enable of the 464-bit prefix; the receive verdict into the event word; the delivery's capture into the refused run | prefix enable from two flops; the receive verdict held and both pushes registered and checked; the captured fields follow the offers in every waiting cycle |
@@ -86,7 +86,8 @@ frame leaves the MAC as before. A received request or event is pushed a
 cycle later. A taken frame moves sent_top four cycles later instead of three.
 The delivery halts a cycle after the log's numbers go, restarts a cycle
 after a time-out expires, and the reader skips a stale head a cycle later
-after a release. A register read answers in the same cycle as before.
+after a release and marks a refused run stale a cycle after the refusal is
+taken. A register read answers in the same cycle as before.
 
 Router2 is what costs the unit its margin. On the placement of run 7, seed 1,
 router1 reaches what the placement estimate promises and more, router2 does
