@@ -77,7 +77,8 @@ seeds 1 to 3 (seed 1 alone for run 1).
 | 14 | 145.1 to 165.4 | 170.6 to 217.0 | the resend timer through the time-out; the crop queue's last beat; the receive event through the refusal capture | the time-out restart from a flop; the last beat flagged ahead |
 | 15 (b10d7f7) | 144.2 to 179.4 | 198.2 to 216.8 | the refusal capture into the reader's stale flags (seed 1, 6.93 ns); the frame builder's pop into the reader's reading flag (seed 2, 6.26 ns) | the refused run marked stale from a flop a cycle later |
 | 16 | 165.9 to 172.7 | 199.3 to 210.4 | the held event's kind into the enable of the host address (seed 2, 6.03 ns) | the kind judged as the event enters the holding register |
-| 17 (45771b7) | 158.2 to 181.1 | 186.0 to 210.9 | the frame builder's take into the reset of the IP length (seed 3, 6.32 ns) | none, the round ended here |
+| 17 (45771b7) | 158.2 to 181.1 | 186.0 to 210.9 | the frame builder's take into the reset of the IP length (seed 3, 6.32 ns) | the lengths formed from the kind flags, without registers |
+| 18 (not kept) | 155.9 to 175.4 | 204.0 to 215.8 | the held event's kind into the ARP address (seed 1, 6.41 ns); the delivery's run length into its fit (seed 3) | none; it met eth_tx on one seed where 45771b7 met it on two, so 45771b7 stays |
 
 The fixes that change timing inside the unit: a transmit frame now asks the
 MAC to start and sends its first byte as the preamble ends, so the builder
