@@ -80,9 +80,10 @@ that holds them.
 | Logic against the requirements' estimate of 52,100 LUTs | met at synthesis, with units over their own line | 37,903 LUT4 + 2 x 6,705 CCU2C = 51,313 LUT sites and 946 LUT RAMs (flat synthesis, 68,221 before); 58,355 LUT sites with the hierarchy kept at 566f109, 94 % of the sizing document's budget of 62,000 that adds the scheduler, record log and stages | 235abe0 (CI synth step); 566f109, `runs/unit_breakdown.md` |
 | Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | 235abe0 |
 | Multipliers against 88 | met | 72 | 235abe0 |
-| Full design placed and routed | open | places at 74 % of the logic cells with the block RAMs held in their floorplan regions; router2 does not converge on four runs (lowest overuse 2,164 wires, on the 4a8c31d netlist); placement estimates at 4cf938b px 60 MHz, mem 69 MHz, eth_tx 96 to 102 MHz, rgmii_rxc 84 to 95 MHz against 110, 150, 125 and 125 MHz; corr, word, ctrl and mem90 above their clocks | 4a8c31d, 4cf938b, `runs/pnr_third_full.md` |
-| Hold | checked on each routed run, no clean run yet | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent | c5c0e25 |
-| Crossing routed delays | met on the first run only | 1,303 bounded endpoints, worst at 70 % of its bound; no later run has routed | af6abe4, `runs/pnr_first_full.md` |
+| Full design placed and routed | routed, timing open | routed with router1 at 73.7 % of the logic cells on seed 1: px 88.01, mem 98.65, eth_tx 120.61, rgmii_clk 120.26 MHz against 110, 150, 125 and 125 MHz, missed; corr 106.77, word 154.34, ctrl 69.99, mem90 248.88 MHz, met. Seeds 2 and 3 did not finish the static placer's legalisation in 25 to 30 minutes. router2 did not converge with any setting tried | 00756a9, `runs/pnr_fourth_full.md` |
+| Hold | met on the one routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; seed 1 of 00756a9 has no such line | c5c0e25; 00756a9, `runs/pnr_fourth_full.md` |
+| Crossing routed delays | met on every routed run | 2,612 crossing endpoints, 1,871 bounded, worst at 59 % of its bound (00756a9, seed 1); 1,303 bounded, worst 70 % on the first run (af6abe4) | 00756a9, `runs/pnr_fourth_full.md`; af6abe4, `runs/pnr_first_full.md` |
+| Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7; `scripts/check_timing.py --globals` fails a run otherwise | 00756a9, `doc/clock_reset.rst` |
 | Line coverage of the RTL by the CI scenarios (at least 90 %) | met at the time, not rerun | 7,004 of 7,568 lines, 92.5 % (Verilator line coverage) | af91b6d, `doc/verification.rst` |
 | Field update | built and tested up to the device | flash image with golden image and jump built by `make flash-image` and checked by `scripts/check_flash_image.py` (5 of 5 bad images caught, on a test design); update, refusal of the golden region and a cut-off update tested over the register bus against a SPI flash model (32 checks) | c51e92f, be24107, `doc/release_checks.rst` |
 | Release runs (four seeds, bitstream, flash image of the design, full-length rates, four-state run, netlist smoke) | not run | timing is not met, so `make release` was not started | |
@@ -94,39 +95,47 @@ Units timed alone, out of context, at about a third above their clocks:
 | HyperRAM top bus, mem | 200 MHz | 183.0 / 168.9 MHz (seeds 1 / 2), misses | 73bb738, `runs/ooc_hyperram.md` |
 | HyperRAM bottom bus, mem | 200 MHz | 160.4 / 158.4 MHz, misses | same |
 | HyperRAM sequencer and PHY alone | 200 MHz | 179.3 to 181.4 MHz (top), 177.2 to 189.0 MHz (bottom), misses | 1def810, `make ooc-hyperram-bus`, `doc/timing_budgets.rst` |
-| Link receiver, word | 133 MHz | 139.7 to 148.6 MHz on seeds 1, 2, 3 and 5; 129.2 MHz on seed 4 | 9b9d966, `runs/ooc_link.md` |
-| Link receiver, px side of the FIFOs | 147 MHz | misses on seeds 2 and 5 in the shared block RAM FIFO | same |
+| Link receiver, word | 133 MHz | 135.7 to 152.9 MHz on seeds 1 to 5 | 3ce952b, `runs/ooc_link.md` |
+| Link receiver, px side of the FIFOs | 147 MHz | 165.0 to 172.9 MHz on seeds 1 to 5 | same |
 | Registration, four lanes | 147 MHz | 153.6 / 156.0 MHz (seeds 1 / 2) | 69875fd, `runs/ooc_lanes.md` |
 | Compare, four lanes | 147 MHz | 166.7 MHz (seed 1) | same record |
 | Extraction | 147 MHz | 147.3 MHz on seed 1; 138.0, 141.1, 121.6, 139.7 MHz on seeds 2 to 5 | 3d6b671, `runs/ooc_lanes.md` |
-| px memory (line banks, scheduler, strip, log) | 147 MHz | 102.63 / 94.00 / 92.95 MHz (seeds 1 to 3), misses, and misses 110 MHz | 9a8dfe7, `runs/ooc_scheduler.md` |
+| px memory (line banks, scheduler, strip, log) | 147 MHz | 135.89 / 135.35 / 135.85 MHz (seeds 1 to 3), 129.05 / 143.66 / 139.96 MHz (seeds 4 to 6), misses 147, meets 110 | def0dfd (logic of 492f95e), `runs/ooc_scheduler.md` |
 | Record log | 147 MHz | 147.25 / 143.76 MHz (seeds 1 / 2) | 383363e, `runs/ooc_eth.md` |
 | Duplicate merge | 147 MHz | 157.5 MHz (seed 1) | f61d85c, `runs/ooc_merge.md` |
 | Correlator, corr | 107 MHz | 116.5 to 127.7 MHz (four seeds) | f6c132d, `runs/ooc_corr.md` |
 | Correlator, px side | 147 MHz | 165.1 to 176.8 MHz (four seeds) | same |
-| Host link, eth_tx / px / rgmii_rxc | 167 / 147 / 167 MHz | 180.5 / 190.3 / 197.3 MHz with the heap placer and router1; eth_tx 135.2 MHz with router2 | 2177aba, `runs/ooc_eth.md` |
+| Host link, eth_tx / px / rgmii_rxc | 167 / 147 / 167 MHz | static placer and router2: eth_tx 181.1 / 170.7 / 158.2 MHz on seeds 1 to 3 (misses on seed 3), px 168.5 to 187.7, rgmii_rxc 186.0 to 210.9 MHz; router1 reaches 182.6 MHz eth_tx on a placement where router2 gives 149.6 | 45771b7, `runs/ooc_eth.md` |
 
 ## Known issues
 
 Each item is a test that fails, a target that is missed, a part not yet
 built or a weakness found by a test, a model or reading.
 
-1. The full design does not route. At 74 % of the logic cells router2 did not
-   converge (`runs/pnr_third_full.md`), and the placement estimates are far
-   below the clocks: px 55 MHz against 110, mem 66 MHz against 150, eth_tx
-   76 MHz against 125. No routed run checks timing, hold or the crossings.
-   The logic ceiling of 80 % is therefore not yet shown to route.
+1. The full design misses px, mem, eth_tx and rgmii_clk. The one routed run
+   (00756a9, seed 1, router1, `runs/pnr_fourth_full.md`) reached px 88.01,
+   mem 98.65, eth_tx 120.61 and rgmii_clk 120.26 MHz against 110, 150, 125
+   and 125 MHz. Its px path gathered the readies of all eight memory stages
+   across the die, its mem and eth_tx paths ran from the port stages into
+   the register windows, and its rgmii_clk path is the receive length check's
+   carry chain. The first three have fixes in later commits (fd5e73c,
+   a5bb291) that no routed run has measured yet; the rgmii_clk path has none.
+   router2 did not converge on this design with any setting tried, and the
+   static placer's legalisation did not finish on seeds 2 and 3, so the four
+   seeds of a release are not shown to place.
 2. Units over their logic line (`runs/unit_breakdown.md`, hierarchy kept, at
-   566f109): the link receiver (2,704 LUT sites against 2,500 alone, the
-   lost-line closer about 160 of it), the px memory scheduler, strip, register
-   window and write path (7,341 against 6,500), the extraction (within 4,500
-   out of context, 6,660 with the hierarchy kept), the host link (4,165
-   against about 4,000 alone) and the pipeline stages (2,132 against 600).
+   566f109, with later figures of the units alone): the link receiver (2,707
+   LUT sites alone at 3ce952b against 2,500), the px memory scheduler, strip,
+   register window and write path (7,093 against 6,500 at 492f95e), the
+   extraction (within 4,500 out of context, 6,660 with the hierarchy kept),
+   the host link (4,207 alone at 45771b7, its flip-flops 3.9 % up in this
+   round) and the pipeline stages (2,132 against 600).
 3. Out-of-context misses (table above): HyperRAM mem 200 MHz, px memory 147
-   MHz (its worst paths are 7.8 to 9.2 ns of routing between the scheduler,
-   the offsets and the record log's request checks), extraction on four of
-   five seeds, the record log on seed 2, the link receiver on seed 4, the host
-   link's eth_tx under router2.
+   MHz (129 to 144 MHz on six seeds; its worst paths, 7.0 to 7.8 ns and mostly
+   routing, are spread over several parts, the most frequent being the
+   stream and write-data handshakes on the controllers' write ready in the
+   same clock), extraction on four of five seeds, the record log on seed 2,
+   and the host link's eth_tx on seed 3 under router2 (158.2 MHz).
 4. CI time depends on the machine's load: 797 s on a quiet machine at
    235abe0, but 1,416 s at a load average of 15 to 30 at 5ede9d5. Its
    critical path is lint, unit tests and the planted faults, whose baselines
