@@ -168,12 +168,32 @@ module packet_rx #(
     // length plus the Ethernet header and FCS is formed ahead from the head.
     logic [16:0] ip_need;
 
+    // The MAC holds the frame's length for the clock before frame_end and the
+    // clock of it, so the check is split over those two clocks: the halves
+    // are compared on the first and joined on the second.
+    logic need_high_less, need_high_equal, need_low_within;
+
     always_ff @(posedge clk) begin
         check <= !rst && frame_end && frame_good && config_valid && !open;
         header_sum_ok <= header_sum == 16'hFFFF;
         ip_need <= {1'b0, ip_length} + 17'd18;
-        length_ok <= ip_need <= {1'b0, frame_length};
+        need_high_less <= ip_need[16:8] < {1'b0, frame_length[15:8]};
+        need_high_equal <= ip_need[16:8] == {1'b0, frame_length[15:8]};
+        need_low_within <= ip_need[7:0] <= frame_length[7:0];
+        length_ok <= need_high_less || (need_high_equal && need_low_within);
     end
+
+`ifndef SYNTHESIS
+    // The split check must give the verdict of the whole compare
+    logic length_ok_whole;
+
+    always_ff @(posedge clk) begin
+        length_ok_whole <= ip_need <= {1'b0, frame_length};
+        if (check)
+            assert (length_ok == length_ok_whole)
+                else $error("packet_rx: split length check %0d, whole compare %0d", length_ok, length_ok_whole);
+    end
+`endif
 
     logic is_arp;
     logic is_udp;
