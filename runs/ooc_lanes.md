@@ -112,6 +112,14 @@ seed 3 missed (145.3 MHz) on a beat valid flag that enabled about 230 held
 registers and also the holding control, 5.16 ns away. The control has its own
 kept copy (04f63e4, 153.1 MHz, now limited by a multiplier).
 
+Two more registration changes were tried and not committed: per-byte kept
+copies of the buffer selects, clamps and phantom flag (seeds 4, 3, 1: 153.2,
+153.0, 142.9 MHz, seed 1 now on the wafer row's two carry chains), then also
+the line gap registered a clock before the wafer row (seeds 1, 2, 5: 135.1,
+146.3, 150.4 MHz). Seed 1 then failed on the early tag write enable decoded
+from `early_count[8:0] == 0` into a LUT RAM, and seed 2 on a block RAM output,
+so neither change was a clear gain.
+
 At 2943802 the worst paths are the merge compares from the merge source
 (seed 1, 6.16 ns), the crop queue compare into the capture control (seed 2),
 the root compare of the find step (seed 3), a block RAM's clock to output with
