@@ -96,6 +96,13 @@ paced case `ext_limit` lags the line rate by at most 1,506 clocks (1,508 at
 | 22 | b3a0484 | 1: 171.0, 2: 154.9, 3: 158.3, 4: 170.2, 5: 150.5 | record load merged with the record event, 5.17 ns | kept apart |
 | 23 | 2943802 | 1: 162.4, 2: 154.0, 3: 159.6, 4: 157.9, 5: 151.2 | crop slot lookup compare (seed 5), root compare of the find step (seed 3) | none |
 
+Seeds 6, 7 and 8 of 2943802, run afterwards, gave 133.4, 156.8 and 163.3
+MHz. Seed 6 fails on the merge compares, 2.91 ns from the kept select of the
+merge source to its first LUT and 5.64 ns of routing in all. Splitting the
+wide loads into eight parts in place of four (not committed) moved the worst
+path and gave 156.7, 142.4 and 125.1 MHz on seeds 1, 2 and 6, the last on the
+S_ASSIGN label choice into the survivor enable, so it was dropped.
+
 Run 16's seed 3 also showed how much the results still swing: a path that
 met 147 MHz on every seed before fell to 117 MHz when unrelated logic moved.
 283b32f met the target on all five seeds and the next change broke seed 3.
