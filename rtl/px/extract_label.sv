@@ -258,7 +258,7 @@ module extract_label #(
     // after an address is set and stays valid while the address is held.
     typedef enum logic [4:0] {
         S_IDLE, S_ROW, S_FETCH, S_SCAN, S_SCAN_CHECK, S_FIND, S_FIND_CHECK, S_CONNECT, S_TAKE,
-        S_ASSIGN, S_FLAGS, S_APPLY, S_WRITE, S_CLOSE, S_CLOSE_ROOT, S_CLOSE_CHECK, S_PREPARE,
+        S_ASSIGN, S_COMPARE, S_FLAGS, S_APPLY, S_WRITE, S_CLOSE, S_CLOSE_ROOT, S_CLOSE_CHECK, S_PREPARE,
         S_REFILL, S_RECORD,
         S_RESOLVE, S_RESOLVE_ROOT, S_RESOLVE_WRITE, S_ROW_END, S_SWATH, S_SETTLE
     } state_t;
@@ -431,15 +431,14 @@ module extract_label #(
     always_ff @(posedge clk)
         continued <= data_q.last_row == row_index;
 
-    // The compares are formed every clock from the value that the merge input loads, so
-    // they belong to it from the clock after S_TAKE. The flags are formed every clock and
-    // used only in the clock after S_TAKE or S_FLAGS. With take set they are all ones,
-    // which is what a blob taken whole needs.
+    // The compares and the flags are formed every clock, from the merge input in
+    // S_COMPARE and from the compares in S_FLAGS, and used only in the clock after S_TAKE
+    // or S_FLAGS. With take set the flags are all ones, which is what a blob taken whole
+    // needs.
     compare_t compares;
-    blob_t    merge_source;
 
     always_ff @(posedge clk) begin
-        compares <= merge_compare(acc, merge_source);
+        compares <= merge_compare(acc, merge_in);
         flags <= merge_flags(compares, merge_in, take);
     end
 
@@ -511,8 +510,6 @@ module extract_label #(
         localparam int W = q == 3 ? BLOB_W - 3 * PART : PART;
         (* keep *) logic merge_load, merge_from_run, apply_now, closing_load, row_load;
 
-        assign merge_source[LO +: W] = merge_from_run ? run_blob[LO +: W] : data_q[LO +: W];
-
         (* keep *) always_ff @(posedge clk or posedge rst) begin
             if (rst) begin
                 merge_load <= 1'b0;
@@ -531,7 +528,7 @@ module extract_label #(
 
         always_ff @(posedge clk) begin
             if (merge_load)
-                merge_in[LO +: W] <= merge_source[LO +: W];
+                merge_in[LO +: W] <= merge_from_run ? run_blob[LO +: W] : data_q[LO +: W];
             if (apply_now)
                 acc[LO +: W] <= acc_next[LO +: W];
             if (closing_load)
@@ -768,8 +765,10 @@ module extract_label #(
                     if (take)
                         state <= S_APPLY;
                     else
-                        state <= S_FLAGS;
+                        state <= S_COMPARE;
                 end
+
+                S_COMPARE: state <= S_FLAGS;
 
                 S_FLAGS: state <= S_APPLY;
 
