@@ -539,18 +539,18 @@ Labeller
 The labeller handles one run at a time, and each read of its tables takes
 four clocks. The features of a blob are read together with its merge map
 entry, so they are ready when the root is found. A run that continues one blob
-of the row above costs about 37 clocks: the scan of the row above, the lookup
+of the row above costs about 38 clocks: the scan of the row above, the lookup
 and merge of the blob, the write of the run, and the close check of the run
 above. The extraction testbench took 1,028 clocks a row for 24 such runs a
 row, about 43 clocks a run, with the labeller of commit d971f97 and the run
 limit lifted. On 36 rows of 24 two-pixel columns, also with the limit lifted,
-the labeller of commit 2943802 finishes 5,017 clocks sooner than that of
-commit 5c214ea, 5.8 clocks a run. A run that starts a blob costs less, and the
+the labeller of commit 285cdd4 finishes 4,203 clocks sooner than that of
+commit 5c214ea, 4.9 clocks a run. A run that starts a blob costs less, and the
 close of a blob with its record about 12 clocks. At 563 clocks a line the
 labeller keeps up with about 15 continuing runs a row, so the limit of 12 runs
 a row leaves it a fifth in hand. The paced unit case ``ext_limit`` keeps to
 the line rate with 12 and with 16 runs a row, with a largest lag of 1,506
-clocks against the 1,689 that the line banks absorb (commit 2943802).
+clocks against the 1,689 that the line banks absorb (commit 285cdd4).
 
 Every blob that is open at the start of a row has a run in the row above, so
 at most 12 blobs are open then, and the row can start at most 12 more. At

@@ -21,18 +21,19 @@ made each run take 3 to 8 minutes. The last round added
 | Unit | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | LUT4 | CCU2C | LUT RAM | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | extract, before | 5c214ea | 118.2 | 147.9 | 142.4 | 135.3 | 145.3 | 2,924 | 593 | 71 | 5,127 | 66 | 0 |
-| extract, after | 2943802 | 162.4 | 154.0 | 159.6 | 157.9 | 151.2 | 2,559 | 598 | 71 | 5,483 | 66 | 0 |
+| extract, after | 285cdd4 | 164.5 | 164.0 | 156.6 | 167.3 | 155.5 | 2,524 | 598 | 71 | 5,484 | 66 | 0 |
 | registration, before | 5c214ea | 153.6 | 156.0 | 157.1 | 146.3 | not run | 1,766 | 451 | 114 | 3,902 | 9 | 32 |
 | registration, after | 42f0535 | 150.1 | 151.1 | 155.7 | 147.3 | 157.9 | 1,755 | 456 | 114 | 3,903 | 9 | 32 |
 | compare, before | 5c214ea | 166.7 | not run | 145.3 | 171.2 | not run | 1,447 | 397 | 38 | 2,583 | 8 | 4 |
 | compare, after | 04f63e4 | 173.1 | 165.6 | 153.1 | 160.9 | 170.2 | 1,439 | 397 | 38 | 2,584 | 8 | 4 |
 
 Figures are in MHz at 147 MHz requested. The extraction meets 147 MHz on all
-five seeds with at least 4.2 MHz to spare, and the registration and the
-compare meet it on every seed run. The registration's seed 4 keeps only 0.3
-MHz. The extraction RTL of 5c214ea is that of d1d836b, and the seed 1 and 2
-figures of the registration and of the compare before are those of 69875fd
-and 5879c8d, whose RTL 5c214ea still has.
+five seeds with at least 8.5 MHz to spare, and on seeds 6 to 8 (168.1, 150.7
+and 167.7 MHz). The registration and the compare meet it on every seed run,
+the registration's seed 4 with only 0.3 MHz to spare. The extraction RTL of
+5c214ea is that of d1d836b, and the seed 1 and 2 figures of the registration
+and of the compare before are those of 69875fd and 5879c8d, whose RTL 5c214ea
+still has.
 
 ## Every seed
 
@@ -55,8 +56,8 @@ state to return to, which kept Yosys from extracting the state machine. With
 the return kept as a code, Yosys recodes it one-hot. Every compare that
 decided a transition was then registered where the operands hold still a
 clock ahead (survivor, continued row, record buffer empty, and flags for the
-scan, close and resolve walks kept beside their indices), or moved a clock
-earlier (the merge compares, the run length). Wide registers load on kept
+scan, close and resolve walks kept beside their indices), moved a clock
+earlier (the run length) or given a clock of their own (the merge compares). Wide registers load on kept
 copies of their enables, one per part, because Yosys merges identical
 registers and a single enable had to reach 119 to 256 loads (the run word,
 the merge input, the accumulator, the closing blob, the row, the row FIFO
@@ -94,19 +95,24 @@ paced case `ext_limit` lags the line rate by at most 1,506 clocks (1,508 at
 | 20 | 04a1cf1 | 2: 144.0, 3: 147.4, 4: 156.8 | merge flags: three compares in series with the peak select | compares a clock ahead |
 | 21 | 6926e72 | 1: 149.3, 2: 144.6, 3: 126.7 | run word enable (3.91 ns); history block output again (3.63 ns) | kept load pulses; second history register |
 | 22 | b3a0484 | 1: 171.0, 2: 154.9, 3: 158.3, 4: 170.2, 5: 150.5 | record load merged with the record event, 5.17 ns | kept apart |
-| 23 | 2943802 | 1: 162.4, 2: 154.0, 3: 159.6, 4: 157.9, 5: 151.2 | crop slot lookup compare (seed 5), root compare of the find step (seed 3) | none |
+| 23 | 2943802 | 1: 162.4, 2: 154.0, 3: 159.6, 4: 157.9, 5: 151.2, 6: 133.4, 7: 156.8, 8: 163.3 | merge compares from the merge source mux, whose select sat 2.91 ns away (seed 6) | compares from the merge input in a clock of their own |
+| 24 | 285cdd4 | 1: 164.5, 2: 164.0, 3: 156.6, 4: 167.3, 5: 155.5, 6: 168.1, 7: 150.7, 8: 167.7 | a block RAM's clock to output and the route to its register, on five of six seeds | none |
 
 Seeds 6, 7 and 8 of 2943802, run afterwards, gave 133.4, 156.8 and 163.3
-MHz. Seed 6 fails on the merge compares, 2.91 ns from the kept select of the
-merge source to its first LUT and 5.64 ns of routing in all. Splitting the
-wide loads into eight parts in place of four (not committed) moved the worst
-path and gave 156.7, 142.4 and 125.1 MHz on seeds 1, 2 and 6, the last on the
-S_ASSIGN label choice into the survivor enable, so it was dropped.
+MHz. Seed 6 failed on the merge compares, 2.91 ns from the kept select of the
+merge source to its first LUT and 5.64 ns of routing in all. Two changes that
+did not remove that select were tried and dropped: the wide loads in eight
+parts in place of four (seeds 1, 2, 6: 156.7, 142.4, 125.1 MHz) and the new
+label chosen a clock ahead of S_ASSIGN (seeds 1 to 6: 147.6, 159.0, 156.3,
+161.4, 138.0, 158.6 MHz, seed 5 again on the merge compares). The compares now
+take their own clock, S_COMPARE, from the merge input, which costs one clock
+for each merge that is not taken whole (4,203 clocks fewer than 5c214ea on the
+rate case in place of 5,017, and the same paced lag of 1,506 clocks).
 
 Run 16's seed 3 also showed how much the results still swing: a path that
 met 147 MHz on every seed before fell to 117 MHz when unrelated logic moved.
 283b32f met the target on all five seeds and the next change broke seed 3.
-b3a0484 and 2943802 meet it on all five, but with swings of up to 30 MHz
+b3a0484, 2943802 and 285cdd4 meet it on all five, but with swings of 30 MHz
 between neighbouring commits the figures of one commit are no promise for the
 full device.
 
@@ -127,13 +133,17 @@ the line gap registered a clock before the wafer row (seeds 1, 2, 5: 135.1,
 from `early_count[8:0] == 0` into a LUT RAM, and seed 2 on a block RAM output,
 so neither change was a clear gain.
 
-At 2943802 the worst paths are the merge compares from the merge source
-(seed 1, 6.16 ns), the crop queue compare into the capture control (seed 2),
-the root compare of the find step (seed 3), a block RAM's clock to output with
-the route to its register (seed 4, 6.33 ns of which 4.26 ns in the block) and
-the crop slot lookup compare (seed 5). The next steps would be the output
-register of the block RAMs, which Yosys does not infer for the ECP5, and the
-root and slot compares registered a clock ahead.
+At 285cdd4 the worst path of five of the six seeds is a block RAM's clock to
+output and the route to its register (5.98 to 6.43 ns, of which 4.10 to 4.26
+ns in the block), and of seed 6 the run extractor's join (5.95 ns):
+
+```
+clk-to-q  4.26  4.26 Source label.data_mem.0.2.DOB9
+setup     0.00  6.43 Source label.data_q_reg_TRELLIS_FF_Q_99.M
+```
+
+The next step would be the output register of the block RAMs, which Yosys
+does not infer for the ECP5.
 
 ## Earlier rounds
 
@@ -175,22 +185,22 @@ candidates and picks one a clock later. Neither is done.
 ## Extraction logic
 
 The requirements estimate the extraction at 4,500 LUTs. Counting a CCU2C as
-two LUT4, the extraction now takes 2,559 + 2 x 598 = 3,755, and with each
-TRELLIS_DPR16X4 counted as six cells, 4,181.
+two LUT4, the extraction now takes 2,524 + 2 x 598 = 3,720, and with each
+TRELLIS_DPR16X4 counted as six cells, 4,146.
 
-| Measure | 0b9e58f | 3d6b671 | 5c214ea | 2943802 |
+| Measure | 0b9e58f | 3d6b671 | 5c214ea | 285cdd4 |
 |---|---|---|---|---|
-| LUT4 | 5,508 | 2,870 | 2,924 | 2,559 |
+| LUT4 | 5,508 | 2,870 | 2,924 | 2,524 |
 | CCU2C | 615 | 608 | 593 | 598 |
 | TRELLIS_DPR16X4 | 156 | 71 | 71 | 71 |
-| LUT4 + 2 CCU2C | 6,738 | 4,086 | 4,110 | 3,755 |
-| TRELLIS_FF | 6,562 | 5,114 | 5,127 | 5,483 |
+| LUT4 + 2 CCU2C | 6,738 | 4,086 | 4,110 | 3,720 |
+| TRELLIS_FF | 6,562 | 5,114 | 5,127 | 5,484 |
 | DP16KD | 52 | 66 | 66 | 66 |
 
 In the last round the one-hot state and the rewritten run extractor joins took
-out about 340 LUT4. The flip-flops grew by 356 (7 %): 192 for the second
-history register, the rest for registered compares, flags and kept enable
-copies.
+out about 400 LUT4 (LUT4 + 2 CCU2C down 9.5 %). The flip-flops grew by 357
+(7 %): 192 for the second history register, the rest for registered compares,
+flags and kept enable copies.
 
 Three changes did most of it. Yosys builds bypass logic around every block
 RAM whose write and read share a process, to give a read in the clock of a
@@ -237,8 +247,10 @@ spreads out.
 
 ## Not checked
 
-Hold was not looked at, because the units were placed without their
-neighbours. The whole px pipeline was synthesized for the lint target only,
+`make test-top-ci` at 285cdd4 (7 min 22 s) ends with 6 of 11 scenarios
+passing and `known_misses: 10 known misses, no other failure`, as at
+9a10a6a and 2943802. Hold was not looked at, because the units were placed
+without their neighbours. The whole px pipeline was synthesized for the lint target only,
 and was not placed. Seed 5 was not run for the registration and the compare
 before the change. The whole design
 was not synthesized again at these commits, so the instance figures of the
