@@ -133,24 +133,23 @@ module hyperram_fifo #(
     if (DEPTH_LOG2 == 9 && WIDTH <= 36) begin : g_block
         // Judge the unread words from the pointers of the clock before, so
         // the read enable starts from flip-flops. The written pointer never
-        // falls, so two words then, or one and no read since, leave at
-        // least one now.
-        logic unread_one, unread_two, ram_rd_last;
+        // falls, so a word then and no read since leave a word now. Reading
+        // at most every other clock keeps up, because the sequencer takes a
+        // beat every other clock.
+        logic unread_one, ram_rd_last;
 
         always_ff @(posedge rd_clk or posedge rd_hold) begin
             if (rd_hold) begin
                 unread_one <= 1'b0;
-                unread_two <= 1'b0;
                 ram_rd_last <= 1'b0;
             end else begin
                 unread_one <= (wr_bin_r != rd_bin);
-                unread_two <= ((wr_bin_r - rd_bin) > (AW + 1)'(1));
                 ram_rd_last <= ram_rd;
             end
         end
 
         assign q_take = ram_q_valid && (!out_valid || out_take);
-        assign ram_rd = (unread_two || (unread_one && !ram_rd_last)) && (!ram_q_valid || q_take);
+        assign ram_rd = unread_one && !ram_rd_last && (!ram_q_valid || q_take);
         assign out_fill = q_take;
 
 `ifndef SYNTHESIS
@@ -158,6 +157,9 @@ module hyperram_fifo #(
             if (!rd_hold)
                 assert (!ram_rd || wr_bin_r != rd_bin)
                     else $error("hyperram_fifo: read of an empty block");
+            if (!rd_hold)
+                assert (!rd_ready || out_valid)
+                    else $error("hyperram_fifo: a pop found the output empty");
         end
 `endif
 
