@@ -448,11 +448,12 @@ The CK enable crosses from mem into a falling-edge mem90 register, three
 quarters of a period (5,000 ps) after the mem edge, and a rising-edge mem90
 register beside the pads then feeds both ODDRX1F. nextpnr reports the crossing
 but does not check it. In the out-of-context runs of the sequencer, PHY and CK
-outputs (``make ooc-hyperram-bus``, commit 1def810, seeds 1 to 3, static
-placer and router2) it routed in 0.91 ns to 1.16 ns including clock-to-output,
-and those runs reached 179 MHz to 181 MHz on mem for a top bus and 177 MHz to
-189 MHz for a bottom bus against the 200 MHz aim. The placed full design has
-not been checked.
+outputs (the netlists of ``make ooc-hyperram-bus`` at commit 56dbfad, seeds 1
+and 2, static placer and router2) it routed in 0.78 ns to 1.44 ns including
+clock-to-output, and those runs reached 214 MHz and 244 MHz on mem for a top
+bus and 250 MHz and 215 MHz for a bottom bus against the 200 MHz aim. With the
+controllers attached (``make ooc-hyperram``) it took 1.45 ns to 2.12 ns. The
+placed full design has not been checked.
 
 Read
 ~~~~

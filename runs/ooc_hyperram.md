@@ -182,11 +182,202 @@ FIFO pointers now cross as held copies, which are stable for two target clocks
 before they are taken, so the period bound of the script is stricter than
 they need.
 
+## Decisions from flip-flops, 5c214ea to 64641e5
+
+The full device gives back about a third of what a unit reaches alone, and the
+eight controllers sit on opposite edges of the die, so this round cut every
+mem decision down to a few LUT levels that start at flip-flops near their
+loads. Each run read the worst path of `--detailed-timing-report`, and from
+4d83da5 on also every endpoint over 5 ns in the report's net timings, and the
+next commit fixed the logic behind them. Pin and port behaviour stays as
+before: the unit test logs at every commit are those of 5c214ea, except that
+from 4d83da5 the reset case checks one beat fewer on port 2, because the write
+room can be seen a clock later, and from 9571b2e the Icarus run no longer
+prints the register window's pending-count error before its reset. No
+register, FIFO depth, width or clock count of a transaction changed, and
+training keeps its clock count. CS_LOW_MAX takes a transaction's CS# low time
+a clock after FINISH instead of in it.
+
+The causes and fixes, in order:
+
+- e1f21e7. At 5c214ea the accept enabled the request registers through the
+  idle decode and the trainer's state (5.46 ns), the latency count came from
+  the chosen device through a subtraction (5.38 ns), the receiver's beat flag
+  ran into the commit registers (5.82 ns) and the trainer's 16-bit sample
+  compare into its mismatch (6.22 ns). Once these moved, the owner's write
+  beat through the requester multiplexer into the DQ registers was worst
+  (5.26 ns). The sequencer now has a registered engaged flag, loads the owner
+  on every idle clock, stages the owner's head beat and decides the pop and
+  the boundary stop a slot ahead. The trainer registers its request and its
+  misses, the receiver commits through a registered strobe, and the planner
+  registers the room.
+- 4d83da5. The trainer's run compares in UPDATE (5.44 ns) and its state
+  decode into the wait and request enables (5.49 ns), the planner's take
+  through the compares of the command head (5.53 ns) and the sequencer's CS#
+  low maximum (5.05 ns) were worst. They now come from registers, the
+  sequencer takes the request fields in START from the owner, who holds them,
+  and its phase and stage are one-hot.
+- 9571b2e. Both controllers of a bus and all their FIFOs were released by one
+  flip-flop with 1,157 reset loads (5.36 ns at the LSR). Each port now
+  releases its own logic from its abort flag and each FIFO its mem side from a
+  flip-flop of its own, a clock after the reset bridge, and synthesis keeps
+  every copy apart. The trainer's sample compare is split over two clocks
+  inside the read drain, and the receiver sets each row start a clock before
+  the position.
+- 0cf45c3 and ec6b493. The abort flag alone still drove 338 resets (5.42 ns of
+  routing on seed 2 of a bottom bus), and the sequencer's combinational busy
+  flags and the pending-write count fed the planner and receiver. The planner
+  and the receiver have their own copies of the flag, busy is registered, and
+  the pending-write flag is set from the count of the clock.
+- 81b6cf4, 56dbfad and cc95082. The planner's row search took its borrow from
+  a carry chain into 9 enables (5.22 ns), and the planner's group size, its
+  burst end, the latency slot count and the receiver's group size each put a
+  carry chain in front of a multiplexer (5.07 ns, 5.13 ns, 5.21 ns, 5.18 ns).
+  The searches keep the next remainder beside the current one, the sizes are
+  registered in P_SIZE and R_SIZE and taken in the clock after, which the
+  planner spent waiting before, and each device's latency slot count is a
+  register.
+- 7408e94 and 64641e5. The receiver's beat enables and the write FIFO's
+  unread compare were left (5.38 ns, 5.31 ns). The receiver steps from a
+  second copy of the beat flag, and the write FIFO reads its block at most
+  every other clock from a single unread flag, which keeps up with one beat
+  every other clock.
+
+Every flag that stands for a live value has a simulation check that it equals
+that value where it is used. The checks were seen to fail on changed copies
+of the RTL, one change each: the limit judged a clock late, the early pop
+without its limit term, the idle flag set a clock early (on its first form,
+before it was inverted), the pending-write flag without the completion,
+the first limit remainder, the wait flag, the handed-over count, a write FIFO
+read every third clock, and the latency slot count. These copies were not
+committed. The check of the trainer's edge limit did not fail with the limit
+raised by two, because no eye of the unit tests is exactly two steps wide
+around twice EDGE_MIN. Its rule, that the rounded-up half of a width w falls
+short of m exactly when w is below 2m - 1, was checked for every w and m from
+0 to 255 by enumeration outside the repository.
+
+| Commit | Bus | Seed | mem (MHz) | mem90 (MHz) | px (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|---|---|
+| 5c214ea, before | top | 1 | 171.7 | 408.2 | 191.5 | 2,106 | 1,563 | 25 | 4 |
+| 5c214ea, before | top | 2 | 183.2 | 357.4 | 206.2 | 2,106 | 1,563 | 25 | 4 |
+| 5c214ea, before | bottom | 1 | 160.7 | 362.3 | 198.0 | 3,438 | 2,642 | 50 | 8 |
+| 5c214ea, before | bottom | 2 | 166.4 | 407.5 | 187.0 | 3,438 | 2,642 | 50 | 8 |
+| e1f21e7 | top | 1 | 190.8 | 394.6 | 223.9 | 2,045 | 1,592 | 25 | 4 |
+| e1f21e7 | top | 2 | 198.0 | 357.4 | 191.5 | 2,045 | 1,592 | 25 | 4 |
+| e1f21e7 | bottom | 1 | 182.1 | 407.5 | 192.6 | 3,501 | 2,655 | 50 | 8 |
+| e1f21e7 | bottom | 2 | 184.0 | 402.6 | 204.5 | 3,501 | 2,655 | 50 | 8 |
+| 4d83da5 | top | 1 | 182.3 | 357.4 | 198.8 | 2,060 | 1,611 | 25 | 4 |
+| 4d83da5 | top | 2 | 203.7 | 408.2 | 215.3 | 2,060 | 1,611 | 25 | 4 |
+| 4d83da5 | bottom | 1 | 177.8 | 402.6 | 197.0 | 3,452 | 2,688 | 50 | 8 |
+| 4d83da5 | bottom | 2 | 178.2 | 407.5 | 166.1 | 3,452 | 2,688 | 50 | 8 |
+| 9571b2e | top | 1 | 204.7 | 453.7 | 224.7 | 2,048 | 1,728 | 25 | 4 |
+| 9571b2e | top | 2 | 186.9 | 358.2 | 209.7 | 2,048 | 1,728 | 25 | 4 |
+| 9571b2e | bottom | 1 | 199.4 | 365.0 | 208.5 | 3,475 | 2,838 | 50 | 8 |
+| 9571b2e | bottom | 2 | 164.0 | 402.3 | 200.7 | 3,475 | 2,838 | 50 | 8 |
+| 0cf45c3 | top | 1 | 227.8 | 394.6 | 194.9 | 2,038 | 1,730 | 25 | 4 |
+| 0cf45c3 | top | 2 | 196.3 | 453.7 | 202.6 | 2,038 | 1,730 | 25 | 4 |
+| 0cf45c3 | bottom | 1 | 180.5 | 468.2 | 193.5 | 3,485 | 2,842 | 50 | 8 |
+| 0cf45c3 | bottom | 2 | 179.2 | 468.2 | 209.3 | 3,485 | 2,842 | 50 | 8 |
+| ec6b493 | top | 1 | 219.9 | 358.2 | 213.5 | 2,033 | 1,731 | 25 | 4 |
+| ec6b493 | top | 2 | 191.5 | 368.7 | 188.3 | 2,033 | 1,731 | 25 | 4 |
+| ec6b493 | bottom | 1 | 201.8 | 407.5 | 197.9 | 3,474 | 2,844 | 50 | 8 |
+| ec6b493 | bottom | 2 | 192.8 | 407.5 | 208.5 | 3,474 | 2,844 | 50 | 8 |
+| 81b6cf4 | top | 1 | 213.5 | 358.2 | 190.2 | 2,084 | 1,761 | 25 | 4 |
+| 81b6cf4 | top | 2 | 209.8 | 408.2 | 191.5 | 2,084 | 1,761 | 25 | 4 |
+| 81b6cf4 | bottom | 1 | 201.2 | 402.6 | 194.8 | 3,587 | 2,904 | 50 | 8 |
+| 81b6cf4 | bottom | 2 | 191.9 | 468.2 | 175.5 | 3,587 | 2,904 | 50 | 8 |
+| 56dbfad | top | 1 | 192.4 | 394.0 | 216.8 | 2,093 | 1,766 | 25 | 4 |
+| 56dbfad | top | 2 | 199.2 | 358.2 | 199.6 | 2,093 | 1,766 | 25 | 4 |
+| 56dbfad | bottom | 1 | 193.1 | 468.2 | 212.7 | 3,570 | 2,914 | 50 | 8 |
+| 56dbfad | bottom | 2 | 196.7 | 468.2 | 178.8 | 3,570 | 2,914 | 50 | 8 |
+| cc95082 | top | 1 | 213.1 | 368.7 | 196.3 | 2,098 | 1,776 | 25 | 4 |
+| cc95082 | top | 2 | 194.4 | 368.7 | 199.2 | 2,098 | 1,776 | 25 | 4 |
+| cc95082 | bottom | 1 | 185.8 | 364.4 | 227.6 | 3,577 | 2,934 | 50 | 8 |
+| cc95082 | bottom | 2 | 191.8 | 463.0 | 204.1 | 3,577 | 2,934 | 50 | 8 |
+| 7408e94 | top | 1 | 209.8 | 358.2 | 211.3 | 2,102 | 1,776 | 25 | 4 |
+| 7408e94 | top | 2 | 214.0 | 368.7 | 188.3 | 2,102 | 1,776 | 25 | 4 |
+| 7408e94 | top | 3 | 230.8 | 357.4 | 208.9 | 2,102 | 1,776 | 25 | 4 |
+| 7408e94 | bottom | 1 | 196.0 | 365.0 | 195.2 | 3,582 | 2,934 | 50 | 8 |
+| 7408e94 | bottom | 2 | 188.5 | 468.2 | 168.5 | 3,582 | 2,934 | 50 | 8 |
+| 7408e94 | bottom | 3 | 198.3 | 468.2 | 179.7 | 3,582 | 2,934 | 50 | 8 |
+| 64641e5, after | top | 1 | 215.8 | 368.7 | 215.7 | 2,056 | 1,775 | 25 | 4 |
+| 64641e5, after | top | 2 | 224.8 | 368.7 | 223.4 | 2,056 | 1,775 | 25 | 4 |
+| 64641e5, after | top | 3 | 212.1 | 394.6 | 194.1 | 2,056 | 1,775 | 25 | 4 |
+| 64641e5, after | bottom | 1 | 194.9 | 463.0 | 184.3 | 3,536 | 2,932 | 50 | 8 |
+| 64641e5, after | bottom | 2 | 190.8 | 407.5 | 194.0 | 3,536 | 2,932 | 50 | 8 |
+| 64641e5, after | bottom | 3 | 194.1 | 365.0 | 168.8 | 3,536 | 2,932 | 50 | 8 |
+
+The sequencer and PHY alone (the netlists of `make ooc-hyperram-bus`, placed
+and routed as above):
+
+| Commit | Bus | Seed 1 mem (MHz) | Seed 2 mem (MHz) |
+|---|---|---|---|
+| 5c214ea, before | top | 179.3 | not run |
+| 5c214ea, before | bottom | 185.9 | not run |
+| e1f21e7 | top | 210.5 | 229.5 |
+| e1f21e7 | bottom | 189.2 | 195.2 |
+| 9571b2e | top | 246.1 | 203.5 |
+| 9571b2e | bottom | 228.8 | 230.2 |
+| 56dbfad, after | top | 214.4 | 244.0 |
+| 56dbfad, after | bottom | 249.9 | 214.6 |
+
+The sequencer, PHY and CK outputs did not change after 56dbfad. mem90 stays
+above 230 MHz in every run, and the CK enable crossing from mem to the
+falling edge of mem90 routed in 0.78 ns to 2.12 ns against 5 ns. The crossing
+check (`scripts/check_crossings.py` with mem90 1.25 ns after mem) passes on
+seed 1 of both buses at 56dbfad: 126 endpoints, worst at 49 % of its bound, and
+251, worst at 59 %.
+
+The spread between seeds of one netlist is still 10 MHz to 20 MHz, and a
+change of a few LUTs moves the placement of a whole bus. A bottom bus at
+64641e5 fails by 0.13 ns to 0.24 ns on one to four endpoints a seed, each time
+a different one: the planner's room and reservation sum (5.10 ns to 5.15 ns,
+from the command's beats through the reserve adder of a response FIFO), the
+sequencer's DQ enables (5.24 ns) and the write FIFO's read enable from the
+sequencer's pop. The first net of each of these paths takes 1.4 ns to 2.3 ns,
+because both controllers, their 10 block RAMs and the sequencer by the pads
+spread over about 25 by 45 tiles in these runs. Registering the reservation size as it is
+loaded (tried after 64641e5 on seeds 1 to 3) gave 184.7, 183.4 and 195.2 MHz
+and was not kept.
+
+```
+64641e5 bottom, seed 2 (190.8 MHz): sequencer DQ enables, 17 endpoints
+  5.24 unit.phy.out_disable...CE
+64641e5 bottom, seed 3 (194.1 MHz): reservation sum of a response FIFO
+  clk-to-q  0.40  0.40 Source unit.g_controller[0].controller.p_beats...Q
+  routing   2.08  2.47 Net ...c_grouped_..._CCU2C
+  logic     0.18  2.65 ...response_fifo.reserve_end_CCU2C_S1_2_A0_LUT4_Z.F
+  routing   0.89  3.54
+  logic     0.35  3.90 ...response_fifo.reserve_end_CCU2C_S1_2$CCU2_COMB0.FCO
+  routing   0.91  5.10 Net ...response_fifo.reserve_end[5]
+```
+
+### Logic
+
+| Commit | LUT4 | CCU2C | LUT4 + 2 CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | Block RAM |
+|---|---|---|---|---|---|---|
+| 5c214ea, before | 9,653 | 1,814 | 13,281 | 229 | 11,835 | 32 PDPW16KD |
+| 0cf45c3 | 9,396 | 1,938 | 13,272 | 229 | 12,926 | 32 PDPW16KD |
+| 64641e5, after | 9,702 | 1,930 | 13,562 | 229 | 13,286 | 32 PDPW16KD |
+
+These are the whole `hyperram_top`, eight controllers with the register
+window, flattened by `synth_ecp5`. The LUT sites grow by 2.1 %, most of it in
+the planner's lookahead remainders (81b6cf4), and the flip-flops by 12 %, from
+the staged beat, the copied samples, the registered compares and the reset
+copies. The flip-flops do not count against the logic ceiling, but they raise
+the full design from about 49,700 to about 51,200 of its 83,640 flip-flops.
+
 ## Checks run
 
 The unit tests (`make test-hyperram`: basic, narrow-eye, CS# limit and reset
 cases in Verilator, basic in Icarus, both planted faults caught) passed at
-every commit listed above and at 67a7f54 and ae615ee. The top-level testbench
+every commit listed above and at 67a7f54 and ae615ee. From e1f21e7 to 64641e5
+they also ran the four cases and both pin faults against the project's
+independent device model (`make test-hyperram-shared`), which passed, and
+`make lint-hyperram` passed from 4d83da5 on (e1f21e7 fails it on the reset
+term of its new checks). The planted fault P03 of the sequencer was caught at
+81b6cf4. `make test-top-ci` at 64641e5 ran 6 of 11 scenarios clean with its
+10 known misses and no other failure, in 8 minutes. The top-level testbench
 (`make test-top-ci`) passed at 30549d5 and at 73bb738 with its 7 known misses
 and no other failure, in 43 and 19 minutes on the loaded machine. A LUT RAM FIFO and a block RAM
 FIFO with INPUT_STAGES 2 and two plain registers in front each passed 66,000
@@ -198,11 +389,15 @@ and register window runs used testbenches that are not in the repository.
 
 ## Not met and not checked
 
-The 200 MHz mem target out of context is missed on both buses, best 183.0 MHz
-on a top bus and 160.4 MHz on a bottom bus at 73bb738, whose logic the branch
-keeps. The full design was not
-placed and routed with these units. The tests against the project's
-independent device model (`make test-hyperram-shared`) were not run.
+At 64641e5 a top bus meets 200 MHz on seeds 1, 2 and 3 (215.8, 224.8 and
+212.1 MHz) and the sequencer and PHY alone meet it on seeds 1 and 2 of both
+buses, but a bottom bus misses it on seeds 1, 2 and 3 (194.9, 190.8 and
+194.1 MHz), as described above. Seeds 4 and 5 were not run. The full design
+was not placed and routed with these units, so the placement estimate of
+69 MHz on mem is not rechecked. Hold is met on every run above (nextpnr
+printed no hold violation). The PHY's registers, its ODDRX1F, IDDRX1F and
+DELAYF use and the CK enable path did not change, so the HyperRAM budgets in
+the timing budgets document keep their arithmetic.
 
 ## Earlier runs
 
