@@ -55,8 +55,10 @@ $(HR_BUILD)/tb_hyperram.vvp: $(HR_RTL) $(HR_MODELS) $(HR_TB)/tb_hyperram.sv
 	$(IVERILOG) -g2012 -o $@ -s tb_hyperram $(HR_MODELS) $(HR_TB)/tb_hyperram.sv $(HR_RTL) \
 	    > $(HR_BUILD)/iverilog.log 2>&1 || (grep -v sorry $(HR_BUILD)/iverilog.log; exit 1)
 
-# A run passes only when it prints its PASS line. The runs against the
-# shared device model come first, and in parallel under make -j.
+# A run passes only when it prints its PASS line, and the Icarus run also
+# only without an assertion error, because Icarus reports them and runs on.
+# The runs against the shared device model come first, and in parallel
+# under make -j.
 test-hyperram: test-hyperram-shared $(HR_BUILD)/verilator/tb_hyperram $(HR_BUILD)/tb_hyperram.vvp
 	@for test in $(HR_TESTS); do \
 	    echo "== hyperram: $$test (Verilator, $(HR_OPERATIONS) operations per port)"; \
@@ -69,7 +71,8 @@ test-hyperram: test-hyperram-shared $(HR_BUILD)/verilator/tb_hyperram $(HR_BUILD
 	@$(VVP) -n $(HR_BUILD)/tb_hyperram.vvp +test=basic +operations=$(HR_ICARUS_OPERATIONS) \
 	    > $(HR_BUILD)/icarus_basic.log 2>&1; \
 	grep -E "^(beats|PASS|FAIL)|ERROR" $(HR_BUILD)/icarus_basic.log | head -20; \
-	grep -q "^PASS hyperram basic" $(HR_BUILD)/icarus_basic.log || { echo "test-hyperram: Icarus basic failed"; exit 1; }
+	grep -q "^PASS hyperram basic" $(HR_BUILD)/icarus_basic.log || { echo "test-hyperram: Icarus basic failed"; exit 1; }; \
+	if grep -q "^ERROR: " $(HR_BUILD)/icarus_basic.log; then echo "test-hyperram: Icarus basic printed an assertion error"; exit 1; fi
 	@$(MAKE) --no-print-directory test-hyperram-bad
 	@echo "test-hyperram: all passed"
 
