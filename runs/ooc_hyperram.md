@@ -306,20 +306,24 @@ short of m exactly when w is below 2m - 1, was checked for every w and m from
 | 64641e5, after | bottom | 1 | 194.9 | 463.0 | 184.3 | 3,536 | 2,932 | 50 | 8 |
 | 64641e5, after | bottom | 2 | 190.8 | 407.5 | 194.0 | 3,536 | 2,932 | 50 | 8 |
 | 64641e5, after | bottom | 3 | 194.1 | 365.0 | 168.8 | 3,536 | 2,932 | 50 | 8 |
+| 64641e5, after | top | 4 | 219.9 | 453.7 | 194.3 | 2,056 | 1,775 | 25 | 4 |
+| 64641e5, after | top | 5 | 208.5 | 357.4 | 205.2 | 2,056 | 1,775 | 25 | 4 |
+| 64641e5, after | bottom | 4 | 200.9 | 407.5 | 194.1 | 3,536 | 2,932 | 50 | 8 |
+| 64641e5, after | bottom | 5 | 205.1 | 407.5 | 165.8 | 3,536 | 2,932 | 50 | 8 |
 
 The sequencer and PHY alone (the netlists of `make ooc-hyperram-bus`, placed
 and routed as above):
 
-| Commit | Bus | Seed 1 mem (MHz) | Seed 2 mem (MHz) |
-|---|---|---|---|
-| 5c214ea, before | top | 179.3 | not run |
-| 5c214ea, before | bottom | 185.9 | not run |
-| e1f21e7 | top | 210.5 | 229.5 |
-| e1f21e7 | bottom | 189.2 | 195.2 |
-| 9571b2e | top | 246.1 | 203.5 |
-| 9571b2e | bottom | 228.8 | 230.2 |
-| 56dbfad, after | top | 214.4 | 244.0 |
-| 56dbfad, after | bottom | 249.9 | 214.6 |
+| Commit | Bus | Seed 1 mem (MHz) | Seed 2 mem (MHz) | Seed 3 mem (MHz) |
+|---|---|---|---|---|
+| 5c214ea, before | top | 179.3 | not run | not run |
+| 5c214ea, before | bottom | 185.9 | not run | not run |
+| e1f21e7 | top | 210.5 | 229.5 | not run |
+| e1f21e7 | bottom | 189.2 | 195.2 | not run |
+| 9571b2e | top | 246.1 | 203.5 | not run |
+| 9571b2e | bottom | 228.8 | 230.2 | not run |
+| 56dbfad, after | top | 214.4 | 244.0 | 231.0 |
+| 56dbfad, after | bottom | 249.9 | 214.6 | 195.2 |
 
 The sequencer, PHY and CK outputs did not change after 56dbfad. mem90 stays
 above 230 MHz in every run, and the CK enable crossing from mem to the
@@ -330,15 +334,32 @@ seed 1 of both buses at 56dbfad: 126 endpoints, worst at 49 % of its bound, and
 
 The spread between seeds of one netlist is still 10 MHz to 20 MHz, and a
 change of a few LUTs moves the placement of a whole bus. A bottom bus at
-64641e5 fails by 0.13 ns to 0.24 ns on one to four endpoints a seed, each time
-a different one: the planner's room and reservation sum (5.10 ns to 5.15 ns,
+64641e5 meets 200 MHz on seeds 4 and 5 and fails on seeds 1, 2 and 3 by
+0.13 ns to 0.24 ns on one to four endpoints a seed, each time a different
+one: the planner's room and reservation sum (5.10 ns to 5.15 ns,
 from the command's beats through the reserve adder of a response FIFO), the
 sequencer's DQ enables (5.24 ns) and the write FIFO's read enable from the
 sequencer's pop. The first net of each of these paths takes 1.4 ns to 2.3 ns,
 because both controllers, their 10 block RAMs and the sequencer by the pads
-spread over about 25 by 45 tiles in these runs. Registering the reservation size as it is
-loaded (tried after 64641e5 on seeds 1 to 3) gave 184.7, 183.4 and 195.2 MHz
-and was not kept.
+spread over about 25 by 45 tiles in these runs. Four changes tried after 64641e5 were not
+kept, because none met 200 MHz on seeds 1 and 2 of both buses:
+
+| Change after 64641e5 | Top bus, seeds 1 / 2 (MHz) | Bottom bus, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|
+| reservation size registered as it is loaded | not run | 184.7 / 183.4 / 195.2 |
+| tag room registered, one-hot channel select for the room | 216.0 / 192.6 | 186.1 / 190.6 / 193.4 |
+| copy of the owner, taken on the accept, for the request fields and the write beat | 201.9 / 200.1 | 199.9 / 212.1 / 222.6 |
+| the same with every FIFO's px side released from a flip-flop of its own | 219.2 / 189.7 | 200.9 / 199.8 / 194.2 |
+
+The owner copy also ran seeds 4 and 5 of a bottom bus (190.8 and 188.2 MHz)
+and seed 3 of a top bus (220.7 MHz), and the sequencer and PHY of a bottom bus
+alone reached 208.5, 226.2 and 220.6 MHz on seeds 1 to 3 with it. On its
+seed 2 of a bottom bus px fell to 144.3 MHz against 147 MHz, through the px
+ends of the FIFOs, which all leave reset from one flip-flop (402 loads, 6.25 ns
+of routing). Releasing them from flip-flops of their own cured that seed, but
+it makes a port ready one px clock later after its reset, and it was not kept
+with the rest. Each of these netlists meets 200 MHz on some seeds and not on
+others, so the bottom bus needs margin of its own, not a better seed.
 
 ```
 64641e5 bottom, seed 2 (190.8 MHz): sequencer DQ enables, 17 endpoints
@@ -377,7 +398,10 @@ independent device model (`make test-hyperram-shared`), which passed, and
 `make lint-hyperram` passed from 4d83da5 on (e1f21e7 fails it on the reset
 term of its new checks). The planted fault P03 of the sequencer was caught at
 81b6cf4. `make test-top-ci` at 64641e5 ran 6 of 11 scenarios clean with its
-10 known misses and no other failure, in 8 minutes. The top-level testbench
+10 known misses and no other failure, in 8 minutes. Since 1cb8341 the Icarus
+run fails when it prints an assertion error, which it did at 5c214ea for the
+register window's pending counts before their reset, and a copy with that
+version of the register window fails the target. The top-level testbench
 (`make test-top-ci`) passed at 30549d5 and at 73bb738 with its 7 known misses
 and no other failure, in 43 and 19 minutes on the loaded machine. A LUT RAM FIFO and a block RAM
 FIFO with INPUT_STAGES 2 and two plain registers in front each passed 66,000
@@ -389,10 +413,12 @@ and register window runs used testbenches that are not in the repository.
 
 ## Not met and not checked
 
-At 64641e5 a top bus meets 200 MHz on seeds 1, 2 and 3 (215.8, 224.8 and
-212.1 MHz) and the sequencer and PHY alone meet it on seeds 1 and 2 of both
-buses, but a bottom bus misses it on seeds 1, 2 and 3 (194.9, 190.8 and
-194.1 MHz), as described above. Seeds 4 and 5 were not run. The full design
+At 64641e5 a top bus meets 200 MHz on seeds 1 to 5 (215.8, 224.8, 212.1,
+219.9 and 208.5 MHz) and the sequencer and PHY alone meet it on seeds 1 and 2
+of both buses (seed 3 of a bottom bus gives 195.2 MHz, through the owner into
+its busy flags), but a bottom bus misses it on seeds 1, 2 and 3 (194.9, 190.8 and
+194.1 MHz) and meets it only on seeds 4 and 5 (200.9 and 205.1 MHz), as
+described above. The full design
 was not placed and routed with these units, so the placement estimate of
 69 MHz on mem is not rechecked. Hold is met on every run above (nextpnr
 printed no hold violation). The PHY's registers, its ODDRX1F, IDDRX1F and
