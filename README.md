@@ -92,14 +92,14 @@ Units timed alone, out of context, at about a third above their clocks:
 
 | Unit | Target | Achieved | Commit, record |
 |---|---|---|---|
-| HyperRAM top bus, mem | 200 MHz | 183.0 / 168.9 MHz (seeds 1 / 2), misses | 73bb738, `runs/ooc_hyperram.md` |
-| HyperRAM bottom bus, mem | 200 MHz | 160.4 / 158.4 MHz, misses | same |
-| HyperRAM sequencer and PHY alone | 200 MHz | 179.3 to 181.4 MHz (top), 177.2 to 189.0 MHz (bottom), misses | 1def810, `make ooc-hyperram-bus`, `doc/timing_budgets.rst` |
+| HyperRAM top bus, mem | 200 MHz | 215.8 / 224.8 / 212.1 / 219.9 / 208.5 MHz (seeds 1 to 5), met | 64641e5, `runs/ooc_hyperram.md` |
+| HyperRAM bottom bus, mem | 200 MHz | 194.9 / 190.8 / 194.1 MHz on seeds 1 to 3, misses; 200.9 / 205.1 MHz on seeds 4 / 5 | same |
+| HyperRAM sequencer and PHY alone | 200 MHz | 214.4 / 244.0 / 231.0 MHz (top), 249.9 / 214.6 / 195.2 MHz (bottom), seeds 1 to 3 | 56dbfad, `make ooc-hyperram-bus`, `doc/timing_budgets.rst` |
 | Link receiver, word | 133 MHz | 135.7 to 152.9 MHz on seeds 1 to 5 | 3ce952b, `runs/ooc_link.md` |
 | Link receiver, px side of the FIFOs | 147 MHz | 165.0 to 172.9 MHz on seeds 1 to 5 | same |
-| Registration, four lanes | 147 MHz | 153.6 / 156.0 MHz (seeds 1 / 2) | 69875fd, `runs/ooc_lanes.md` |
-| Compare, four lanes | 147 MHz | 166.7 MHz (seed 1) | same record |
-| Extraction | 147 MHz | 147.3 MHz on seed 1; 138.0, 141.1, 121.6, 139.7 MHz on seeds 2 to 5 | 3d6b671, `runs/ooc_lanes.md` |
+| Registration, four lanes | 147 MHz | 150.1 / 151.1 / 155.7 / 147.3 / 157.9 MHz (seeds 1 to 5) | 42f0535, `runs/ooc_lanes.md` |
+| Compare, four lanes | 147 MHz | 173.1 / 165.6 / 153.1 / 160.9 / 170.2 MHz (seeds 1 to 5) | 04f63e4, same record |
+| Extraction | 147 MHz | 164.5 / 164.0 / 156.6 / 167.3 / 155.5 MHz (seeds 1 to 5); 168.1 / 150.7 / 167.7 MHz on seeds 6 to 8 | 285cdd4, `runs/ooc_lanes.md` |
 | px memory (line banks, scheduler, strip, log) | 147 MHz | 135.89 / 135.35 / 135.85 MHz (seeds 1 to 3), 129.05 / 143.66 / 139.96 MHz (seeds 4 to 6), misses 147, meets 110 | def0dfd (logic of 492f95e), `runs/ooc_scheduler.md` |
 | Record log | 147 MHz | 147.25 / 143.76 MHz (seeds 1 / 2) | 383363e, `runs/ooc_eth.md` |
 | Duplicate merge | 147 MHz | 157.5 MHz (seed 1) | f61d85c, `runs/ooc_merge.md` |
@@ -130,12 +130,19 @@ built or a weakness found by a test, a model or reading.
    extraction (within 4,500 out of context, 6,660 with the hierarchy kept),
    the host link (4,207 alone at 45771b7, its flip-flops 3.9 % up in this
    round) and the pipeline stages (2,132 against 600).
-3. Out-of-context misses (table above): HyperRAM mem 200 MHz, px memory 147
-   MHz (129 to 144 MHz on six seeds; its worst paths, 7.0 to 7.8 ns and mostly
-   routing, are spread over several parts, the most frequent being the
-   stream and write-data handshakes on the controllers' write ready in the
-   same clock), extraction on four of five seeds, the record log on seed 2,
-   and the host link's eth_tx on seed 3 under router2 (158.2 MHz).
+3. Out-of-context misses (table above): the HyperRAM bottom bus at 200 MHz
+   (190.8 to 194.9 MHz on seeds 1 to 3 at 64641e5, met on seeds 4 and 5; one
+   to four endpoints a seed miss by 0.13 to 0.24 ns in the planner's room and
+   reservation sum, the sequencer's DQ enables and the write FIFO read enable,
+   whose first nets take 1.4 to 2.3 ns across a bus of about 25 by 45 tiles),
+   px memory 147 MHz (129 to 144 MHz on six seeds; its worst paths, 7.0 to 7.8
+   ns and mostly routing, are spread over several parts, the most frequent
+   being the stream and write-data handshakes on the controllers' write ready
+   in the same clock), the record log on seed 2, and the host link's eth_tx on
+   seed 3 under router2 (158.2 MHz). Figures move by up to 30 MHz between
+   neighbouring commits: at 285cdd4 five of six extraction seeds are limited by
+   a block RAM's clock to output (4.1 to 4.3 ns, the output register is never
+   used) and its route, and the registration's seed 4 has 0.3 MHz to spare.
 4. CI time depends on the machine's load: 797 s on a quiet machine at
    235abe0, but 1,416 s at a load average of 15 to 30 at 5ede9d5. Its
    critical path is lint, unit tests and the planted faults, whose baselines
@@ -218,6 +225,18 @@ built or a weakness found by a test, a model or reading.
     register; a register access in the first cycle after a reset cannot be
     made from the pins and is covered by unit tests only; the crossing probe
     watches only the px ends.
-17. Not built: the later change to sixteen threshold regions (REGION_BITS is a
+17. Weaknesses found in this round's timing work, by reading or by cases
+    that do not reach them: in the px memory, a newly taken strip slot may
+    not be read-blocked for one clock (not analysed in full), the log's read
+    buffer is marked `no_rw_check` without an assertion, and three of its new
+    assertions never fire in any case; in the extraction, the unit cases pass
+    when a scan, close or resolve walk runs one entry past its end, and the
+    paced crop lag has 183 clocks of margin (1,506 against 1,689); in the
+    HyperRAM controllers, the trainer's edge-limit check never fires in the
+    unit tests and the write FIFO keeps up only because the sequencer pops at
+    most every other clock (a check guards it); in the host link, the receive
+    length check's unit frames never end exactly at their IP length, and the
+    LUT RAM FIFO's read valid still comes through a level subtract.
+18. Not built: the later change to sixteen threshold regions (REGION_BITS is a
     parameter and the unit tests run both), and the release runs listed in the
     status table.
