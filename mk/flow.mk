@@ -14,11 +14,29 @@ RELEASE_SEEDS := 1 2 3 4
 # OFS1P3DX come from cells_sim.v, which read_slang cannot parse. PLL A is
 # fixed to the upper right site, the only one the oscillator pin reaches
 # without fabric routing.
+#
+# The flip-flop step of synth_ecp5 is replaced by one that maps no
+# synchronous set or reset, which then goes into the LUT in front of the
+# flip-flop. synth_ecp5 drives LSR from the logic of each such condition, and
+# the hundreds of small LSR nets this makes kept the static placer's strict
+# legalisation running for more than 40 minutes (runs/pnr_fourth_full.md).
+SYN_FFS = opt_clean; \
+    dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 -cell $$_DFFE_?P??_ r; \
+    opt_merge; \
+    techmap -D NO_LUT -map +/lattice/cells_map_trellis.v; \
+    opt_expr -undriven -mux_undef; \
+    simplemap; \
+    lattice_gsr; \
+    attrmvcp -copy -attr syn_useioff; \
+    opt_clean
+
 SYN_SCRIPT = read_verilog -lib +/ecp5/cells_sim.v; \
     read_slang -v $(ECP5_CELLS)/cells_bb.v --top $(TOP) $(RTL_ALL); \
     select -assert-count 1 $(TOP)/clocks.pll_a; \
     setattr -set BEL "$(PINS_PLL_A_BEL)" $(TOP)/clocks.pll_a; \
-    synth_ecp5 -top $(TOP) -json $(SYN_JSON); \
+    synth_ecp5 -top $(TOP) -run begin:map_ffs; \
+    $(SYN_FFS); \
+    synth_ecp5 -top $(TOP) -run map_luts: -json $(SYN_JSON); \
     tee -o $(SYN_DIR)/stat.txt stat
 
 $(SYN_JSON): $(RTL_ALL) mk/flow.mk mk/rtl.mk

@@ -124,6 +124,30 @@ The critical paths named the next fixes:
 | eth_tx | the eth port stage's address through the counter decode into the counter bank | 8.29 ns, 5.61 ns | the same (a5bb291) |
 | rgmii_clk | the receive length through a carry chain into the length check | 8.32 ns, 5.74 ns | none yet |
 
+## Cause 4: small control sets stop the legaliser
+
+After the unit timing rounds were merged (a5bb291), the static placer's
+strict legalisation ran for more than 40 minutes on each of seeds 1 to 4, and
+on seed 1 of 8b0eddb, and the runs were stopped; the heap placer with no
+placement timeout had not finished either. The 00756a9 netlist had legalised
+seed 1 in a few minutes but not seeds 2 and 3. A flip-flop pair of a slice
+shares its clock, LSR and clock enable, and synth_ecp5 drives LSR from the
+logic of every synchronous set or reset, so each such condition becomes an
+LSR net of its own, often of one flip-flop. Counted on the synthesized
+netlists:
+
+| Netlist | Flip-flops | LSR nets | LSR nets under 8 flip-flops | Control sets | Control sets under 4 flip-flops |
+|---|---|---|---|---|---|
+| 5c214ea | 49,846 | 315 | 234 | 2,281 | 900 |
+| 00756a9 | 50,367 | 446 | 240 | 2,405 | 893 |
+| a5bb291 | 52,660 | 563 | 329 | 2,592 | 1,023 |
+| a5bb291, no synchronous set or reset on LSR | 52,644 | 219 | 68 | 2,068 | 679 |
+
+The flow now replaces the flip-flop step of synth_ecp5 with one that maps no
+synchronous set or reset, so the condition goes into the LUT in front of the
+flip-flop. That costs 1,895 LUT4 and 7 CCU2C (37,390 to 39,285 LUT4 at
+a5bb291). Seeds 1 and 2 of that netlist legalised in about 8 minutes.
+
 ## Placement
 
 ![placement of seed 1 at 00756a9](pnr_fourth_full.png)
@@ -135,7 +159,7 @@ the middle and the host link (brown) the right.
 ## What failed or was not checked
 
 - The static placer's strict legalisation did not finish on seeds 2 and 3
-  of 00756a9 within 25 and 30 minutes, and the runs were stopped.
+  of 00756a9 within 25 and 30 minutes, and the runs were stopped (cause 4).
 - Holding the control unit's logic in a region beside the host link stopped
   the strict legalisation in the same way, so that floorplan was dropped.
 - No bitstream was packed, and the release runs were not started.
