@@ -25,6 +25,12 @@ minutes at about 10 % overlap on three seeds without finishing, and the heap
 placer stopped with no legal site for a logic cell of bottom bus 5. Without
 regions the static placer legalised the same netlist. Only the block RAMs are
 held since, so the placer keeps its freedom to pack LUTs and flip-flops.
+Holding only the control unit's logic beside the host link stopped the
+legalisation in the same way, and so did a netlist with several hundred
+small LSR nets, which is why synthesis keeps synchronous set and reset off
+LSR. The placed design is routed with router1, because router2 did not
+converge in the congested area west of the middle of the die, where the
+extraction, compare, registration and the register windows meet.
 
 Regions
 -------

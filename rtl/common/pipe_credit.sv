@@ -16,19 +16,26 @@ module pipe_credit #(
     // The receiving port must lower its ready while fewer than four entries
     // are free (INPUT_STAGES = 3 on a HyperRAM FIFO), because a word can be in
     // this register and two more taken on the readies of the clocks before.
-    // out_ready is registered twice on the way back, once beside the port and
-    // once beside the sender, because the eight senders' readies meet in one
-    // decision at the middle of the die. The word is written without a
-    // check, so the stage has no data multiplexer and no path through it.
-    logic ready_far, ready_near;
+    // out_ready is registered twice on the way back, and the second register
+    // is kept as two copies, one for the sender's decision and one for this
+    // stage's own valid, so that the placer can put each beside its loads.
+    // The eight senders' readies meet in one decision in the middle of the
+    // die, while the stages sit beside the controllers. The word is written
+    // without a check, so the stage has no data multiplexer.
+    logic ready_far, ready_send, ready_stage;
 
-    assign in_ready = ready_near && !rst;
+    assign in_ready = ready_send && !rst;
 
     always_ff @(posedge clk) begin
         ready_far <= out_ready && !rst;
-        ready_near <= ready_far && !rst;
-        out_valid <= in_valid && in_ready;
+        out_valid <= in_valid && ready_stage && !rst;
         out_data <= in_data;
     end
+
+    (* keep *) always_ff @(posedge clk)
+        ready_send <= ready_far && !rst;
+
+    (* keep *) always_ff @(posedge clk)
+        ready_stage <= ready_far && !rst;
 
 endmodule

@@ -107,6 +107,13 @@ module d2d_top (
 
     reset_sync eth_rx_sync (.clk(rgmii_clk), .rst_in(eth_rst_req), .rst_out(eth_rx_rst));
 
+    // The host link takes its eth_tx reset from a synchronizer of its own,
+    // because the domain's one reset register sits beside the control unit
+    // and synthesis now feeds synchronous resets through the LUTs
+    logic eth_host_rst;
+
+    reset_sync eth_host_sync (.clk(eth_tx_clk), .rst_in(eth_rst_req), .rst_out(eth_host_rst));
+
     // register ports of the domains
     logic        word_rb_req, word_rb_we, word_rb_ack, word_rb_err;
     logic [11:0] word_rb_addr;
@@ -621,7 +628,7 @@ module d2d_top (
         .eth_mdio_in    (eth_mdio),
         .eth_rx_rst     (eth_rx_rst),
         .eth_tx_clk     (eth_tx_clk),
-        .eth_tx_rst     (eth_rst),
+        .eth_tx_rst     (eth_host_rst),
         .ctrl_clk       (ctrl_clk),
         .ctrl_rst       (ctrl_rst),
         .px_clk         (px_clk),

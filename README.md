@@ -76,10 +76,10 @@ that holds them.
 | CI | passes, within the 20-minute aim on a quiet machine | 797 s on a clean clone with CI=true and an empty HOME, 15 cores, load average 2 to 10; 10 top-level checks as known misses | 235abe0 |
 | Top-level testbench | 6 of 11 scenarios pass | basic, largest, errors, loss, stalls and training pass; resets, records, overflow, labeller and inflight fail the 10 checks listed in `tests/cases/top/known_misses.txt` | d8e239c, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
-| Logic against the ceiling of 80 % of the logic cells | met | 61,648 logic cells after packing (73.7 %), against 81,016 (96 %) before | 235abe0 (CI pack step), `runs/pnr_third_full.md` |
-| Logic against the requirements' estimate of 52,100 LUTs | met at synthesis, with units over their own line | 37,903 LUT4 + 2 x 6,705 CCU2C = 51,313 LUT sites and 946 LUT RAMs (flat synthesis, 68,221 before); 58,355 LUT sites with the hierarchy kept at 566f109, 94 % of the sizing document's budget of 62,000 that adds the scheduler, record log and stages | 235abe0 (CI synth step); 566f109, `runs/unit_breakdown.md` |
-| Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | 235abe0 |
-| Multipliers against 88 | met | 72 | 235abe0 |
+| Logic against the ceiling of 80 % of the logic cells | met | 63,578 logic cells after packing (76.0 %), against 81,016 (96 %) before the cuts; 61,659 (73.7 %) at 00756a9, before the unit timing rounds and the synthesis without synchronous LSR | cb7a47f (synth and pack step), `runs/pnr_fourth_full.md` |
+| Logic against the requirements' estimate of 52,100 LUTs | missed by 2 % at synthesis | 39,365 LUT4 + 2 x 6,879 CCU2C = 53,123 LUT sites and 944 LUT RAMs (flat synthesis); 51,313 at 235abe0, before the unit timing rounds (about +300) and the synthesis that keeps synchronous set and reset off LSR (+1,895 LUT4, cause 4 of the fourth run record); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | cb7a47f |
+| Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | cb7a47f |
+| Multipliers against 88 | met | 72 | cb7a47f |
 | Full design placed and routed | routed, timing open | routed with router1 at 73.7 % of the logic cells on seed 1: px 88.01, mem 98.65, eth_tx 120.61, rgmii_clk 120.26 MHz against 110, 150, 125 and 125 MHz, missed; corr 106.77, word 154.34, ctrl 69.99, mem90 248.88 MHz, met. Seeds 2 and 3 did not finish the static placer's legalisation in 25 to 30 minutes. router2 did not converge with any setting tried | 00756a9, `runs/pnr_fourth_full.md` |
 | Hold | met on the one routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; seed 1 of 00756a9 has no such line | c5c0e25; 00756a9, `runs/pnr_fourth_full.md` |
 | Crossing routed delays | met on every routed run | 2,612 crossing endpoints, 1,871 bounded, worst at 59 % of its bound (00756a9, seed 1); 1,303 bounded, worst 70 % on the first run (af6abe4) | 00756a9, `runs/pnr_fourth_full.md`; af6abe4, `runs/pnr_first_full.md` |
@@ -123,7 +123,10 @@ built or a weakness found by a test, a model or reading.
    router2 did not converge on this design with any setting tried, and the
    static placer's legalisation did not finish on seeds 2 and 3, so the four
    seeds of a release are not shown to place.
-2. Units over their logic line (`runs/unit_breakdown.md`, hierarchy kept, at
+2. The whole design's flat synthesis counts 53,123 LUT sites at cb7a47f, 2 %
+   above the requirements' estimate of about 52,100, because synchronous set
+   and reset now stay in the LUTs (1,895 LUT4) so that the placer can
+   legalise. Units over their logic line (`runs/unit_breakdown.md`, hierarchy kept, at
    566f109, with later figures of the units alone): the link receiver (2,707
    LUT sites alone at 3ce952b against 2,500), the px memory scheduler, strip,
    register window and write path (7,093 against 6,500 at 492f95e), the
