@@ -111,7 +111,9 @@ def main():
         if path["path"] and path["path"][-1]["to"]["port"] in RESET_PORTS:
             continue
         if source and target and source != target:
-            logic = [step for step in path["path"] if step["type"] == "logic"]
+            # a global buffer (CLKI to CLKO) is a wire on the way, not logic
+            logic = [step for step in path["path"] if step["type"] == "logic"
+                     and (step["from"].get("port"), step["to"].get("port")) != ("CLKI", "CLKO")]
             if logic:
                 print(f"check_crossings: {source} -> {target} worst path passes through logic")
                 failed = True

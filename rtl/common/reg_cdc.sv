@@ -52,6 +52,13 @@ module reg_cdc #(
     logic [$clog2(TIMEOUT+1)-1:0] wait_count;
 
     // ctrl side: hold the fields, step the number, wait for the matching answer
+    // A timeout zeroes the read data after its register, so that the
+    // domain's held data reaches the register with no logic on the way.
+    logic [31:0] rdata_taken;
+    logic        rdata_zero;
+
+    assign rsp_rdata = rdata_zero ? '0 : rdata_taken;
+
     always_ff @(posedge ctrl_clk) begin
         rsp_valid <= 1'b0;
         if (ctrl_rst) begin
@@ -71,12 +78,13 @@ module reg_cdc #(
             busy <= 1'b0;
             rsp_valid <= 1'b1;
             rsp_status <= dom_err_hold ? STATUS_NO_REG : STATUS_DONE;
-            rsp_rdata <= dom_rdata_hold;
+            rdata_taken <= dom_rdata_hold;
+            rdata_zero <= 1'b0;
         end else if (wait_count == TIMEOUT[$bits(wait_count)-1:0]) begin
             busy <= 1'b0;
             rsp_valid <= 1'b1;
             rsp_status <= STATUS_TIMEOUT;
-            rsp_rdata <= '0;
+            rdata_zero <= 1'b1;
         end else begin
             wait_count <= wait_count + 1'b1;
         end
