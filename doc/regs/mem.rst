@@ -5,7 +5,7 @@ The eight HyperRAM controllers share the mem window at byte addresses 0x3000 to
 0x37FF. Controller ``k`` owns the 256 bytes from 0x3000 + 0x100 ``k``, and
 controller ``k`` drives device ``k``. Inside the mem domain, bits 10 to 8 of
 ``rb_addr`` select the controller and bits 7 to 0 the register. The window
-answers every request on the second clock after it and sets ``rb_err`` when bit 11 is set,
+answers every request on the third clock after it and sets ``rb_err`` when bit 11 is set,
 or when the offset is not listed below or not a multiple of four.
 
 Registers are 32 bits wide. Unused bits read as zero and ignore writes. A mem

@@ -48,7 +48,7 @@ module hyperram_regs #(
 
     // Take each request into registers beside the window first, because the
     // port stage sits in the middle of the die and the window's LUT RAMs and
-    // counters beside the controllers' status. The ack follows a clock later.
+    // counters beside the controllers' status.
     logic        req, we;
     logic [11:0] addr;
     logic [31:0] wdata;
@@ -263,6 +263,38 @@ module hyperram_regs #(
         end
     end
 
+    // Take the addressed controller's fields into registers beside their
+    // sources, one clock before the read data is chosen from them, because
+    // the LUT RAM copies, the counters and the status lie far apart
+    logic        read_req, read_in_range;
+    logic [7:0]  read_offset, read_status;
+    logic [31:0] read_training, read_eye;
+    logic [15:0] read_config;
+    logic [14:0] read_timing;
+    logic [25:0] read_limits;
+    logic [9:0]  read_cs_low_max;
+    logic [COUNT_BITS-1:0] read_counts;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            read_req <= 1'b0;
+        else
+            read_req <= req;
+    end
+
+    always_ff @(posedge clk) begin
+        read_in_range <= in_range;
+        read_offset <= offset;
+        read_status <= status_bits[index];
+        read_training <= training_word[index];
+        read_eye <= eye_word[index];
+        read_config <= config_read;
+        read_timing <= timing_read;
+        read_limits <= limits_read;
+        read_cs_low_max <= cs_low_max_word[index];
+        read_counts <= updated;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rb_ack <= 1'b0;
@@ -280,29 +312,27 @@ module hyperram_regs #(
                 edge_min[8*k +: 8] <= 8'd10;
             end
         end else begin
-            rb_ack <= req;
-            rb_err <= req && !in_range;
-            train_request <= '0;
-            cs_low_max_clear <= '0;
-
-            // Read
-            if (req) begin
+            rb_ack <= read_req;
+            rb_err <= read_req && !read_in_range;
+            if (read_req) begin
                 rb_rdata <= '0;
-                if (in_range) begin
-                    case (offset)
-                        STATUS: rb_rdata <= {24'd0, status_bits[index]};
-                        TRAINING: rb_rdata <= training_word[index];
-                        EYE: rb_rdata <= eye_word[index];
-                        CONFIG: rb_rdata <= {16'd0, config_read};
-                        TIMING: rb_rdata <= {8'd0, timing_read[14:7], 5'd0, timing_read[6:4], 4'd0, timing_read[3:0]};
-                        LIMITS: rb_rdata <= {limits_read[25:10], 6'd0, limits_read[9:0]};
-                        CS_LOW_MAX: rb_rdata <= {22'd0, cs_low_max_word[index]};
-                        TRANSFERS: rb_rdata <= updated[31:0];
-                        ERRORS: rb_rdata <= {8'd0, updated[55:32]};
+                if (read_in_range) begin
+                    case (read_offset)
+                        STATUS: rb_rdata <= {24'd0, read_status};
+                        TRAINING: rb_rdata <= read_training;
+                        EYE: rb_rdata <= read_eye;
+                        CONFIG: rb_rdata <= {16'd0, read_config};
+                        TIMING: rb_rdata <= {8'd0, read_timing[14:7], 5'd0, read_timing[6:4], 4'd0, read_timing[3:0]};
+                        LIMITS: rb_rdata <= {read_limits[25:10], 6'd0, read_limits[9:0]};
+                        CS_LOW_MAX: rb_rdata <= {22'd0, read_cs_low_max};
+                        TRANSFERS: rb_rdata <= read_counts[31:0];
+                        ERRORS: rb_rdata <= {8'd0, read_counts[55:32]};
                         default: rb_rdata <= '0;
                     endcase
                 end
             end
+            train_request <= '0;
+            cs_low_max_clear <= '0;
 
             // Write
             for (int k = 0; k < CONTROLLERS; k++) begin

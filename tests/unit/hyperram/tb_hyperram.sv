@@ -201,9 +201,10 @@ module tb_hyperram;
         rb_req = 1'b0;
         rb_we = 1'b0;
         @(negedge mem_clk);
+        @(negedge mem_clk);
         if (!rb_ack) begin
             errors = errors + 1;
-            $display("%0t ps ERROR register %03h not acknowledged on the second clock", $time, address);
+            $display("%0t ps ERROR register %03h not acknowledged on the third clock", $time, address);
         end
         result = rb_rdata;
         error = rb_err;
