@@ -52,12 +52,14 @@ module reg_cdc #(
     logic [$clog2(TIMEOUT+1)-1:0] wait_count;
 
     // ctrl side: hold the fields, step the number, wait for the matching answer
-    // A timeout zeroes the read data after its register, so that the
-    // domain's held data reaches the register with no logic on the way.
+    // The answer is coded and a timeout zeroes the read data after the
+    // registers, so that the domain's held data and error bit reach them
+    // with no logic on the way.
     logic [31:0] rdata_taken;
-    logic        rdata_zero;
+    logic        err_taken, timed_out;
 
-    assign rsp_rdata = rdata_zero ? '0 : rdata_taken;
+    assign rsp_rdata = timed_out ? '0 : rdata_taken;
+    assign rsp_status = timed_out ? STATUS_TIMEOUT : err_taken ? STATUS_NO_REG : STATUS_DONE;
 
     always_ff @(posedge ctrl_clk) begin
         rsp_valid <= 1'b0;
@@ -77,14 +79,13 @@ module reg_cdc #(
         end else if (ack_id_c == req_id) begin
             busy <= 1'b0;
             rsp_valid <= 1'b1;
-            rsp_status <= dom_err_hold ? STATUS_NO_REG : STATUS_DONE;
+            err_taken <= dom_err_hold;
             rdata_taken <= dom_rdata_hold;
-            rdata_zero <= 1'b0;
+            timed_out <= 1'b0;
         end else if (wait_count == TIMEOUT[$bits(wait_count)-1:0]) begin
             busy <= 1'b0;
             rsp_valid <= 1'b1;
-            rsp_status <= STATUS_TIMEOUT;
-            rdata_zero <= 1'b1;
+            timed_out <= 1'b1;
         end else begin
             wait_count <= wait_count + 1'b1;
         end

@@ -41,7 +41,7 @@ Other targets, outside CI:
 | `make model` | the two Murphi protocol models (needs the Debian package rumur) |
 | `make figures` | the four detection figures from the bit-exact model at full geometry, about six minutes on six cores |
 | `make pins` | the pin plan stub through nextpnr and ecppack |
-| `make pnr SEED=n` | place and route of the whole design with the floorplan and every check (timing, hold from the log, crossings, utilization, placement picture) |
+| `make pnr SEED=n` | place (static placer) and route (router1) of the whole design with the floorplan and every check (timing, hold from the log, global networks, crossings, utilization, placement picture) |
 | `make breakdown` | logic per unit against the sizing document's budget, from a synthesis that keeps the hierarchy |
 | `make flash-image` | the configuration flash image with the golden image and its check |
 | `make release` | four seeds side by side, the bitstream, the flash image, the four-state Icarus run, the netlist smoke test, coverage and the figures |
@@ -80,9 +80,9 @@ that holds them.
 | Logic against the requirements' estimate of 52,100 LUTs | missed by 2 % at synthesis | 39,365 LUT4 + 2 x 6,879 CCU2C = 53,123 LUT sites and 944 LUT RAMs (flat synthesis); 51,313 at 235abe0, before the unit timing rounds (about +300) and the synthesis that keeps synchronous set and reset off LSR (+1,895 LUT4, cause 4 of the fourth run record); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | cb7a47f |
 | Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | cb7a47f |
 | Multipliers against 88 | met | 72 | cb7a47f |
-| Full design placed and routed | routed, timing open | routed with router1 at 73.7 % of the logic cells on seed 1: px 88.01, mem 98.65, eth_tx 120.61, rgmii_clk 120.26 MHz against 110, 150, 125 and 125 MHz, missed; corr 106.77, word 154.34, ctrl 69.99, mem90 248.88 MHz, met. Seeds 2 and 3 did not finish the static placer's legalisation in 25 to 30 minutes. router2 did not converge with any setting tried | 00756a9, `runs/pnr_fourth_full.md` |
-| Hold | met on the one routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; seed 1 of 00756a9 has no such line | c5c0e25; 00756a9, `runs/pnr_fourth_full.md` |
-| Crossing routed delays | met on every routed run | 2,612 crossing endpoints, 1,871 bounded, worst at 59 % of its bound (00756a9, seed 1); 1,303 bounded, worst 70 % on the first run (af6abe4) | 00756a9, `runs/pnr_fourth_full.md`; af6abe4, `runs/pnr_first_full.md` |
+| Full design placed and routed | routed, timing open | router1 routes every run since 00756a9 at 73.7 to 76.0 % of the logic cells. px and mem miss on every run: best px 88.01 (00756a9) and mem 109.81 MHz (a1eee57, seed 2) against 110 and 150 MHz; at a71701b px 85.90 / 79.20 and mem 96.33 / 95.13 MHz on seeds 1 / 2, eth_tx 134.39 / 117.95 MHz against 125 (met on seed 1 only). rgmii_clk, corr, word, ctrl and mem90 meet on every run from a5bb291 on. router2 did not converge with any setting tried | 00756a9, a5bb291, a71701b, `runs/pnr_fourth_full.md` |
+| Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line | c5c0e25; `runs/pnr_fourth_full.md` |
+| Crossing routed delays | met at a71701b, open after it | 2,623 crossing endpoints, 1,876 bounded, worst at 69 % / 47 % of its bound (seeds 1 / 2); the a5bb291 runs failed with read data into ctrl through a LUT, fixed in a71701b; a1eee57 seed 2 failed with the error bit into ctrl through the status LUT, fixed after it and not routed. The check reads only the worst path of each clock pair | a71701b, `runs/pnr_fourth_full.md` |
 | Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7; `scripts/check_timing.py --globals` fails a run otherwise | 00756a9, `doc/clock_reset.rst` |
 | Line coverage of the RTL by the CI scenarios (at least 90 %) | met at the time, not rerun | 7,004 of 7,568 lines, 92.5 % (Verilator line coverage) | af91b6d, `doc/verification.rst` |
 | Field update | built and tested up to the device | flash image with golden image and jump built by `make flash-image` and checked by `scripts/check_flash_image.py` (5 of 5 bad images caught, on a test design); update, refusal of the golden region and a cut-off update tested over the register bus against a SPI flash model (32 checks) | c51e92f, be24107, `doc/release_checks.rst` |
@@ -112,17 +112,21 @@ Units timed alone, out of context, at about a third above their clocks:
 Each item is a test that fails, a target that is missed, a part not yet
 built or a weakness found by a test, a model or reading.
 
-1. The full design misses px, mem, eth_tx and rgmii_clk. The one routed run
-   (00756a9, seed 1, router1, `runs/pnr_fourth_full.md`) reached px 88.01,
-   mem 98.65, eth_tx 120.61 and rgmii_clk 120.26 MHz against 110, 150, 125
-   and 125 MHz. Its px path gathered the readies of all eight memory stages
-   across the die, its mem and eth_tx paths ran from the port stages into
-   the register windows, and its rgmii_clk path is the receive length check's
-   carry chain. The first three have fixes in later commits (fd5e73c,
-   a5bb291) that no routed run has measured yet; the rgmii_clk path has none.
-   router2 did not converge on this design with any setting tried, and the
-   static placer's legalisation did not finish on seeds 2 and 3, so the four
-   seeds of a release are not shown to place.
+1. The full design misses px and mem on every routed run, and eth_tx on all
+   but one (`runs/pnr_fourth_full.md`): at a71701b px 85.90 / 79.20, mem
+   96.33 / 95.13 and eth_tx 134.39 / 117.95 MHz on seeds 1 / 2 against 110,
+   150 and 125 MHz; the best px of any run is 88.01 MHz (00756a9) and the
+   best mem 109.81 MHz (a1eee57, seed 2, after the mem window's fields were
+   registered beside their sources). The px path is the write path's
+   decision on the eight memory stages' readies, the stream's pop and the
+   live stage's slot in one clock, which spans the die; the fix left is to
+   judge write room from the px memory's own counts a clock ahead. The mem
+   and eth_tx paths run through the register windows; a1eee57 registers the
+   mem window's fields beside their sources. router2 does not converge on
+   this design with any setting tried, so the flow routes with router1. The
+   release (four seeds, bitstream, flash image of the design, full-length
+   rates, netlist smoke, four-state run, tag v1.0) was not run, because the
+   timing is not met.
 2. The whole design's flat synthesis counts 53,123 LUT sites at cb7a47f, 2 %
    above the requirements' estimate of about 52,100, because synchronous set
    and reset now stay in the LUTs (1,895 LUT4) so that the placer can

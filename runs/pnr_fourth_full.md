@@ -148,13 +148,66 @@ synchronous set or reset, so the condition goes into the LUT in front of the
 flip-flop. That costs 1,895 LUT4 and 7 CCU2C (37,390 to 39,285 LUT4 at
 a5bb291). Seeds 1 and 2 of that netlist legalised in about 8 minutes.
 
+## Routed runs after the fixes
+
+Every run below placed with the static placer, routed with router1 in 950 to
+1,200 s, had no hold violation line, and put all eleven global nets on
+globals. The a5bb291 runs used the synthesis without synchronous LSR of
+cb7a47f.
+
+| Commit, seed | px | mem | eth_tx | rgmii_clk | corr | word | ctrl | mem90 | Crossings |
+|---|---|---|---|---|---|---|---|---|---|
+| 00756a9, 1 | 88.01 | 98.65 | 120.61 | 120.26 | 106.77 | 154.34 | 69.99 | 248.88 | pass, worst 59 % |
+| a5bb291, 1 | 72.26 | 104.13 | 116.92 | 203.05 | 121.57 | 142.90 | 105.24 | 249.88 | fail: corr and word into ctrl through logic |
+| a5bb291, 2 | 84.42 | 98.21 | 115.09 | 175.81 | 113.25 | 160.05 | 94.63 | 186.92 | fail: word into ctrl through logic |
+| a71701b, 2 | 79.20 | 95.13 | 117.95 | 165.34 | 117.58 | 147.19 | 90.31 | 194.78 | pass, worst 47 % |
+| a71701b, 1 | 85.90 | 96.33 | 134.39 | 162.42 | 115.46 | 163.08 | 93.15 | 245.22 | pass, worst 69 % |
+| a1eee57, 2 | 83.09 | 109.81 | 113.66 | 171.38 | 113.24 | 150.81 | 109.77 | 197.24 | fail: corr into ctrl through logic |
+
+The constraints are px 110, mem 150, eth_tx 125, rgmii_clk 125, corr 80,
+word 100, ctrl 50 and mem90 150 MHz, so px and mem miss on every run, eth_tx
+meets only on seed 1 of a71701b, and the other clocks meet on every run from
+a5bb291 on.
+
+The crossing failures of a5bb291 came from the synthesis change: the load of
+zero into the ctrl side's read data register on a register bus timeout became
+a LUT between the domain's held data and that register. a71701b zeroes the
+data after the register instead, and the crossing check now passes a global
+buffer on a crossing path (px_rst into the ctrl reset monitor). On a1eee57
+the worst corr to ctrl path was the domain's held error bit through the LUT
+that codes the answer's status, so the status is now coded after its
+registers too (the commit after a1eee57, not routed). The check reads only
+the worst path of each pair of clocks, so a LUT on a lesser crossing path is
+not seen.
+
+The paths that remain:
+
+| Clock | Path on a71701b, seed 2 | Delay, routing |
+|---|---|---|
+| px | the stream stage's data through the eight write stages' readies into the stream pop and the live stage's slot, from the middle of the die to row 27 and back to row 80 | 12.63 ns, 10.58 ns |
+| mem | the register window's address register through its LUT RAM copies (rows 15 to 53) into the read data | 10.51 ns, 8.19 ns |
+| eth_tx | the eth register window's address register through the counter decode into the counter bank's pending counts | 8.48 ns, 6.08 ns |
+
+The px path is the same on every run since fd5e73c: the write path decides
+on the controllers' readies, the stream's pop and the live stage's slot in
+one clock. Registering the readies twice, and then in two copies, moved where
+the decision sits but not what it spans. The fix left is to judge write room
+from the unit's own counts a clock ahead, which changes the write data
+interface of the px memory and was not attempted. a1eee57 registers the mem
+window's fields beside their sources before the read data is chosen, which
+took mem to 109.81 MHz on seed 2; its worst path is now the window's address
+register into the controllers' settings (9.11 ns). Seed 1 of a1eee57 had not
+finished routing when this record was written.
+
 ## Placement
 
-![placement of seed 1 at 00756a9](pnr_fourth_full.png)
+![placement of seed 1 at a71701b](pnr_fourth_full.png)
 
-The HyperRAM controllers (red) fill the top edge and the bottom right, the
-correlator (orange) and link receiver (cyan) the left, the px memory (blue)
-the middle and the host link (brown) the right.
+The HyperRAM controllers (red) fill the top edge right of bus 0 and the
+bottom right, while the region of top bus 0 is shared with the pipeline
+(green) and the merge (yellow). The correlator (orange) and the link receiver
+(cyan) sit on the left, the px memory (blue) in the middle and along the
+bottom, and the host link (brown) on the right.
 
 ## What failed or was not checked
 
@@ -162,4 +215,5 @@ the middle and the host link (brown) the right.
   of 00756a9 within 25 and 30 minutes, and the runs were stopped (cause 4).
 - Holding the control unit's logic in a region beside the host link stopped
   the strict legalisation in the same way, so that floorplan was dropped.
-- No bitstream was packed, and the release runs were not started.
+- No bitstream was packed, and the release runs were not started, because
+  px, mem and eth_tx miss on every routed run.
