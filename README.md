@@ -243,7 +243,9 @@ built or a weakness found by a test, a model or reading.
     unit tests and the write FIFO keeps up only because the sequencer pops at
     most every other clock (a check guards it); in the host link, the receive
     length check's unit frames never end exactly at their IP length, and the
-    LUT RAM FIFO's read valid still comes through a level subtract.
+    LUT RAM FIFO's read valid still comes through a level subtract; the
+    crossing check judges logic on a crossing only on the worst routed path
+    of each pair of clocks.
 18. Not built: the later change to sixteen threshold regions (REGION_BITS is a
     parameter and the unit tests run both), and the release runs listed in the
     status table.
