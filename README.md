@@ -73,14 +73,14 @@ that holds them.
 | Seam within 0.25 pixel (95 % of blocks) | met in the model | 100 % of 1,148 blocks, bound 99.74 % | same |
 | Overlap defects reported twice (at most 1 %) | met in the model | 0.06 %, bound 0.29 % | same |
 | Protocol models | run, pass | host protocol and scheduler ordering, ten broken variants caught | f41ba20, `doc/protocol_models.rst` |
-| CI | passes, within the 20-minute aim on a quiet machine | 797 s on a clean clone with CI=true and an empty HOME, 15 cores, load average 2 to 10; 10 top-level checks as known misses | 235abe0 |
+| CI | passes, within the 20-minute aim on a quiet machine | 762 s on a clean clone with CI=true and an empty HOME, 15 cores, load average under 6; 10 top-level checks as known misses | 5d02fcf |
 | Top-level testbench | 6 of 11 scenarios pass | basic, largest, errors, loss, stalls and training pass; resets, records, overflow, labeller and inflight fail the 10 checks listed in `tests/cases/top/known_misses.txt` | d8e239c, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
 | Logic against the ceiling of 80 % of the logic cells | met | 63,578 logic cells after packing (76.0 %), against 81,016 (96 %) before the cuts; 61,659 (73.7 %) at 00756a9, before the unit timing rounds and the synthesis without synchronous LSR | cb7a47f (synth and pack step), `runs/pnr_fourth_full.md` |
 | Logic against the requirements' estimate of 52,100 LUTs | missed by 2 % at synthesis | 39,365 LUT4 + 2 x 6,879 CCU2C = 53,123 LUT sites and 944 LUT RAMs (flat synthesis); 51,313 at 235abe0, before the unit timing rounds (about +300) and the synthesis that keeps synchronous set and reset off LSR (+1,895 LUT4, cause 4 of the fourth run record); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | cb7a47f |
 | Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | cb7a47f |
 | Multipliers against 88 | met | 72 | cb7a47f |
-| Full design placed and routed | routed, timing open | router1 routes every run since 00756a9 at 73.7 to 76.0 % of the logic cells. px and mem miss on every run: best px 88.01 (00756a9) and mem 109.81 MHz (a1eee57, seed 2) against 110 and 150 MHz; at a71701b px 85.90 / 79.20 and mem 96.33 / 95.13 MHz on seeds 1 / 2, eth_tx 134.39 / 117.95 MHz against 125 (met on seed 1 only). rgmii_clk, corr, word, ctrl and mem90 meet on every run from a5bb291 on. router2 did not converge with any setting tried | 00756a9, a5bb291, a71701b, `runs/pnr_fourth_full.md` |
+| Full design placed and routed | routed, timing open | router1 routes every run since 00756a9 at 73.7 to 76.0 % of the logic cells. px and mem miss on every run: best px 88.01 (00756a9) and mem 109.81 MHz (a1eee57, seed 2) against 110 and 150 MHz; at a71701b px 85.90 / 79.20 and mem 96.33 / 95.13 MHz on seeds 1 / 2, eth_tx 134.39 / 117.95 MHz against 125 (met on seed 1 only). rgmii_clk, corr, word and ctrl meet on every run from a5bb291 on, mem90 on all but seed 1 of a1eee57 (121.12 MHz, CK output registers placed far from their pins). router2 did not converge with any setting tried | 00756a9, a5bb291, a71701b, `runs/pnr_fourth_full.md` |
 | Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line | c5c0e25; `runs/pnr_fourth_full.md` |
 | Crossing routed delays | met at a71701b, open after it | 2,623 crossing endpoints, 1,876 bounded, worst at 69 % / 47 % of its bound (seeds 1 / 2); the a5bb291 runs failed with read data into ctrl through a LUT, fixed in a71701b; a1eee57 seed 2 failed with the error bit into ctrl through the status LUT, fixed after it and not routed. The check reads only the worst path of each clock pair | a71701b, `runs/pnr_fourth_full.md` |
 | Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7; `scripts/check_timing.py --globals` fails a run otherwise | 00756a9, `doc/clock_reset.rst` |
@@ -117,7 +117,10 @@ built or a weakness found by a test, a model or reading.
    96.33 / 95.13 and eth_tx 134.39 / 117.95 MHz on seeds 1 / 2 against 110,
    150 and 125 MHz; the best px of any run is 88.01 MHz (00756a9) and the
    best mem 109.81 MHz (a1eee57, seed 2, after the mem window's fields were
-   registered beside their sources). The px path is the write path's
+   registered beside their sources). On seed 1 of a1eee57 mem90 missed too
+   (121.12 MHz), because the placer put bus 1's CK falling-edge register and
+   bus 0's pin reset copy far from their CK pins; the floorplan does not hold
+   them. The px path is the write path's
    decision on the eight memory stages' readies, the stream's pop and the
    live stage's slot in one clock, which spans the die; the fix left is to
    judge write room from the px memory's own counts a clock ahead. The mem
@@ -150,8 +153,8 @@ built or a weakness found by a test, a model or reading.
    neighbouring commits: at 285cdd4 five of six extraction seeds are limited by
    a block RAM's clock to output (4.1 to 4.3 ns, the output register is never
    used) and its route, and the registration's seed 4 has 0.3 MHz to spare.
-4. CI time depends on the machine's load: 797 s on a quiet machine at
-   235abe0, but 1,416 s at a load average of 15 to 30 at 5ede9d5. Its
+4. CI time depends on the machine's load: 762 s on a quiet machine at
+   5d02fcf, but 1,416 s at a load average of 15 to 30 at 5ede9d5. Its
    critical path is lint, unit tests and the planted faults, whose baselines
    repeat the unit tests.
 5. Top-level misses listed in `tests/cases/top/known_misses.txt`: `records` and `overflow` no longer reach their bursts,

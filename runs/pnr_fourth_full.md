@@ -162,12 +162,13 @@ cb7a47f.
 | a5bb291, 2 | 84.42 | 98.21 | 115.09 | 175.81 | 113.25 | 160.05 | 94.63 | 186.92 | fail: word into ctrl through logic |
 | a71701b, 2 | 79.20 | 95.13 | 117.95 | 165.34 | 117.58 | 147.19 | 90.31 | 194.78 | pass, worst 47 % |
 | a71701b, 1 | 85.90 | 96.33 | 134.39 | 162.42 | 115.46 | 163.08 | 93.15 | 245.22 | pass, worst 69 % |
+| a1eee57, 1 | 81.69 | 102.52 | 120.77 | 176.65 | 114.81 | 143.62 | 94.99 | 121.12 | pass, worst 97 % |
 | a1eee57, 2 | 83.09 | 109.81 | 113.66 | 171.38 | 113.24 | 150.81 | 109.77 | 197.24 | fail: corr into ctrl through logic |
 
 The constraints are px 110, mem 150, eth_tx 125, rgmii_clk 125, corr 80,
 word 100, ctrl 50 and mem90 150 MHz, so px and mem miss on every run, eth_tx
-meets only on seed 1 of a71701b, and the other clocks meet on every run from
-a5bb291 on.
+meets only on seed 1 of a71701b, mem90 misses on seed 1 of a1eee57, and the
+other clocks meet on every run from a5bb291 on.
 
 The crossing failures of a5bb291 came from the synthesis change: the load of
 zero into the ctrl side's read data register on a register bus timeout became
@@ -196,8 +197,11 @@ from the unit's own counts a clock ahead, which changes the write data
 interface of the px memory and was not attempted. a1eee57 registers the mem
 window's fields beside their sources before the read data is chosen, which
 took mem to 109.81 MHz on seed 2; its worst path is now the window's address
-register into the controllers' settings (9.11 ns). Seed 1 of a1eee57 had not
-finished routing when this record was written.
+register into the controllers' settings (9.11 ns). Seed 1 of a1eee57 missed
+mem90 as well (121.12 MHz): the CK output's falling-edge register of bus 1
+was placed in row 65, 3.43 ns of routing from its CK pin in row 2 on a half
+period, and bus 0's copy of the pin reset in column 105, 4.24 ns from bus 0's
+CK output. Neither register is held in the floorplan.
 
 ## Placement
 
