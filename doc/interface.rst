@@ -148,7 +148,7 @@ Requests that meet
    * - Ring slot
      - a read of the row it holds and the write of the line that replaces it
      - The read is always served first. The scheduler queues the write of
-       line ``L`` behind every read of slot ``L mod RING_SLOTS`` that any line
+       line ``L`` behind every read of the slot of line ``L`` that any line
        up to ``L`` needs, in the same device queue, and the queue is served in
        order.
    * - Ring slot

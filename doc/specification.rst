@@ -158,12 +158,17 @@ the guess. If it is the guess plus one, nothing more happens. If it is larger,
 the lines in between are reported missing. If it is not larger than the guess,
 the framing is lost. A swath starts at its first line with a good CRC, and
 lines of a swath that fail their CRC before any good line are counted and
-dropped, because they cannot be placed. The descriptor of that first good
+dropped, because they cannot be placed. Each still gets a descriptor, which
+the px side drops. It counts in LINES and DROPPED of the link registers and
+in lines dropped (0x2044) of the px memory registers. The descriptor of that
+first good
 line carries the first-line flag. A good line whose swath number differs from
 that of the last good line starts a swath too, even without a trailer in
 between.
 
-Only a CRC field whose flag (bit 1 of byte 5) is set gives a verdict. A frame
+Only a CRC field whose flag (bit 1 of byte 5) is set gives a verdict. A line
+whose next frame or trailer carries no flagged CRC field is placed as a failed
+line. A frame
 type other than 0x01 or 0x02 loses the framing. The trailer's line number is
 not used. A swath ends at a descriptor with the last-line flag or at one with
 another swath number.
@@ -184,7 +189,9 @@ swath in progress is then invalid. The lost descriptor carries the last placed
 line number plus one and the other fields of the last good line, with the
 wafer row stepped from the last placed row as for a failed line. A line whose
 CRC had not arrived yet goes into it, and a swath that had no good line yet
-gets none.
+gets none. When a loss comes while one line waits for its verdict and the
+next is arriving, both get a descriptor with the lost flag and LINES counts
+both. The px side ends the swath at the first and drops the second.
 
 A stopped word clock leaves the word domain unable to send that descriptor,
 so the px side of the receiver sends it. It follows every descriptor that it
@@ -201,9 +208,10 @@ that the swath had already made. The swath's counters stop at the loss, its
 open blobs are discarded, pending crops are completed with zero rows, and its
 swath record is still sent, with the valid flag clear.
 
-Swath numbers restart at 0 on every wafer. A swath uses strip rows and merge
-entries only from the swath numbered one below its own, and only when that
-swath ended valid. Rows that an invalid swath tagged before its loss are
+Swath numbers restart at 0 on every wafer. A swath uses strip rows only from
+the swath numbered one below its own, and only when that swath ended without a
+link loss. It uses that swath's merge entries only when its swath record has
+the valid flag set. Rows that an invalid swath tagged before its loss are
 therefore never used, and neither are rows left from an older swath. The engine
 does not know wafers, so the head must restart the numbering on a new wafer.
 
@@ -441,7 +449,9 @@ line's column chunks:
 1. the read of the test row ``L - P + (TY >> 4)``;
 2. the read of the earlier row ``L - 2P + (TY >> 4) + (EY >> 4) + 1``, and on
    a step of the integer offsets also the row below it;
-3. the write of line ``L`` into slot ``L mod RING_SLOTS``.
+3. the write of line ``L`` into its slot, ``(F mod RING_SLOTS + L - F) mod
+   RING_SLOTS`` with ``L - F`` modulo 2^32, which is ``L mod RING_SLOTS``
+   unless the line number wraps inside the swath.
 
 Reads may be issued for up to eight lines ahead of the released line (the
 prefetch), in line order. A read is issued only while the reads issued to that
@@ -455,7 +465,7 @@ is issued. A step is a change of ``(TY >> 4) + (EY >> 4)`` from one line to
 the next, and the first line of a swath counts as one. The map bit of a row is
 captured when its read is issued and travels with the read, and the map is
 updated when the write is queued. The write of line ``L`` is queued only after every
-read of a row held in slot ``L mod RING_SLOTS`` that any line up to ``L``
+read of a row held in the slot of line ``L`` that any line up to ``L``
 needs, in the same device's command queue, so reads of a slot always precede
 its write. A slot is one line time of bus time, and a slot that needs an extra
 read borrows time from the next. The line-valid map keeps one bit per ring
@@ -685,8 +695,10 @@ two earlier rows that it uses. The bit is also clear when the test row or
 either earlier row sits in a buffer marked lost by a mem reset, which covers
 an earlier row that a later line reuses. An output row is inspected only when
 all of those rows are at or after the swath's first line, compared as signed
-32-bit differences. The first and the last output row of a swath have no
-neighbour row, so they are never inspected.
+32-bit differences. The first output row of a swath is never inspected,
+because its live row ``L - 1`` lies before ``F``. The last output row is
+inspected, but the window centred on it has no row below it and is never
+judged.
 
 Comparison
 ----------

@@ -111,7 +111,8 @@ Unit ports
 Configuration flash
 -------------------
 
-The flash master sends one byte per 32 ctrl clocks in SPI mode 0 at 12.5 MHz.
+The flash master shifts in SPI mode 0 at 12.5 MHz and starts a byte every 34
+ctrl clocks, or every 33 inside a held program or erase.
 You open a transaction with FLASH_CONTROL bit 0, write the command bytes
 through FLASH_DATA or FLASH_DATA4, read what came back, and close it by
 clearing bit 0. A write to a data register is answered when its bytes are out.

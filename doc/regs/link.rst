@@ -79,7 +79,8 @@ Word window
      - CRC_FAILS
      - RW
      - 0
-     - Lines whose CRC failed, bits 15:0.
+     - Lines whose CRC failed, the line whose failure loses the link
+       included, bits 15:0.
    * - 0x1048
      - MISSING
      - RW
@@ -162,7 +163,8 @@ Link block of the ctrl window
      - RW
      - 0
      - Bits 15:0 time of the last lock in microseconds, from the moment the
-       sequencer saw the loss, the enable or the ctrl reset. A loss found in
+       sequencer saw the loss, the enable or the ctrl reset, so a stopped head
+       clock's stop time is included. A loss found in
        the word domain reaches the sequencer after the FIFOs have drained.
        Bits 31:16 the longest such time.
    * - 0x0114
@@ -170,7 +172,8 @@ Link block of the ctrl window
      - RW1C
      - 0
      - Sticky causes, write 1 to clear. Bit 0 no word clock for 1 us. Bit 1
-       synchronization word missing where a frame must start. Bit 2 line
+       synchronization word missing where a frame must start, or a frame type
+       other than 0x01 and 0x02. Bit 2 line
        number not above the guess. Bit 3 more than 64 lines missing. Bit 4
        more than CRC_LIMIT of the last 64 lines failed. Bit 5 pixel FIFO
        overflow. Bit 6 forced retrain. Bit 7 training failed or timed out.
@@ -185,9 +188,9 @@ The word domain is held in reset in states 0 to 3, 8 and 9.
 Relock
 ------
 
-A relock runs the same sequence as the first lock. Its time is counted from
-the loss, or from the return of the head's clock when it had stopped, to the
-lock, and it must stay within 64 line times (327.7 us). The head must start
+A relock runs the same sequence as the first lock. It must reach the lock
+within 64 line times (327.7 us), counted from the loss, or from the return of
+the head's clock when it had stopped, which RELOCK_TIME then does not show. The head must start
 the training pattern within 2 us of the stop bit of 0x54, and it resumes
 frames at its next line boundary after 0x4E.
 

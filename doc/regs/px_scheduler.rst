@@ -109,7 +109,8 @@ px clocks after its request, and it reads or loads the count of that clock.
    * - 0x2040
      - lines released
    * - 0x2044
-     - lines dropped
+     - lines dropped: every descriptor the scheduler drops, the second lost
+       descriptor of a loss included
    * - 0x2048
      - lines that failed their CRC
    * - 0x204C
@@ -123,7 +124,8 @@ px clocks after its request, and it reads or loads the count of that clock.
    * - 0x205C
      - write completions
    * - 0x2060
-     - partly received lines dropped
+     - link resets at whose end the line banks dropped lines without a
+       descriptor
    * - 0x2064
      - mem resets seen
    * - 0x2068
@@ -144,6 +146,9 @@ px clocks after its request, and it reads or loads the count of that clock.
      - record log write bursts issued
    * - 0x20DC
      - record log read bursts issued
+
+A lost descriptor counts as a line released (0x2040) and as a line that
+failed its CRC (0x2048).
 
 Added ports
 -----------
