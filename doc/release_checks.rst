@@ -42,6 +42,17 @@ The run times were taken on the development machine with two compile jobs.
 Everything goes to ``build/release``. The netlist targets start from the
 ``synth`` target, so they also run synthesis (6 min) when the RTL has changed.
 
+Place and route seeds
+---------------------
+
+``make release`` places and routes the committed seed (``SEED``, 1) and
+seeds 2 to 4 side by side, and each seed runs the sign-off checks of
+``make pnr``: utilization against the ceiling, global nets, every clock's
+setup and hold, and the crossing check on the routed delays. Each seed leaves
+the exit status of its checks in ``build/pnr/seedN/checks.status``, and
+``scripts/release_gate.py`` stops the release unless the committed seed and at
+least one other seed pass every check. A seed without a status file fails.
+
 Four-state start-up run
 -----------------------
 

@@ -524,6 +524,10 @@ with the labeller's limits, the crop allowance and the record numbering rule
 merged in, with the labeller scenario from its own run at f6747c3 after its
 check was changed to compare dropped runs with the model. Every failing
 scenario stays in the set, and every failing check is a listed known miss.
+A known-miss entry in ``tests/cases/top/known_misses.txt`` names the scenario,
+the check and the failure's detail exactly, and waives that one failure, so
+another failure of the same check, or the same check with other numbers,
+fails CI.
 The load average was about 20.
 
 .. list-table::

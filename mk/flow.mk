@@ -111,10 +111,15 @@ bitstream: $(PNR_DIR)/seed$(SEED)/routed.config
 # or allow-unconstrained option.
 .PHONY: release pnr-check-%
 
-pnr-check-%: $(PNR_DIR)/seed%/routed.config
-	$(MAKE) --no-print-directory pnr SEED=$*
+# Each seed's checks leave the exit status of its make pnr, which the gate
+# reads: the committed seed and at least one other must pass every check.
+pnr-check-%:
+	@mkdir -p $(PNR_DIR)/seed$*
+	@rm -f $(PNR_DIR)/seed$*/checks.status
+	$(MAKE) --no-print-directory pnr SEED=$*; echo $$? > $(PNR_DIR)/seed$*/checks.status
 
 release:
-	$(MAKE) -k -j4 $(foreach s,$(RELEASE_SEEDS),pnr-check-$(s)) 2>&1 | tee $(BUILD)/release-pnr.log
+	$(MAKE) -j4 $(foreach s,$(RELEASE_SEEDS),pnr-check-$(s)) 2>&1 | tee $(BUILD)/release-pnr.log
+	$(PYTHON) scripts/release_gate.py --committed $(SEED) $(foreach s,$(RELEASE_SEEDS),$(s)=$(PNR_DIR)/seed$(s)/checks.status)
 	$(MAKE) bitstream flash-image
 	$(MAKE) fourstate netlist-smoke test-top-coverage figures

@@ -11,6 +11,9 @@ test-scripts:
 	$(PYTHON) scripts/utilization.py --nextpnr $(SCRIPT_CASES)/pack_good.json --budget doc/sizing.rst
 	$(PYTHON) scripts/unit_breakdown.py $(SCRIPT_CASES)/netlist_good.json --budget doc/sizing.rst > /dev/null
 	$(PYTHON) scripts/check_crossings.py $(SCRIPT_CASES)/report_good.json
+	$(PYTHON) scripts/release_gate.py --committed 1 1=$(SCRIPT_CASES)/release/pass.status 2=$(SCRIPT_CASES)/release/fail.status \
+	    3=$(SCRIPT_CASES)/release/pass.status 4=$(SCRIPT_CASES)/release/missing.status
+	$(PYTHON) scripts/known_misses.py $(SCRIPT_CASES)/top_runs_pinned --list $(SCRIPT_CASES)/known_misses_records.txt records
 	@echo "test-scripts: bad reports must fail"
 	@set -e; fails=0; \
 	for case in "check_timing.py $(SCRIPT_CASES)/report_missed_clock.json --clocks px_clk,mem_clk" \
@@ -29,14 +32,20 @@ test-scripts:
 	            "utilization.py --yosys $(SCRIPT_CASES)/report_good.json --budget doc/sizing.rst" \
 	            "utilization.py --yosys $(SCRIPT_CASES)/stat_over_budget.txt --budget doc/specification.rst" \
 	            "known_misses.py $(SCRIPT_CASES)/top_runs --list tests/cases/top/known_misses.txt basic" \
-	            "known_misses.py $(SCRIPT_CASES)/top_runs --list tests/cases/top/known_misses.txt stalls"; do \
+	            "known_misses.py $(SCRIPT_CASES)/top_runs --list tests/cases/top/known_misses.txt stalls" \
+	            "known_misses.py $(SCRIPT_CASES)/top_runs --list $(SCRIPT_CASES)/known_misses_records.txt records" \
+	            "known_misses.py $(SCRIPT_CASES)/top_runs_changed --list $(SCRIPT_CASES)/known_misses_records.txt records" \
+	            "release_gate.py --committed 1 1=$(SCRIPT_CASES)/release/fail.status 2=$(SCRIPT_CASES)/release/pass.status 3=$(SCRIPT_CASES)/release/pass.status 4=$(SCRIPT_CASES)/release/pass.status" \
+	            "release_gate.py --committed 1 1=$(SCRIPT_CASES)/release/pass.status 2=$(SCRIPT_CASES)/release/fail.status 3=$(SCRIPT_CASES)/release/missing.status 4=$(SCRIPT_CASES)/release/garbled.status" \
+	            "release_gate.py --committed 1 1=$(SCRIPT_CASES)/release/missing.status 2=$(SCRIPT_CASES)/release/pass.status" \
+	            "release_gate.py --committed 1 2=$(SCRIPT_CASES)/release/pass.status 3=$(SCRIPT_CASES)/release/pass.status"; do \
 	    if $(PYTHON) scripts/$$case > /dev/null 2>&1; then \
 	        echo "test-scripts: MISSED, passed: $$case"; fails=$$((fails + 1)); \
 	    else \
 	        echo "test-scripts: caught: $$case"; \
 	    fi; \
 	done; \
-	echo "test-scripts: 17 bad inputs, $$fails passed wrongly"; test $$fails -eq 0
+	echo "test-scripts: 23 bad inputs, $$fails passed wrongly"; test $$fails -eq 0
 
 .PHONY: check-docs
 

@@ -17,16 +17,20 @@ def read_list(path):
             if not line or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            if len(fields) != 3:
+            if len(fields) != 4 or not fields[1] or not fields[3]:
                 raise ValueError(f"cannot parse known-miss line: {line}")
             misses.append(tuple(fields))
     return misses
 
 
+def failure_text(miss):
+    return f"{miss[1]}: {miss[2]}" if miss[2] != "-" else miss[1]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", help="folder with one log per scenario")
-    parser.add_argument("--list", required=True, help="tab-separated scenario, check prefix, reason")
+    parser.add_argument("--list", required=True, help="tab-separated scenario, check, detail, reason")
     parser.add_argument("scenarios", nargs="+")
     args = parser.parse_args()
 
@@ -55,16 +59,17 @@ def main():
             if not line.startswith(f"{name}: FAIL "):
                 continue
             check = line[len(f"{name}: FAIL "):]
-            listed = [m for m in misses if m[0] == name and check.startswith(m[1])]
+            # an entry waives one failure, its check with exactly its detail
+            listed = [m for m in misses if m[0] == name and m not in seen and check == failure_text(m)]
             if listed:
                 seen.add(listed[0])
-                print(f"known_misses: {name}: known miss: {check} ({listed[0][2]})")
+                print(f"known_misses: {name}: known miss: {check} ({listed[0][3]})")
             else:
                 print(f"known_misses: {name}: NEW FAILURE: {check}")
                 failed = True
     for miss in misses:
         if miss[0] in args.scenarios and miss not in seen:
-            print(f"known_misses: {miss[0]}: listed miss '{miss[1]}' now passes; take it off the list")
+            print(f"known_misses: {miss[0]}: listed miss '{failure_text(miss)}' did not occur; take it off the list")
             failed = True
     print(f"known_misses: {len(seen)} known misses, " + ("FAIL" if failed else "no other failure"))
     return 1 if failed else 0
