@@ -1,7 +1,7 @@
 # Continuous integration
 
 UNIT_TESTS := test-scripts check-docs check-pins check-pins-bad test-model test-tbmodels \
-              test-link test-hyperram test-lanes test-eth test-sched test-sched-bad \
+              test-link test-reg-cdc test-hyperram test-lanes test-eth test-sched test-sched-bad \
               test-corr test-merge test-flash test-flash-image test-top-checker
 LINT_TARGETS := lint-top lint-link lint-hyperram lint-lanes lint-eth lint-sched lint-corr lint-merge
 PLANTED_TIMEOUT ?= 1200
