@@ -15,7 +15,7 @@ LINK_CORE_RTL := $(filter-out rtl/link/link_rx.sv,$(LINK_RTL))
 LINK_TB_COMMON := tests/unit/link/link_tb_pkg.sv tests/unit/link/ecp5_io_models.sv tb/prims/DCCA.sv \
     tests/unit/link/link_head.sv
 LINK_TESTS := basic crc missing loss_clock loss_clock_line loss_framing crc_window backward \
-    word_reset px_reset overflow cdc_reset narrow_eye
+    word_reset px_reset overflow cdc_reset narrow_eye new_swath loss_first
 
 .PHONY: lint-link test-link ooc-link ooc-link-seeds ooc-link-crossings
 

@@ -87,6 +87,18 @@ module link_head
     task automatic add_swath(input logic [31:0] first, input int lines, input logic [15:0] swath,
                              input logic [19:0] first_row, input logic mirror);
         frame_t line;
+        add_lines(first, lines, swath, first_row, mirror);
+        line = '0;
+        line.kind = 2'(KIND_TRAILER);
+        line.number = first + 32'(lines - 1);
+        line.swath = swath;
+        queue.push_back(line);
+    endtask
+
+    // queue the lines of a swath without its trailer
+    task automatic add_lines(input logic [31:0] first, input int lines, input logic [15:0] swath,
+                             input logic [19:0] first_row, input logic mirror);
+        frame_t line;
         for (int i = 0; i < lines; i++) begin
             line = '0;
             line.kind = 2'(KIND_LINE);
@@ -97,11 +109,6 @@ module link_head
             line.mirror = mirror;
             queue.push_back(line);
         end
-        line = '0;
-        line.kind = 2'(KIND_TRAILER);
-        line.number = first + 32'(lines - 1);
-        line.swath = swath;
-        queue.push_back(line);
     endtask
 
     // fault of a queued line, found by its number

@@ -938,6 +938,124 @@ module tb_link;
         expect_equal("CONTROL read after the reset", value, 32'h0000_0601);
     endtask
 
+    // Swaths follow each other without trailers, and the first line of each
+    // new swath is 5, 100 and -2,000 numbers from the last line before it.
+    // The last line of every swath but the final one has no CRC verdict,
+    // because the next frame's CRC field belongs to another swath, so it is
+    // not checked.
+    localparam int SWATH_LINES = 24;
+
+    task automatic test_new_swath();
+        logic [31:0] value;
+        logic [31:0] first [4];
+        logic [19:0] row [4];
+        int          index;
+        int          lost = 0;
+        start_up();
+        first[0] = 32'd20000;
+        first[1] = first[0] + 32'(SWATH_LINES - 1) + 32'd5;
+        first[2] = first[1] + 32'(SWATH_LINES - 1) + 32'd100;
+        first[3] = first[2] + 32'(SWATH_LINES - 1) - 32'd2000;
+        for (int s = 0; s < 4; s++) begin
+            row[s] = (s % 2 == 1) ? 20'(1000 * s + SWATH_LINES - 1) : 20'(1000 * s);
+            if (s == 3) begin
+                $display("%0t tb: swath %0d from line %0d, %0d lines and a trailer", $time, 20 + s,
+                         first[s], SWATH_LINES);
+                head.add_swath(first[s], SWATH_LINES, 16'(20 + s), row[s], s % 2 == 1);
+            end else begin
+                $display("%0t tb: swath %0d from line %0d, %0d lines", $time, 20 + s, first[s],
+                         SWATH_LINES);
+                head.add_lines(first[s], SWATH_LINES, 16'(20 + s), row[s], s % 2 == 1);
+            end
+        end
+        wait_queue_empty(1000000.0);
+
+        // every swath opens at its first line
+        for (int s = 0; s < 4; s++) begin
+            index = find_line(first[s]);
+            if (index < 0) begin
+                fail($sformatf("first line %0d of swath %0d missing at the px side", first[s], 20 + s));
+            end else begin
+                check_fields(index, first[s], 16'(20 + s), row[s], s % 2 == 1);
+                expect_equal($sformatf("first-line flag of line %0d, swath %0d", first[s], 20 + s),
+                             got[index].desc[89], 1);
+                expect_equal($sformatf("missing lines before line %0d, swath %0d", first[s], 20 + s),
+                             got[index].desc[88:81], 0);
+                expect_equal($sformatf("line %0d CRC good", first[s]), got[index].desc[77], 1);
+                expect_equal($sformatf("line %0d lost", first[s]), got[index].desc[80], 0);
+            end
+            check_clean(first[s] + 1, SWATH_LINES - (s == 3 ? 1 : 2), s == 3);
+        end
+
+        // no loss and nothing missing
+        for (int i = 0; i < got.size(); i++)
+            if (got[i].desc[80])
+                lost++;
+        expect_equal("lost descriptors", lost, 0);
+        word_read(12'h048, value);
+        expect_equal("MISSING", value, 0);
+        ctrl_read(12'h004, value);
+        expect_equal("LOSSES", value, 0);
+        ctrl_read(12'h014, value);
+        expect_equal("LOSS_CAUSE", value, 0);
+        ctrl_read(12'h008, value);
+        expect_equal("RELOCKS", value, 1);
+    endtask
+
+    // A swath whose second frame lacks its synchronization word loses the
+    // link before its first line has a verdict, so that line gets no
+    // descriptor, neither from the word domain nor from the px side.
+    task automatic test_loss_first();
+        logic [31:0] value;
+        int          lost = 0;
+        int          index = -1;
+        start_up();
+        head.add_swath(32'd11000, 8, 16'd13, 20'd100, 1'b0);
+        head.add_swath(32'd12000, 60, 16'd14, 20'd300, 1'b1);
+        head.mark(32'd12001, "sync");
+        wait_sent(9, 200000.0);
+        wait_unlocked(20000.0);
+        check_relock(loss_seen_at, "a missing sync word before the swath's first verdict");
+        wait_queue_empty(600000.0);
+        check_clean(32'd11000, 8, 1'b1);
+
+        // nothing for the swath before its first good line
+        for (int i = 0; i < got.size(); i++) begin
+            if (got[i].desc[80]) begin
+                lost++;
+                $display("%0t tb: lost descriptor of line %0d swath %0d", $time, got[i].desc[31:0],
+                         got[i].desc[67:52]);
+            end
+        end
+        expect_equal("lost descriptors", lost, 0);
+        expect_equal("lost descriptors made in the link reset", closed_in_reset, 0);
+        if (find_line(32'd12000) >= 0)
+            fail("line 12000, whose verdict never came, has a descriptor");
+        if (find_line(32'd11008) >= 0)
+            fail("line 11008, the guess after the last line of swath 13, has a descriptor");
+
+        // the swath opens again at its first good line after the relock
+        for (int i = 0; i < got.size() && index < 0; i++)
+            if (got[i].desc[67:52] == 16'd14)
+                index = i;
+        if (index < 0) begin
+            fail("no line of swath 14 after the relock");
+        end else begin
+            $display("%0t tb: swath 14 opens at line %0d after the relock", $time, got[index].desc[31:0]);
+            expect_equal("first-line flag of the first line after the relock", got[index].desc[89], 1);
+            expect_equal("missing lines before it", got[index].desc[88:81], 0);
+            check_clean(got[index].desc[31:0], 32'd12060 - got[index].desc[31:0], 1'b1);
+        end
+
+        // every descriptor pushed belongs to a line placed
+        word_read(12'h040, value);
+        expect_equal("LINES", value, got.size());
+        ctrl_read(12'h014, value);
+        expect_equal("LOSS_CAUSE framing bit", value[1], 1);
+        ctrl_read(12'h004, value);
+        expect_equal("LOSSES", value, 1);
+    endtask
+
     // run
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -958,6 +1076,8 @@ module tb_link;
             "overflow":     test_overflow();
             "cdc_reset":    test_cdc_reset();
             "narrow_eye":   test_narrow_eye();
+            "new_swath":    test_new_swath();
+            "loss_first":   test_loss_first();
             default:        fail($sformatf("unknown test %s", test));
         endcase
         if (errors == 0)
