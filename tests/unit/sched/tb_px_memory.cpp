@@ -127,6 +127,8 @@ struct Config {
     int live_stall_from = -1, live_stall_cycles = 0;
     int link_reset_at_line = -1;
     int px_reset_at_line = -1;
+    // read SEAM_TABLE back in the first clocks after the px reset
+    bool check_seam_reset = false;
     int mem_reset_at_line = -1;
     int mem_reset_cycles = 300;
     // reset while the registration is half-way through a usable test row
@@ -865,6 +867,21 @@ struct Harness {
             fail("seam table read back", 3, long(seam));
     }
 
+    // Every SEAM_TABLE entry reads its reset value of 0 after a px reset.
+    void check_seam_table_cleared()
+    {
+        int cleared = 0;
+        for (int k = 0; k < 16; ++k) {
+            uint32_t seam = reg_read(0x080 + 4 * uint32_t(k));
+            if (seam != 0) {
+                std::printf("  SEAM_TABLE entry %d reads 0x%08x after the px reset\n", k, seam);
+                fail("SEAM_TABLE entry after the px reset is not 0", uint32_t(k), long(seam));
+            } else
+                ++cleared;
+        }
+        std::printf("  %d of 16 SEAM_TABLE entries read 0 after the px reset\n", cleared);
+    }
+
     // A mem reset empties every controller port. Rows whose ring write had
     // not completed are in doubt, and so are the read rows of every line
     // that the unit may have handed on before the reset.
@@ -966,6 +983,8 @@ struct Harness {
                 px_reset_done = true;
                 released_before_reset = size_t(lines_checked);
                 reset_all();
+                if (cfg.check_seam_reset)
+                    check_seam_table_cleared();
                 configure();
                 no_desc[next_line] = true;
                 word_in_line = 0;
@@ -1895,6 +1914,21 @@ Config px_reset_link_reset()
     return c;
 }
 
+// The seam table is written before the reset with a seam in every entry,
+// and must read back as 0 once the reset has passed.
+Config px_reset_seam_table()
+{
+    Config c = px_reset();
+    c.name = "px reset after the seam table was written";
+    c.seed = 24;
+    for (int i = 0; i < 16; ++i) {
+        c.table[i].sx = 61 * i - 500;
+        c.table[i].sy = 2000 - 250 * i;
+    }
+    c.check_seam_reset = true;
+    return c;
+}
+
 Config px_reset_first_line()
 {
     Config c;
@@ -1917,7 +1951,7 @@ int main(int argc, char** argv)
     Verilated::commandArgs(argc, argv);
     std::vector<Config> cases = {basic(), mirrored_steps(), failures(), ring_limit(16, false),
                                  ring_limit(17, false), registration_stall(), row_stall(),
-                                 write_stall(), swaths_and_loss(), link_reset(), px_reset(), px_reset_link_reset(), px_reset_first_line(), mem_reset(), mem_reset_in_row(),
+                                 write_stall(), swaths_and_loss(), link_reset(), px_reset(), px_reset_link_reset(), px_reset_seam_table(), px_reset_first_line(), mem_reset(), mem_reset_in_row(),
                                  correlator_mode(), loss_behind_slow_stream(), strip_swaths(), record_log(),
                                  record_log_full()};
     // The pitch beyond the ring runs only by name, because the assertion
