@@ -22,7 +22,7 @@ run() {
     shift
     echo "test-corr: $name"
     if timeout 900 "$@" > "$build/$name.log" 2>&1 && grep -q "PASS" "$build/$name.log"; then
-        grep -E "checked on|longest time|reports no offsets|first transfer|PASS" "$build/$name.log" | sed 's/^/    /'
+        grep -E "checked on|longest time|reports no offsets|first transfer|STATUS reads|PASS" "$build/$name.log" | sed 's/^/    /'
         passed=$((passed + 1))
     else
         grep -m 5 "FAIL" "$build/$name.log" | sed 's/^/    /'
@@ -63,6 +63,7 @@ run gap "$bench" --scenario gap --seed 14
 run corr_reset "$bench" --scenario reset --seed 10
 run corr_reset_2 "$bench" --scenario reset --seed 11 --set seed=5
 run px_reset "$bench" --scenario px-reset --seed 12
+run swath_end "$bench" --scenario swath-end --seed 15
 
 # the short case in Icarus, replaying vectors from the model
 mkdir -p "$build/vectors"

@@ -532,13 +532,14 @@ struct Scenario {
     int64_t reset_at_line = -1;   // released line index at which corr_rst is pulsed
     bool px_reset = false;
     bool disabled = false;        // CONTROL.ENABLE cleared before the first line
+    bool check_status = false;    // STATUS bit 0 in mid-swath and after the last swath
 };
 
 Scenario make_scenario(const std::string& name)
 {
     Scenario s;
     if (name == "basic" || name == "reset" || name == "px-reset" || name == "short" || name == "tie"
-        || name == "burst" || name == "disabled") {
+        || name == "burst" || name == "disabled" || name == "swath-end") {
         s.config = preset("tb");
         s.config.engine.correlator = true;
     } else if (name == "table") {
@@ -584,6 +585,8 @@ Scenario make_scenario(const std::string& name)
     }
     if (name == "disabled")
         s.disabled = true;
+    if (name == "swath-end")
+        s.check_status = true;
     if (name == "reset")
         s.reset_at_line = 160 + 2 * g.block + 10;
     if (name == "px-reset") {
@@ -656,6 +659,9 @@ public:
     uint64_t px_cycles = 0;
     std::map<std::pair<uint16_t, uint16_t>, uint64_t> block_done_cycle;
     int64_t reset_line = -1;
+    // STATUS read once the descriptor of this line has been taken
+    int64_t status_line = -1;
+    int64_t status_seen = -1;
 
 private:
     void px_edge();
@@ -936,6 +942,12 @@ bool Bench::run(int64_t reset_at_line, bool px_reset, size_t expected_results)
                             (unsigned long long)(first_after_reset_ - release));
         }
 
+        if (status_line >= 0 && status_seen < 0 && int64_t(desc_next_) > status_line) {
+            status_seen = int64_t(register_read(0x008));
+            std::printf("tb: STATUS reads 0x%llx at released line %lld\n", (unsigned long long)status_seen,
+                        (long long)desc_next_);
+        }
+
         if (outcomes.size() != last_count || live_.next != last_beats) {
             last_count = outcomes.size();
             last_beats = live_.next;
@@ -1167,11 +1179,40 @@ int main(int argc, char** argv)
         // the unit
         Bench bench(options, lines);
         bench.disable = scenario.disabled;
+        size_t first_end = 0;
+        while (first_end < lines.size() && !lines[first_end].last)
+            ++first_end;
+        if (scenario.check_status) {
+            if (lines.empty() || !lines.back().last || first_end < 8)
+                throw std::runtime_error("the scenario must end its first and last swaths with a trailer");
+            bench.status_line = int64_t(first_end / 2);
+            std::printf("tb: STATUS is read at line %zu of the first swath, which ends at line %zu\n",
+                        first_end / 2, first_end);
+        }
         bool finished = bench.run(scenario.reset_at_line, scenario.px_reset, reference.results.size());
         for (int i = 0; i < 2000; ++i)
             bench.idle();
         std::printf("tb: unit gave %zu block results in %llu px cycles\n", bench.outcomes.size(),
                     (unsigned long long)bench.px_cycles);
+
+        // a swath is in progress in its middle, and none once the last has
+        // ended and its block results are in
+        if (scenario.check_status) {
+            if (bench.status_seen < 0)
+                fail("STATUS was not read in the middle of the first swath");
+            else if ((bench.status_seen & 1) == 0)
+                fail("STATUS bit 0 is clear in the middle of the first swath (0x%llx)",
+                     (unsigned long long)bench.status_seen);
+            if (bench.outcomes.size() < reference.results.size())
+                fail("only %zu of %zu block results came before STATUS was read", bench.outcomes.size(),
+                     reference.results.size());
+            uint64_t status = bench.register_read(0x008);
+            std::printf("tb: STATUS reads 0x%llx after the last swath ended and %zu block results came\n",
+                        (unsigned long long)status, bench.outcomes.size());
+            if (status & 1)
+                fail("STATUS bit 0 (a swath is in progress) is set after the last swath ended (0x%llx)",
+                     (unsigned long long)status);
+        }
 
         std::vector<Result> expected = reference.results;
         if (options.corrupt == "offset" && !expected.empty()) {
