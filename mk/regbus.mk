@@ -1,5 +1,7 @@
 # Register crossing unit test
 
+BUILD ?= build
+IVERILOG ?= iverilog
 REGBUS_DIR := $(BUILD)/regbus
 REGBUS_RTL := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reg_cdc.sv
 # half periods of the word, corr, px and mem clocks in ns

@@ -128,10 +128,14 @@ module tb_reg_cdc;
     logic [1:0]  got_status;
     int          got_clocks;
 
+    logic hold_with_request = 1'b0;
+
     task automatic access(input logic we, input logic [11:0] addr, input logic [31:0] wdata);
         @(posedge ctrl_clk);
         while (busy) @(posedge ctrl_clk);
         #1;
+        if (hold_with_request)
+            dom_hold = 1'b1;
         req_valid = 1'b1;
         req_we = we;
         req_addr = addr;
@@ -220,8 +224,12 @@ module tb_reg_cdc;
     task automatic test_reset(input int count);
         $display("%0t tb: domain in reset for %0d accesses", $time, count);
         answered("read of 0x000 before the reset", 1'b0, 12'h000, 32'h0, contents[0]);
-        dom_hold = 1'b1;
-        @(posedge dom_rst);
+
+        // The reset starts in the clock that sends a write, which is still
+        // in the synchronizer, so it must be absorbed and never performed.
+        hold_with_request = 1'b1;
+        refused("write of 0x03C sent as the reset starts", 1'b1, 12'h03C, 32'hBAD0_003C);
+        hold_with_request = 1'b0;
         refuse_in_a_row("in reset", 1, count);
         release_domain();
 
