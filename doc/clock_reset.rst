@@ -256,8 +256,8 @@ request and acknowledge toggle.
    * - ctrl
      - word, px, mem, corr, eth_tx
      - register requests and responses
-     - request and acknowledge toggles, fields held until acknowledged,
-       time-out of 1,024 ctrl clocks
+     - request and answer numbers in Gray code, one request outstanding,
+       fields held until answered, time-out of 1,024 ctrl clocks
    * - px
      - mem, eight times
      - commands and write data

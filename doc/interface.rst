@@ -197,6 +197,13 @@ Requests that meet
      - The access is performed once. A request that was pending during the
        reset was absorbed by the reset and timed out, so it is never performed
        late.
+   * - Register in a domain
+     - an access while the request of an earlier, timed-out access is still
+       unanswered
+     - The access is sent only once the domain has answered or absorbed the
+       earlier request. Without that within the 1,024 ctrl clocks, it is not
+       performed and ends with status 1. The earlier request's answer never
+       ends it, however many accesses in a row time out.
    * - Register
      - a host write and the hardware's own update of the same register
        (counters, status)

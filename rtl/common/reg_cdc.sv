@@ -31,8 +31,10 @@ module reg_cdc #(
     localparam logic [1:0] STATUS_TIMEOUT = 2'd1;
     localparam logic [1:0] STATUS_NO_REG = 2'd2;
 
-    // Every request carries a two-bit Gray-coded number, so one bit changes per
-    // request and a late answer to a timed-out request never matches the next.
+    // Requests carry a two-bit Gray-coded number, so one bit changes per
+    // step. At most one request is outstanding: the number steps only once
+    // the domain has answered the last one, so it is never one that the
+    // domain has already answered, however many accesses timed out.
     function automatic logic [1:0] next_gray(input logic [1:0] g);
         case (g)
             2'b00: return 2'b01;
@@ -42,66 +44,83 @@ module reg_cdc #(
         endcase
     endfunction
 
-    logic [1:0]  req_id;
+    /* verilator lint_off PROCASSINIT */
+    logic [1:0]  req_id = 2'b00;
+    logic [1:0]  ack_id = 2'b00;
+    /* verilator lint_on PROCASSINIT */
     logic [1:0]  ack_id_c;
     logic        we_hold;
     logic [11:0] addr_hold;
     logic [31:0] wdata_hold;
     logic [31:0] dom_rdata_hold;
     logic        dom_err_hold;
+    logic        dom_lost_hold;
     logic [$clog2(TIMEOUT+1)-1:0] wait_count;
 
-    // ctrl side: hold the fields, step the number, wait for the matching answer
+    // ctrl side: send once the crossing is idle, take the answer, respond
     // The answer is coded and a timeout zeroes the read data after the
-    // registers, so that the domain's held data and error bit reach them
-    // with no logic on the way.
+    // registers, so that the domain's held data and flags reach them with
+    // no logic on the way. The request fields stay steady from the request
+    // to the response, so the send may wait for the domain.
+    logic        idle, sent, answered;
     logic [31:0] rdata_taken;
-    logic        err_taken, timed_out;
+    logic        err_taken, lost_taken, timed_out;
 
+    assign idle = ack_id_c == req_id;
     assign rsp_rdata = timed_out ? '0 : rdata_taken;
     assign rsp_status = timed_out ? STATUS_TIMEOUT : err_taken ? STATUS_NO_REG : STATUS_DONE;
 
     always_ff @(posedge ctrl_clk) begin
         rsp_valid <= 1'b0;
         if (ctrl_rst) begin
-            req_id <= ack_id_c;
             busy <= 1'b0;
             wait_count <= '0;
         end else if (!busy) begin
             if (req_valid) begin
+                busy <= 1'b1;
+                sent <= 1'b0;
+                answered <= 1'b0;
+                wait_count <= '0;
+            end
+        end else begin
+            wait_count <= wait_count + 1'b1;
+
+            // send
+            if (!sent && idle) begin
                 we_hold <= req_we;
                 addr_hold <= req_addr;
                 wdata_hold <= req_wdata;
                 req_id <= next_gray(req_id);
-                busy <= 1'b1;
-                wait_count <= '0;
+                sent <= 1'b1;
             end
-        end else if (ack_id_c == req_id) begin
-            busy <= 1'b0;
-            rsp_valid <= 1'b1;
-            err_taken <= dom_err_hold;
-            rdata_taken <= dom_rdata_hold;
-            timed_out <= 1'b0;
-        end else if (wait_count == TIMEOUT[$bits(wait_count)-1:0]) begin
-            busy <= 1'b0;
-            rsp_valid <= 1'b1;
-            timed_out <= 1'b1;
-        end else begin
-            wait_count <= wait_count + 1'b1;
+
+            // take the answer
+            if (sent && idle && !answered) begin
+                answered <= 1'b1;
+                err_taken <= dom_err_hold;
+                rdata_taken <= dom_rdata_hold;
+                lost_taken <= dom_lost_hold;
+            end
+
+            // A request lost in a domain reset waits out the time-out.
+            if (answered && !lost_taken) begin
+                busy <= 1'b0;
+                rsp_valid <= 1'b1;
+                timed_out <= 1'b0;
+            end else if (wait_count == TIMEOUT[$bits(wait_count)-1:0]) begin
+                busy <= 1'b0;
+                rsp_valid <= 1'b1;
+                timed_out <= 1'b1;
+            end
         end
     end
 
     // domain side
-    // A request that arrives while the domain is in reset is absorbed on the
-    // first clock after the release, never performed late. The answer number
-    // is never reset, so a domain reset cannot fake an answer.
+    // A request that arrives while the domain is in reset is answered as
+    // lost on the first clock after the release, never performed late.
     logic [1:0] req_id_d;
-    logic [1:0] req_seen;
     logic       absorb;
     logic       pending;
-    /* verilator lint_off PROCASSINIT */
-    logic [1:0] ack_id = 2'b00;
-    /* verilator lint_on PROCASSINIT */
 
     sync_bit req_sync0 (.clk(dom_clk), .rst(1'b0), .d(req_id[0]), .q(req_id_d[0]));
     sync_bit req_sync1 (.clk(dom_clk), .rst(1'b0), .d(req_id[1]), .q(req_id_d[1]));
@@ -114,10 +133,12 @@ module reg_cdc #(
         end else begin
             rb_req <= 1'b0;
             if (absorb) begin
-                req_seen <= req_id_d;
                 absorb <= 1'b0;
-            end else if (!pending && req_id_d != req_seen) begin
-                req_seen <= req_id_d;
+                if (req_id_d != ack_id) begin
+                    dom_lost_hold <= 1'b1;
+                    ack_id <= req_id_d;
+                end
+            end else if (!pending && req_id_d != ack_id) begin
                 rb_req <= 1'b1;
                 rb_we <= we_hold;
                 rb_addr <= addr_hold;
@@ -126,7 +147,8 @@ module reg_cdc #(
             end else if (pending && rb_ack) begin
                 dom_rdata_hold <= rb_rdata;
                 dom_err_hold <= rb_err;
-                ack_id <= req_seen;
+                dom_lost_hold <= 1'b0;
+                ack_id <= req_id_d;
                 pending <= 1'b0;
             end
         end
