@@ -275,8 +275,9 @@ incrementer. A corr reset clears every register.
      - STATUS
      - RO
      - 0x0000_0002
-     - Bit 0 a swath is in progress. Bit 1 the unit waits for the next block
-       or swath after a reset.
+     - Bit 0 a swath is in progress, from its first line until its last line
+       or its loss. Bit 1 the unit waits for the next block or swath after a
+       reset.
    * - 0x4010
      - LAST_BLOCK
      - RO

@@ -51,6 +51,7 @@ module corr_sequencer (
     state_t state, after_wait;
 
     logic [15:0] swath;
+    logic        swath_open;
     logic        ended;
     logic        waiting_first;
     logic [15:0] skip_swath, skip_block;
@@ -58,7 +59,8 @@ module corr_sequencer (
     logic        skip_now;
 
     assign desc_ready = state == S_IDLE && !rst;
-    assign new_swath = d_first || !active || d_swath != swath;
+    assign new_swath = d_first || !swath_open || d_swath != swath;
+    assign active = swath_open && !ended;
 
     // After a reset the block in progress is skipped, because its start was lost.
     always_comb begin
@@ -75,7 +77,7 @@ module corr_sequencer (
             state <= S_IDLE;
             seam_valid <= 1'b0;
             die_valid <= 1'b0;
-            active <= 1'b0;
+            swath_open <= 1'b0;
             ended <= 1'b0;
             skip <= 1'b1;
             waiting_first <= 1'b1;
@@ -94,7 +96,7 @@ module corr_sequencer (
 
                 S_LINE: begin
                     // end the swath before when this line starts another
-                    if (new_swath && active && !ended) begin
+                    if (new_swath && swath_open && !ended) begin
                         record_has_data <= 1'b0;
                         record_is_line <= 1'b0;
                         record_end <= 1'b1;
@@ -107,7 +109,7 @@ module corr_sequencer (
                         state <= S_WAIT;
                     end else begin
                         if (new_swath) begin
-                            active <= 1'b1;
+                            swath_open <= 1'b1;
                             swath <= d_swath;
                         end
                         if (waiting_first || skip) begin
