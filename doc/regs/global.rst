@@ -199,9 +199,10 @@ the write may be counted on top of the written value.
      - 0
      - Bits 0 to 3 hold the word, px, mem and corr domains in reset while
        set. Writing 1 to bit 4 holds the eth domain for 1,024 ctrl clocks and
-       then releases it, and bit 4 reads 1 meanwhile. The eth hold cannot stay
-       set, because the host reaches the engine through that domain. Bit 5
-       holds the PHY in reset.
+       then releases it, and bit 4 reads 1 meanwhile. Writing 1 to bit 5
+       holds the PHY in reset for 10 ms (500,000 ctrl clocks) in the same
+       way. Neither hold can stay set, because the host reaches the engine
+       through the PHY and the eth domain.
    * - 0x0010
      - RESET_STATUS
      - RO
@@ -285,5 +286,5 @@ the write may be counted on top of the written value.
      - 
      - See the link registers.
 
-After the ctrl reset the PHY reset stays asserted for 10 ms (500,000 ctrl
-clocks) before RESET_HOLD bit 5 alone controls it.
+The PHY reset is also asserted for 10 ms after the ctrl reset, and RESET_HOLD
+bit 5 reads 1 meanwhile.

@@ -44,6 +44,7 @@ module global_regs #(
     localparam int COUNTERS = 6;
     localparam logic [11:0] COUNTER_BASE = 12'h040;
     localparam int ETH = 4;
+    localparam int PHY = 5;
 
     // flash access
     logic        flash_select;
@@ -90,12 +91,11 @@ module global_regs #(
         .read_data (counter_value)
     );
 
-    // The eth hold is a timed pulse, because the host that sets it can
-    // only reach the engine through the eth domain.
+    // The eth and PHY holds are timed pulses, because the host that sets
+    // them can only reach the engine through the PHY and the eth domain.
     logic [3:0]  hold_bits;
     logic [$clog2(ETH_HOLD_CLOCKS+1)-1:0] eth_hold_left;
-    logic        phy_hold;
-    logic [$clog2(PHY_RESET_CLOCKS+1)-1:0] phy_power_on;
+    logic [$clog2(PHY_RESET_CLOCKS+1)-1:0] phy_hold_left;
     logic [$clog2(RELOAD_DELAY+RELOAD_PULSE+1)-1:0] reload_left;
     logic [31:0] scratch;
 
@@ -106,7 +106,7 @@ module global_regs #(
             eth_reset_n <= 1'b0;
             fpga_reload_n <= 1'b1;
         end else begin
-            eth_reset_n <= phy_power_on == '0 && !phy_hold;
+            eth_reset_n <= phy_hold_left == '0;
             fpga_reload_n <= !(reload_left != '0 && reload_left <= RELOAD_PULSE[$bits(reload_left)-1:0]);
         end
     end
@@ -119,7 +119,7 @@ module global_regs #(
     assign table_value[0] = IDENT;
     assign table_value[1] = VERSION;
     assign table_value[2] = scratch;
-    assign table_value[3] = {26'd0, phy_hold, eth_hold_left != '0, hold_bits};
+    assign table_value[3] = {26'd0, phy_hold_left != '0, eth_hold_left != '0, hold_bits};
     assign table_value[4] = {23'd0, !eth_reset_n, 2'd0, in_reset};
     assign table_value[5] = {21'd0, pll_locked, 2'd0, clock_active};
     assign table_value[6] = 32'(led);
@@ -149,8 +149,7 @@ module global_regs #(
         if (rst) begin
             hold_bits <= '0;
             eth_hold_left <= '0;
-            phy_hold <= 1'b0;
-            phy_power_on <= $bits(phy_power_on)'(PHY_RESET_CLOCKS);
+            phy_hold_left <= $bits(phy_hold_left)'(PHY_RESET_CLOCKS);
             reload_left <= '0;
             scratch <= '0;
             led <= '0;
@@ -160,8 +159,8 @@ module global_regs #(
         end else begin
             if (eth_hold_left != '0)
                 eth_hold_left <= eth_hold_left - 1'b1;
-            if (phy_power_on != '0)
-                phy_power_on <= phy_power_on - 1'b1;
+            if (phy_hold_left != '0)
+                phy_hold_left <= phy_hold_left - 1'b1;
             if (reload_left != '0)
                 reload_left <= reload_left - 1'b1;
 
@@ -178,9 +177,10 @@ module global_regs #(
                         12'h008: scratch <= rb_wdata;
                         12'h00C: begin
                             hold_bits <= rb_wdata[3:0];
-                            phy_hold <= rb_wdata[5];
                             if (rb_wdata[ETH])
                                 eth_hold_left <= $bits(eth_hold_left)'(ETH_HOLD_CLOCKS);
+                            if (rb_wdata[PHY])
+                                phy_hold_left <= $bits(phy_hold_left)'(PHY_RESET_CLOCKS);
                         end
                         12'h018: led <= rb_wdata[LEDS-1:0];
                         12'h020: flash_select <= rb_wdata[0];
