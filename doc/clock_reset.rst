@@ -124,7 +124,10 @@ clock through a three-flop synchronizer. The power-on counter holds every
 domain for 2^16 oscillator periods (2.6 ms) after configuration. A domain is
 also held while its PLL is unlocked, and the global registers can hold px, mem,
 corr and eth_tx on their own. The word domain is held by the link monitor
-while the link is lost and until relock starts.
+while the link is lost or disabled and until relock starts, and while the
+global registers hold it. The word window's register crossing and its register
+stage have a reset of their own from the link monitor, which follows the word
+reset except while the link is disabled and the head's clock runs.
 
 The HyperRAM block delays the mem reset at its pins. It synchronizes
 ``mem_rst`` again with two flip-flops, because the reset asserts
@@ -154,7 +157,8 @@ other side. Every port reports not-ready while the logic behind it is in reset.
        started without a descriptor gets one with the lost flag if its swath
        was open, the other such lines are dropped, the swath is invalid from
        there on, and the pixel and descriptor FIFOs restart empty. Registers of the link window
-       answer with status 1 until the domain runs again.
+       answer with status 1 until the domain runs again, except while the
+       link is disabled. The link registers keep their values.
    * - px
      - Line banks, scheduler state, registration, compare and extraction
        restart. Outstanding memory transfers are dropped, and every FIFO to

@@ -1003,6 +1003,8 @@ window, and each window lives in one clock domain behind a handshake.
 
 A register access to a domain that is in reset, or whose clock has stopped,
 ends with status 1 after 1,024 ctrl clocks, so the register bus never hangs.
+The word window still answers while the link is disabled, so that you can
+enable it again.
 Inside a domain the register port is a one-cycle request (``rb_req``,
 ``rb_we``, ``rb_addr[11:0]``, ``rb_wdata[31:0]``) answered by a one-cycle
 ``rb_ack`` with ``rb_rdata[31:0]`` and ``rb_err`` (no such register). The

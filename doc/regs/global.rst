@@ -70,6 +70,11 @@ Unit ports
      - 1, 1
      - own
      - clock and synchronized reset of each window's domain (eth is eth_tx)
+   * - ``word_window_rst``
+     - 1
+     - word
+     - reset of the word window's crossing, which the link block releases
+       while the link is disabled
    * - ``<d>_rb_req``, ``<d>_rb_we``, ``<d>_rb_addr``, ``<d>_rb_wdata``
      - 1, 1, 12, 32
      - own
@@ -93,7 +98,8 @@ Unit ports
    * - ``word_hold``, ``px_hold``, ``mem_hold``, ``corr_hold``, ``eth_hold``
      - 1 each
      - ctrl
-     - reset requests for the reset controller, held while set
+     - reset requests, held while set. The word hold goes to the link block's
+       sequencer, the others to the reset controller.
    * - ``pll_locked``
      - 3
      - any
@@ -198,7 +204,8 @@ the write may be counted on top of the written value.
      - RW
      - 0
      - Bits 0 to 3 hold the word, px, mem and corr domains in reset while
-       set. Writing 1 to bit 4 holds the eth domain for 1,024 ctrl clocks and
+       set. Bit 0 holds the link receiver through its sequencer, which relocks
+       after the release, and the link registers keep their values. Writing 1 to bit 4 holds the eth domain for 1,024 ctrl clocks and
        then releases it, and bit 4 reads 1 meanwhile. Writing 1 to bit 5
        holds the PHY in reset for 10 ms (500,000 ctrl clocks) in the same
        way. Neither hold can stay set, because the host reaches the engine

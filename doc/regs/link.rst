@@ -4,11 +4,12 @@ Link registers
 The link receiver keeps its settings, lane results and line counters in the
 word window at byte addresses 0x1000 to 0x1053, in the word clock domain. The
 register file there is reset only with the ctrl domain, so your settings and
-the counters stay through every link loss and relock. It is reached through the
-word domain's register crossing, which is held in reset together with the
-receiver. While the receiver is held (from a loss until training starts, while
-the link is disabled) or the head's clock has stopped, an access therefore ends
-with status 1 after 1,024 ctrl clocks.
+the counters stay through every link loss, relock and word hold. It is reached
+through the word window's register crossing, which is held in reset together
+with the receiver, except while the link is disabled and the head's clock runs,
+so that you can set ENABLE again. While the receiver is held otherwise (from a
+loss or a word hold until training starts) or the head's clock has stopped, an
+access therefore ends with status 1 after 1,024 ctrl clocks.
 
 The registers that you need while the word clock is stopped are kept in the
 ctrl domain: the sequencer state, the loss and relock counters, the relock time
@@ -145,8 +146,8 @@ Link block of the ctrl window
      - LOSSES
      - RW
      - 0
-     - Link losses while locked, bits 15:0. A forced retrain and a disable
-       are not counted.
+     - Link losses while locked, bits 15:0. A forced retrain, a disable and
+       a word hold (RESET_HOLD bit 0) are not counted.
    * - 0x0108
      - RELOCKS
      - RW
@@ -162,7 +163,7 @@ Link block of the ctrl window
      - RW
      - 0
      - Bits 15:0 time of the last lock in microseconds, from the moment the
-       sequencer saw the loss, the enable or the ctrl reset. A loss found in
+       sequencer saw the loss, the enable, the word hold or the ctrl reset. A loss found in
        the word domain reaches the sequencer after the FIFOs have drained.
        Bits 31:16 the longest such time.
    * - 0x0114

@@ -21,9 +21,10 @@ module ctrl_unit #(
     input  logic            response_ready,
     output logic [95:0]     response_data,
 
-    // word window
+    // word window, whose crossing has its own reset
     input  logic            word_clk,
     input  logic            word_rst,
+    input  logic            word_window_rst,
     output logic            word_rb_req,
     output logic            word_rb_we,
     output logic [11:0]     word_rb_addr,
@@ -149,6 +150,7 @@ module ctrl_unit #(
     // one crossing per domain window, 0x1000 to 0x5000
     logic [DOMAINS-1:0]  domain_clk;
     logic [DOMAINS-1:0]  domain_rst;
+    logic [DOMAINS-1:0]  window_rst;
     logic [DOMAINS-1:0]  cdc_req;
     logic [DOMAINS-1:0]  cdc_rsp;
     logic [1:0]          cdc_status [DOMAINS];
@@ -163,6 +165,7 @@ module ctrl_unit #(
 
     assign domain_clk = {eth_clk, corr_clk, mem_clk, px_clk, word_clk};
     assign domain_rst = {eth_rst, corr_rst, mem_rst, px_rst, word_rst};
+    assign window_rst = {eth_rst, corr_rst, mem_rst, px_rst, word_window_rst};
 
     assign {eth_rb_req, corr_rb_req, mem_rb_req, px_rb_req, word_rb_req} = rb_req;
     assign {eth_rb_we, corr_rb_we, mem_rb_we, px_rb_we, word_rb_we} = rb_we;
@@ -197,7 +200,7 @@ module ctrl_unit #(
             .rsp_rdata (cdc_rdata[i]),
             .busy      (),
             .dom_clk   (domain_clk[i]),
-            .dom_rst   (domain_rst[i]),
+            .dom_rst   (window_rst[i]),
             .rb_req    (rb_req[i]),
             .rb_we     (rb_we[i]),
             .rb_addr   (rb_addr[i]),

@@ -16,10 +16,12 @@ module link_core #(
     output logic            word_rst,
     /* verilator lint_on SYNCASYNCNET */
     output logic            word_rst_req,
+    output logic            window_rst,
 
     // ctrl domain
     input  logic            ctrl_clk,
     input  logic            ctrl_rst_req,
+    input  logic            word_hold,
     output logic            eclk_stop,
     output logic            divider_rst,
     output logic            head_ctrl,
@@ -59,10 +61,12 @@ module link_core #(
     // that a loss leaves the link window's settings and counters standing.
     logic ctrl_rst;
     logic register_rst;
+    logic window_rst_req;
 
     reset_sync ctrl_reset (.clk(ctrl_clk), .rst_in(ctrl_rst_req), .rst_out(ctrl_rst));
     reset_sync register_reset (.clk(word_clk), .rst_in(ctrl_rst_req), .rst_out(register_rst));
     reset_sync word_reset (.clk(word_clk), .rst_in(word_rst_req), .rst_out(word_rst));
+    reset_sync window_reset (.clk(word_clk), .rst_in(window_rst_req), .rst_out(window_rst));
 
     // word clock activity
     logic [2:0] activity;
@@ -334,6 +338,7 @@ module link_core #(
     link_ctrl #(.TRAIN_TIMEOUT_US(TRAIN_TIMEOUT_US)) control (
         .clk          (ctrl_clk),
         .rst          (ctrl_rst),
+        .word_hold    (word_hold),
         .word_activity(activity[2]),
         .word_in_reset(word_rst),
         .rx_enable    (enable),
@@ -344,6 +349,7 @@ module link_core #(
         .rx_loss      (loss),
         .rx_loss_cause(loss_cause),
         .word_rst_req (word_rst_req),
+        .window_rst_req(window_rst_req),
         .eclk_stop    (eclk_stop),
         .divider_rst  (divider_rst),
         .head_ctrl    (head_ctrl),

@@ -10,6 +10,7 @@ module link_ctrl #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        word_hold,
 
     // word domain, unsynchronized
     input  logic        word_activity,
@@ -24,6 +25,7 @@ module link_ctrl #(
 
     // word domain reset and link clocking
     output logic        word_rst_req,
+    output logic        window_rst_req,
     output logic        eclk_stop,
     output logic        divider_rst,
 
@@ -254,6 +256,10 @@ module link_ctrl #(
         if (!clock_present && (state == ASK_TRAIN || state == HEAD_SETTLE || state == TRAIN
                                || state == ASK_NORMAL || state == WAIT_LOCK))
             state_next = WAIT_CLOCK;
+
+        // hold the receiver for RESET_HOLD bit 0 without counting a loss
+        if (word_hold)
+            state_next = WAIT_CLOCK;
     end
 
     assign relock_done = count_relock;
@@ -265,6 +271,7 @@ module link_ctrl #(
             state_us <= '0;
             uart_sent <= 1'b0;
             word_rst_req <= 1'b1;
+            window_rst_req <= 1'b1;
             eclk_stop <= 1'b0;
             divider_rst <= 1'b0;
             relock_us <= '0;
@@ -280,12 +287,18 @@ module link_ctrl #(
                 state_us <= '0;
                 uart_sent <= 1'b0;
             end
-            if (state == WAIT_CLOCK && !clock_present)
+            if (state == WAIT_CLOCK && (!clock_present || word_hold))
                 state_us <= '0;
 
             // hold the word domain until training starts
             word_rst_req <= !(state_next == TRAIN || state_next == ASK_NORMAL
                               || state_next == WAIT_LOCK || state_next == LOCKED);
+
+            // Release the word window while the link is disabled, so that
+            // the write that sets ENABLE again can reach the register file.
+            window_rst_req <= !(state_next == TRAIN || state_next == ASK_NORMAL
+                                || state_next == WAIT_LOCK || state_next == LOCKED
+                                || (state_next == DISABLED && clock_present));
 
             eclk_stop <= (state == DDR_SYNC) && step >= 4'd1 && step < 4'd13;
             divider_rst <= (state == DDR_SYNC) && step >= 4'd4 && step < 4'd9;

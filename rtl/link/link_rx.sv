@@ -15,10 +15,12 @@ module link_rx #(
     input  logic        word_clk,
     output logic        word_rst,
     output logic        word_rst_req,
+    output logic        window_rst,
 
     // ctrl domain
     input  logic        ctrl_clk,
     input  logic        ctrl_rst_req,
+    input  logic        word_hold,
 
     // word window registers
     input  logic        rb_req,
@@ -106,8 +108,10 @@ module link_rx #(
         .delay_direction(delay_direction),
         .word_rst       (word_rst),
         .word_rst_req   (word_rst_req),
+        .window_rst     (window_rst),
         .ctrl_clk       (ctrl_clk),
         .ctrl_rst_req   (ctrl_rst_req),
+        .word_hold      (word_hold),
         .eclk_stop      (eclk_stop),
         .divider_rst    (divider_rst),
         .head_ctrl      (head_ctrl),

@@ -52,7 +52,7 @@ module d2d_top (
     logic ctrl_rst, px_rst, px_keep_rst, mem_rst, corr_rst, eth_rst;
     logic px_rst_req, mem_rst_req, corr_rst_req, eth_rst_req;
     logic word_hold, px_hold, mem_hold, corr_hold, eth_hold;
-    logic word_clk, word_rst, word_rst_req;
+    logic word_clk, word_rst, word_rst_req, word_window_rst;
     logic eth_rx_rst;
     logic osc_global, rgmii_clk, word_divided, px_rst_local, px_keep_local;
 
@@ -147,8 +147,10 @@ module d2d_top (
         .word_clk      (word_clk),
         .word_rst      (word_rst),
         .word_rst_req  (word_rst_req),
+        .window_rst    (word_window_rst),
         .ctrl_clk      (ctrl_clk),
-        .ctrl_rst_req  (ctrl_rst | word_hold),
+        .ctrl_rst_req  (ctrl_rst),
+        .word_hold     (word_hold),
         .rb_req        (word_rb_req),
         .rb_we         (word_rb_we),
         .rb_addr       (word_rb_addr),
@@ -697,6 +699,7 @@ module d2d_top (
         .response_data (response_data),
         .word_clk      (word_clk),
         .word_rst      (word_rst),
+        .word_window_rst(word_window_rst),
         .word_rb_req   (c_word_rb_req),
         .word_rb_we    (c_word_rb_we),
         .word_rb_addr  (c_word_rb_addr),
@@ -770,7 +773,7 @@ module d2d_top (
     // not share one clock.
     reg_port_stage word_port_stage (
         .clk       (word_clk),
-        .rst       (word_rst),
+        .rst       (word_window_rst),
         .up_req    (c_word_rb_req),
         .up_we     (c_word_rb_we),
         .up_addr   (c_word_rb_addr),

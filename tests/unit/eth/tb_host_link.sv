@@ -193,6 +193,7 @@ module tb_host_link #(
         .response_data (response_data),
         .word_clk      (word_clk),
         .word_rst      (word_rst),
+        .word_window_rst(word_rst),
         .word_rb_req   (word_rb_req),
         .word_rb_we    (word_rb_we),
         .word_rb_addr  (word_rb_addr),

@@ -39,7 +39,7 @@ module tb_flash;
     .ctrl_clk(clk), .ctrl_rst(rst),
     .request_valid(request_valid), .request_ready(request_ready), .request_data(request_data),
     .response_valid(response_valid), .response_ready(1'b1), .response_data(response_data),
-    .word_clk(clk), .word_rst(1'b1), .word_rb_req(), .word_rb_we(), .word_rb_addr(), .word_rb_wdata(),
+    .word_clk(clk), .word_rst(1'b1), .word_window_rst(1'b1), .word_rb_req(), .word_rb_we(), .word_rb_addr(), .word_rb_wdata(),
     .word_rb_ack(1'b0), .word_rb_rdata(32'd0), .word_rb_err(1'b0),
     .px_clk(clk), .px_rst(1'b1), .px_rb_req(), .px_rb_we(), .px_rb_addr(), .px_rb_wdata(),
     .px_rb_ack(1'b0), .px_rb_rdata(32'd0), .px_rb_err(1'b0),

@@ -31,7 +31,7 @@ module tb_link;
     wire        link_frame;
     wire        head_ctrl;
 
-    logic        word_clk, word_rst, word_rst_req;
+    logic        word_clk, word_rst, word_rst_req, window_rst;
     logic        rb_req, rb_we;
     logic [11:0] rb_addr;
     logic [31:0] rb_wdata, rb_rdata;
@@ -68,8 +68,10 @@ module tb_link;
         .word_clk      (word_clk),
         .word_rst      (word_rst),
         .word_rst_req  (word_rst_req),
+        .window_rst    (window_rst),
         .ctrl_clk      (ctrl_clk),
         .ctrl_rst_req  (ctrl_rst_req),
+        .word_hold     (1'b0),
         .rb_req        (rb_req),
         .rb_we         (rb_we),
         .rb_addr       (rb_addr),
@@ -121,7 +123,7 @@ module tb_link;
         .rsp_rdata (cdc_rsp_rdata),
         .busy      (cdc_busy),
         .dom_clk   (word_clk),
-        .dom_rst   (word_rst),
+        .dom_rst   (window_rst),
         .rb_req    (cdc_rb_req),
         .rb_we     (cdc_rb_we),
         .rb_addr   (cdc_rb_addr),
