@@ -57,11 +57,11 @@ module reg_cdc #(
     logic        dom_lost_hold;
     logic [$clog2(TIMEOUT+1)-1:0] wait_count;
 
-    // ctrl side: send once the crossing is idle, take the answer, respond
-    // The answer is coded and a timeout zeroes the read data after the
-    // registers, so that the domain's held data and flags reach them with
-    // no logic on the way. The request fields stay steady from the request
-    // to the response, so the send may wait for the domain.
+    // ctrl side
+    // The caller holds the request fields until the response, because the
+    // send waits for the domain's answer to the last request. The answer is
+    // coded and a timeout zeroes the read data after the registers, so that
+    // the domain's held data and flags reach them with no logic on the way.
     logic        idle, sent, answered;
     logic [31:0] rdata_taken;
     logic        err_taken, lost_taken, timed_out;
