@@ -153,8 +153,8 @@ A line whose CRC passes keeps its header. A line whose CRC fails is placed as
 the last placed line number plus one, so that consecutive failures never share
 a slot. Its swath number, die index and mirror flag follow from the last good
 line, and its wafer row steps from the last placed row, down by one on a
-mirrored swath and up by one otherwise. The next good header confirms
-the guess. If it is the guess plus one, nothing more happens. If it is larger,
+mirrored swath and up by one otherwise. The next good header of the same
+swath number confirms the guess. If it is the guess plus one, nothing more happens. If it is larger,
 the lines in between are reported missing. If it is not larger than the guess,
 the framing is lost. A swath starts at its first line with a good CRC, and
 lines of a swath that fail their CRC before any good line are counted and

@@ -118,6 +118,7 @@ module link_writer #(
     logic [15:0] judge_swath;
     logic [7:0]  judge_die;
     logic [32:0] judge_ahead;
+    logic        judge_same;
     logic [31:0] guess_number;
     logic [19:0] guess_row;
 
@@ -133,14 +134,19 @@ module link_writer #(
     assign guess_number = last_number + 1'b1;
     assign guess_row = last_row + (last_mirror ? 20'hFFFFF : 20'd1);
 
+    // The guess holds only within one swath number, so the swath compare is
+    // registered with the step from the guess.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             judge <= 1'b0;
             judge_ahead <= '0;
+            judge_same <= 1'b0;
         end else begin
             judge <= verdict_valid && old_valid && state == RUN;
-            if (verdict_valid)
+            if (verdict_valid) begin
                 judge_ahead <= {1'b0, verdict_line} - {1'b0, guess_number};
+                judge_same <= verdict_swath == last_swath;
+            end
         end
     end
 
@@ -180,13 +186,14 @@ module link_writer #(
             decide_loss <= 1'b0;
         end else begin
             decide <= judge && state == RUN;
-            behind <= judge_ahead[32];
-            jump <= jump_ahead;
-            missing <= (have_good && judge_good && !judge_ahead[32] && judge_ahead[31:7] == '0)
+            behind <= judge_same && judge_ahead[32];
+            jump <= judge_same && jump_ahead;
+            missing <= (have_good && judge_good && judge_same && !judge_ahead[32] && judge_ahead[31:7] == '0)
                        ? judge_ahead[7:0] : 8'd0;
             window_next <= crc_window + judge_fail - window_bits[63];
             window_over <= over_ahead;
-            decide_loss <= over_ahead || (judge_good && have_good && (judge_ahead[32] || jump_ahead));
+            decide_loss <= over_ahead
+                           || (judge_good && have_good && judge_same && (judge_ahead[32] || jump_ahead));
         end
     end
 
@@ -221,14 +228,14 @@ module link_writer #(
     // the framing or an overflow in the same clock follows it, so the loss
     // decision stays out of the placing.
     assign place = decide && state == RUN && !decide_loss;
-    assign flush_old = state == FLUSH_OLD && old_valid && old_admitted && !fifo_in_reset;
-    assign flush_new = state == FLUSH_NEW && new_active && new_admitted && !fifo_in_reset;
+    assign flush_old = state == FLUSH_OLD && have_good && old_valid && old_admitted && !fifo_in_reset;
+    assign flush_new = state == FLUSH_NEW && have_good && new_active && new_admitted && !fifo_in_reset;
     // A flush state always takes the guess. Only a flush pushes or places
     // in those states, so the FIFO reset need not reach the selection.
     assign from_guess = state != RUN || (!judge_good && have_good);
     assign desc_number = from_guess ? guess_number : judge_line;
     assign desc_row = from_guess ? guess_row : judge_row;
-    assign starts_swath = place && judge_good && (!have_good || judge_swath != last_swath);
+    assign starts_swath = place && judge_good && (!have_good || !judge_same);
 
     // The numbering moves with a placed line that follows a good one and
     // with a flushed line, always to the number and row of the entry.
@@ -326,8 +333,9 @@ module link_writer #(
                            desc_row, desc_number};
 
             // A loss flushes a lost descriptor for every line that has its
-            // first word in the FIFO, then waits for the px side to drain
-            // both FIFOs before the domain reset empties them.
+            // first word in the FIFO, unless the swath has no good line yet,
+            // then waits for the px side to drain both FIFOs before the
+            // domain reset empties them.
             case (state)
                 RUN: begin
                     if (loss_now) begin
