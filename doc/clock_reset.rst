@@ -150,10 +150,11 @@ other side. Every port reports not-ready while the logic behind it is in reset.
    * - Domain
      - Effect
    * - word
-     - The line in flight is lost. The oldest line that the px side had
-       started without a descriptor gets one with the lost flag if its swath
-       was open, the other such lines are dropped, the swath is invalid from
-       there on, and the pixel and descriptor FIFOs restart empty. Registers of the link window
+     - The line in flight is lost. If the swath was open, the px side sends
+       a lost descriptor with the oldest line that it had started without a
+       descriptor, or with an empty line buffer, the other such lines are
+       dropped, the swath is invalid from there on, and the pixel and
+       descriptor FIFOs restart empty. Registers of the link window
        answer with status 1 until the domain runs again.
    * - px
      - Line banks, scheduler state, registration, compare and extraction

@@ -186,14 +186,16 @@ wafer row stepped from the last placed row as for a failed line. A line whose
 CRC had not arrived yet goes into it, and a swath that had no good line yet
 gets none.
 
-A stopped word clock leaves the word domain unable to send that descriptor,
-so the px side of the receiver sends it. It follows every descriptor that it
-passes on and counts the lines whose first word the line banks took without a
-descriptor. While the FIFOs are held in reset, it sends one lost descriptor,
-built as above from the last descriptor passed on, when at least one such line
-exists and the swath is open (a good line placed since the last trailer or
-loss). That descriptor goes with the oldest such line. The same happens after
-a forced retrain, which resets the word domain without a loss.
+The word domain cannot send that descriptor when its clock has stopped, and
+the FIFO reset discards it when the px side has not taken it in time, for
+example while every line buffer is in use. The px side of the receiver
+therefore follows every descriptor that it passes on. When the FIFOs are reset
+while the swath is open (a good line passed on since the last trailer or lost
+descriptor), it sends one lost descriptor, built as above from the last
+descriptor passed on, ahead of every later descriptor. That descriptor goes
+with the oldest line whose first word the line banks took without a
+descriptor, or with an empty line buffer when there is no such line. The same
+happens after a forced retrain, which resets the word domain without a loss.
 
 The px domain sends no records, adds no merge entries and writes no
 strip tags for the swath from the loss onwards, and it discards the merge entries
@@ -282,7 +284,9 @@ released only after its descriptor has arrived. Descriptors pair with lines in
 arrival order. A link reset keeps the lines that have no descriptor until it
 ends, so that the lost descriptor sent during the reset pairs with the oldest
 of them, and in the clock after the reset the line banks drop the others and
-reuse their buffers. A mirrored line is read out
+reuse their buffers. When there is no such line, the lost descriptor takes the
+next line buffer empty once that buffer is free, and no line starts before it.
+A mirrored line is read out
 with its columns reversed, so every released line is in die column order. The
 released line is one stream of 512 beats of four pixels (column ``4c + j`` in
 bits ``8j + 7`` to ``8j`` of beat ``c``), with its descriptor. The memory write

@@ -73,8 +73,8 @@ Word window
      - RW
      - 0
      - Line descriptors pushed to the px domain, lost lines included. The
-       lost descriptor that the px side sends while the word domain is in
-       reset is not counted.
+       lost descriptor that the px side sends for a word reset is not
+       counted.
    * - 0x1044
      - CRC_FAILS
      - RW

@@ -293,8 +293,9 @@ the same way, so each source moves in parallel on the controllers it owns.
 Link reset
 ----------
 
-The line banks mark the first descriptor paired after ``link_rst``, and the
-scheduler ends the open swath invalid at that line. Lines paired before the
+The line banks mark the first descriptor paired after ``link_rst`` rises,
+which is the lost descriptor of the link receiver when the swath was open, and
+the scheduler ends the open swath invalid at that line. Lines paired before the
 reset are handled as they came, however long they wait in the line banks.
 
 Px reset

@@ -5,10 +5,10 @@ module link_close (
     input  logic        rst,
     input  logic        link_rst,
 
-    // descriptor FIFO and the line starts that the px side takes
+    // descriptor FIFO
     input  logic        fifo_valid,
+    output logic        fifo_ready,
     input  logic [89:0] fifo_data,
-    input  logic        line_start,
 
     // descriptors to the line banks
     output logic        desc_valid,
@@ -16,19 +16,18 @@ module link_close (
     output logic [89:0] desc_data
 );
 
-    // follow the last descriptor and the lines still owed one
+    // follow the last descriptor passed on
     logic        have_good;
     logic [31:0] last_number;
     logic [19:0] last_row;
     logic [24:0] last_fields;
-    logic [3:0]  owed;
-    logic        fifo_take, took, close_wanted, closing, close_take;
+    logic        owing, fifo_take, took, close_take;
     logic [76:0] taken;
 
-    assign fifo_take = fifo_valid && desc_ready;
-    assign close_wanted = link_rst && have_good && owed != '0;
-    assign closing = close_wanted && !took;
-    assign close_take = closing && desc_ready;
+    // The lost descriptor goes ahead of the FIFO, which waits behind it.
+    assign fifo_ready = desc_ready && !owing;
+    assign fifo_take = fifo_valid && fifo_ready;
+    assign close_take = owing && desc_ready;
 
     // The FIFO's valid comes late in the clock, so the fields of a taken
     // descriptor are kept a clock later from a copy of the FIFO output.
@@ -42,7 +41,7 @@ module link_close (
             last_number <= '0;
             last_row <= '0;
             last_fields <= '0;
-            owed <= '0;
+            owing <= 1'b0;
             took <= 1'b0;
         end else begin
             took <= fifo_take;
@@ -58,27 +57,30 @@ module link_close (
                     have_good <= 1'b0;
             end
 
-            owed <= owed + 4'(line_start) - 4'(fifo_take);
-
-            // Close at most one line per reset. The line banks drop the
-            // others when the reset ends.
-            if (close_take)
+            // A link reset that finds the swath open owes one lost
+            // descriptor. It is offered until the line banks take it, past
+            // the end of the reset if they have no buffer for it yet.
+            if (link_rst && have_good)
+                owing <= 1'b1;
+            if (close_take) begin
+                owing <= 1'b0;
                 have_good <= 1'b0;
-            if (link_rst && !close_wanted)
-                owed <= '0;
+            end
         end
     end
 
     // The word domain may have no clock, so the lost descriptor is built
-    // here: the line after the last placed one, with the fields of the last
-    // good line and the row stepped in the scan direction.
+    // here: the line after the last one passed on, with the fields of the
+    // last good line and the row stepped in the scan direction. It is owed
+    // only while the FIFO is held in reset, at least a clock after the last
+    // take, so the fields that it is built from have settled.
     logic [31:0] lost_number;
     logic [19:0] lost_row;
 
     assign lost_number = last_number + 1'b1;
     assign lost_row = last_row + (last_fields[24] ? 20'hFFFFF : 20'd1);
 
-    assign desc_valid = fifo_valid || closing;
-    assign desc_data = link_rst ? {9'd0, 4'b1000, last_fields, lost_row, lost_number} : fifo_data;
+    assign desc_valid = fifo_valid || owing;
+    assign desc_data = owing ? {9'd0, 4'b1000, last_fields, lost_row, lost_number} : fifo_data;
 
 endmodule

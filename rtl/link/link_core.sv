@@ -183,6 +183,7 @@ module link_core #(
     logic [89:0] desc_out;
     logic        desc_out_valid;
     logic [4:0]  desc_level;
+    logic        desc_out_ready;
     logic        pixel_wr_in_reset, desc_wr_in_reset;
     logic        pixel_rd_in_reset, desc_rd_in_reset;
     logic        loss;
@@ -261,7 +262,7 @@ module link_core #(
         .rd_clk     (px_clk),
         .rd_rst_req (px_rst_req),
         .rd_valid   (desc_out_valid),
-        .rd_ready   (px_desc_ready),
+        .rd_ready   (desc_out_ready),
         .rd_data    (desc_out),
         .rd_level   (),
         .wr_in_reset(desc_wr_in_reset),
@@ -270,7 +271,7 @@ module link_core #(
 
     assign px_link_rst = pixel_rd_in_reset || desc_rd_in_reset;
 
-    // close the line that a word reset cuts
+    // close the swath that a word reset cuts
     logic        px_rst;
     logic [89:0] desc_closed;
 
@@ -281,8 +282,8 @@ module link_core #(
         .rst       (px_rst),
         .link_rst  (px_link_rst),
         .fifo_valid(desc_out_valid),
+        .fifo_ready(desc_out_ready),
         .fifo_data (desc_out),
-        .line_start(px_pixel_valid && px_pixel_ready && px_pixel_data[32]),
         .desc_valid(px_desc_valid),
         .desc_ready(px_desc_ready),
         .desc_data (desc_closed)

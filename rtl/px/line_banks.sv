@@ -51,7 +51,8 @@ module line_banks #(
 
     // The link reset drops the lines still without a descriptor in the
     // clock after it ends, so no word is taken in that clock either.
-    logic link_held, link_end;
+    logic link_held, link_start, link_end;
+    assign link_start = link_rst && !link_held;
     assign link_end = link_held && !link_rst;
 
     // Whether the next buffer is free is registered. A buffer only frees
@@ -68,10 +69,16 @@ module line_banks #(
     // and low in the clock after each pairing. A buffer of the pairing
     // pointer only leaves use at the end of a link reset, which the ready
     // also waits for.
+    // The lost descriptor that the link's px side sends for a reset can
+    // find no line without a descriptor, when that line never left the
+    // pixel FIFO. From the start of the reset to the next pairing, such a
+    // descriptor takes the next buffer empty once it is free, and no line
+    // starts while it waits, so a later line never carries it.
     logic [BW-1:0] pair_ptr;
-    logic          pair_open, desc_take;
-    assign desc_ready = pair_open && !link_end;
-    assign desc_take = desc_valid && pair_open && !link_end;
+    logic          pair_open, empty_open, reset_window, lost_waiting, desc_take;
+    assign lost_waiting = reset_window && desc_valid && desc_data[80];
+    assign desc_ready = (pair_open || empty_open) && !link_end;
+    assign desc_take = desc_valid && desc_ready;
 
     // head of the scheduler
     // A descriptor can overtake the last words of its line, so a line is
@@ -92,9 +99,9 @@ module line_banks #(
     assign head_desc = desc_mem[head_ptr];
     assign head_after_reset = after_reset[head_ptr];
 
-    // The first descriptor paired after a link reset or a request to end
-    // the swath (a record log overflow) is marked, and the scheduler ends
-    // the open swath invalid at that line.
+    // The first descriptor paired after a link reset starts, or after a
+    // request to end the swath (a record log overflow), is marked, and the
+    // scheduler ends the open swath invalid at that line.
     logic reset_mark;
 
     // released lines waiting for the stream
@@ -115,6 +122,7 @@ module line_banks #(
             handed <= '0;
             after_reset <= '0;
             reset_mark <= 1'b0;
+            reset_window <= 1'b0;
             mirrored <= '0;
             parity <= '0;
             fill_active <= 1'b0;
@@ -124,6 +132,7 @@ module line_banks #(
             fill_count <= '0;
             pair_ptr <= '0;
             pair_open <= 1'b0;
+            empty_open <= 1'b0;
             head_ptr <= '0;
             head_valid <= 1'b0;
             queue_wr <= '0;
@@ -134,7 +143,7 @@ module line_banks #(
             link_held <= link_rst;
 
             // start or continue a line
-            next_free <= !used[fill_next] && !(word_take && word_first) && !link_end;
+            next_free <= !used[fill_next] && !(word_take && word_first) && !link_end && !lost_waiting;
             if (word_take && word_first) begin
                 used[fill_next] <= 1'b1;
                 fill_buf <= fill_next;
@@ -146,16 +155,26 @@ module line_banks #(
             end
 
             // pair a descriptor
-            if (link_rst || swath_end)
+            if (link_start || swath_end)
                 reset_mark <= 1'b1;
+            if (link_start)
+                reset_window <= 1'b1;
             pair_open <= used[pair_ptr] && !has_desc[pair_ptr] && !desc_take && !link_end;
+            empty_open <= lost_waiting && !used[pair_ptr] && !desc_take && !link_end;
             if (desc_take) begin
                 has_desc[pair_ptr] <= 1'b1;
                 mirrored[pair_ptr] <= desc_data[76];
-                after_reset[pair_ptr] <= reset_mark || link_rst || swath_end;
+                after_reset[pair_ptr] <= reset_mark || link_start || swath_end;
                 pair_ptr <= BW'(pair_ptr + 1'b1);
-                if (!link_rst && !swath_end)
+                if (!link_start && !swath_end)
                     reset_mark <= 1'b0;
+                reset_window <= 1'b0;
+            end
+
+            // take an empty buffer for a lost line
+            if (desc_take && empty_open) begin
+                used[pair_ptr] <= 1'b1;
+                fill_next <= BW'(pair_ptr + 1'b1);
             end
 
             // hand the head on

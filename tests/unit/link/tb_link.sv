@@ -239,11 +239,18 @@ module tb_link;
     logic        link_reset_seen = 1'b0;
     int          closed_in_reset = 0;
 
-    // A descriptor is taken only for a line whose first word was taken.
+    // A descriptor is taken only for a line whose first word was taken, but
+    // from the start of a link reset to the next pairing a lost descriptor
+    // with no line waiting goes on without one, and no line starts while it
+    // waits, as in the line banks.
     int          lines_waiting = 0;
+    logic        reset_window = 1'b0;
+    logic        lost_alone;
 
-    assign px_pixel_ready = !stall && ($urandom_range(99) >= 32'(stall_percent));
-    assign px_desc_ready = lines_waiting > 0;
+    assign lost_alone = reset_window && px_desc_valid && px_desc_data[80] && lines_waiting == 0;
+    assign px_pixel_ready = !stall && ($urandom_range(99) >= 32'(stall_percent))
+                            && !(lost_alone && px_pixel_data[32]);
+    assign px_desc_ready = lines_waiting > 0 || lost_alone;
 
     // find the head's line by its first word
     task automatic identify(input logic [31:0] first_word, output logic [31:0] number,
@@ -306,7 +313,19 @@ module tb_link;
             next_line = rx_number.size();
             next_desc = rx_desc.size();
         end
+        if (px_link_rst && !link_reset_seen)
+            reset_window = 1'b1;
         link_reset_seen = px_link_rst;
+        if (px_desc_valid && px_desc_ready && lines_waiting == 0) begin
+            $display("%0t px: lost descriptor of line %0d without a line", $time, px_desc_data[31:0]);
+            rx_number.push_back(px_desc_data[31:0]);
+            rx_words.push_back(0);
+            rx_ok.push_back(1'b1);
+            rx_known.push_back(1'b0);
+            rx_bad_pixel.push_back(1'b0);
+        end
+        if (px_desc_valid && px_desc_ready)
+            reset_window = 1'b0;
         if (px_pixel_valid && px_pixel_ready) begin
             if (px_pixel_data[32]) begin
                 identify(px_pixel_data[31:0], number, known, bad_pixel);
