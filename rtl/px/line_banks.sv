@@ -142,12 +142,14 @@ module line_banks #(
             partial_dropped <= 1'b0;
             link_held <= link_rst;
 
-            // start or continue a line
+            // start or continue a line, or take an empty buffer
             next_free <= !used[fill_next] && !(word_take && word_first) && !link_end && !lost_waiting;
-            if (word_take && word_first) begin
+            if ((word_take && word_first) || (desc_take && empty_open)) begin
                 used[fill_next] <= 1'b1;
-                fill_buf <= fill_next;
                 fill_next <= BW'(fill_next + 1'b1);
+            end
+            if (word_take && word_first) begin
+                fill_buf <= fill_next;
                 fill_active <= 1'b1;
                 fill_count <= 10'd1;
             end else if (word_write) begin
@@ -169,12 +171,6 @@ module line_banks #(
                 if (!link_start && !swath_end)
                     reset_mark <= 1'b0;
                 reset_window <= 1'b0;
-            end
-
-            // take an empty buffer for a lost line
-            if (desc_take && empty_open) begin
-                used[pair_ptr] <= 1'b1;
-                fill_next <= BW'(pair_ptr + 1'b1);
             end
 
             // hand the head on
@@ -405,6 +401,8 @@ module line_banks #(
             $error("a line bank head was moved that was not valid");
         else if (!rst && read_issue && store && store_buf == read_buf && store_addr == read_addr)
             $error("a line buffer was read where it was written");
+        else if (!rst && desc_take && empty_open && fill_next != pair_ptr)
+            $error("a lost line took an empty buffer out of order");
 `endif
 
 endmodule
