@@ -153,8 +153,8 @@ A line whose CRC passes keeps its header. A line whose CRC fails is placed as
 the last placed line number plus one, so that consecutive failures never share
 a slot. Its swath number, die index and mirror flag follow from the last good
 line, and its wafer row steps from the last placed row, down by one on a
-mirrored swath and up by one otherwise. The next good header confirms
-the guess. If it is the guess plus one, nothing more happens. If it is larger,
+mirrored swath and up by one otherwise. The next good header of the same
+swath number confirms the guess. If it is the guess plus one, nothing more happens. If it is larger,
 the lines in between are reported missing. If it is not larger than the guess,
 the framing is lost. A swath starts at its first line with a good CRC, and
 lines of a swath that fail their CRC before any good line are counted and
@@ -193,14 +193,16 @@ gets none. When a loss comes while one line waits for its verdict and the
 next is arriving, both get a descriptor with the lost flag and LINES counts
 both. The px side ends the swath at the first and drops the second.
 
-A stopped word clock leaves the word domain unable to send that descriptor,
-so the px side of the receiver sends it. It follows every descriptor that it
-passes on and counts the lines whose first word the line banks took without a
-descriptor. While the FIFOs are held in reset, it sends one lost descriptor,
-built as above from the last descriptor passed on, when at least one such line
-exists and the swath is open (a good line placed since the last trailer or
-loss). That descriptor goes with the oldest such line. The same happens after
-a forced retrain, which resets the word domain without a loss.
+The word domain cannot send that descriptor when its clock has stopped, and
+the FIFO reset discards it when the px side has not taken it in time, for
+example while every line buffer is in use. The px side of the receiver
+therefore follows every descriptor that it passes on. When the FIFOs are reset
+while the swath is open (a good line passed on since the last trailer or lost
+descriptor), it sends one lost descriptor, built as above from the last
+descriptor passed on, ahead of every later descriptor. That descriptor goes
+with the oldest line whose first word the line banks took without a
+descriptor, or with an empty line buffer when there is no such line. The same
+happens after a forced retrain, which resets the word domain without a loss.
 
 The px domain sends no records, adds no merge entries and writes no
 strip tags for the swath from the loss onwards, and it discards the merge entries
@@ -293,7 +295,9 @@ released only after its descriptor has arrived. Descriptors pair with lines in
 arrival order. A link reset keeps the lines that have no descriptor until it
 ends, so that the lost descriptor sent during the reset pairs with the oldest
 of them, and in the clock after the reset the line banks drop the others and
-reuse their buffers. A mirrored line is read out
+reuse their buffers. When there is no such line, the lost descriptor takes the
+next line buffer empty once that buffer is free, and no line starts before it.
+A mirrored line is read out
 with its columns reversed, so every released line is in die column order. The
 released line is one stream of 512 beats of four pixels (column ``4c + j`` in
 bits ``8j + 7`` to ``8j`` of beat ``c``), with its descriptor. The memory write
