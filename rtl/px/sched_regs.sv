@@ -67,20 +67,33 @@ module sched_regs (
         return {{3{y[12]}}, y, {5{x[10]}}, x};
     endfunction
 
-    // seam table
+    // Seam table
+    // The entries are LUT RAM without a reset, so a flag per entry, cleared
+    // by the px reset, makes an entry read 0 until it is written again.
     logic [23:0] seam_table [16];
+    logic [15:0] seam_written;
 
     always_ff @(posedge clk) begin
-        seam_entry <= seam_table[seam_index];
         if (rb_req && rb_we && is_seam)
             seam_table[index] <= {rb_wdata[28:16], rb_wdata[10:0]};
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            seam_written <= '0;
+            seam_entry <= '0;
+        end else begin
+            seam_entry <= seam_written[seam_index] ? seam_table[seam_index] : 24'd0;
+            if (rb_req && rb_we && is_seam)
+                seam_written[index] <= 1'b1;
+        end
     end
 
     // offsets in effect or seam table entry, y above x
     logic [23:0] offset_pair;
     always_comb begin
         if (is_seam)
-            offset_pair = seam_table[index];
+            offset_pair = seam_written[index] ? seam_table[index] : 24'd0;
         else if (rb_addr[3:2] == 2'd0)
             offset_pair = {ty, tx};
         else if (rb_addr[3:2] == 2'd1)
