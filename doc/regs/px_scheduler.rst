@@ -294,7 +294,12 @@ Link reset
 ----------
 
 The line banks mark the first descriptor paired after ``link_rst``, and the
-scheduler ends the open swath invalid at that line. Lines paired before the
+scheduler ends the open swath invalid at that line. Unless the marked line is
+the lost descriptor itself, it is handed on as the swath's lost descriptor,
+numbered one after the last line released and written to the next slot, so
+no line is counted missing. This holds also when its swath number differs,
+and the next swath then opens at its next good line. A swath that a lost
+descriptor has already ended is not ended again. Lines paired before the
 reset are handled as they came, however long they wait in the line banks.
 
 Px reset

@@ -217,10 +217,15 @@ module mem_scheduler #(
     // The classification is worked out in the step state, from the
     // descriptor taken in the idle state and a swath state that only the
     // classification and the write change.
-    logic follows_open, follows_previous;
+    // A line marked by the line banks after a link reset ends an open swath
+    // that no lost descriptor has ended, whatever its own swath number, so
+    // it opens no swath itself.
+    logic follows_open, follows_previous, ends_open;
     always_ff @(posedge clk) begin
+        ends_open <= desc_reset && swath_open && !swath_lost;
         opens <= line_good && !desc_lost && (!swath_open || desc_swath != swath)
-                 && (!restarted || (desc_first && !(cut_known && desc_swath == cut_swath)));
+                 && (!restarted || (desc_first && !(cut_known && desc_swath == cut_swath)))
+                 && !(desc_reset && swath_open && !swath_lost);
         follows_open <= swath == desc_swath - 1'b1;
         follows_previous <= previous_swath == desc_swath - 1'b1;
     end
@@ -829,6 +834,12 @@ module mem_scheduler #(
                             swath_lost <= 1'b0;
                         end
                         state <= S_DROP;
+                    end else if (ends_open && !desc_lost) begin
+                        // Hand the marked line on as the lost descriptor of
+                        // the swath, numbered after its last line, so no
+                        // line is counted missing and the ring stays in step.
+                        line <= last_line + 1'b1;
+                        state <= S_ADVANCE;
                     end else begin
                         if (step_lines[31:7] == 25'd0 && step_lines[6:0] != 7'd0 && step_lines[6:0] <= 7'd65) begin
                             skip_left <= 17'(step_lines - 1'b1);

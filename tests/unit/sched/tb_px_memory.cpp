@@ -177,6 +177,8 @@ struct StripRow {
 
 struct Expected {
     Line line;
+    // line whose pixels the live row carries
+    uint32_t pixels = 0;
     uint32_t first = 0, test = 0, early = 0;
     bool two = false, start = false, last = false, invalid = false;
     Offsets off;
@@ -291,11 +293,18 @@ struct Reference {
     }
 
     // Returns false when the line is dropped.
-    bool take(const Line& d, Expected& e)
+    bool take(const Line& paired, Expected& e)
     {
+        // The line marked after a link reset ends an open swath as its lost
+        // descriptor would, numbered after the last line, whatever its swath.
+        Line d = paired;
+        bool closing = pending_invalid && open && !lost && !d.lost;
+        if (closing)
+            d.number = last_line + 1;
         bool good = d.crc_good && d.words == kBeats;
         e.line = d;
-        if (good && !d.lost && (!open || d.swath != swath)
+        e.pixels = paired.number;
+        if (good && !d.lost && !closing && (!open || d.swath != swath)
             && (!restarted || (d.first && !(cut_known && d.swath == cut_swath)))) {
             restarted = false;
             if (open) {
@@ -1576,7 +1585,7 @@ struct Harness {
         }
         if (stream == 0) {
             int beat = live_count++;
-            if (e.line.words == kBeats && word != beat_word(e.line.number, beat))
+            if (e.line.words == kBeats && word != beat_word(e.pixels, beat))
                 fail("live row data", e.line.number, beat);
         } else if (stream == 1) {
             int beat = test_count++;
