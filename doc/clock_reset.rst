@@ -183,7 +183,10 @@ other side. Every port reports not-ready while the logic behind it is in reset.
      - Follows rgmii_rxc and the eth reset. A frame in flight is lost.
    * - corr
      - The correlator restarts and reports no offsets for the block in
-       progress, so the offsets in effect are held for one more block.
+       progress, so the offsets in effect are held for one more block. The
+       px side goes on at the line rate and drops the correlator's streams
+       of the lines that pass while corr is held, as the px memory registers
+       page describes.
    * - ctrl
      - Resets the register bus and the global registers, which releases every
        register hold. A register request in flight gets no response, and the
@@ -298,6 +301,11 @@ request and acknowledge toggle.
      - corr, corr to px
      - strip rows, offsets
      - dual-clock FIFOs
+   * - corr reset request
+     - px
+     - corr held, for the scheduler's correlator streams
+     - reset synchronizer, asserted asynchronously and released on px,
+       then two more flip-flops
    * - mem
      - mem90
      - CK enable

@@ -4,7 +4,7 @@ SCHED_BUILD := $(BUILD)/sched
 SCHED_TB := tests/unit/sched
 SCHED_SRC := rtl/common/pipe_skid.sv rtl/px/line_banks.sv rtl/px/line_valid_map.sv rtl/px/mem_scheduler.sv \
              rtl/px/sched_divider.sv rtl/px/sched_assembler.sv rtl/px/sched_write_path.sv \
-             rtl/px/sched_regs.sv rtl/px/sched_completions.sv rtl/px/sched_offsets.sv rtl/px/sched_strip.sv rtl/px/record_log.sv rtl/px/px_memory.sv
+             rtl/px/sched_regs.sv rtl/px/sched_completions.sv rtl/px/sched_offsets.sv rtl/px/sched_strip.sv rtl/px/sched_corr_gate.sv rtl/px/record_log.sv rtl/px/px_memory.sv
 SCHED_JOBS ?= 2
 
 .PHONY: test-sched test-sched-bad lint-sched ooc-sched

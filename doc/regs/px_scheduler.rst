@@ -163,6 +163,11 @@ All are on ``clk`` (px) and follow the valid and ready rule of that table.
      - in
      - the px end of controller ``k``'s FIFOs is held in reset (the
        ``wr_in_reset`` of its command FIFO), bit ``k``
+   * - ``corr_held``
+     - 1
+     - in
+     - corr is held in reset, the corr reset request through a reset
+       synchronizer on px
    * - ``test_lost``, ``early_lost``
      - 1, 1
      - out
@@ -207,7 +212,22 @@ All are on ``clk`` (px) and follow the valid and ready rule of that table.
 
 The correlator's live and test rows are forks of the registration's. A beat
 moves on both ports in the same clock, so a stall on either side holds the
-other. The correlator descriptor follows the Correlator unit and registers
+other, except while the correlator's streams are dropped.
+
+The correlator's ports take nothing while corr is held, so px does not wait
+for them then. From the fourth px clock after ``corr_held`` rises, each of the
+four streams (descriptor, live row, test row and strip group) moves on
+without its port. The correlator's intake restarts every stream at the first
+line that none of them had begun and finds line ends by counting beats, so
+each stream drops whole lines and all four drop the same number. When the
+hold has ended, a stream that has dropped fewer lines than the others drops
+more, and a stream that had begun a line on its port first completes it with
+filler beats, which the intake discards with that line. Only then does the
+stream use its port again. The registration and the ring writes are held for
+three clocks after the hold and for the filler beats. The correlator thus
+sees a gap of whole lines, and the block in progress has no result.
+
+The correlator descriptor follows the Correlator unit and registers
 document. Its die alignment line bit is set when ``L - F`` is even and
 ``(L - F) mod B`` is at least D, its usable bit when the test row's map bit
 is set and the row is not before ``F``, and its previous-swath bit when the

@@ -12,6 +12,7 @@ module px_memory #(
     input  logic         log_rst,
     input  logic         link_rst,
     input  logic [7:0]   mem_port_rst,
+    input  logic         corr_held,
 
     input  logic         pixel_valid,
     output logic         pixel_ready,
@@ -330,6 +331,10 @@ module px_memory #(
             $error("scheduler hold differs from the map repair");
 `endif
 
+    // streams to the correlator, before their gates
+    logic       desc_offer, desc_pass, live_offer, live_pass, test_offer, test_pass;
+    logic       strip_offer, strip_pass;
+
     // scheduler
     logic       test_row_push, early_row_push, row_parity, test_rows_room, early_rows_room;
     logic       test_rows_valid, test_rows_ready, strip_read_issued, strip_write_issued;
@@ -423,8 +428,8 @@ module px_memory #(
         .write_issue      (write_issue),
         .write_issue_targets(write_issue_targets),
         .write_issue_aux  (write_issue_aux),
-        .corr_desc_valid  (corr_desc_valid),
-        .corr_desc_ready  (corr_desc_ready),
+        .corr_desc_valid  (desc_offer),
+        .corr_desc_ready  (desc_pass),
         .corr_desc_data   (corr_desc_data),
         .mem_cmd_valid    (mem_cmd_valid),
         .mem_cmd_ready    (mem_cmd_ready),
@@ -476,11 +481,12 @@ module px_memory #(
         .out_lost  (test_lost)
     );
 
-    // The registration and the correlator take each test beat together.
-    assign test_valid = test_rows_valid && corr_test_ready;
-    assign corr_test_valid = test_rows_valid && test_ready;
+    // The registration and the correlator take each test beat together,
+    // unless the correlator's stream is dropped.
+    assign test_valid = test_rows_valid && test_pass;
+    assign test_offer = test_rows_valid && test_ready;
     assign corr_test_data = test_data;
-    assign test_rows_ready = test_ready && corr_test_ready;
+    assign test_rows_ready = test_ready && test_pass;
 
     sched_assembler early_rows (
         .clk       (clk),
@@ -497,6 +503,99 @@ module px_memory #(
         .out_ready (early_ready),
         .out_data  (early_data),
         .out_lost  (early_lost)
+    );
+
+    // Correlator hold
+    // The correlator's ports take nothing while corr is held, so its four
+    // streams are dropped there, whole lines at a time, and px goes on.
+    // The hold comes from a reset synchronizer and asserts asynchronously,
+    // so it passes one more flip-flop before the gates use it.
+    logic corr_hold_seen, corr_hold_near, corr_hold;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            corr_hold_seen <= 1'b0;
+            corr_hold_near <= 1'b0;
+            corr_hold <= 1'b0;
+        end else begin
+            corr_hold_seen <= corr_held;
+            corr_hold_near <= corr_hold_seen;
+            corr_hold <= corr_hold_near;
+        end
+    end
+
+    logic [7:0] desc_dropped, live_dropped, test_dropped, strip_dropped;
+    logic [7:0] target_low, target_high, drop_target;
+
+    // latest of two drop counts, which stay within a few lines of each other
+    function automatic logic [7:0] later(input logic [7:0] a, input logic [7:0] b);
+        return $signed(a - b) < 0 ? b : a;
+    endfunction
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            target_low <= '0;
+            target_high <= '0;
+            drop_target <= '0;
+        end else begin
+            target_low <= later(desc_dropped, live_dropped);
+            target_high <= later(test_dropped, strip_dropped);
+            drop_target <= later(target_low, target_high);
+        end
+    end
+
+    // line ends of the test rows and the strip groups
+    logic [8:0] test_beat, strip_left;
+    logic       test_last, strip_in_group, group_last;
+    assign test_last = test_beat == 9'd511;
+    assign group_last = strip_in_group ? strip_left == 9'd1 : corr_strip_data[3:0] == 4'd0;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            test_beat <= '0;
+            strip_left <= '0;
+            strip_in_group <= 1'b0;
+        end else begin
+            if (test_rows_valid && test_rows_ready)
+                test_beat <= test_beat + 1'b1;
+            if (strip_offer && strip_pass) begin
+                if (!strip_in_group) begin
+                    strip_left <= 9'(corr_strip_data[3:0]) * 9'd19;
+                    strip_in_group <= corr_strip_data[3:0] != 4'd0;
+                end else begin
+                    strip_left <= strip_left - 1'b1;
+                    strip_in_group <= strip_left != 9'd1;
+                end
+            end
+        end
+    end
+
+    sched_corr_gate desc_gate (
+        .clk(clk), .rst(rst), .hold(corr_hold), .hold_next(corr_hold_near),
+        .target(drop_target), .dropped(desc_dropped),
+        .offer(desc_offer), .last(1'b1), .pass(desc_pass),
+        .port_valid(corr_desc_valid), .port_ready(corr_desc_ready)
+    );
+
+    sched_corr_gate live_gate (
+        .clk(clk), .rst(rst), .hold(corr_hold), .hold_next(corr_hold_near),
+        .target(drop_target), .dropped(live_dropped),
+        .offer(live_offer), .last(stream_last), .pass(live_pass),
+        .port_valid(corr_live_valid), .port_ready(corr_live_ready)
+    );
+
+    sched_corr_gate test_gate (
+        .clk(clk), .rst(rst), .hold(corr_hold), .hold_next(corr_hold_near),
+        .target(drop_target), .dropped(test_dropped),
+        .offer(test_offer), .last(test_last), .pass(test_pass),
+        .port_valid(corr_test_valid), .port_ready(corr_test_ready)
+    );
+
+    sched_corr_gate strip_gate (
+        .clk(clk), .rst(rst), .hold(corr_hold), .hold_next(corr_hold_near),
+        .target(drop_target), .dropped(strip_dropped),
+        .offer(strip_offer), .last(group_last), .pass(strip_pass),
+        .port_valid(corr_strip_valid), .port_ready(corr_strip_ready)
     );
 
     // Count the released lines not yet streamed. A cut drops their write
@@ -573,8 +672,8 @@ module px_memory #(
         .wr_device    (strip_wr_device),
         .wr_last      (strip_wr_last),
         .wr_data      (strip_wr_data),
-        .group_valid  (corr_strip_valid),
-        .group_ready  (corr_strip_ready),
+        .group_valid  (strip_offer),
+        .group_ready  (strip_pass),
         .group_data   (corr_strip_data),
         .cut          (mem_cut),
         .event_read   (strip_read_issued),
@@ -722,8 +821,8 @@ module px_memory #(
         .live_valid     (live_valid),
         .live_ready     (live_ready),
         .live_data      (live_data),
-        .corr_live_valid(corr_live_valid),
-        .corr_live_ready(corr_live_ready),
+        .corr_live_valid(live_offer),
+        .corr_live_ready(live_pass),
         .low_valid      (log_wr_valid),
         .low_ready      (log_wr_ready),
         .low_device     (log_wr_device),

@@ -215,6 +215,11 @@ module d2d_top (
 
     reset_sync mem_px_sync (.clk(px_clk), .rst_in(mem_rst_req), .rst_out(mem_rst_px));
 
+    // The scheduler drops the correlator's streams while corr is held.
+    logic corr_rst_px;
+
+    reset_sync corr_px_sync (.clk(px_clk), .rst_in(corr_rst_req), .rst_out(corr_rst_px));
+
     // correlator streams and results
     logic         corr_desc_valid, corr_desc_ready;
     logic [118:0] corr_desc_data;
@@ -266,6 +271,7 @@ module d2d_top (
         .log_rst            (px_keep_rst),
         .link_rst           (px_link_rst),
         .mem_port_rst       ({8{mem_rst_px}}),
+        .corr_held          (corr_rst_px),
         .pixel_valid        (pixel_valid),
         .pixel_ready        (pixel_ready),
         .pixel_data         (pixel_data),
