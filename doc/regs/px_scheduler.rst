@@ -168,6 +168,11 @@ All are on ``clk`` (px) and follow the valid and ready rule of that table.
      - in
      - the px end of controller ``k``'s FIFOs is held in reset (the
        ``wr_in_reset`` of its command FIFO), bit ``k``
+   * - ``corr_held``
+     - 1
+     - in
+     - corr is held in reset, the corr reset request through a reset
+       synchronizer on px
    * - ``test_lost``, ``early_lost``
      - 1, 1
      - out
@@ -212,7 +217,22 @@ All are on ``clk`` (px) and follow the valid and ready rule of that table.
 
 The correlator's live and test rows are forks of the registration's. A beat
 moves on both ports in the same clock, so a stall on either side holds the
-other. The correlator descriptor follows the Correlator unit and registers
+other, except while the correlator's streams are dropped.
+
+The correlator's ports take nothing while corr is held, so px does not wait
+for them then. From the fourth px clock after ``corr_held`` rises, each of the
+four streams (descriptor, live row, test row and strip group) moves on
+without its port. The correlator's intake restarts every stream at the first
+line that none of them had begun and finds line ends by counting beats, so
+each stream drops whole lines and all four drop the same number. When the
+hold has ended, a stream that has dropped fewer lines than the others drops
+more, and a stream that had begun a line on its port first completes it with
+filler beats, which the intake discards with that line. Only then does the
+stream use its port again. The registration and the ring writes are held for
+three clocks after the hold and for the filler beats. The correlator thus
+sees a gap of whole lines, and the block in progress has no result.
+
+The correlator descriptor follows the Correlator unit and registers
 document. Its die alignment line bit is set when ``L - F`` is even and
 ``(L - F) mod B`` is at least D, its usable bit when the test row's map bit
 is set and the row is not before ``F``, and its previous-swath bit when the
@@ -299,8 +319,13 @@ Link reset
 ----------
 
 The line banks mark the first descriptor paired after ``link_rst`` rises,
-which is the lost descriptor of the link receiver when the swath was open, and
-the scheduler ends the open swath invalid at that line. Lines paired before the
+which is the link receiver's lost descriptor when the swath was open, and the
+scheduler ends the open swath invalid at that line. Unless the marked line is
+the lost descriptor itself, it is handed on as the swath's lost descriptor,
+numbered one after the last line released and written to the next slot, so
+no line is counted missing. This holds also when its swath number differs,
+and the next swath then opens at its next good line. A swath that a lost
+descriptor has already ended is not ended again. Lines paired before the
 reset are handled as they came, however long they wait in the line banks.
 
 Px reset
