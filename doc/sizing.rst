@@ -43,8 +43,45 @@ Line time
 
 The px domain gets 563 whole clocks in most line times. The head clock and the
 board oscillator differ by at most 100 ppm (assumed, two crystal oscillators of
-50 ppm each), which moves a line by 0.06 px clocks. The px domain therefore
-never falls behind the link while the line banks have a free buffer.
+50 ppm each), which moves a line by 0.06 px clocks.
+
+The registration reads a line in 523 px clocks when lines wait for it: 513
+issues and about 10 clocks to set up the weights and to let the previous line
+leave the read pipeline. That leaves 40 spare clocks a line. Nothing in the
+extraction holds the readout at the line rate, because the crops never hold it
+(Crop path rate) and the labeller keeps up with its run limit (Labeller).
+
+A step of the integer offsets needs two earlier rows, 1,024 beats, for one
+line. The registration takes the earlier stream row by row, up to two rows
+past the line that it is reading and three once that line is done, so the
+two rows of a step are in before the line is read, provided the stream has
+regained the row that the previous step took. At the line rate the stream
+gains 563 - 512 = 51 beats a line, so it regains the row in 10 lines. A block
+has at least 17 lines (D is at least 16 and below B), so at the line rate a
+step costs the readout nothing. While the readout catches up after a stall,
+the stream gains only 11 beats a line, and a step costs what is left of the
+512 beats.
+
+.. list-table:: Registration, clocks a line with lines waiting
+   :header-rows: 1
+
+   * - Steps
+     - Clocks a line
+     - Margin to 563.2
+   * - none
+     - 523.0
+     - 40.2
+   * - every 24 lines
+     - 533.9
+     - 29.3
+   * - every 17 lines
+     - 542.1
+     - 21.1
+
+These figures are from a paced simulation of the registration alone with the
+memory streams always ready. The readout therefore stays faster than the link
+at every legal block length, and the px domain never falls behind the link
+while the line banks have a free buffer.
 
 Memory bandwidth
 ----------------
@@ -194,7 +231,8 @@ each direction.
 A step of the integer offsets adds one earlier read to one slot (197 clocks on
 a top bus, 187 on a bottom bus). It happens at most once per block, at line D,
 and the following line or two repay it from their slack while the prefetch
-keeps the reads ahead.
+keeps the reads ahead. The registration's side of a step is derived under
+Line time.
 
 Ring and die pitch
 ------------------

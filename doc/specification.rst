@@ -558,7 +558,9 @@ beat, column ``4c + j`` in bits ``8j + 7`` to ``8j``): the live row, the test
 row and the earlier row ``y0 + 1``. On a step of the integer offsets the
 earlier stream carries 1,024 beats, row ``y0`` first. Each has a valid and
 ready handshake, and the streams of one line may arrive in any order relative
-to each other.
+to each other. The registration takes the earlier stream row by row, up to
+two rows past those of the line that it is reading and three once that line is
+done, also ahead of the rows' descriptors.
 
 A mem reset drops the reads in flight, but the scheduler still hands on every
 row that it has promised. The beats of the dropped reads come as zeros with

@@ -123,10 +123,11 @@ report no such register.
 Line descriptor from the scheduler
 ----------------------------------
 
-The scheduler hands the px pipeline one 238-bit descriptor per live line, ahead
-of the line's three pixel streams (live row, test row, earlier rows), each of
-512 beats of four pixels with valid and ready. The earlier stream carries the
-row ``y0 + 1`` only, or the rows ``y0`` and then ``y0 + 1`` when bit 184 is set.
+The scheduler hands the px pipeline one 238-bit descriptor per live line and
+the line's three pixel streams (live row, test row, earlier rows), each of 512
+beats of four pixels with valid and ready. The earlier stream carries the row
+``y0 + 1`` only, or the rows ``y0`` and then ``y0 + 1`` when bit 184 is set,
+and the registration may take its rows before their descriptor.
 Every stream of a line must deliver all its beats, even for a line cut short by
 a link loss.
 

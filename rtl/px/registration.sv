@@ -90,15 +90,13 @@ module registration #(
     logic [DESC_W-1:0] line_desc [4];
     logic [1:0]        line_live_buf [4];
     logic              line_test_buf [4];
-    logic [1:0]        line_early0 [4];
-    logic [1:0]        line_early1 [4];
+    logic [3:0]        line_early_last [4];
     logic [9:0]        live_count, test_count;
-    logic [10:0]       early_count;
-    logic              early_two;
-    logic [31:0]       early_row_in;
+    logic [8:0]        early_count;
+    logic [3:0]        early_rows, early_need, early_last;
+    logic              early_spare;
     logic [1:0]        live_wbuf;
     logic              test_wbuf;
-    logic [1:0]        early_wp;
     logic [31:0]       early_tag [4];
     logic [3:0]        early_tag_ok;
     logic [2:0]        lines_ahead;
@@ -122,31 +120,48 @@ module registration #(
     assign live_we = live_valid && live_ready;
     assign test_we = test_valid && test_ready;
     assign early_we = early_valid && early_ready;
-    assign early_wbuf = early_wp + {1'b0, early_count[9]};
+    assign early_wbuf = early_rows[1:0];
+
+    // Take the earlier stream row by row into the buffer of the row's number,
+    // also ahead of its descriptor, up to two rows past the line being read and
+    // three once that line is done. The two rows of a step are then usually in
+    // before the line ahead of the step has been read, so the readout need not wait.
+    logic [3:0] early_ahead;
+    logic       early_row_end, early_room, early_room_after;
+    assign early_ahead = early_rows - early_last;
+    assign early_row_end = early_we && early_count == 9'd511;
+    assign early_room = early_ahead <= 4'd2 + 4'(early_spare);
+    assign early_room_after = early_ahead <= 4'd1 + 4'(early_spare);
 
     // A descriptor is written into the line table a clock after it is taken, from a
     // register that follows the input while no line is being taken.
     logic              desc_write;
     logic [DESC_W-1:0] desc_hold;
     logic [1:0]        desc_slot;
+    logic [1:0]        desc_tag_buf;
     always_ff @(posedge clk) begin
         if (!in_busy) begin
             desc_hold <= desc_data;
             desc_slot <= in_count[1:0];
+            desc_tag_buf <= early_need[1:0] + 2'(desc_data[D_EARLY_TWO]);
         end
-        if (desc_write)
+        if (desc_write) begin
             line_desc[desc_slot] <= desc_hold;
+            early_tag[desc_tag_buf] <= desc_hold[D_EARLY +: 32] + 32'd1;
+        end
     end
 
     // The line closes a clock after its last beat. The flag seen just after a close is
     // stale, but in_busy is clear then, so it has no effect.
-    logic input_full, input_done;
+    logic       input_full, input_done;
+    logic [3:0] early_short;
+    assign early_short = early_rows - early_need;
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             input_full <= 1'b0;
         else
             input_full <= in_busy && live_count == 10'd512 && test_count == 10'd512
-                          && early_count == (early_two ? 11'd1024 : 11'd512);
+                          && !early_short[3];
     end
     assign input_done = in_busy && input_full;
 
@@ -157,11 +172,10 @@ module registration #(
             live_count <= '0;
             test_count <= '0;
             early_count <= '0;
-            early_two <= 1'b0;
-            early_row_in <= '0;
+            early_rows <= '0;
+            early_need <= '0;
             live_wbuf <= '0;
             test_wbuf <= 1'b0;
-            early_wp <= '0;
             early_tag_ok <= '0;
             test_buf_lost <= '0;
             early_buf_lost <= '0;
@@ -178,25 +192,24 @@ module registration #(
                 live_open <= 1'b0;
             if (test_we && test_count == 10'd511)
                 test_open <= 1'b0;
-            if (early_we && early_count == (early_two ? 11'd1023 : 11'd511))
-                early_open <= 1'b0;
+            early_open <= early_row_end ? early_room_after : early_room;
 
             // accept a descriptor
             if (desc_valid && desc_ready) begin
                 test_buf_lost[test_wbuf] <= 1'b0;
                 live_open <= 1'b1;
                 test_open <= 1'b1;
-                early_open <= 1'b1;
                 desc_write <= 1'b1;
                 line_live_buf[in_count[1:0]] <= live_wbuf;
                 line_test_buf[in_count[1:0]] <= test_wbuf;
+                line_early_last[in_count[1:0]] <= early_need + 4'(desc_data[D_EARLY_TWO]);
+                early_need <= early_need + 4'(desc_data[D_EARLY_TWO]) + 4'd1;
                 in_busy <= 1'b1;
                 live_count <= '0;
                 test_count <= '0;
-                early_count <= '0;
-                early_two <= desc_data[D_EARLY_TWO];
-                early_row_in <= desc_data[D_EARLY +: 32];
             end
+            if (desc_write)
+                early_tag_ok[desc_tag_buf] <= 1'b1;
 
             // count beats
             if (live_we)
@@ -207,16 +220,13 @@ module registration #(
                 test_buf_lost[test_wbuf] <= 1'b1;
             if (early_we) begin
                 early_count <= early_count + 1'b1;
-                if (early_count[8:0] == 9'd0)
+                if (early_count == 9'd0)
                     early_buf_lost[early_wbuf] <= early_lost;
                 else if (early_lost)
                     early_buf_lost[early_wbuf] <= 1'b1;
-                if (early_count[8:0] == 9'd0) begin
-                    early_tag[early_wbuf] <= (early_two && !early_count[9]) ? early_row_in
-                                                                            : early_row_in + 32'd1;
-                    early_tag_ok[early_wbuf] <= 1'b1;
-                end
             end
+            if (early_row_end)
+                early_rows <= early_rows + 1'b1;
 
             // close the line
             if (input_done) begin
@@ -224,15 +234,6 @@ module registration #(
                 in_count <= in_count + 1'b1;
                 live_wbuf <= (live_wbuf == 2'd2) ? 2'd0 : live_wbuf + 1'b1;
                 test_wbuf <= !test_wbuf;
-                if (early_two) begin
-                    line_early0[in_count[1:0]] <= early_wp;
-                    line_early1[in_count[1:0]] <= early_wp + 2'd1;
-                    early_wp <= early_wp + 2'd2;
-                end else begin
-                    line_early0[in_count[1:0]] <= early_wp - 2'd1;
-                    line_early1[in_count[1:0]] <= early_wp;
-                    early_wp <= early_wp + 2'd1;
-                end
             end
         end
     end
@@ -266,7 +267,7 @@ module registration #(
         initial for (int i = 0; i < 512; i++) mem[i] = '0;
         always_ff @(posedge clk) begin
             if (early_we && early_wbuf == 2'(b))
-                mem[early_count[8:0]] <= early_data;
+                mem[early_count] <= early_data;
             if (rd_en)
                 q_int <= mem[early_raddr];
             early_q[b] <= q_int;
@@ -367,7 +368,10 @@ module registration #(
     logic [31:0] line_before, early_after;
     assign live_prev_ok = prev_present && prev_line == line_before;
     logic [31:0] tag0, tag1;
-    assign early_ok = early_tag_ok[ebuf0] && early_tag_ok[ebuf1] && tag0 == r_early && tag1 == early_after;
+    // Only the last row of each line is tagged, so the lower row of a step
+    // is checked against its own descriptor.
+    assign early_ok = early_tag_ok[ebuf1] && tag1 == early_after
+                      && (rd_desc[D_EARLY_TWO] || (early_tag_ok[ebuf0] && tag0 == r_early));
     assign row_valid = rd_desc[D_MAP_TEST] && rd_desc[D_MAP_LIVE] && rd_desc[D_MAP_LIVE_PREV]
                        && rd_desc[D_MAP_EARLY0] && rd_desc[D_MAP_EARLY1] && live_prev_ok && early_ok
                        && !rd_lost;
@@ -412,6 +416,8 @@ module registration #(
             rd_desc <= '0;
             rd_lost <= 1'b0;
             take_line <= 1'b0;
+            early_last <= '0;
+            early_spare <= 1'b1;
         end else begin
             if (take_line)
                 rd_desc <= next_desc;
@@ -432,13 +438,15 @@ module registration #(
                 R_START: begin
                     take_line <= 1'b0;
                     rd_lost <= test_buf_lost[line_test_buf[rd_count[1:0]]]
-                               || early_buf_lost[line_early0[rd_count[1:0]]]
-                               || early_buf_lost[line_early1[rd_count[1:0]]];
+                               || early_buf_lost[line_early_last[rd_count[1:0]][1:0] - 2'd1]
+                               || early_buf_lost[line_early_last[rd_count[1:0]][1:0]];
                     lbuf_prev <= lbuf_cur;
                     lbuf_cur <= line_live_buf[rd_count[1:0]];
                     tbuf_cur <= {1'b0, line_test_buf[rd_count[1:0]]};
-                    ebuf0 <= line_early0[rd_count[1:0]];
-                    ebuf1 <= line_early1[rd_count[1:0]];
+                    ebuf0 <= line_early_last[rd_count[1:0]][1:0] - 2'd1;
+                    ebuf1 <= line_early_last[rd_count[1:0]][1:0];
+                    early_last <= line_early_last[rd_count[1:0]];
+                    early_spare <= 1'b0;
                     read_state <= R_FRACTIONS;
                 end
 
@@ -522,8 +530,10 @@ module registration #(
                             read_state <= R_IDLE;
                             row_index <= row_index + 1'b1;
                             row_slot <= (row_slot == 5'd23) ? 5'd0 : row_slot + 1'b1;
-                            if (!reading_phantom)
+                            if (!reading_phantom) begin
                                 rd_count <= rd_count + 1'b1;
+                                early_spare <= 1'b1;
+                            end
                         end
                     end
                 end
