@@ -540,14 +540,27 @@ five history words for each of the 16 rows of each image, 160 reads, and adds
 line time. The host link carries at most 1.08 crops a line (Record log), so
 the crop path is never what limits the crops that reach the host.
 
-The crop allowance of the specification bounds the work: 12 crops at once and
-2 a row after that. Two crops a row take 346 of the 563 clocks, so a backlog
-shrinks by 1.2 crops a line. The largest burst, 12 crops whose last rows all
-arrive with row ``c + 6``, takes 2,076 clocks, 3.7 line times, so the
-registration waits at row ``c + 9`` for about 1.7 line times. The paced unit
-case ``ext_limit`` measured a lag of 1,508 clocks, 2.7 line times, at commit
-3d6b671, which the five spare line buffers absorb. At most 12 + 7 x 2 = 26 crops wait at once, in a 512-place queue in
-3 blocks.
+The registration never waits for a crop. A crop is sent only if the
+registration has not yet finished the row 22 rows below the crop's top when the
+crop's last row is in. A whole row of at least 513 clocks then passes before
+the registration starts the row that overwrites the crop's top row in the
+24-row history, against about 165 clocks to send the crop. A crop that misses this point is dropped
+whole and counted with the allowance's drops.
+
+The crop's last row is 15 rows below its top, so every crop has 7 row times
+from its last row to that point, about 3,700 clocks at the line rate, less the
+time that the labeller takes to make it. The crop allowance of the
+specification bounds the work: 12 crops at once and 2 a row after that. Two
+crops a row take 346 of the 563 clocks, so a backlog shrinks by 1.2 crops a
+line. The last crop of the largest burst, 12 crops that close on one row,
+waits 11 x 173 = 1,903 clocks, 3.4 line times, and at most 12 + 7 x 2 = 26
+crops wait at once, in a 512-place queue in 3 blocks. A crop is therefore
+dropped this way only when the labeller is more than about 3 rows behind the
+registration, which can happen when it meets its run limit row after row.
+
+The paced unit case ``ext_limit`` sends all 128 crops that the model grants,
+and the input of its rows never waits for the line gate (1,315 clocks of waiting
+and a largest lag of 1,506 clocks while the crops still held the registration).
 
 The labeller counts the rows since the previous record in 4 bits and stops at
 12, more than the 6 rows that refill an empty allowance, so a record 6 or more
@@ -587,8 +600,8 @@ commit 5c214ea, 4.9 clocks a run. A run that starts a blob costs less, and the
 close of a blob with its record about 12 clocks. At 563 clocks a line the
 labeller keeps up with about 15 continuing runs a row, so the limit of 12 runs
 a row leaves it a fifth in hand. The paced unit case ``ext_limit`` keeps to
-the line rate with 12 and with 16 runs a row, with a largest lag of 1,506
-clocks against the 1,689 that the line banks absorb (commit 285cdd4).
+the line rate with 12 and with 16 runs a row, with a largest lag of 191 clocks
+against the 1,689 that the line banks absorb.
 
 Every blob that is open at the start of a row has a run in the row above, so
 at most 12 blobs are open then, and the row can start at most 12 more. At

@@ -750,7 +750,10 @@ The crop is 16 rows by 16 columns of ``T`` and of ``Rl``. Its left column is
 the peak column minus 8, held to 0 to 2,032. Its top row is the later of the
 peak row minus 8 and the blob's last row minus 14, so it always lies inside the
 16-row history. A crop row outside the swath's inspected rows is zero. A crop
-is captured when its last row has been produced, or at the swath's end.
+is captured when its last row has been produced, or at the swath's end. The
+registration never waits for a crop. A crop whose capture would start after
+the registration has finished the output row 22 rows below the crop's top is
+dropped whole instead, and counts in the extraction's crop-drop counter.
 
 Crop allowance
 ~~~~~~~~~~~~~~
@@ -764,7 +767,8 @@ rows 65,537 apart refill the allowance to 12. A record with no
 allowance left gets no crop, and the drop counts in the extraction's crop-drop
 counter. The rate and the burst are above what the host link carries, so the
 allowance drops a crop only where the crop queue would drop it too, as the
-sizing document shows. Every crop the allowance grants reaches the crop queue.
+sizing document shows. Every crop the allowance grants reaches the crop queue
+unless it is dropped at capture, as above.
 Records that close on the same row take the allowance in the order they are
 made, which is free, so which of them loses its crop is free too.
 
@@ -884,8 +888,8 @@ In a defect record the test die index is the live die index minus one, and
 the wafer row of the test line is the live row minus the row step times
 ``L - l``. A crop's rows count output rows, and its top line is the test line
 of its top output row. The crops-dropped field counts the drops since the
-previous swath record, both those of the crop allowance and those of the crop
-queue. The swath record is made only once the swath's last crop has entered
+previous swath record, those of the crop allowance, of the capture and of the
+crop queue. The swath record is made only once the swath's last crop has entered
 the crop queue, so the field covers every crop of its swath.
 
 Host link

@@ -272,7 +272,6 @@ module extract #(
     logic        crop_new, swath_done;
     logic [31:0] crop_number;
     logic [15:0] crop_top;
-    logic [3:0]  crop_depth;
     logic [4:0]  crop_slot;
     logic [10:0] crop_left;
     logic [3:0]  crop_seq, swath_done_seq;
@@ -282,7 +281,7 @@ module extract #(
     logic        defect_record, swath_record, label_overflow;
     logic [15:0] swath_crop_drops;
     logic        swath_log_overflow;
-    logic        crop_made, crop_dropped, crops_idle;
+    logic        crop_made, crop_dropped, crop_late, crops_idle;
 
     extract_label #(.SLOTS(SLOTS)) label (
         .clk           (clk),
@@ -304,7 +303,6 @@ module extract #(
         .crop_new      (crop_new),
         .crop_number   (crop_number),
         .crop_top      (crop_top),
-        .crop_depth    (crop_depth),
         .crop_slot     (crop_slot),
         .crop_left     (crop_left),
         .crop_seq      (crop_seq),
@@ -360,7 +358,7 @@ module extract #(
 
     // per-swath drops and overflow, restarted by each swath record
     logic [1:0] drops_now;
-    assign drops_now = 2'(crop_dropped) + 2'(crop_drop_in);
+    assign drops_now = 2'(crop_dropped) + 2'(crop_drop_in) + 2'(crop_late);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -381,8 +379,6 @@ module extract #(
     // Crops
     // ------------------------------------------------------------------
 
-    logic crop_gate;
-
     extract_crop #(.SLOTS(SLOTS)) crop (
         .clk           (clk),
         .rst           (rst),
@@ -399,32 +395,29 @@ module extract #(
         .crop_new      (crop_new),
         .crop_number   (crop_number),
         .crop_top      (crop_top),
-        .crop_depth    (crop_depth),
         .crop_slot     (crop_slot),
         .crop_left     (crop_left),
         .crop_seq      (crop_seq),
         .crop_top_line (crop_top_line),
         .swath_done    (swath_done),
         .swath_done_seq(swath_done_seq),
-        .gate_index    (next_index),
-        .gate_ok       (crop_gate),
+        .next_index    (next_index),
         .crop_valid    (crop_valid),
         .crop_ready    (crop_ready),
         .crop_data     (crop_data),
         .crop_last     (crop_last),
         .crop_made     (crop_made),
+        .crop_late     (crop_late),
         .crops_idle    (crops_idle)
     );
 
-    // A row may be registered once the labeller has finished the row SLOTS - 15 before it,
-    // so every crop that needs the history slot it will overwrite is already queued. The
-    // gate is a clock late, which is safe because a crop is queued a clock before the
-    // labeller reports its row done.
+    // A row may be registered once the labeller has finished the row SLOTS - 15 before it.
+    // The crops never hold the registration back.
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             line_gate <= 1'b0;
         else
-            line_gate <= crop_gate && !earlier(done_index, next_index - 16'(SLOTS - 15));
+            line_gate <= !earlier(done_index, next_index - 16'(SLOTS - 15));
     end
 
     // ------------------------------------------------------------------
@@ -454,8 +447,7 @@ module extract #(
                 swath_records <= swath_records + 1'b1;
             if (crop_made)
                 crops_made <= crops_made + 1'b1;
-            if (crop_dropped)
-                crops_dropped <= crops_dropped + 1'b1;
+            crops_dropped <= crops_dropped + 32'(crop_dropped) + 32'(crop_late);
             label_drops <= label_drops + 32'(run_drops) + 32'(label_overflow);
         end
     end

@@ -22,7 +22,6 @@ module extract_crop #(
     input  logic        crop_new,
     input  logic [31:0] crop_number,
     input  logic [15:0] crop_top,
-    input  logic [3:0]  crop_depth,
     input  logic [4:0]  crop_slot,
     input  logic [10:0] crop_left,
     input  logic [3:0]  crop_seq,
@@ -30,9 +29,8 @@ module extract_crop #(
     input  logic        swath_done,
     input  logic [3:0]  swath_done_seq,
 
-    // pacing of the registration
-    input  logic [15:0] gate_index,
-    output logic        gate_ok,
+    // next row of the registration
+    input  logic [15:0] next_index,
 
     // crops
     output logic        crop_valid,
@@ -41,6 +39,7 @@ module extract_crop #(
     output logic        crop_last,
 
     output logic        crop_made,
+    output logic        crop_late,
     output logic        crops_idle
 );
 
@@ -160,7 +159,6 @@ module extract_crop #(
         logic [31:0] number;
         logic [31:0] top_line;
         logic [15:0] top;
-        logic [3:0]  depth;
         logic [4:0]  slot;
         logic [10:0] left;
         logic [3:0]  seq;
@@ -177,7 +175,7 @@ module extract_crop #(
 
     always_ff @(posedge clk) begin
         if (crop_new)
-            queue[queue_wp[8:0]] <= {crop_number, crop_top_line, crop_top, crop_depth, crop_slot, crop_left,
+            queue[queue_wp[8:0]] <= {crop_number, crop_top_line, crop_top, crop_slot, crop_left,
                                      crop_seq};
         queue_q <= queue[queue_rp[8:0]];
         queue_q2 <= queue_q;
@@ -188,23 +186,18 @@ module extract_crop #(
     logic [1:0]  fetch_wait;
     logic [3:0]  done_seq;
     logic        done_any;
-    logic [15:0] bottom;
-    logic        bottom_in;
-    logic [15:0] held_close;
-    logic        held;
+    logic [15:0] bottom, deadline;
+    logic        bottom_in, overtaken;
 
+    // A crop is sent only while the registration has not finished the row SLOTS - 2 below
+    // its top, so a whole row of at least 513 clocks passes before its top row is
+    // overwritten, against about 165 clocks to send it. A later crop is dropped and
+    // counted, because the registration never waits for the crops.
     always_ff @(posedge clk) begin
         bottom <= entry.top + 16'd15;
         bottom_in <= written_any && !earlier(written_index, bottom);
-    end
-
-    // The registration may start a row only when it overwrites no row that a waiting crop
-    // can still need. Every crop behind the loaded one closed on the same row or later, and
-    // a crop's top is at most 15 rows above its closing row.
-    logic [15:0] gate_limit;
-    always_ff @(posedge clk) begin
-        gate_limit <= held_close + 16'(SLOTS - 16);
-        gate_ok <= !held || !earlier(gate_limit, gate_index);
+        deadline <= entry.top + 16'(SLOTS - 2);
+        overtaken <= earlier(deadline, next_index);
     end
 
     // ------------------------------------------------------------------
@@ -244,8 +237,6 @@ module extract_crop #(
             queue_rp <= '0;
             done_any <= 1'b0;
             done_seq <= '0;
-            held <= 1'b0;
-            held_close <= '0;
             header <= '0;
             in_rows <= 1'b0;
             image <= 1'b0;
@@ -257,18 +248,16 @@ module extract_crop #(
             look_index <= '0;
             keep_now <= 1'b0;
             crop_made <= 1'b0;
+            crop_late <= 1'b0;
         end else begin
             crop_made <= 1'b0;
+            crop_late <= 1'b0;
             if (crop_new)
                 queue_wp <= queue_wp + 1'b1;
             if (swath_done) begin
                 done_any <= 1'b1;
                 done_seq <= swath_done_seq;
             end
-            if (queue_any)
-                held <= 1'b1;
-            if (crop_new && !held)
-                held_close <= crop_top + 16'(crop_depth);
 
             case (capture)
                 // the beats still in the read pipeline carry what they need in their tags
@@ -276,8 +265,6 @@ module extract_crop #(
                     if (queue_any) begin
                         fetch_wait <= 2'd2;
                         capture <= C_FETCH;
-                    end else if (!queue_any && !crop_new) begin
-                        held <= 1'b0;
                     end
                 end
 
@@ -290,7 +277,6 @@ module extract_crop #(
 
                 C_LOAD: begin
                     entry <= queued;
-                    held_close <= queued.top + 16'(queued.depth);
                     look_slot <= queued.slot;
                     look_index <= queued.top;
                     queue_rp <= queue_rp + 1'b1;
@@ -301,9 +287,12 @@ module extract_crop #(
                 // wait until the crop's last row is in, or its swath has ended
                 C_WAIT: begin
                     top_line <= look_same ? info_q2[52:21] : entry.top_line;
-                    if (fetch_wait != 2'd0)
+                    if (fetch_wait != 2'd0) begin
                         fetch_wait <= fetch_wait - 1'b1;
-                    else if (bottom_in || (done_any && done_seq == entry.seq)) begin
+                    end else if (overtaken) begin
+                        crop_late <= 1'b1;
+                        capture <= C_IDLE;
+                    end else if (bottom_in || (done_any && done_seq == entry.seq)) begin
                         header <= '0;
                         in_rows <= 1'b0;
                         image <= 1'b0;
@@ -354,6 +343,12 @@ module extract_crop #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (!rst && capture == C_SEND && earlier(entry.top + 16'(SLOTS - 1), next_index))
+            $error("crop of row %0d read after the registration reached row %0d", entry.top, next_index);
+`endif
 
     // The history word of the read is counted beside the word within the row, so no adder
     // sits in front of the address registers of the blocks.

@@ -33,7 +33,6 @@ module extract_label #(
     output logic         crop_new,
     output logic [31:0]  crop_number,
     output logic [15:0]  crop_top,
-    output logic [3:0]   crop_depth,
     output logic [4:0]   crop_slot,
     output logic [10:0]  crop_left,
     output logic [3:0]   crop_seq,
@@ -629,7 +628,6 @@ module extract_label #(
                 quiet_rows <= '0;
                 crop_number <= number;
                 crop_top <= top_row;
-                crop_depth <= top_depth[3:0];
                 crop_slot <= top_slot;
                 crop_left <= left_col;
                 crop_seq <= row[R_SEQ +: 4];
