@@ -692,7 +692,7 @@ requirements' total.
 The line-valid map needs 5 blocks in 16K x 1 mode, because 4 give only 65,536
 bits. The crop capture takes 53 blocks: the 48 of the 24-row history, 2 for
 the slot information (row, swath, inspected flag and test line of each history
-row) and 3 for the waiting crops (512 x 104 bits). The blob labels are the run
+row) and 3 for the waiting crops (512 x 100 bits). The blob labels are the run
 lists of two rows (512 x 31 bits, 1 block), the open-blob table (512 x 182
 bits, 6 blocks), the merge map (512 x 10 bits) and the free list (512 x 9
 bits, 2 blocks) and the run buffer (512 x 119 bits, 4 blocks). The record
