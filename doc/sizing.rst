@@ -544,8 +544,8 @@ The registration never waits for a crop. A crop is sent only if the
 registration has not yet finished the row 22 rows below the crop's top when the
 crop's last row is in. A whole row of at least 513 clocks then passes before
 the registration starts the row that overwrites the crop's top row in the
-24-row history, against about 165 clocks to send the crop. A crop that misses this point is dropped
-whole and counted with the allowance's drops.
+24-row history, against about 165 clocks to send the crop. A crop that
+misses this point is dropped whole and counted with the allowance's drops.
 
 The crop's last row is 15 rows below its top, so every crop has 7 row times
 from its last row to that point, about 3,700 clocks at the line rate, less the
@@ -554,9 +554,11 @@ specification bounds the work: 12 crops at once and 2 a row after that. Two
 crops a row take 346 of the 563 clocks, so a backlog shrinks by 1.2 crops a
 line. The last crop of the largest burst, 12 crops that close on one row,
 waits 11 x 173 = 1,903 clocks, 3.4 line times, and at most 12 + 7 x 2 = 26
-crops wait at once, in a 512-place queue in 3 blocks. A crop is therefore
-dropped this way only when the labeller is more than about 3 rows behind the
-registration, which can happen when it meets its run limit row after row.
+crops wait at once, in a 512-place queue in 3 blocks. A crop of a tall blob,
+whose top lies 15 rows above its closing row, has only 7 rows from its closing
+row, less the labeller's lag. When the labeller runs 2 to 4 rows behind the
+registration, as it does when it meets its run limit row after row, the tail of
+a burst of such crops is dropped this way.
 
 The paced unit case ``ext_limit`` sends all 128 crops that the model grants,
 and the input of its rows never waits for the line gate (1,315 clocks of waiting
