@@ -43,8 +43,45 @@ Line time
 
 The px domain gets 563 whole clocks in most line times. The head clock and the
 board oscillator differ by at most 100 ppm (assumed, two crystal oscillators of
-50 ppm each), which moves a line by 0.06 px clocks. The px domain therefore
-never falls behind the link while the line banks have a free buffer.
+50 ppm each), which moves a line by 0.06 px clocks.
+
+The registration reads a line in 523 px clocks when lines wait for it: 513
+issues and about 10 clocks to set up the weights and to let the previous line
+leave the read pipeline. That leaves 40 spare clocks a line. Nothing in the
+extraction holds the readout at the line rate, because the crops never hold it
+(Crop path rate) and the labeller keeps up with its run limit (Labeller).
+
+A step of the integer offsets needs two earlier rows, 1,024 beats, for one
+line. The registration takes the earlier stream row by row, up to two rows
+past the line that it is reading and three once that line is done, so the
+two rows of a step are in before the line is read, provided the stream has
+regained the row that the previous step took. At the line rate the stream
+gains 563 - 512 = 51 beats a line, so it regains the row in 10 lines. A block
+has at least 17 lines (D is at least 16 and below B), so at the line rate a
+step costs the readout nothing. While the readout catches up after a stall,
+the stream gains only 11 beats a line, and a step costs what is left of the
+512 beats.
+
+.. list-table:: Registration, clocks a line with lines waiting
+   :header-rows: 1
+
+   * - Steps
+     - Clocks a line
+     - Margin to 563.2
+   * - none
+     - 523.0
+     - 40.2
+   * - every 24 lines
+     - 533.9
+     - 29.3
+   * - every 17 lines
+     - 542.1
+     - 21.1
+
+These figures are from a paced simulation of the registration alone with the
+memory streams always ready. The readout therefore stays faster than the link
+at every legal block length, and the px domain never falls behind the link
+while the line banks have a free buffer.
 
 Memory bandwidth
 ----------------
@@ -194,7 +231,8 @@ each direction.
 A step of the integer offsets adds one earlier read to one slot (197 clocks on
 a top bus, 187 on a bottom bus). It happens at most once per block, at line D,
 and the following line or two repay it from their slack while the prefetch
-keeps the reads ahead.
+keeps the reads ahead. The registration's side of a step is derived under
+Line time.
 
 Ring and die pitch
 ------------------
@@ -502,14 +540,29 @@ five history words for each of the 16 rows of each image, 160 reads, and adds
 line time. The host link carries at most 1.08 crops a line (Record log), so
 the crop path is never what limits the crops that reach the host.
 
-The crop allowance of the specification bounds the work: 12 crops at once and
-2 a row after that. Two crops a row take 346 of the 563 clocks, so a backlog
-shrinks by 1.2 crops a line. The largest burst, 12 crops whose last rows all
-arrive with row ``c + 6``, takes 2,076 clocks, 3.7 line times, so the
-registration waits at row ``c + 9`` for about 1.7 line times. The paced unit
-case ``ext_limit`` measured a lag of 1,508 clocks, 2.7 line times, at commit
-3d6b671, which the five spare line buffers absorb. At most 12 + 7 x 2 = 26 crops wait at once, in a 512-place queue in
-3 blocks.
+The registration never waits for a crop. A crop is sent only if the
+registration has not yet finished the row 22 rows below the crop's top when the
+crop's last row is in. A whole row of at least 513 clocks then passes before
+the registration starts the row that overwrites the crop's top row in the
+24-row history, against about 165 clocks to send the crop. A crop that
+misses this point is dropped whole and counted with the allowance's drops.
+
+The crop's last row is 15 rows below its top, so every crop has 7 row times
+from its last row to that point, about 3,700 clocks at the line rate, less the
+time that the labeller takes to make it. The crop allowance of the
+specification bounds the work: 12 crops at once and 2 a row after that. Two
+crops a row take 346 of the 563 clocks, so a backlog shrinks by 1.2 crops a
+line. The last crop of the largest burst, 12 crops that close on one row,
+waits 11 x 173 = 1,903 clocks, 3.4 line times, and at most 12 + 7 x 2 = 26
+crops wait at once, in a 512-place queue in 3 blocks. A crop of a tall blob,
+whose top lies 15 rows above its closing row, has only 7 rows from its closing
+row, less the labeller's lag. When the labeller runs 2 to 4 rows behind the
+registration, as it does when it meets its run limit row after row, the tail of
+a burst of such crops is dropped this way.
+
+The paced unit case ``ext_limit`` sends all 128 crops that the model grants,
+and the input of its rows never waits for the line gate (1,315 clocks of waiting
+and a largest lag of 1,506 clocks while the crops still held the registration).
 
 The labeller counts the rows since the previous record in 4 bits and stops at
 12, more than the 6 rows that refill an empty allowance, so a record 6 or more
@@ -549,8 +602,8 @@ commit 5c214ea, 4.9 clocks a run. A run that starts a blob costs less, and the
 close of a blob with its record about 12 clocks. At 563 clocks a line the
 labeller keeps up with about 15 continuing runs a row, so the limit of 12 runs
 a row leaves it a fifth in hand. The paced unit case ``ext_limit`` keeps to
-the line rate with 12 and with 16 runs a row, with a largest lag of 1,506
-clocks against the 1,689 that the line banks absorb (commit 285cdd4).
+the line rate with 12 and with 16 runs a row, with a largest lag of 191 clocks
+against the 1,689 that the line banks absorb.
 
 Every blob that is open at the start of a row has a run in the row above, so
 at most 12 blobs are open then, and the row can start at most 12 more. At
@@ -641,7 +694,7 @@ requirements' total.
 The line-valid map needs 5 blocks in 16K x 1 mode, because 4 give only 65,536
 bits. The crop capture takes 53 blocks: the 48 of the 24-row history, 2 for
 the slot information (row, swath, inspected flag and test line of each history
-row) and 3 for the waiting crops (512 x 104 bits). The blob labels are the run
+row) and 3 for the waiting crops (512 x 100 bits). The blob labels are the run
 lists of two rows (512 x 31 bits, 1 block), the open-blob table (512 x 182
 bits, 6 blocks), the merge map (512 x 10 bits) and the free list (512 x 9
 bits, 2 blocks) and the run buffer (512 x 119 bits, 4 blocks). The record

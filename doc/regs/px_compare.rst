@@ -110,7 +110,7 @@ The counters are read-only, count from the last px reset and wrap at 2^32.
    * - 0x2310
      - crops captured, every one of them sent to the crop queue
    * - 0x2314
-     - crops dropped by the crop allowance
+     - crops dropped by the crop allowance or at capture
    * - 0x2318
      - runs dropped by the labeller, past 12 runs in a row or with every
        label held (a dropped run ends its swath invalid)
@@ -123,10 +123,11 @@ report no such register.
 Line descriptor from the scheduler
 ----------------------------------
 
-The scheduler hands the px pipeline one 238-bit descriptor per live line, ahead
-of the line's three pixel streams (live row, test row, earlier rows), each of
-512 beats of four pixels with valid and ready. The earlier stream carries the
-row ``y0 + 1`` only, or the rows ``y0`` and then ``y0 + 1`` when bit 184 is set.
+The scheduler hands the px pipeline one 238-bit descriptor per live line and
+the line's three pixel streams (live row, test row, earlier rows), each of 512
+beats of four pixels with valid and ready. The earlier stream carries the row
+``y0 + 1`` only, or the rows ``y0`` and then ``y0 + 1`` when bit 184 is set,
+and the registration may take its rows before their descriptor.
 Every stream of a line must deliver all its beats, even for a line cut short by
 a link loss.
 
