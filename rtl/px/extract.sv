@@ -35,6 +35,7 @@ module extract #(
     input  logic              crop_ready,
     output logic [31:0]       crop_data,
     output logic              crop_last,
+    output logic              crop_granted,
 
     // events from the result path
     input  logic              crop_drop_in,
@@ -425,6 +426,14 @@ module extract #(
             line_gate <= 1'b0;
         else
             line_gate <= crop_gate && !earlier(done_index, next_index - 16'(SLOTS - 15));
+    end
+
+    // mark every granted crop for the host link
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            crop_granted <= 1'b0;
+        else
+            crop_granted <= crop_new;
     end
 
     // ------------------------------------------------------------------
