@@ -158,7 +158,9 @@ other side. Every port reports not-ready while the logic behind it is in reset.
    * - px
      - Line banks, scheduler state, registration, compare and extraction
        restart. Outstanding memory transfers are dropped, and every FIFO to
-       mem, word and eth_tx restarts empty. The swath in progress is invalid
+       mem, word and eth_tx restarts empty. A crop frame that has started
+       is sent whole, and every other crop granted and not yet sent is
+       dropped and counted. The swath in progress is invalid
        and gets no swath record. The scheduler drops the rest of it and opens
        the next swath only at its first good line, without a predecessor for
        the strip and the merge, as the specification states under Px reset.

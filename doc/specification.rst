@@ -966,7 +966,8 @@ A run that the log refuses is asked for again about 1 us later at half the
 length, and each run answered in full doubles the length back towards 40.
 Without progress of the acknowledged number for RESEND_TIMEOUT (default 1 ms)
 the engine resends from the oldest record not acknowledged. Crops are dropped
-and counted when the crop queue is full.
+and counted when the crop queue is full, and when a reset of px or eth loses
+them. A crop frame that has started when px is reset is sent whole.
 
 Register bus
 ------------

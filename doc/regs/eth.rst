@@ -112,6 +112,15 @@ arrives is dropped whole and counted, so ``crop_ready`` is low only during a
 px reset. ``crop_dropped`` pulses in the px domain for every dropped crop, for
 the swath record, at most once every eight px clocks. A crop's place in the
 queue is handed back to px only after its frame has left the MAC.
+``crop_granted`` pulses once for every crop that the extraction grants, so
+that the crops which a px reset loses before they reach the queue are counted
+too.
+
+The read and write positions of the queue are kept through the resets of
+both sides. After a reset of either side, eth_tx reports its read position
+once the crop frame that it was sending has ended, and px takes no crop until
+that report has arrived. px then drops and counts every crop that it had
+written beyond that position.
 
 The frame builder reads one word every four clocks. A word that is missing is
 sent as zero and counted in TX_UNDERRUNS. Records and crops are both held
@@ -191,17 +200,18 @@ Resets
        again and it ignores them. No record is lost, because the log keeps
        every record until it is acknowledged. The crops in the queue, the one
        being sent and the one px is handing over are dropped and counted,
-       both on ``crop_dropped`` and in CROPS_DROPPED, once the crossing is out
-       of reset. A crop whose frame left the MAC a few clocks before the
-       reset can be counted although the host got it. The host address
+       both on ``crop_dropped`` and in CROPS_DROPPED. The host address
        survives, and so does the last register response, which the control
        unit keeps.
    * - px
      - The log keeps its records and numbers. The runs in the buffer are
        dropped except one already taken for sending, and delivery starts
        again from the log's start, so the host gets the records it has not
-       acknowledged again, with the same numbers and contents. The crop
-       queue is emptied.
+       acknowledged again, with the same numbers and contents. A crop
+       frame that has started is sent whole. The other crops in the queue,
+       the one px is handing over and those that the extraction has granted
+       but not yet handed over are dropped and counted, both on
+       ``crop_dropped`` and in CROPS_DROPPED.
    * - mem
      - The log reads again every record it owes, so the host link only waits
        longer. If that wait passes RESEND_TIMEOUT while frames are
@@ -274,6 +284,10 @@ Unit ports
      - 1, 1, 32, 1
      - px
      - crops, 131 beats each, and a pulse per dropped crop
+   * - ``crop_granted``
+     - 1
+     - px
+     - a pulse per crop that the extraction grants
 
 The ``log_*`` ports match the ports of ``px_memory`` with the same names, with
 the direction reversed.
@@ -443,8 +457,8 @@ the write may be counted on top of the written value.
      - CROPS_DROPPED
      - RW
      - 0
-     - Crops dropped whole, at the queue or by a reset, including those lost
-       from the queue by an eth reset.
+     - Crops dropped whole, at the queue or by a reset of px or eth, including
+       those that the extraction had granted and lost in a px reset.
    * - 0x5078
      - CROPS_QUEUED
      - RW

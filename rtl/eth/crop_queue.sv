@@ -9,6 +9,7 @@ module crop_queue #(
     input  logic        crop_valid,
     output logic        crop_ready,
     input  logic [31:0] crop_data,
+    input  logic        crop_granted,
     output logic        crop_dropped,
 
     // eth_tx side
@@ -36,11 +37,13 @@ module crop_queue #(
     // A ring of words in block RAM. Only whole crops cross: px publishes
     // its write position after the last beat of a crop, eth_tx publishes
     // its read position after the last word, each through a small queue.
-
-    // px side: keep a crop only if all of it fits, otherwise drop it whole
-    logic [PW-1:0] write_position;
-    logic [PW-1:0] committed;
-    logic [PW-1:0] read_seen;
+    // The positions carry on through every reset, so that after a crossing
+    // reset px learns from the read position how many crops were lost.
+    /* verilator lint_off PROCASSINIT */
+    logic [PW-1:0] write_position = '0;
+    logic [PW-1:0] committed = '0;
+    logic [PW-1:0] read_seen = '0;
+    /* verilator lint_on PROCASSINIT */
     logic [7:0]    beat;
     logic          keep;
     logic          keep_now;
@@ -51,6 +54,12 @@ module crop_queue #(
     logic          crossing_reset;
     logic          crop_kept;
     logic          drop_now;
+    logic          settled;
+    logic          emptying;
+    logic          empty_step;
+    logic          tail_pop_valid;
+    logic [PW-1:0] tail_pop;
+    logic          tail_px_in_reset;
 
     assign crop_ready = !px_rst;
     assign take = crop_valid && crop_ready;
@@ -63,35 +72,59 @@ module crop_queue #(
     // The room is a cycle old and one more beat may have been written
     // meanwhile. Only this side fills the ring.
     always_ff @(posedge px_clk)
-        room <= write_position - read_seen <= PW'(DEPTH - BEATS - 1);
+        room <= settled && write_position - read_seen <= PW'(DEPTH - BEATS - 1);
 
-    // The beat count follows the px framing through a crossing reset, which
-    // only empties the ring.
+    // After a crossing reset the ring takes no crop until eth_tx has
+    // reported where it stopped reading, because the crop it was sending
+    // goes out whole. The crops between that point and the last whole crop
+    // are then dropped and counted, one a clock.
+    assign empty_step = emptying && !px_rst && committed != read_seen;
+
+    always_ff @(posedge px_clk) begin
+        if (px_rst || crossing_reset || tail_px_in_reset) begin
+            settled <= 1'b0;
+            emptying <= 1'b0;
+        end else if (!settled) begin
+            if (tail_pop_valid) begin
+                emptying <= 1'b1;
+            end else if (emptying && !empty_step) begin
+                emptying <= 1'b0;
+                settled <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge px_clk)
+        if (tail_pop_valid)
+            read_seen <= tail_pop;
+
+    // The beat count follows the px framing through a crossing reset. A
+    // crop cut by either reset after its first beat was kept is dropped.
     always_ff @(posedge px_clk) begin
         drop_now <= 1'b0;
         crop_kept <= 1'b0;
-        if (px_rst) begin
-            beat <= '0;
+        if (px_rst || crossing_reset) begin
+            drop_now <= first ? take : keep;
             keep <= 1'b0;
-            write_position <= '0;
-            committed <= '0;
-        end else begin
-            if (crossing_reset) begin
-                write_position <= '0;
-                committed <= '0;
-            end
-            if (take) begin
-                beat <= last ? 8'd0 : beat + 1'b1;
-                keep <= keep_now;
-                drop_now <= (first || keep) && !keep_now;
-                if (keep_now) begin
-                    write_position <= write_position + 1'b1;
-                    if (last) begin
-                        committed <= write_position + 1'b1;
-                        crop_kept <= 1'b1;
-                    end
-                end
-            end
+        end else if (take) begin
+            keep <= keep_now;
+            drop_now <= first && !keep_now;
+        end
+        if (px_rst)
+            beat <= '0;
+        else if (take)
+            beat <= last ? 8'd0 : beat + 1'b1;
+
+        if (!settled)
+            write_position <= committed;
+        else if (take && keep_now)
+            write_position <= write_position + 1'b1;
+
+        if (empty_step) begin
+            committed <= committed - PW'(BEATS);
+        end else if (take && keep_now && last) begin
+            committed <= write_position + 1'b1;
+            crop_kept <= 1'b1;
         end
     end
 
@@ -102,10 +135,10 @@ module crop_queue #(
     logic          head_eth_in_reset;
     logic          tail_push;
     logic          tail_push_ready;
-    logic [PW-1:0] tail;
-    logic          tail_pop_valid;
-    logic [PW-1:0] tail_pop;
-    logic          tail_px_in_reset;
+    logic          tail_eth_in_reset;
+    /* verilator lint_off PROCASSINIT */
+    logic [PW-1:0] tail = '0;
+    /* verilator lint_on PROCASSINIT */
 
     async_fifo #(.WIDTH(PW), .DEPTH_LOG2(CROPS_LOG2)) head_fifo (
         .wr_clk     (px_clk),
@@ -137,51 +170,48 @@ module crop_queue #(
         .rd_ready   (1'b1),
         .rd_data    (tail_pop),
         .rd_level   (),
-        .wr_in_reset(),
+        .wr_in_reset(tail_eth_in_reset),
         .rd_in_reset(tail_px_in_reset)
     );
 
-    always_ff @(posedge px_clk) begin
-        if (px_rst || crossing_reset || tail_px_in_reset)
-            read_seen <= '0;
-        else if (tail_pop_valid)
-            read_seen <= tail_pop;
-    end
-
-    // Crops in the ring when the crossing resets never reach the host. Count
-    // them with the drops, one pulse every eight clocks, so that each one
-    // crosses to eth_tx as its own toggle.
-    logic [3:0] queued;
-    logic [7:0] drops_due;
-    logic [2:0] spacing;
-    logic       tail_returned;
+    // Crops dropped at the queue or lost to a reset cross to eth_tx one
+    // pulse every eight clocks, so that each one is its own toggle. The
+    // count survives the px reset, which is when most of it arises.
+    /* verilator lint_off PROCASSINIT */
+    logic [7:0] drops_due = '0;
+    logic [2:0] spacing = '0;
+    logic [5:0] granted = '0;
+    /* verilator lint_on PROCASSINIT */
     logic       send_drop;
+    logic [5:0] lost;
 
     // pulses wait for the crossing, so that eth_tx counts them too
-    assign tail_returned = tail_pop_valid && !crossing_reset;
     assign send_drop = spacing == '0 && drops_due != '0 && !crossing_reset;
+
+    // Granted crops that have not reached the queue die with the
+    // extraction in a px reset, so they are counted here.
+    assign lost = px_rst ? granted : 6'(empty_step);
 
     always_ff @(posedge px_clk) begin
         crop_dropped <= 1'b0;
-        if (px_rst) begin
-            queued <= '0;
-            drops_due <= '0;
-            spacing <= '0;
-        end else begin
-            if (crossing_reset)
-                queued <= '0;
-            else
-                queued <= queued + 4'(crop_kept) - 4'(tail_returned);
+        if (px_rst)
+            granted <= '0;
+        else
+            granted <= granted + 6'(crop_granted) - 6'(take && first);
 
-            spacing <= spacing - 3'(spacing != '0);
-            if (send_drop) begin
-                crop_dropped <= 1'b1;
-                spacing <= '1;
-            end
-            drops_due <= drops_due + 8'(drop_now) - 8'(send_drop)
-                         + (crossing_reset ? 8'(queued) + 8'(crop_kept) : 8'd0);
+        spacing <= spacing - 3'(spacing != '0);
+        if (send_drop) begin
+            crop_dropped <= 1'b1;
+            spacing <= '1;
         end
+        drops_due <= drops_due + 8'(lost) + 8'(drop_now) - 8'(send_drop);
     end
+
+`ifndef SYNTHESIS
+    always @(posedge px_clk)
+        if (take && first && granted == '0 && !crop_granted)
+            $error("%m: a crop arrived that the extraction had not granted");
+`endif
 
     // The head queue holds more entries than the ring holds crops, so a
     // push always finds room.
@@ -191,8 +221,10 @@ module crop_queue #(
 
     // eth side: read one crop at a time into a four-word queue, through one
     // register after the block's output register
+    /* verilator lint_off PROCASSINIT */
+    logic [PW-1:0] read_position = '0;
+    /* verilator lint_on PROCASSINIT */
     logic [PW-1:0] head;
-    logic [PW-1:0] read_position;
     logic [7:0]    remaining;
     logic [7:0]    delivered;
     logic          final_beat;
@@ -210,6 +242,7 @@ module crop_queue #(
     logic          pop;
     logic          busy;
     logic          ending;
+    logic          report;
 
     assign issue = remaining != '0 && occupied <= 3'd2;
     assign word_valid = queue_count != '0;
@@ -233,17 +266,18 @@ module crop_queue #(
             queue[queue_write] <= read_data;
     end
 
+    // A crossing reset alone leaves the crop being sent to finish, because
+    // px writes nothing into the ring until it has the report.
     always_ff @(posedge eth_clk) begin
         tail_push <= 1'b0;
-        if (eth_rst || head_eth_in_reset) begin
-            head <= '0;
-            read_position <= '0;
-            tail <= '0;
+        if (eth_rst) begin
+            read_position <= tail;
             remaining <= '0;
             delivered <= '0;
             final_beat <= 1'b0;
             busy <= 1'b0;
             ending <= 1'b0;
+            report <= 1'b1;
             crop_available <= 1'b0;
             occupied <= '0;
             ram_valid <= 1'b0;
@@ -255,7 +289,7 @@ module crop_queue #(
         end else begin
             if (head_pop_valid)
                 head <= head_pop;
-            crop_available <= !busy && !ending && !crop_take && head != tail;
+            crop_available <= !busy && !ending && !crop_take && !report && head != tail;
 
             if (crop_take && !busy) begin
                 busy <= 1'b1;
@@ -269,7 +303,7 @@ module crop_queue #(
                 read_position <= read_position + 1'b1;
 
             // Hand a crop's place back to px only once its frame has left
-            // the MAC, so a crop cut off by a reset counts as lost. The
+            // the MAC, so a crop cut off by an eth reset counts as lost. The
             // last beat is flagged a beat ahead.
             if (pop) begin
                 delivered <= delivered + 1'b1;
@@ -282,6 +316,15 @@ module crop_queue #(
             if (ending && crop_sent) begin
                 ending <= 1'b0;
                 tail <= tail + PW'(BEATS);
+                tail_push <= !report;
+            end
+
+            // report the read position once the crossing is back
+            if (head_eth_in_reset || tail_eth_in_reset) begin
+                report <= 1'b1;
+            end else if (report && !busy && !ending && !crop_take && tail_push_ready) begin
+                report <= 1'b0;
+                head <= tail;
                 tail_push <= 1'b1;
             end
 
@@ -296,11 +339,6 @@ module crop_queue #(
             occupied <= occupied + {2'd0, issue} - {2'd0, pop};
         end
     end
-
-    // The tail queue takes one position per crop, far slower than it drains.
-    logic unused_tail_ready;
-
-    assign unused_tail_ready = tail_push_ready;
 
     event_toggle drop_cross (
         .source_clk  (px_clk),

@@ -63,6 +63,7 @@ module host_link #(
     input  logic        crop_valid,
     output logic        crop_ready,
     input  logic [31:0] crop_data,
+    input  logic        crop_granted,
     output logic        crop_dropped
 );
 
@@ -391,6 +392,7 @@ module host_link #(
         .crop_valid     (crop_valid),
         .crop_ready     (crop_ready),
         .crop_data      (crop_data),
+        .crop_granted   (crop_granted),
         .crop_dropped   (crop_dropped),
         .eth_clk        (eth_tx_clk),
         .eth_rst        (eth_tx_rst),

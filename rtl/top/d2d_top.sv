@@ -510,7 +510,7 @@ module d2d_top (
     logic [31:0] rec_data;
     logic        crop_valid, crop_ready, crop_last;
     logic [31:0] crop_data;
-    logic        crop_dropped;
+    logic        crop_granted, crop_dropped;
 
     px_pipeline pipeline (
         .clk            (px_clk),
@@ -539,6 +539,7 @@ module d2d_top (
         .crop_ready     (crop_ready),
         .crop_data      (crop_data),
         .crop_last      (crop_last),
+        .crop_granted   (crop_granted),
         .crop_drop_in   (crop_dropped),
         .log_overflow_in(log_overflow),
         .record_base    (log_next),
@@ -663,6 +664,7 @@ module d2d_top (
         .crop_valid     (crop_valid),
         .crop_ready     (crop_ready),
         .crop_data      (crop_data),
+        .crop_granted   (crop_granted),
         .crop_dropped   (crop_dropped)
     );
 

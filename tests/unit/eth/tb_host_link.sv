@@ -82,6 +82,8 @@ module tb_host_link #(
     logic        crop_valid = 1'b0;
     logic        crop_ready;
     logic [31:0] crop_data = '0;
+    logic        crop_first = 1'b1;
+    logic        crop_granted;
     logic        crop_dropped;
     int          crop_drop_count = 0;
 
@@ -133,6 +135,7 @@ module tb_host_link #(
         .crop_valid     (crop_valid),
         .crop_ready     (crop_ready),
         .crop_data      (crop_data),
+        .crop_granted   (crop_granted),
         .crop_dropped   (crop_dropped)
     );
 
@@ -638,6 +641,9 @@ module tb_host_link #(
     int crop_number = 0;
     int crop_beat = 0;
 
+    // each crop is granted as its first beat is taken
+    assign crop_granted = crop_valid && crop_ready && crop_first;
+
     always @(posedge px_clk) begin
         if (crop_valid && crop_ready) begin
             if (crop_beat == 130) begin
@@ -651,6 +657,7 @@ module tb_host_link #(
         if (crop_dropped)
             crop_drop_count++;
         crop_data <= crop_word(crop_number, crop_beat);
+        crop_first <= crop_beat == 0;
     end
 
     // register access from the host, with repeats after 40 us
