@@ -121,6 +121,7 @@ module rgmii_phy_model #(
   longint last_sample_time;
   longint last_rise_time;
   bit     period_reported;
+  bit     reset_seen;
 
   initial begin
     sample_head = 0;
@@ -129,6 +130,7 @@ module rgmii_phy_model #(
     last_sample_time = -1000000;
     last_rise_time = 0;
     period_reported = 1'b0;
+    reset_seen = 1'b0;
   end
 
   always @(txd or tx_ctl) begin
@@ -155,6 +157,8 @@ module rgmii_phy_model #(
         sample_rising[(sample_head + sample_count) % SAMPLES] = (txc === 1'b1);
         sample_count = sample_count + 1;
       end
+    end else if (phy_reset_n !== 1'b1) begin
+      reset_seen = 1'b1;
     end
   end
 
@@ -192,7 +196,19 @@ module rgmii_phy_model #(
       report(RGMII_ERROR_SETUP_HOLD, $sformatf("TXD or TX_CTL changed %0d ps before the sampling point, setup is %0d ps",
                                                 now() - input_change_time, tx_setup_ps));
     last_sample_time = now();
-    if (rising) begin
+
+    // a frame that a reset cut off is lost, and the reset counts as a gap
+    if (reset_seen) begin
+      reset_seen = 1'b0;
+      in_frame = 1'b0;
+      enable = 1'b0;
+      idle_bytes = 100;
+    end
+
+    if (phy_reset_n !== 1'b1) begin
+      in_frame = 1'b0;
+      enable = 1'b0;
+    end else if (rising) begin
       low_nibble = txd;
       enable = tx_ctl;
       if (!enable && in_frame)
@@ -374,6 +390,8 @@ module rgmii_phy_model #(
       rx_ctl = 1'b0;
       rxd = 4'b0000;
       line_length = 0;
+      line_index = 0;
+      gap_left = 0;
     end else if (half % 2 == 0) begin
       if (line_index == line_length && gap_left == 0 && host_count > 0)
         next_line();
@@ -398,17 +416,24 @@ module rgmii_phy_model #(
     exact = exact + 4000.0 / (1.0 + rx_ppm * 1.0e-6);
   end
 
-  // RXC runs only while the PHY is out of reset
+  // RXC runs only while the PHY is out of reset. It follows the count of
+  // half periods, not its own last level, so that it rises after the low
+  // nibble again when the reset ends.
   real    clock_exact;
   longint clock_at;
+  integer clock_half;
 
-  initial clock_exact = 20000.0;
+  initial begin
+    clock_exact = 20000.0;
+    clock_half = 0;
+  end
 
   always begin
     clock_at = longint'(clock_exact) + rx_clock_delay_ps;
     if (clock_at > now())
       #(clock_at - now());
-    rxc = (phy_reset_n === 1'b1) ? ~rxc : 1'b0;
+    rxc = (phy_reset_n === 1'b1) ? (clock_half % 2 == 0) : 1'b0;
+    clock_half = clock_half + 1;
     clock_exact = clock_exact + 4000.0 / (1.0 + rx_ppm * 1.0e-6);
   end
 
