@@ -522,7 +522,8 @@ TX_ER on the falling edge, and turns them into frames. Towards the engine it
 sends each queued frame with preamble, SFD and FCS on RXD and RX_CTL, launched
 on its own 125 MHz clock and with RXC ``rx_clock_delay_ps`` later. Between
 frames it sends the in-band status of a full-duplex 1000 Mb/s link (RXD
-0b1101). RXC stops while ``phy_reset_n`` is low.
+0b1101). RXC stops while ``phy_reset_n`` is low, and it resumes in step with
+the data. A frame that the reset cuts off is lost in either direction.
 
 .. list-table:: Knobs
    :header-rows: 1
@@ -625,7 +626,10 @@ through ``tbm::Host`` alone: register accesses, acknowledges, and the frame
 faults of ``add_fault``, which the ``records`` scenario uses to lose, repeat
 and corrupt records frames and to lose an acknowledge and a resend request.
 It also turns ``acknowledge`` off for a while in the ``inflight`` scenario,
-so that records sit in the log unacknowledged when px is reset. The
+so that records sit in the log unacknowledged when px is reset. The PHY is
+held out of reset unless a scenario lets it follow ``eth_reset_n``, as the
+``link_control`` scenario does, which also cuts the engine's 10 ms PHY reset
+count to save simulated time. The
 scenarios, their checks and the CI time are described in Top-level
 verification.
 

@@ -88,6 +88,13 @@ that start with ``bench.`` for the testbench.
      - lines after which the inflight scenario holds mem and then px
    * - ``bench.quiet_us``
      - time without a record after which the drain looks at the log (200 us)
+   * - ``bench.end_reset_delay_us``
+     - time from the last line of the swath entering px to the px hold of
+       the crop_end scenario
+   * - ``bench.phy_reset_clocks``, ``bench.phy_release_limit_us``
+     - the ctrl clocks to which the link_control scenario cuts the PHY's
+       reset count, and how long it waits for eth_reset_n to rise after
+       RESET_HOLD bit 5
 
 How a run works
 ---------------
@@ -261,6 +268,38 @@ inspected, so a swath needs five dies to inspect two.
        2 must match by content, and every other swath record's count must
        match the records that arrived.
      - DR-06
+   * - ``holds``
+     - With the head's clock idle from power-up, 16 accesses to the word
+       window, then after bring-up eight each to the px, mem and corr windows
+       while that domain alone is held. The accesses go one at a time, each
+       after the answer to the one before, and every one must end with status
+       1 after 1,024 ctrl clocks (20.48 us) at its first send. After the
+       release no register written during the hold may read the written
+       value.
+     - none
+   * - ``crop_cable``
+     - One swath of six dies at GAIN 0 and FLOOR 24, about 1.3 crops a line
+       with none dropped by the allowance, so the crop queue is full at the
+       swath's end. The px domain is held as soon as a crop has arrived after
+       the swath record, and TX_CTL must show that a crop frame was on the
+       cable. Every crop that arrives must carry the model's data,
+       TX_UNDERRUNS must stay 0, and the crops received plus CROPS_DROPPED
+       must equal the crops that the model grants to the records received.
+     - none
+   * - ``crop_end``
+     - The wafer of crop_cable with the px domain held as the swath's last
+       line enters px, while its last crops are captured and queued. The
+       records made before the reset must be the model's, and the crops are
+       judged as in crop_cable.
+     - none
+   * - ``link_control``
+     - CONTROL 0x0901 and the five link counters written, then a pulse of
+       RESET_HOLD bit 0, after which all must read back unchanged. Then
+       CONTROL 0x400 and 0x401, which must be performed and lock the link
+       again. Last, with the PHY following eth_reset_n and passing no frame
+       while it is low, RESET_HOLD 0x20, after which eth_reset_n must rise by
+       itself and the host's repeated write must be answered.
+     - none
 
 Running a scenario
 ------------------

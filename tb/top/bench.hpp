@@ -23,10 +23,11 @@ constexpr uint64_t kMs = 1000 * kUs;
 constexpr uint64_t kLineTime = 5120 * kNs;
 
 // knobs and probes of the SystemVerilog top
-enum Knob { HeadPpm, HeadSkewTaps, HeadSkewBits, HeadEyeTaps, HeadHoldClock, MemoryDelay, MemoryEye, MemoryCollision };
+enum Knob { HeadPpm, HeadSkewTaps, HeadSkewBits, HeadEyeTaps, HeadHoldClock, MemoryDelay, MemoryEye, MemoryCollision,
+            PhyFollowsReset, PhyResetClocks };
 enum Probe { HeadTrainingRequests, HeadNormalRequests, HeadResetRequests, HeadErrors, HeadTraining, PxReset,
              MemReset, WordReset, EthReset, CorrReset, CtrlReset, MemoryErrors, PhyReset, DomainResets, FirstRequest,
-             PhyErrors, PhyFramesIn, PhyFramesOut, MemoryErrorKind, TakenInReset, FirstTransfer };
+             PhyErrors, PhyFramesIn, PhyFramesOut, MemoryErrorKind, TakenInReset, FirstTransfer, PhyTransmitting };
 
 struct RegisterResponse {
     uint8_t status = 0;
@@ -218,6 +219,8 @@ private:
 };
 
 Task<void> run_script(Bench& bench, const std::string& script);
+bool control_script(const std::string& script);
+Task<void> run_control_script(Bench& bench, const std::string& script);
 extern Bench* current;
 
 }  // namespace bench

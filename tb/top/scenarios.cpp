@@ -517,6 +517,8 @@ Task<void> run_script(Bench& bench, const std::string& script)
         co_await labeller(bench);
     else if (script == "inflight")
         co_await inflight(bench);
+    else if (control_script(script))
+        co_await run_control_script(bench, script);
     else
         throw std::runtime_error("unknown script " + script);
 }

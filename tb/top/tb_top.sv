@@ -99,6 +99,8 @@ module tb_top #(
   integer head_skew_bits [0:8];
   integer head_eye_taps [0:8];
   bit     head_hold_clock = 1'b0;
+  bit     phy_follows_reset = 1'b0;
+  integer phy_reset_clocks = 0;
   integer memory_delay [0:7];
   integer memory_eye [0:7];
   integer memory_collision [0:7];
@@ -126,6 +128,8 @@ module tb_top #(
       5: memory_delay[index] = value;
       6: memory_eye[index] = value;
       7: memory_collision[index] = value;
+      8: phy_follows_reset = value != 0;
+      9: phy_reset_clocks = value;
       default: $display("tb_top: ERROR unknown knob %0d", kind);
     endcase
     knob_serial = knob_serial + 1;
@@ -244,9 +248,18 @@ module tb_top #(
     end
   end
 
-  // RGMII PHY with the host behind it. The PHY stays out of reset, because
-  // the model's RXC restarts half a cycle out of step with its data after
-  // a reset, and because eth_reset_n holds the PHY for 10 ms.
+  // Cut the PHY's reset count to phy_reset_clocks when a scenario asks,
+  // because its power-on 10 ms would cost more simulated time than a
+  // scenario has.
+  always @(posedge dut.ctrl_clk)
+    if (phy_reset_clocks > 0 && dut.control.globals.phy_power_on > phy_reset_clocks)
+      dut.control.globals.phy_power_on = phy_reset_clocks;
+
+  // RGMII PHY with the host behind it. The PHY stays out of reset unless a
+  // scenario lets it follow eth_reset_n, and it passes no frame while it is
+  // in reset.
+  wire phy_reset_n = phy_follows_reset ? eth_reset_n : 1'b1;
+
   rgmii_phy_model #(.PHY(0)) phy (
     .txc        (rgmii_txc),
     .txd        (rgmii_txd),
@@ -254,7 +267,7 @@ module tb_top #(
     .rxc        (rgmii_rxc),
     .rxd        (rgmii_rxd),
     .rx_ctl     (rgmii_rx_ctl),
-    .phy_reset_n(1'b1)
+    .phy_reset_n(phy_reset_n)
   );
 
   // watch the line descriptors into px and the descriptors of the registration
@@ -353,6 +366,7 @@ module tb_top #(
       18: tb_probe = memory_error_kind(index / 32, index % 32);
       19: tb_probe = crossing_count(index, 1'b0);
       20: tb_probe = crossing_count(index, 1'b1);
+      21: tb_probe = int'(rgmii_tx_ctl);
       default: tb_probe = -1;
     endcase
   endfunction
