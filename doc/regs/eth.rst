@@ -112,9 +112,10 @@ arrives is dropped whole and counted, so ``crop_ready`` is low only during a
 px reset. ``crop_dropped`` pulses in the px domain for every dropped crop, for
 the swath record, at most once every eight px clocks. A crop's place in the
 queue is handed back to px only after its frame has left the MAC.
-``crop_granted`` pulses once for every crop that the extraction grants, so
-that the crops which a px reset loses before they reach the queue are counted
-too.
+``crop_granted`` pulses once for every crop that the extraction grants, and
+``crop_withdrawn`` once for every granted crop that the extraction drops
+itself before its first beat, so that the crops which a px reset loses before
+they reach the queue are counted too, and only once.
 
 The read and write positions of the queue are kept through the resets of
 both sides. After a reset of either side, eth_tx reports its read position
@@ -284,10 +285,11 @@ Unit ports
      - 1, 1, 32, 1
      - px
      - crops, 131 beats each, and a pulse per dropped crop
-   * - ``crop_granted``
-     - 1
+   * - ``crop_granted``, ``crop_withdrawn``
+     - 1, 1
      - px
-     - a pulse per crop that the extraction grants
+     - a pulse per crop that the extraction grants, and per granted crop
+       that it drops before the first beat
 
 The ``log_*`` ports match the ports of ``px_memory`` with the same names, with
 the direction reversed.

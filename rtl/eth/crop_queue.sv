@@ -10,6 +10,7 @@ module crop_queue #(
     output logic        crop_ready,
     input  logic [31:0] crop_data,
     input  logic        crop_granted,
+    input  logic        crop_withdrawn,
     output logic        crop_dropped,
 
     // eth_tx side
@@ -197,7 +198,7 @@ module crop_queue #(
         if (px_rst)
             granted <= '0;
         else
-            granted <= granted + 6'(crop_granted) - 6'(take && first);
+            granted <= granted + 6'(crop_granted) - 6'(take && first) - 6'(crop_withdrawn);
 
         spacing <= spacing - 3'(spacing != '0);
         if (send_drop) begin

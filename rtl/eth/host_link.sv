@@ -64,6 +64,7 @@ module host_link #(
     output logic        crop_ready,
     input  logic [31:0] crop_data,
     input  logic        crop_granted,
+    input  logic        crop_withdrawn,
     output logic        crop_dropped
 );
 
@@ -393,6 +394,7 @@ module host_link #(
         .crop_ready     (crop_ready),
         .crop_data      (crop_data),
         .crop_granted   (crop_granted),
+        .crop_withdrawn (crop_withdrawn),
         .crop_dropped   (crop_dropped),
         .eth_clk        (eth_tx_clk),
         .eth_rst        (eth_tx_rst),

@@ -36,6 +36,7 @@ module extract #(
     output logic [31:0]       crop_data,
     output logic              crop_last,
     output logic              crop_granted,
+    output logic              crop_withdrawn,
 
     // events from the result path
     input  logic              crop_drop_in,
@@ -421,12 +422,17 @@ module extract #(
             line_gate <= !earlier(done_index, next_index - 16'(SLOTS - 15));
     end
 
-    // mark every granted crop for the host link
+    // mark every granted crop for the host link, and every granted crop
+    // dropped here before its first beat, which the host link must not count
+    // again at a px reset
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             crop_granted <= 1'b0;
-        else
+            crop_withdrawn <= 1'b0;
+        end else begin
             crop_granted <= crop_new;
+            crop_withdrawn <= crop_late;
+        end
     end
 
     // ------------------------------------------------------------------

@@ -518,7 +518,7 @@ module d2d_top (
     logic [31:0] rec_data;
     logic        crop_valid, crop_ready, crop_last;
     logic [31:0] crop_data;
-    logic        crop_granted, crop_dropped;
+    logic        crop_granted, crop_withdrawn, crop_dropped;
 
     px_pipeline pipeline (
         .clk            (px_clk),
@@ -548,6 +548,7 @@ module d2d_top (
         .crop_data      (crop_data),
         .crop_last      (crop_last),
         .crop_granted   (crop_granted),
+        .crop_withdrawn (crop_withdrawn),
         .crop_drop_in   (crop_dropped),
         .log_overflow_in(log_overflow),
         .record_base    (log_next),
@@ -673,6 +674,7 @@ module d2d_top (
         .crop_ready     (crop_ready),
         .crop_data      (crop_data),
         .crop_granted   (crop_granted),
+        .crop_withdrawn (crop_withdrawn),
         .crop_dropped   (crop_dropped)
     );
 

@@ -136,6 +136,7 @@ module tb_host_link #(
         .crop_ready     (crop_ready),
         .crop_data      (crop_data),
         .crop_granted   (crop_granted),
+        .crop_withdrawn (1'b0),
         .crop_dropped   (crop_dropped)
     );
 
