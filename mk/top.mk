@@ -2,7 +2,8 @@
 
 TOP_BUILD := $(BUILD)/top
 TOP_CASES := tests/cases/top
-TOP_SCENARIOS_CI := resets inflight overflow largest errors basic records loss labeller stalls training
+TOP_SCENARIOS_CI := resets inflight overflow largest errors basic records loss labeller stalls training \
+    lossstall lossbehind corrhold memhold steps densecrops
 TOP_JOBS ?= $(words $(TOP_SCENARIOS_CI))
 TOP_BUILD_JOBS ?= 8
 SCENARIO ?=

@@ -6,6 +6,7 @@
 
 #include "bench.hpp"
 #include "compare.hpp"
+#include "scenarios_stream.hpp"
 
 namespace bench {
 
@@ -517,6 +518,8 @@ Task<void> run_script(Bench& bench, const std::string& script)
         co_await labeller(bench);
     else if (script == "inflight")
         co_await inflight(bench);
+    else if (stream_script(script))
+        co_await run_stream_script(bench, script);
     else
         throw std::runtime_error("unknown script " + script);
 }
