@@ -115,7 +115,8 @@ Task<void> judge_loss(Bench& b, int swath, bool record_first, uint32_t losses_be
     uint32_t link_missing = co_await b.read(reg::LinkMissing);
     const tbm::Record* record = swath_record(b, swath);
     const tbm::Record* model = model_swath_record(b, swath);
-    uint32_t model_missing = model ? le16(&(*model)[18]) : 0;
+    auto counted = b.model_->expected().counters.find("lines_missing");
+    uint64_t model_missing = counted == b.model_->expected().counters.end() ? 0 : counted->second;
     std::string flags = record ? format("flags 0x%02X, %u lines released", (*record)[5], le32(&(*record)[12]))
                                : std::string("no swath record");
 
@@ -126,9 +127,9 @@ Task<void> judge_loss(Bench& b, int swath, bool record_first, uint32_t losses_be
                 format("swath %d: ", swath) + flags +
                     (record_first ? "" : ", a later swath reached px first"));
         check_lost_descriptor(b, swath);
-        b.check("px counts no missing lines beyond the stream's", missing == model_missing && link_missing == 0,
-                format("px missing lines %u, link MISSING %u, %u in the stream", missing, link_missing,
-                       model_missing));
+        b.check("px counts no missing lines beyond the stream's", missing == model_missing && link_missing == model_missing,
+                format("px missing lines %u, link MISSING %u, %llu in the stream", missing, link_missing,
+                       (unsigned long long)model_missing));
     } else {
         b.progress("no link loss");
         bool whole = record && model && ((*record)[5] & 1) && le32(&(*record)[12]) == le32(&(*model)[12]);
