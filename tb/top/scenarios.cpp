@@ -6,6 +6,7 @@
 
 #include "bench.hpp"
 #include "compare.hpp"
+#include "scenarios_stream.hpp"
 
 namespace bench {
 
@@ -519,6 +520,8 @@ Task<void> run_script(Bench& bench, const std::string& script)
         co_await inflight(bench);
     else if (control_script(script))
         co_await run_control_script(bench, script);
+    else if (stream_script(script))
+        co_await run_stream_script(bench, script);
     else
         throw std::runtime_error("unknown script " + script);
 }
