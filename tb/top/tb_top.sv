@@ -252,8 +252,8 @@ module tb_top #(
   // because its power-on 10 ms would cost more simulated time than a
   // scenario has.
   always @(posedge dut.ctrl_clk)
-    if (phy_reset_clocks > 0 && dut.control.globals.phy_power_on > phy_reset_clocks)
-      dut.control.globals.phy_power_on = phy_reset_clocks;
+    if (phy_reset_clocks > 0 && dut.control.globals.phy_hold_left > phy_reset_clocks)
+      dut.control.globals.phy_hold_left = phy_reset_clocks;
 
   // RGMII PHY with the host behind it. The PHY stays out of reset unless a
   // scenario lets it follow eth_reset_n, and it passes no frame while it is
