@@ -178,7 +178,9 @@ other side. Every port reports not-ready while the logic behind it is in reset.
        specification states under HyperRAM controller port. The px side
        drops its outstanding transfers, marks the lines whose writes did not
        complete invalid, and writes again every staged record whose write had
-       not completed. Rows of the lost reads reach the registration as zeros
+       not completed. Until every controller serves again, it goes on at the
+       line rate without reads or ring writes, as the px memory registers
+       page describes. Rows of the lost reads reach the registration as zeros
        flagged lost, so every output row built from them is invalid and flags
        whose window touches it are suppressed and counted.
    * - eth_tx
@@ -308,6 +310,11 @@ request and acknowledge toggle.
      - corr, corr to px
      - strip rows, offsets
      - dual-clock FIFOs
+   * - mem reset request, mem
+     - px
+     - every controller serving again, for the scheduler
+     - reset synchronizer on the request or a low ``serving`` flip-flop,
+       asserted asynchronously and released on px, then one more flip-flop
    * - corr reset request
      - px
      - corr held, for the scheduler's correlator streams

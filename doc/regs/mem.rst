@@ -236,6 +236,11 @@ signal and in bits ``w k + w - 1`` to ``w k`` of each ``w``-bit field.
        ``other_tag[7:0]``, ``other_last``, ``other_write``
      - driven by the px side
 
+The output ``serving`` (mem clock) is a flip-flop that is high while every bus
+has finished its training and serves commands. It is low from a mem reset until
+the last bus has trained again, and the px side takes it through a reset
+synchronizer.
+
 The parameter INPUT_STAGES of ``hyperram_top`` (default 0) lets you put that
 many plain pipeline registers in front of the command and write data ports
 instead of skid buffers. A word is taken whenever ``*_valid`` is high and its

@@ -173,6 +173,11 @@ All are on ``clk`` (px) and follow the valid and ready rule of that table.
      - in
      - corr is held in reset, the corr reset request through a reset
        synchronizer on px
+   * - ``mem_waking``
+     - 1
+     - in
+     - a controller is in reset or does not serve yet, the mem reset request
+       or ``hyperram_top``'s ``serving`` low through a reset synchronizer on px
    * - ``test_lost``, ``early_lost``
      - 1, 1
      - out
@@ -478,10 +483,18 @@ transfer in flight:
   streamer is read again, so a mem reset loses no record.
 
 The scheduler holds for the map repair, one clock for each ring write in
-flight plus four, and then carries on with the next lines. It can queue its
-own reads and writes while the reset lasts, and the controllers take them in
-the first clock after it. Strip and log commands wait until ``mem_port_rst``
-is clear. The swath stays valid. Reads of the cleared slots are then
+flight plus four, and then carries on with the next lines at the line rate.
+The controllers serve no command until they have gone through RESET#, the
+rest, configuration and training, which takes about 30 line times. From the
+cut until ``mem_waking`` shows that every controller serves again, the
+scheduler issues no ring command. Each read instead hands the registration a
+row of zeros with the lost flag and clears its map bit in the line
+descriptor, and each release queues no write, skips the line's write data
+and clears its slot in the line-valid map. Such a line writes no strip row,
+and a strip group whose batch read was cut goes out with the slot's rows as
+they stand. Strip and log commands wait until every controller serves. A
+training that you start with TRAIN makes no cut, so the scheduler waits for
+it instead. The swath stays valid. Reads of the cleared slots are then
 unusable, and every row handed on as usable holds the line it names.
 
 The registration may already hold the descriptor of the line that it is

@@ -45,6 +45,9 @@ module hyperram_top #(
     output logic [7:0]   other_last,
     output logic [7:0]   other_write,
 
+    // every controller trained and serving, mem domain
+    output logic         serving,
+
     // register port, mem domain
     input  logic         rb_req,
     input  logic         rb_we,
@@ -413,6 +416,14 @@ module hyperram_top #(
         .pad_ck   (hb_ck),
         .pad_ck_n (hb_ck_n)
     );
+
+    // flag every bus serving, from a flip-flop for the px crossing
+    always_ff @(posedge mem_clk) begin
+        if (mem_rst)
+            serving <= 1'b0;
+        else
+            serving <= &(ready & ~training);
+    end
 
     // Bus settings of controllers 5 and 7 are not used, the first controller
     // of a shared bus holds them

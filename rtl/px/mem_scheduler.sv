@@ -20,6 +20,8 @@ module mem_scheduler #(
     input  logic          mem_hold,
     input  logic          mem_hold_next,
     input  logic          mem_reset_coming,
+    // the controllers cannot serve, so the line's reads and write are dropped
+    input  logic          mem_down,
 
     // ring write completions
     input  logic          write_full,
@@ -34,6 +36,7 @@ module mem_scheduler #(
     output logic          head_release,
     output logic          head_drop,
     output logic          head_parity,
+    output logic          head_written,
     output logic [16:0]   head_slot,
 
     // line-valid map
@@ -70,6 +73,7 @@ module mem_scheduler #(
     output logic          test_row_push,
     output logic          early_row_push,
     output logic          row_parity,
+    output logic          row_dead,
     input  logic          test_rows_room,
     input  logic          early_rows_room,
     input  logic [7:0]    test_taken,
@@ -372,6 +376,7 @@ module mem_scheduler #(
     logic [7:0] test_fits, early_fits;
     logic [16:0] early_read_slot;
     logic       test_room, early_room, read_start_test, read_start_early;
+    logic       reserve_test, reserve_early;
     logic [1:0] reserve_wait;
 
     function automatic logic signed [10:0] read_beats(input int k);
@@ -422,13 +427,13 @@ module mem_scheduler #(
                 early_space[k] <= spare(k);
             end
         end else begin
-            if (read_start_test || read_start_early)
+            if (reserve_test || reserve_early)
                 reserve_wait <= 2'd3;
             else if (reserve_wait != 2'd0)
                 reserve_wait <= reserve_wait - 1'b1;
             for (int k = 0; k < 8; k++) begin
-                test_change[k] <= change(test_taken[k], read_start_test && test_mask[k], k);
-                early_change[k] <= change(early_taken[k], read_start_early && early_mask[k], k);
+                test_change[k] <= change(test_taken[k], reserve_test && test_mask[k], k);
+                early_change[k] <= change(early_taken[k], reserve_early && early_mask[k], k);
                 test_space[k] <= test_space[k] + test_change[k];
                 early_space[k] <= early_space[k] + early_change[k];
                 test_fits[k] <= !test_space[k][10];
@@ -442,7 +447,10 @@ module mem_scheduler #(
     // command starts, and the room, the credits and the table only gain
     // space between the scheduler's own starts, so the decision still holds
     // a clock later. No decision follows one in the next clock.
-    logic read_go_test, read_go_early, release_go, go_any, line_room;
+    // While the controllers cannot serve, a read only pushes a row of zeros
+    // flagged lost, and a release queues no write, so neither waits for
+    // room in the controllers.
+    logic read_go_test, read_go_early, release_go, go_any, line_room, go_dead;
     assign go_any = read_go_test || read_go_early || release_go;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -450,19 +458,26 @@ module mem_scheduler #(
             read_go_test <= 1'b0;
             read_go_early <= 1'b0;
             release_go <= 1'b0;
+            go_dead <= 1'b0;
         end else begin
-            read_go_test <= state == S_READ_TEST && op_idle && !op_started && test_room
-                            && test_rows_room && reserve_wait == 2'd0 && !go_any && !mem_hold_next;
+            go_dead <= mem_down;
+            read_go_test <= state == S_READ_TEST && op_idle && !op_started
+                            && (mem_down || (test_room && reserve_wait == 2'd0))
+                            && test_rows_room && !go_any && !mem_hold_next;
             read_go_early <= (state == S_READ_LOWER || state == S_READ_UPPER) && op_idle
-                             && !op_started && early_room && early_rows_room && reserve_wait == 2'd0
-                             && !go_any && !mem_hold_next;
-            release_go <= state == S_RELEASE && line_room && !write_full && op_idle && !go_any
-                          && !mem_hold_next;
+                             && !op_started && (mem_down || (early_room && reserve_wait == 2'd0))
+                             && early_rows_room && !go_any && !mem_hold_next;
+            release_go <= state == S_RELEASE && line_room && (mem_down || !write_full) && op_idle
+                          && !go_any && !mem_hold_next;
         end
     end
 
     assign read_start_test = read_go_test;
     assign read_start_early = read_go_early;
+
+    // reservations of the reads that go to the controllers
+    assign reserve_test = read_start_test && !go_dead;
+    assign reserve_early = read_start_early && !go_dead;
 
     // line descriptor queue to the registration
     logic [237:0] line_mem [8];
@@ -609,7 +624,7 @@ module mem_scheduler #(
             aux_open <= 1'b0;
         else
             aux_open <= ((state == S_IDLE && !head_valid) || state == S_STRIP) && op_idle && !op_started
-                        && !mem_hold && !aux_take && !mem_reset_coming;
+                        && !mem_hold && !aux_take && !mem_reset_coming && !mem_down;
     end
     assign aux_ready = aux_open && (state == S_IDLE || state == S_STRIP);
 
@@ -1019,8 +1034,10 @@ module mem_scheduler #(
                         op_tag <= {2'b00, test_line[5:0]};
                         op_top_address <= pick_top;
                         op_bottom_address <= pick_bottom;
-                        op_pending <= targets(test_slot[0]);
+                        op_pending <= go_dead ? 8'd0 : targets(test_slot[0]);
                         op_started <= 1'b1;
+                        if (go_dead)
+                            map_test <= 1'b0;
                     end
                     if (op_started && op_idle) begin
                         op_started <= 1'b0;
@@ -1036,8 +1053,10 @@ module mem_scheduler #(
                         op_tag <= {2'b01, early_line[5:0]};
                         op_top_address <= pick_top;
                         op_bottom_address <= pick_bottom;
-                        op_pending <= targets(early_slot[0]);
+                        op_pending <= go_dead ? 8'd0 : targets(early_slot[0]);
                         op_started <= 1'b1;
+                        if (go_dead)
+                            map_lower <= 1'b0;
                     end
                     if (op_started && op_idle) begin
                         op_started <= 1'b0;
@@ -1050,8 +1069,10 @@ module mem_scheduler #(
                         op_tag <= {2'b01, upper_line[5:0]};
                         op_top_address <= pick_top;
                         op_bottom_address <= pick_bottom;
-                        op_pending <= targets(upper_slot[0]);
+                        op_pending <= go_dead ? 8'd0 : targets(upper_slot[0]);
                         op_started <= 1'b1;
+                        if (go_dead)
+                            map_upper <= 1'b0;
                     end
                     if (op_started && op_idle) begin
                         op_started <= 1'b0;
@@ -1067,7 +1088,7 @@ module mem_scheduler #(
                         op_tag <= {4'b1000, write_sequence};
                         op_top_address <= pick_top;
                         op_bottom_address <= pick_bottom;
-                        op_pending <= targets(slot[0]);
+                        op_pending <= go_dead ? 8'd0 : targets(slot[0]);
                         state <= S_WRITE;
                     end
                 end
@@ -1125,7 +1146,7 @@ module mem_scheduler #(
             endcase
             map_write <= map_skip || head_release || walk_write;
             map_write_slot <= walk_write ? walk_slot : map_skip ? slot_next : slot;
-            map_write_bit <= head_release && line_good && !line_invalid;
+            map_write_bit <= head_release && line_good && !line_invalid && !go_dead;
         end
     end
 
@@ -1133,6 +1154,7 @@ module mem_scheduler #(
     assign head_drop = state == S_DROP && running;
     assign head_release = release_go;
     assign head_parity = slot[0];
+    assign head_written = head_release && !go_dead;
     assign head_slot = slot;
 
     // strip plan of the line in hand
@@ -1140,19 +1162,20 @@ module mem_scheduler #(
     assign strip_row = desc_row;
     assign strip_first = line_start;
     assign strip_mirrored = desc_mirrored;
-    assign strip_write = !line_invalid;
+    assign strip_write = !line_invalid && !mem_down;
     assign strip_good = line_good;
     assign strip_last = line_last;
     assign strip_swath = swath;
 
     // write commands as they are issued
     assign aux_take = aux_valid && aux_ready;
-    assign write_issue = head_release || (aux_take && aux_write);
-    assign op_start = read_start_test || read_start_early || head_release || aux_take;
-    assign write_issue_targets = head_release ? targets(slot[0]) : aux_targets;
-    assign write_issue_aux = !head_release;
+    assign write_issue = head_written || (aux_take && aux_write);
+    assign op_start = reserve_test || reserve_early || head_written || aux_take;
+    assign write_issue_targets = head_written ? targets(slot[0]) : aux_targets;
+    assign write_issue_aux = !head_written;
     assign test_row_push = read_start_test;
     assign early_row_push = read_start_early;
+    assign row_dead = go_dead;
     assign row_parity = state == S_READ_TEST ? test_slot[0]
                       : state == S_READ_LOWER ? early_slot[0] : upper_slot[0];
 
@@ -1162,8 +1185,8 @@ module mem_scheduler #(
     assign event_failed = head_release && !(line_good && !line_invalid);
     assign event_missing = map_skip;
     assign event_swath = state == S_CLASSIFY && running && opens;
-    assign event_read = read_start_test || read_start_early;
-    assign event_write = head_release;
+    assign event_read = reserve_test || reserve_early;
+    assign event_write = head_written;
 
 `ifndef SYNTHESIS
     // Keep the line last queued to each slot, and flag a read of a row of the

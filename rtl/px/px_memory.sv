@@ -13,6 +13,7 @@ module px_memory #(
     input  logic         link_rst,
     input  logic [7:0]   mem_port_rst,
     input  logic         corr_held,
+    input  logic         mem_waking,
 
     input  logic         pixel_valid,
     output logic         pixel_ready,
@@ -246,6 +247,23 @@ module px_memory #(
     end
     assign log_cut = !log_keep;
 
+    // Controllers waking
+    // From the cut until every controller serves again, the lines go on
+    // without their reads and ring writes. A training that the host starts
+    // sets no cut, so the scheduler waits for it as before. The waking flag
+    // asserts asynchronously, so it passes one more flip-flop here.
+    logic mem_waking_seen, mem_down;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            mem_waking_seen <= 1'b0;
+            mem_down <= 1'b0;
+        end else begin
+            mem_waking_seen <= mem_waking;
+            mem_down <= mem_cut || (mem_down && mem_waking_seen);
+        end
+    end
+
     // registers
     logic [16:0] pitch, ring_slots;
     logic [15:0] block_length, align_line, corr_wait, log_wait;
@@ -295,12 +313,12 @@ module px_memory #(
     logic [3:0]  write_sequence;
     logic [16:0] walk_slot, release_slot;
     logic [7:0]  release_targets;
-    logic        head_release_seen;
+    logic        head_release_seen, head_written, row_dead;
 
     sched_completions completions_table (
         .clk             (clk),
         .rst             (rst),
-        .release_write   (head_release_seen),
+        .release_write   (head_written),
         .release_slot    (release_slot),
         .release_targets (release_targets),
         .release_sequence(write_sequence),
@@ -365,6 +383,7 @@ module px_memory #(
         .mem_hold         (mem_hold),
         .mem_hold_next    (walking_next),
         .mem_reset_coming (|mem_port_rst),
+        .mem_down         (mem_down),
         .write_full       (write_full),
         .write_sequence   (write_sequence),
         .walk_write       (walk_write),
@@ -375,6 +394,7 @@ module px_memory #(
         .head_release     (head_release),
         .head_drop        (head_drop),
         .head_parity      (head_parity),
+        .head_written     (head_written),
         .head_slot        (release_slot),
         .map_read         (map_read),
         .map_read_slot    (map_read_slot),
@@ -403,6 +423,7 @@ module px_memory #(
         .test_row_push    (test_row_push),
         .early_row_push   (early_row_push),
         .row_parity       (row_parity),
+        .row_dead         (row_dead),
         .test_rows_room   (test_rows_room),
         .early_rows_room  (early_rows_room),
         .test_taken       (test_taken),
@@ -470,6 +491,7 @@ module px_memory #(
         .cut       (mem_cut),
         .row_push  (test_row_push),
         .row_parity(row_parity),
+        .row_dead  (row_dead),
         .row_room  (test_rows_room),
         .in_valid  (mem_test_valid),
         .in_ready  (mem_test_ready),
@@ -494,6 +516,7 @@ module px_memory #(
         .cut       (mem_cut),
         .row_push  (early_row_push),
         .row_parity(row_parity),
+        .row_dead  (row_dead),
         .row_room  (early_rows_room),
         .in_valid  (mem_earlier_valid),
         .in_ready  (mem_earlier_ready),
@@ -608,8 +631,13 @@ module px_memory #(
     assign line_streamed = stream_valid && stream_ready && stream_last;
     assign unstreamed_kept = unstreamed + 4'(head_release_seen);
     assign unstreamed_less = unstreamed_kept - 1'b1;
-    assign skip_kept = mem_cut ? unstreamed : skip_lines;
-    assign skip_less = mem_cut ? unstreamed - 1'b1 : skipping ? skip_lines - 1'b1 : skip_lines;
+    // A line released without its write is skipped too. Such lines follow
+    // every written line still unstreamed, because the controllers stop
+    // serving only with a cut.
+    logic [3:0] skip_added;
+    assign skip_added = 4'(head_release_seen && !head_written);
+    assign skip_kept = (mem_cut ? unstreamed : skip_lines) + skip_added;
+    assign skip_less = (mem_cut ? unstreamed - 1'b1 : skipping ? skip_lines - 1'b1 : skip_lines) + skip_added;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -619,10 +647,7 @@ module px_memory #(
         end else begin
             unstreamed <= line_streamed ? unstreamed_less : unstreamed_kept;
             skip_lines <= line_streamed ? skip_less : skip_kept;
-            if (mem_cut)
-                skipping <= line_streamed ? unstreamed != 4'd1 : unstreamed != 4'd0;
-            else
-                skipping <= skipping && !(line_streamed && skip_lines == 4'd1);
+            skipping <= (line_streamed ? skip_less : skip_kept) != 4'd0;
         end
     end
 
@@ -676,6 +701,7 @@ module px_memory #(
         .group_ready  (strip_pass),
         .group_data   (corr_strip_data),
         .cut          (mem_cut),
+        .mem_down     (mem_down),
         .event_read   (strip_read_issued),
         .event_write  (strip_write_issued)
     );

@@ -10,6 +10,7 @@ module sched_assembler (
     // parity of every row read, in issue order
     input  logic         row_push,
     input  logic         row_parity,
+    input  logic         row_dead,
     output logic         row_room,
 
     // one response channel of each controller
@@ -38,6 +39,25 @@ module sched_assembler (
             rows[row_wr[2:0]] <= row_parity;
     end
 
+    // Rows pushed while the controllers cannot serve were never read. Each
+    // row keeps that in a flip-flop, and the head row's flag is registered
+    // as the head moves.
+    logic [7:0] dead;
+    logic [2:0] rd_next;
+    logic       head_dead;
+    assign rd_next = row_rd[2:0] + 3'(row_end);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            dead <= '0;
+            head_dead <= 1'b0;
+        end else begin
+            if (row_push)
+                dead[row_wr[2:0]] <= row_dead;
+            head_dead <= row_push && row_wr[2:0] == rd_next ? row_dead : dead[rd_next];
+        end
+    end
+
     // Take each row as six chunks: the top controllers 0 to 3, then the
     // bottom device of the row's parity on buses 4 and 5. The source of the
     // next chunk is prepared in a register.
@@ -49,22 +69,23 @@ module sched_assembler (
     // Rows issued before a cut lost their data with the response FIFOs.
     // They are handed on as zeros, so the registration still gets every
     // row that it was promised.
-    logic       lost, lost_last;
+    logic       lost, lost_last, zeros;
     logic [3:0] lost_end;
+    assign zeros = lost || head_dead;
 
-    assign out_valid = row_avail && (lost || (in_valid & source_hot) != 8'd0);
+    assign out_valid = row_avail && (zeros || (in_valid & source_hot) != 8'd0);
     // Select the chunk by AND-OR with a one-hot copy of the source, which
     // maps to fewer LUTs than an 8:1 multiplexer, and gives zeros while
     // lost rows are handed on.
     always_comb begin
         out_data = '0;
         for (int k = 0; k < 8; k++)
-            out_data = out_data | (in_data[32*k +: 32] & {32{source_hot[k] && !lost}});
+            out_data = out_data | (in_data[32*k +: 32] & {32{source_hot[k] && !zeros}});
     end
-    assign in_ready = (row_avail && out_ready && !lost) ? 8'd1 << source : 8'd0;
-    assign out_lost = lost;
+    assign in_ready = (row_avail && out_ready && !zeros) ? 8'd1 << source : 8'd0;
+    assign out_lost = zeros;
     assign move = out_valid && out_ready;
-    assign taken = (move && !lost) ? 8'd1 << source : 8'd0;
+    assign taken = (move && !zeros) ? 8'd1 << source : 8'd0;
     assign row_end = move && left == 7'd0 && chunk == 3'd5;
 
     always_ff @(posedge clk or posedge rst) begin

@@ -50,6 +50,8 @@ module sched_strip (
 
     // a mem reset dropped every command in flight
     input  logic         cut,
+    // the controllers cannot serve, so reads wait and planned lines go on
+    input  logic         mem_down,
 
     output logic         event_read,
     output logic         event_write
@@ -548,7 +550,10 @@ module sched_strip (
         g_slot <= g_row[19:3] == g_low ? g_slot_low : g_slot_high;
         g_row_ready <= read_done[g_slot] == 4'hF && read_issued[g_slot];
     end
-    assign g_ready_row = g_row_ready && g_settle == 2'd0;
+    // While the controllers cannot serve, the rows of a group whose batch
+    // read was cut go out from the slot as it stands, because the read is
+    // issued again only when they serve and the groups behind would wait.
+    assign g_ready_row = (g_row_ready || mem_down) && g_settle == 2'd0;
     assign gq_room = 3'd4 - (gq_wr - gq_rd) - 3'(g_inflight);
     assign g_req = g_active && g_space && (g_header || g_ready_row);
 
@@ -936,6 +941,10 @@ module sched_strip (
                     end else if (any_free) begin
                         slot_low <= first_free;
                         pstate <= P_SECOND;
+                    end else if (mem_down) begin
+                        count <= '0;
+                        plan_write <= 1'b0;
+                        pstate <= P_WAIT;
                     end
                 end
 
@@ -949,13 +958,17 @@ module sched_strip (
                     end else if (any_free) begin
                         slot_high <= first_free;
                         pstate <= P_WAIT;
+                    end else if (mem_down) begin
+                        count <= '0;
+                        plan_write <= 1'b0;
+                        pstate <= P_WAIT;
                     end
                 end
 
                 // Wait until the reads of the range are issued, so they
                 // reach the devices ahead of the line's own ring write.
                 P_WAIT: begin
-                    if (count == 5'd0 || (read_issued[slot_low] && read_issued[slot_high])) begin
+                    if (count == 5'd0 || mem_down || (read_issued[slot_low] && read_issued[slot_high])) begin
                         group_low <= low_row;
                         group_count <= count[3:0];
                         slot_row <= found_row[2] ? found_row[1:0] : row_in_low ? slot_low : slot_high;

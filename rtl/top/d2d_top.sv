@@ -217,6 +217,12 @@ module d2d_top (
 
     reset_sync mem_px_sync (.clk(px_clk), .rst_in(mem_rst_req), .rst_out(mem_rst_px));
 
+    // Until every controller serves again after a mem reset, the scheduler
+    // drops the memory part of each line.
+    logic mem_serving, mem_waking_px;
+
+    reset_sync mem_serve_sync (.clk(px_clk), .rst_in(mem_rst_req || !mem_serving), .rst_out(mem_waking_px));
+
     // The scheduler drops the correlator's streams while corr is held.
     logic corr_rst_px;
 
@@ -274,6 +280,7 @@ module d2d_top (
         .link_rst           (px_link_rst),
         .mem_port_rst       ({8{mem_rst_px}}),
         .corr_held          (corr_rst_px),
+        .mem_waking         (mem_waking_px),
         .pixel_valid        (pixel_valid),
         .pixel_ready        (pixel_ready),
         .pixel_data         (pixel_data),
@@ -492,6 +499,7 @@ module d2d_top (
         .other_tag     (mem_other_tag),
         .other_last    (mem_other_last),
         .other_write   (mem_other_write),
+        .serving       (mem_serving),
         .rb_req        (mem_rb_req),
         .rb_we         (mem_rb_we),
         .rb_addr       (mem_rb_addr),
