@@ -54,7 +54,9 @@ run ext_ties $build/obj_ext/tb_extract $cases/ext_ties.in $cases/ext_ties.exp 2
 run pipe_defects $build/obj_pipe/tb_pipeline $cases/pipe_defects.in $cases/pipe_defects.exp 1
 run pipe_reset $build/obj_pipe/tb_pipeline $cases/pipe_reset.in $cases/pipe_reset.exp 3
 run pipe_offsets $build/obj_pipe/tb_pipeline $cases/pipe_offsets.in $cases/pipe_offsets.exp 2
-run icarus_reg_ramp vvp -n $build/tb_reg_icarus.vvp +in=$cases/reg_ramp.in +exp=$cases/reg_ramp.exp
+# vvp ends with status 0 even after $finish(1), so its verdict line decides
+run icarus_reg_ramp bash -c 'vvp -n "$0" "$1" "$2" | tee /dev/stderr | grep -q "^icarus registration: PASSED"' \
+    $build/tb_reg_icarus.vvp +in=$cases/reg_ramp.in +exp=$cases/reg_ramp.exp
 
 # corrupt one expected row header, one expected record, each expected drop count and the
 # labeller overflow flag of a swath record

@@ -146,7 +146,9 @@ module tb_registration_icarus;
             $finish(1);
         end
         load(path_in, path_exp);
-        repeat (4) @(posedge clk);
+        // Hold reset long enough for the lanes' valid pipeline, which has no
+        // reset of its own, to fill with the registration's reset values.
+        repeat (8) @(posedge clk);
         #1 rst = 0;
         wait (row == n_rows || $time > 200000);
         if (row != n_rows) begin
