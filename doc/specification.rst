@@ -254,8 +254,8 @@ in bits ``8j + 7`` to ``8j``). It is 1,024 entries deep.
 The descriptor FIFO carries one 96-bit descriptor per line, pushed when the
 line's CRC verdict is known. It reaches the px side at most 30 word clocks
 after the head sends the last word of the CRC field that judges it (275 to
-286 ns in the link unit tests basic, crc, missing and backward at eb411ed). A
-line cut short by a link loss also gets one.
+286 ns in the link unit tests basic, crc, missing and backward at eb411ed
+and again at 68d7b1b). A line cut short by a link loss also gets one.
 
 .. list-table:: Line descriptor
    :header-rows: 1

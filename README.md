@@ -23,8 +23,8 @@ make ci
 | Step | What it runs |
 |---|---|
 | lint | Verilator `-Wall` and Yosys `read_slang` on the whole design, and each unit's own lint |
-| unit tests | sign-off script self-tests, document parse, pin checks (with a bad LPF that must fail), bit-exact model, testbench models, link receiver, HyperRAM controllers and shared buses, lanes, host link, record log, px memory, correlator, merge, field update over the register bus, flash image check |
-| test-top | the self-checking top-level testbench in Verilator against the bit-exact model, eleven scenarios side by side |
+| unit tests | sign-off script self-tests, document parse, pin checks (with a bad LPF that must fail), bit-exact model, testbench models, register crossing, link receiver, HyperRAM controllers and shared buses, lanes, host link, record log, px memory, correlator, merge, field update over the register bus, flash image check |
+| test-top | the self-checking top-level testbench in Verilator against the bit-exact model, 21 scenarios side by side |
 | planted | the planted faults of `tests/cases/planted_bugs.tsv`, each of which its check must catch |
 | synth, pack | Yosys `synth_ecp5` of the whole design, utilization against the sizing budget, `nextpnr-ecp5 --pack-only` with every port constrained, failing above the logic ceiling of 80 % of the logic cells |
 
@@ -44,7 +44,7 @@ Other targets, outside CI:
 | `make pnr SEED=n` | place (static placer) and route (router1) of the whole design with the floorplan and every check (timing, hold from the log, global networks, crossings, utilization, placement picture) |
 | `make breakdown` | logic per unit against the sizing document's budget, from a synthesis that keeps the hierarchy |
 | `make flash-image` | the configuration flash image with the golden image and its check |
-| `make release` | four seeds side by side, the bitstream, the flash image, the four-state Icarus run, the netlist smoke test, coverage and the figures |
+| `make release` | four seeds side by side, stopped unless the committed seed and at least one other pass every check (`scripts/release_gate.py`), then the bitstream, the flash image, the four-state Icarus run, the netlist smoke test, coverage and the figures |
 
 ## Layout
 
@@ -73,20 +73,20 @@ that holds them.
 | Seam within 0.25 pixel (95 % of blocks) | met in the model | 100 % of 1,148 blocks, bound 99.74 % | same |
 | Overlap defects reported twice (at most 1 %) | met in the model | 0.06 %, bound 0.29 % | same |
 | Protocol models | run, pass | host protocol and scheduler ordering, ten broken variants caught | f41ba20, `doc/protocol_models.rst` |
-| CI | passes, within the 20-minute aim on a quiet machine | 762 s on a clean clone with CI=true and an empty HOME, 15 cores, load average under 6; 10 top-level checks as known misses | 5d02fcf |
-| Top-level testbench | 6 of 11 scenarios pass | basic, largest, errors, loss, stalls and training pass; resets, records, overflow, labeller and inflight fail the 10 checks listed in `tests/cases/top/known_misses.txt` | d8e239c, `doc/verification.rst` |
+| CI | passes, within the 20-minute aim | 961 s on a clean clone with CI=true and an empty HOME, 15 cores, beside four place and route runs (load average 10 to 13); 18 top-level checks as known misses | 68d7b1b |
+| Top-level testbench | 14 of 21 scenarios pass | basic, largest, errors, loss, stalls, training, holds, crop_cable, crop_end, link_control, lossstall, lossbehind, corrhold and memhold pass; resets, inflight, overflow, records, labeller, steps and densecrops fail the 18 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt` | 68d7b1b, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
-| Logic against the ceiling of 80 % of the logic cells | met | 63,578 logic cells after packing (76.0 %), against 81,016 (96 %) before the cuts; 61,659 (73.7 %) at 00756a9, before the unit timing rounds and the synthesis without synchronous LSR | cb7a47f (synth and pack step), `runs/pnr_fourth_full.md` |
-| Logic against the requirements' estimate of 52,100 LUTs | missed by 2 % at synthesis | 39,365 LUT4 + 2 x 6,879 CCU2C = 53,123 LUT sites and 944 LUT RAMs (flat synthesis); 51,313 at 235abe0, before the unit timing rounds (about +300) and the synthesis that keeps synchronous set and reset off LSR (+1,895 LUT4, cause 4 of the fourth run record); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | cb7a47f |
-| Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | cb7a47f |
-| Multipliers against 88 | met | 72 | cb7a47f |
-| Full design placed and routed | routed, timing open | router1 routes every run since 00756a9 at 73.7 to 76.0 % of the logic cells. px and mem miss on every run: best px 88.01 (00756a9) and mem 109.81 MHz (a1eee57, seed 2) against 110 and 150 MHz; at a71701b px 85.90 / 79.20 and mem 96.33 / 95.13 MHz on seeds 1 / 2, eth_tx 134.39 / 117.95 MHz against 125 (met on seed 1 only). rgmii_clk, corr, word and ctrl meet on every run from a5bb291 on, mem90 on all but seed 1 of a1eee57 (121.12 MHz, CK output registers placed far from their pins). router2 did not converge with any setting tried | 00756a9, a5bb291, a71701b, `runs/pnr_fourth_full.md` |
-| Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line | c5c0e25; `runs/pnr_fourth_full.md` |
-| Crossing routed delays | met at a71701b, open after it | 2,623 crossing endpoints, 1,876 bounded, worst at 69 % / 47 % of its bound (seeds 1 / 2); the a5bb291 runs failed with read data into ctrl through a LUT, fixed in a71701b; a1eee57 seed 2 failed with the error bit into ctrl through the status LUT, fixed after it and not routed. The check reads only the worst path of each clock pair | a71701b, `runs/pnr_fourth_full.md` |
-| Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7; `scripts/check_timing.py --globals` fails a run otherwise | 00756a9, `doc/clock_reset.rst` |
+| Logic against the ceiling of 80 % of the logic cells | met | 63,764 logic cells after packing (76.2 %) | 98927d5, `runs/pnr_fifth_full.md` |
+| Logic against the requirements' estimate of 52,100 LUTs | missed by 2.2 % at synthesis | 39,371 LUT4 + 2 x 6,946 CCU2C = 53,263 LUT sites and 943 LUT RAMs (flat synthesis), 379 more than at eb411ed before the fixes at the pins; 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | 98927d5, `runs/pnr_fifth_full.md` |
+| Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | 98927d5 |
+| Multipliers against 88 | met | 73 | 98927d5 |
+| Full design placed and routed | routed, timing open | seeds 1 to 4 of 98927d5: px 78.76 / 85.73 / 94.98 / 94.51, mem 112.70 / 110.16 / 106.63 / 109.35 and eth_tx 123.44 / 117.97 / 118.98 / 120.34 MHz against 110, 150 and 125; mem90, corr, ctrl, word and rgmii_clk met on every seed. Before the fixes at the pins, eb411ed (RTL of 22a6272) seed 1 reached px 92.07, mem 107.61 and eth_tx 126.10 MHz on this machine. router2 did not converge with any setting tried | 98927d5, eb411ed, `runs/pnr_fifth_full.md` |
+| Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line, the four of 98927d5 included | 98927d5, `runs/pnr_fifth_full.md` |
+| Crossing routed delays | met | 2,641 crossing endpoints, 1,876 bounded, worst at 65 / 60 / 62 / 50 % of its bound on seeds 1 to 4 of 98927d5. The check reads only the worst path of each clock pair | 98927d5, `runs/pnr_fifth_full.md` |
+| Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7, on every seed of 98927d5; `scripts/check_timing.py --globals` fails a run otherwise | 98927d5, `doc/clock_reset.rst` |
 | Line coverage of the RTL by the CI scenarios (at least 90 %) | met at the time, not rerun | 7,004 of 7,568 lines, 92.5 % (Verilator line coverage) | af91b6d, `doc/verification.rst` |
 | Field update | built and tested up to the device | flash image with golden image and jump built by `make flash-image` and checked by `scripts/check_flash_image.py` (5 of 5 bad images caught, on a test design); update, refusal of the golden region and a cut-off update tested over the register bus against a SPI flash model (32 checks) | c51e92f, be24107, `doc/release_checks.rst` |
-| Release runs (four seeds, bitstream, flash image of the design, full-length rates, four-state run, netlist smoke) | not run | timing is not met, so `make release` was not started | |
+| Release runs (four seeds, bitstream, flash image of the design, full-length rates, four-state run, netlist smoke) | not run | timing is not met, so `make release` was not started; its gate (`scripts/release_gate.py`) stops it unless the committed seed and at least one other pass every check, and fails on 4 bad status sets in `make test-scripts` | eb411ed |
 
 Units timed alone, out of context, at about a third above their clocks:
 
@@ -97,9 +97,9 @@ Units timed alone, out of context, at about a third above their clocks:
 | HyperRAM sequencer and PHY alone | 200 MHz | 214.4 / 244.0 / 231.0 MHz (top), 249.9 / 214.6 / 195.2 MHz (bottom), seeds 1 to 3 | 56dbfad, `make ooc-hyperram-bus`, `doc/timing_budgets.rst` |
 | Link receiver, word | 133 MHz | 135.7 to 152.9 MHz on seeds 1 to 5 | 3ce952b, `runs/ooc_link.md` |
 | Link receiver, px side of the FIFOs | 147 MHz | 165.0 to 172.9 MHz on seeds 1 to 5 | same |
-| Registration, four lanes | 147 MHz | 150.1 / 151.1 / 155.7 / 147.3 / 157.9 MHz (seeds 1 to 5) | 42f0535, `runs/ooc_lanes.md` |
+| Registration, four lanes | 147 MHz | 150.1 / 151.1 / 155.7 / 147.3 / 157.9 MHz (seeds 1 to 5); 150.53 MHz on seed 1 with the row-by-row intake, other seeds not run | 42f0535, 4f75bed, `runs/ooc_lanes.md` |
 | Compare, four lanes | 147 MHz | 173.1 / 165.6 / 153.1 / 160.9 / 170.2 MHz (seeds 1 to 5) | 04f63e4, same record |
-| Extraction | 147 MHz | 164.5 / 164.0 / 156.6 / 167.3 / 155.5 MHz (seeds 1 to 5); 168.1 / 150.7 / 167.7 MHz on seeds 6 to 8 | 285cdd4, `runs/ooc_lanes.md` |
+| Extraction | 147 MHz | 164.5 / 164.0 / 156.6 / 167.3 / 155.5 MHz (seeds 1 to 5); 168.1 / 150.7 / 167.7 MHz on seeds 6 to 8; 161.29 MHz on seed 1 without the crop gate, other seeds not run | 285cdd4, 4f75bed, `runs/ooc_lanes.md` |
 | px memory (line banks, scheduler, strip, log) | 147 MHz | 135.89 / 135.35 / 135.85 MHz (seeds 1 to 3), 129.05 / 143.66 / 139.96 MHz (seeds 4 to 6), misses 147, meets 110 | def0dfd (logic of 492f95e), `runs/ooc_scheduler.md` |
 | Record log | 147 MHz | 147.25 / 143.76 MHz (seeds 1 / 2) | 383363e, `runs/ooc_eth.md` |
 | Duplicate merge | 147 MHz | 157.5 MHz (seed 1) | f61d85c, `runs/ooc_merge.md` |
@@ -112,34 +112,33 @@ Units timed alone, out of context, at about a third above their clocks:
 Each item is a test that fails, a target that is missed, a part not yet
 built or a weakness found by a test, a model or reading.
 
-1. The full design misses px and mem on every routed run, and eth_tx on all
-   but one (`runs/pnr_fourth_full.md`): at a71701b px 85.90 / 79.20, mem
-   96.33 / 95.13 and eth_tx 134.39 / 117.95 MHz on seeds 1 / 2 against 110,
-   150 and 125 MHz; the best px of any run is 88.01 MHz (00756a9) and the
-   best mem 109.81 MHz (a1eee57, seed 2, after the mem window's fields were
-   registered beside their sources). On seed 1 of a1eee57 mem90 missed too
-   (121.12 MHz), because the placer put bus 1's CK falling-edge register and
-   bus 0's pin reset copy far from their CK pins; the floorplan does not hold
-   them. The px path is the write path's
-   decision on the eight memory stages' readies, the stream's pop and the
-   live stage's slot in one clock, which spans the die; the fix left is to
-   judge write room from the px memory's own counts a clock ahead. The mem
-   and eth_tx paths run through the register windows; a1eee57 registers the
-   mem window's fields beside their sources. router2 does not converge on
-   this design with any setting tried, so the flow routes with router1. The
-   release (four seeds, bitstream, flash image of the design, full-length
-   rates, netlist smoke, four-state run, tag v1.0) was not run, because the
-   timing is not met.
-2. The whole design's flat synthesis counts 53,123 LUT sites at cb7a47f, 2 %
-   above the requirements' estimate of about 52,100, because synchronous set
-   and reset now stay in the LUTs (1,895 LUT4) so that the placer can
-   legalise. Units over their logic line (`runs/unit_breakdown.md`, hierarchy kept, at
-   566f109, with later figures of the units alone): the link receiver (2,707
+1. The full design misses px, mem and eth_tx on every seed of 98927d5
+   (`runs/pnr_fifth_full.md`): px 78.76 to 94.98, mem 106.63 to 112.70 and
+   eth_tx 117.97 to 123.44 MHz against 110, 150 and 125 MHz. The px paths now
+   end in the gates that let px drop the correlator's streams while corr is
+   held; like the write path's decision before them, they wait on the eight
+   memory stages' readies, the stream's pop and the live stage's slot in one
+   clock across the die, and the fix left is to judge room from the px
+   memory's own counts a clock ahead. The mem paths run through the register
+   window (its address into the controllers' settings and its count RAM).
+   The eth_tx paths run from the host link's reset into the MDIO shift
+   register and from the eth window's address into the counter bank; eth_tx
+   met at eb411ed before the fixes (126.10 MHz) and misses by 1.2 % at best
+   now. router2 does not converge on this design with any setting tried, so
+   the flow routes with router1. The release (four seeds without allow-fail,
+   bitstream, flash image of the design, full-length rates, netlist smoke,
+   four-state run, tag v1.0) was not run, because the timing is not met.
+2. The whole design's flat synthesis counts 53,263 LUT sites at 98927d5,
+   2.2 % above the requirements' estimate of about 52,100, because
+   synchronous set and reset stay in the LUTs (1,895 LUT4) so that the
+   placer can legalise, and the fixes at the pins took 379 more. Units over
+   their logic line (`runs/unit_breakdown.md`, hierarchy kept, at 566f109, not
+   rerun, with later figures of the units alone): the link receiver (2,707
    LUT sites alone at 3ce952b against 2,500), the px memory scheduler, strip,
    register window and write path (7,093 against 6,500 at 492f95e), the
    extraction (within 4,500 out of context, 6,660 with the hierarchy kept),
-   the host link (4,207 alone at 45771b7, its flip-flops 3.9 % up in this
-   round) and the pipeline stages (2,132 against 600).
+   the host link (4,207 alone at 45771b7) and the pipeline stages (2,132
+   against 600).
 3. Out-of-context misses (table above): the HyperRAM bottom bus at 200 MHz
    (190.8 to 194.9 MHz on seeds 1 to 3 at 64641e5, met on seeds 4 and 5; one
    to four endpoints a seed miss by 0.13 to 0.24 ns in the planner's room and
@@ -154,20 +153,27 @@ built or a weakness found by a test, a model or reading.
    a block RAM's clock to output (4.1 to 4.3 ns, the output register is never
    used) and its route, and the registration's seed 4 has 0.3 MHz to spare.
 4. CI time depends on the machine's load: 762 s on a quiet machine at
-   5d02fcf, but 1,416 s at a load average of 15 to 30 at 5ede9d5. Its
-   critical path is lint, unit tests and the planted faults, whose baselines
-   repeat the unit tests.
-5. Top-level misses listed in `tests/cases/top/known_misses.txt`: `records` and `overflow` no longer reach their bursts,
-   because the labeller's limit of 12 runs a row keeps the wafers to about 12
-   records a row (the wafers need redrawing so that a row closes many blobs);
-   `records` and `labeller` send crops where the model's crop allowance leaves
-   none and count more dropped crops than are missing; `inflight` counts 29
-   dropped crops of swath 2 where 19 are missing after a px reset (the model
-   has no px reset and still merges across it); `resets` sees the lost
-   descriptor of the line cut by a word reset cross while the word domain is
-   held, which the specification's link loss rule asks for and the check does
-   not allow; `records` ends its swath invalid with the labeller overflow
-   flag.
+   5d02fcf, 961 s at 68d7b1b beside four place and route runs, and 1,416 s at
+   a load average of 15 to 30 at 5ede9d5. Its critical path is lint, unit
+   tests and the planted faults, whose baselines repeat the unit tests.
+5. Top-level misses listed in `tests/cases/top/known_misses.txt`, each
+   pinned to its exact detail: `records` and `overflow` no longer reach their
+   bursts, because the labeller's limit of 12 runs a row keeps the wafers to
+   about 12 records a row (the wafers need redrawing so that a row closes many
+   blobs), and `records` ends its swath invalid with the labeller overflow
+   flag; `records`, `labeller` and `densecrops` send crops where the model's
+   crop allowance leaves none and count more dropped crops than are missing;
+   `steps` and `densecrops` count fewer crops than the model, because the
+   extraction drops whole the crops that the registration has overtaken,
+   which the model does not do; `inflight` counts swath 1's crops lost in the
+   px reset in the record of swath 2, and since its mem reset no longer loses
+   the link, swath 2 begins before the scenario has written its settings
+   again after the px reset (PITCH at its reset value, a testbench timing),
+   and swath 1, which begins while the controllers wake, has a 4-pixel
+   record that the model does not have (cause not found); `resets` sees the
+   lost descriptor of the open swath cross while the word domain is held,
+   which the specification's link loss rule asks for and the check does not
+   allow.
 6. The labeller takes at most 12 runs of a row and counts the rest (0x2318),
    modelled exactly. That carries about 4 compact defects a line, below the
    record log's 18.19 records a line. A swath in which the labeller drops a run ends invalid
@@ -214,12 +220,11 @@ built or a weakness found by a test, a model or reading.
     builds, a RELOAD from the primary image is expected to load the golden
     image, which was not tried on a device. Six of the SPI flash model's
     checks were never seen to fail.
-14. Weaknesses found by reading, not by a failing test: a px-side stall at the moment of a
-    head clock stop gets no lost descriptor (the swath still ends invalid);
-    the word side sends descriptors for a failed line before a swath's first
-    good line, which the model does not; the register windows' pending event
-    counts and the write completions in controller order are checked only by
-    simulation assertions; block RAMs marked `no_rw_check` are not checked in
+14. Weaknesses found by reading, not by a failing test: the word side sends
+    descriptors for a failed line before a swath's first good line, which the
+    model does not; the register windows' pending event counts and the write
+    completions in controller order are checked only by simulation
+    assertions; block RAMs marked `no_rw_check` are not checked in
     simulation; the HyperRAM register window assumes register accesses no
     faster than every other clock.
 15. A px reset in mid-swath drops the rest of that swath, and the swath gets
@@ -235,13 +240,13 @@ built or a weakness found by a test, a model or reading.
     register; a register access in the first cycle after a reset cannot be
     made from the pins and is covered by unit tests only; the crossing probe
     watches only the px ends.
-17. Weaknesses found in this round's timing work, by reading or by cases
+17. Weaknesses found in the unit timing work, by reading or by cases
     that do not reach them: in the px memory, a newly taken strip slot may
     not be read-blocked for one clock (not analysed in full), the log's read
     buffer is marked `no_rw_check` without an assertion, and three of its new
     assertions never fire in any case; in the extraction, the unit cases pass
     when a scan, close or resolve walk runs one entry past its end, and the
-    paced crop lag has 183 clocks of margin (1,506 against 1,689); in the
+    paced crop lag is 191 clocks against 1,689 at 4f75bed; in the
     HyperRAM controllers, the trainer's edge-limit check never fires in the
     unit tests and the write FIFO keeps up only because the sequencer pops at
     most every other clock (a check guards it); in the host link, the receive
@@ -249,6 +254,51 @@ built or a weakness found by a test, a model or reading.
     LUT RAM FIFO's read valid still comes through a level subtract; the
     crossing check judges logic on a crossing only on the worst routed path
     of each pair of clocks.
-18. Not built: the later change to sixteen threshold regions (REGION_BITS is a
+18. Weaknesses found in the fixes at the pins, by reading, by unit runs or by
+    cases outside the testbench: an answered register access now takes 8
+    ctrl clocks instead of 6; a request behind a stopped domain clock with no
+    reset is performed late when the clock returns (at the top only the word
+    window, whose reset asserts 1 us after the head clock stops), and one
+    sent late in its wait can be performed after its status-1 answer; after
+    ENABLE is set from the disabled state the word window's reset asserts
+    about one word clock after the write's answer, with nothing checking that
+    margin; word-window registers answer status 1 from a loss until training
+    starts. The link writer still sends a second lost descriptor (numbered
+    +2) for some losses, which px drops; the rule that lets a lost descriptor
+    take an empty line buffer assumes that the first descriptor after a
+    relock is never a lost one, which is not enforced; while px is stalled
+    the lost descriptor waits for a free buffer, with the relocked lines
+    behind it; a line cut before a swath's first good line is not counted in
+    the link's DROPPED; the px memory unit test models the earlier receiver,
+    so the px-side lost descriptor is tested only in the link and top-level
+    benches; a swath begun without a trailer leaves the last line before it
+    without a verdict, so it counts as a CRC failure, and five such short
+    swaths within 64 lines lose the link. A corr hold over several blocks
+    leaves each of them without a result; the strip group queue (8 entries)
+    has no room check; after a mem reset, strip groups whose batch read was
+    cut go out with the strip buffer's stale rows, not marked invalid; a px
+    reset while the memory trains leaves px waiting for the controllers. A px
+    reset counts the granted crops it loses in the record of the swath in
+    progress; after any reset px takes no crop until eth_tx reports its read
+    position (about 5 us, longer while eth_tx is held); the crop drop count is
+    8 bits and wraps in a long eth hold; a px reset within a clock of a grant
+    can lose that crop uncounted. The extraction drops crops that the link
+    could carry when the labeller runs 2 to 4 rows behind (18 of 440 crops
+    with blocks of 17 lines, 46 of 1,060 in a denser case, in unit runs
+    outside CI), counted at 0x2314 and in the swath record but not in
+    CROPS_DROPPED; with lines waiting, an offset step still costs about 325
+    clocks, which the line rate hides; the registration's intake assumes that
+    the scheduler hands on every promised row in order.
+19. Top-level scenarios added with those fixes that are weaker than their
+    faults: `steps` shows the pixel FIFO overflow of the design before the fixes only
+    with blocks of 17 lines and FLOOR 30 over 320 lines (the case with blocks
+    of 24 did not overflow in the testbench), 4 lines before its end;
+    `densecrops` did not reproduce the overflow on that design with any of 9
+    settings tried, so it guards only the line rate under dense crops;
+    `lossstall` no longer reaches its loss path, because a corr hold no
+    longer stalls px; `corrhold` prints but does not check the block without
+    a result; `memhold` estimates its outage from line counts, with 10 lines
+    of margin.
+20. Not built: the later change to sixteen threshold regions (REGION_BITS is a
     parameter and the unit tests run both), and the release runs listed in the
     status table.
