@@ -61,21 +61,22 @@ module eth_regs #(
             req <= rb_req;
     end
 
-    always_ff @(posedge clk) begin
-        we <= rb_we;
-        addr <= rb_addr;
-        wdata <= rb_wdata;
-    end
-
     localparam logic [47:0] DEFAULT_MAC = 48'h02_00_00_00_00_01;
     localparam logic [31:0] DEFAULT_IP = {8'd192, 8'd168, 8'd10, 8'd2};
     localparam logic [11:0] COUNTER_BASE = 12'h040;
 
+    // Decode the counter access with the address, so that the counter bank's
+    // visit decision starts from a register.
     logic        is_counter;
     logic [3:0]  counter_index;
 
-    assign is_counter = addr >= COUNTER_BASE && addr < COUNTER_BASE + 12'(4 * COUNTERS) && addr[1:0] == '0;
-    assign counter_index = 4'(addr[11:2] - COUNTER_BASE[11:2]);
+    always_ff @(posedge clk) begin
+        we <= rb_we;
+        addr <= rb_addr;
+        wdata <= rb_wdata;
+        is_counter <= rb_addr >= COUNTER_BASE && rb_addr < COUNTER_BASE + 12'(4 * COUNTERS) && rb_addr[1:0] == '0;
+        counter_index <= 4'(rb_addr[11:2] - COUNTER_BASE[11:2]);
+    end
 
     // counters, cleared or set by a write
     logic [31:0] counter_value;
@@ -98,9 +99,23 @@ module eth_regs #(
 
     assign mdio_start = req && we && addr == 12'h010 && !mdio_busy;
 
+    // Give the MDIO master a reset copy of its own, a clock late, because the
+    // window's reset reaches its shift register across the host link. A
+    // request reaches the master at least two clocks after the reset ends.
+    (* keep *) logic mdio_rst;
+
+    (* keep *) always_ff @(posedge clk)
+        mdio_rst <= rst;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (mdio_start && mdio_rst)
+            $error("MDIO command while the MDIO master is in reset");
+`endif
+
     mdio_master mdio (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (mdio_rst),
         .start       (mdio_start),
         .read        (wdata[10]),
         .phy         (wdata[9:5]),
