@@ -172,9 +172,10 @@ void Engine::end_swath()
     put(18, 2, std::min<uint32_t>(missing_, 65535));
     put(20, 4, suppressed_);
     put(24, 4, records_);
-    put(28, 2, 0);
+    put(28, 2, std::min<uint32_t>(allowance_drops_, 65535));
     put(30, 2, uint32_t(dies_seen_));
     put_record(b);
+    allowance_drops_ = 0;
     out_.counters["swath_records"] += 1;
     out_.counters["invalid_swaths"] += lost_ || runs_lost_;
 
@@ -641,14 +642,17 @@ void Engine::record(Blob& k)
     if (allowance_row_ >= 0)
         allowance_ = std::min<int64_t>(kCropBurst, allowance_ + kCropRate * (k.last_seq - allowance_row_));
     allowance_row_ = k.last_seq;
-    if (allowance_ == 0) {
+    bool granted = allowance_ > 0;
+    if (granted) {
+        --allowance_;
+    } else {
         out_.counters["crops_dropped_extraction"] += 1;
-        return;
+        ++allowance_drops_;
     }
-    --allowance_;
 
     PendingCrop c;
     c.record = number;
+    c.granted = granted;
     CropWindow window = crop_window(k.peak_seq, k.last_seq, k.peak_col);
     c.top_seq = window.top_seq;
     c.peak_seq = k.peak_seq;
@@ -679,8 +683,12 @@ void Engine::capture_crops(bool final)
             std::memcpy(&c.test[size_t(16 * r)], row->t + p.left, 16);
             std::memcpy(&c.reference[size_t(16 * r)], row->rl + p.left, 16);
         }
-        out_.crops.push_back(c);
-        out_.counters["crops"] += 1;
+        if (p.granted) {
+            out_.crops.push_back(c);
+            out_.counters["crops"] += 1;
+        } else {
+            out_.spare_crops.push_back(c);
+        }
     }
     crops_.resize(kept);
 }

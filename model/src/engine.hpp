@@ -112,6 +112,7 @@ private:
         int64_t peak_seq;
         int64_t peak_line;
         int left;
+        bool granted;
     };
     struct StripWrite {
         uint32_t index;
@@ -197,6 +198,7 @@ private:
     std::vector<PendingCrop> crops_;
     int64_t allowance_ = kCropBurst;
     int64_t allowance_row_ = -1;
+    uint32_t allowance_drops_ = 0;
     uint32_t record_number_ = 0;
 };
 

@@ -1,6 +1,7 @@
 // Self-test of the record and crop comparison
 #include <cstdio>
 #include <exception>
+#include <stdexcept>
 #include <string>
 #include <utility>
 #include <vector>
@@ -147,6 +148,52 @@ int main(int argc, char** argv)
         c = bench::compare_results(e, lost.records, lost.crops, 0, 0xFFFF, true);
         expect("a crop lost and not counted", c.dropped, false);
 
+        // The allowance's crop of a closing group granted to another record
+        // of the group passes, and a crop more than the group's fails. The
+        // model's crop of the group's second record is made a spare one.
+        size_t first = 0, second = 0;
+        auto has_crop = [&e](uint32_t number) {
+            for (const auto& crop : e.crops)
+                if (crop.record == number)
+                    return true;
+            return false;
+        };
+        for (size_t k = 0; k + 1 < e.records.size() && !second; ++k) {
+            const auto& a = e.records[k];
+            const auto& b = e.records[k + 1];
+            if (a.group == b.group && a.bytes[4] == 1 && b.bytes[4] == 1 && has_crop(bench::le32(a.bytes.data())) &&
+                has_crop(bench::le32(b.bytes.data()))) {
+                first = k;
+                second = k + 1;
+            }
+        }
+        if (!second)
+            throw std::runtime_error("no closing group of two records with crops in the scenario");
+        uint32_t first_number = bench::le32(e.records[first].bytes.data());
+        uint32_t second_number = bench::le32(e.records[second].bytes.data());
+        d2d::Expected spare = e;
+        for (size_t k = 0; k < spare.crops.size(); ++k)
+            if (spare.crops[k].record == second_number) {
+                spare.spare_crops.push_back(spare.crops[k]);
+                spare.crops.erase(spare.crops.begin() + long(k));
+                break;
+            }
+        Received regranted = perfect(e);
+        for (size_t k = 0; k < regranted.crops.size(); ++k)
+            if (regranted.crops[k].record_number == first_number) {
+                regranted.crops.erase(regranted.crops.begin() + long(k));
+                break;
+            }
+        for (auto& r : regranted.records)
+            if (r[4] == 2 && bench::le16(&r[6]) == bench::le16(&e.records[first].bytes[6]))
+                r[28] = uint8_t(r[28] + 1);
+        c = bench::compare_results(spare, regranted.records, regranted.crops, 0, 0xFFFF, true);
+        expect("a crop granted to another record of its closing group", c.crops, true);
+        expect("the record left without it counted", c.dropped, true);
+        Received both = perfect(e);
+        c = bench::compare_results(spare, both.records, both.crops, 0, 0xFFFF, true);
+        expect("a closing group with a crop more than the model grants", c.crops, false);
+
         Received short_run = perfect(e);
         if (!short_run.records.empty())
             short_run.records.pop_back();
@@ -196,6 +243,13 @@ int main(int argc, char** argv)
         if (gap.size() > 2)
             gap.erase(gap.begin() + 1);
         expect("a record missing in the middle", bench::compare_numbers(gap), false);
+
+        // crops captured and dropped at the extraction
+        expect("the model's own crop counts", bench::compare_crop_counts({191, 0}, {191, 0}), true);
+        expect("crops overtaken and counted", bench::compare_crop_counts({181, 10}, {191, 0}), true);
+        expect("a crop lost and not counted", bench::compare_crop_counts({190, 0}, {191, 0}), false);
+        expect("a crop captured that the allowance drops", bench::compare_crop_counts({192, 60}, {191, 61}), false);
+        expect("a crop counted twice", bench::compare_crop_counts({181, 11}, {191, 0}), false);
     } catch (const std::exception& error) {
         std::printf("checker: %s\n", error.what());
         ++failed;

@@ -131,7 +131,7 @@ uint16_t le16(const uint8_t* p) { return uint16_t(p[0] | p[1] << 8); }
 
 Comparison compare_results(const d2d::Expected& model, const std::vector<tbm::Record>& received,
                            const std::vector<tbm::Crop>& crops, int first_swath, int last_swath,
-                           bool absolute_numbers)
+                           bool absolute_numbers, size_t carried)
 {
     Comparison result;
     const auto& expected = model.records;
@@ -206,28 +206,45 @@ Comparison compare_results(const d2d::Expected& model, const std::vector<tbm::Re
                       differences ? format("%d differences, first: %s", differences, first.c_str())
                                   : format("%zu records", chosen.size())};
 
-    // crops that arrived, and the count of those dropped
-    std::map<uint32_t, const d2d::Crop*> model_crops;
+    // Crops that arrived, and the count of those dropped. Records of one
+    // closing group take the allowance in any order, so a crop may belong to
+    // a record that the model's allowance left without one, as long as the
+    // group has no more crops than the model grants it.
+    std::map<uint32_t, const d2d::Crop*> model_crops, spare_crops;
     for (const auto& c : expected_crops)
         model_crops[c.record] = &c;
+    for (const auto& c : model.spare_crops)
+        spare_crops[c.record] = &c;
+    std::map<uint32_t, uint64_t> group_of;
+    std::map<uint64_t, int> granted, arrived;
+    for (size_t i : chosen) {
+        uint32_t number = le32(expected[i].bytes.data());
+        group_of[number] = expected[i].group;
+        granted[expected[i].group] += model_crops.count(number) ? 1 : 0;
+    }
     int crop_differences = 0;
     size_t compared = 0, missing = 0;
     uint32_t first_missing = 0;
     std::string crop_first;
     for (const auto& [engine_number, model_number] : engine_to_model) {
-        auto want = model_crops.find(model_number);
-        auto got = engine_crops.find(engine_number);
-        if (want == model_crops.end()) {
-            if (got != engine_crops.end() && !crop_differences++)
-                crop_first = format("crop of record %u, which has none in the model", engine_number);
+        if (received[engine_number][4] != 1)
             continue;
-        }
+        auto got = engine_crops.find(engine_number);
         if (got == engine_crops.end()) {
             if (!missing++)
                 first_missing = engine_number;
             continue;
         }
+        auto want = model_crops.find(model_number);
+        if (want == model_crops.end())
+            want = spare_crops.find(model_number);
+        if (want == spare_crops.end()) {
+            if (!crop_differences++)
+                crop_first = format("crop of record %u, which has none in the model", engine_number);
+            continue;
+        }
         ++compared;
+        ++arrived[group_of[model_number]];
         const auto& c = *got->second;
         const auto& m = *want->second;
         std::string problem;
@@ -243,19 +260,27 @@ Comparison compare_results(const d2d::Expected& model, const std::vector<tbm::Re
         if (!problem.empty() && !crop_differences++)
             crop_first = format("crop of record %u: %s", engine_number, problem.c_str());
     }
+    for (const auto& [group, count] : arrived)
+        if (count > granted[group] && !crop_differences++)
+            crop_first = format("%d crops arrived for closing group %llu, which the model grants %d", count,
+                                    (unsigned long long)group, granted[group]);
     for (const auto& [number, crop] : engine_crops)
         if (!engine_to_model.count(number) && number < received.size() && wanted(received[number]) &&
             !crop_differences++)
             crop_first = format("crop of record %u, which matched no model record", number);
     result.crops = {crop_differences == 0, crop_differences ? crop_first : format("%zu crops compared", compared)};
 
+    // every defect record without a crop is counted as dropped
     uint64_t dropped = 0;
     for (const auto& [number, record] : engine)
         if (record[4] == 2)
             dropped += le16(&record[28]);
+    missing += carried;
     result.dropped = {missing == dropped,
-                      format("%zu missing, %llu counted in the swath records", missing, (unsigned long long)dropped) +
-                          (missing ? format(", first missing the crop of record %u", first_missing) : "")};
+                      format("defect records without a crop: %zu, crops counted as dropped in the swath records: %llu",
+                             missing, (unsigned long long)dropped) +
+                          (carried ? format(" (%zu of earlier swaths)", carried) : "") +
+                          (missing ? format(", the first without one is record %u", first_missing) : "")};
     return result;
 }
 
@@ -342,6 +367,16 @@ Verdict compare_numbers(const std::vector<tbm::Record>& received)
         if (le32(received[i].data()) != uint32_t(i))
             return {false, format("record %zu carries number %u", i, le32(received[i].data()))};
     return {!received.empty(), format("%zu records", received.size())};
+}
+
+Verdict compare_crop_counts(const CropCounts& engine, const CropCounts& model)
+{
+    std::string detail = format("engine %llu captured and %llu dropped, model %llu and %llu",
+                                (unsigned long long)engine.captured, (unsigned long long)engine.dropped,
+                                (unsigned long long)model.captured, (unsigned long long)model.dropped);
+    bool passed = engine.captured + engine.dropped == model.captured + model.dropped &&
+                  engine.dropped >= model.dropped;
+    return {passed, detail};
 }
 
 bool in_model(const d2d::Expected& model, const tbm::Record& record)

@@ -27,7 +27,7 @@ struct Comparison {
 // arrived and the count of those that did not
 Comparison compare_results(const d2d::Expected& model, const std::vector<tbm::Record>& received,
                            const std::vector<tbm::Crop>& crops, int first_swath, int last_swath,
-                           bool absolute_numbers);
+                           bool absolute_numbers, size_t carried = 0);
 
 // Defect records of one swath that must be the model's with some left out,
 // in the model's order of closing groups
@@ -38,6 +38,14 @@ Verdict compare_near(const d2d::Expected& model, const std::vector<tbm::Record>&
 
 // Records that carry their own position as their number, from 0
 Verdict compare_numbers(const std::vector<tbm::Record>& received);
+
+// Crops captured and dropped at the extraction against the model's: their
+// sums equal, and the engine's drops no fewer
+struct CropCounts {
+    uint64_t captured = 0;
+    uint64_t dropped = 0;
+};
+Verdict compare_crop_counts(const CropCounts& engine, const CropCounts& model);
 
 // A record equal to one of the model's, record number aside
 bool in_model(const d2d::Expected& model, const tbm::Record& record);

@@ -148,6 +148,9 @@ struct BlockOffsets {
 struct Expected {
     std::vector<Record> records;
     std::vector<Crop> crops;
+    // crops of the records that the allowance leaves without one, because
+    // records of one closing row may take the allowance in any order
+    std::vector<Crop> spare_crops;
     std::vector<Descriptor> descriptors;
     std::vector<BlockOffsets> offsets;
     std::map<std::string, uint64_t> counters;

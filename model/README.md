@@ -83,8 +83,13 @@ After a link loss, the rest of the lost swath depends on how fast the RTL
 relocks, so `descriptors.hex` stops at the descriptor with the lost flag and
 resumes with the next swath. Nothing else depends on it, because a lost swath
 makes no records, merge entries or strip rows from the loss on and its counters
-stop at the loss. The model reports zero crops dropped and no record log
-overflow, which depend on the host link.
+stop at the loss. In its swath records the model counts only the crops that
+the allowance drops, and it reports no record log overflow, because the drops
+at the capture and the crop queue and the overflow depend on timing and the
+host link. Records of one closing row may take the allowance in any order, so
+`Model::expected()` also holds the crops of the records that the allowance
+left without one (`spare_crops`), which a checker needs when the engine grants
+them in another order.
 
 ## Library
 
