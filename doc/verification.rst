@@ -143,12 +143,19 @@ passes its time limit, or that ends without its count line has failed.
        because they depend on the host link.
    * - crops
      - Every crop that arrived equals the model's crop of the matching
-       record. Crops that did not arrive must equal, in number, the crops
-       dropped that the swath records report.
+       record. Records of one closing row take the crop allowance in any
+       order, so a crop may belong to a record that the model's allowance
+       left without one, and the model keeps those crops too, but no closing
+       group may have more crops than the model grants it. Defect records
+       without a crop must equal, in number, the crops dropped that the swath
+       records report, which count the allowance's drops as well.
    * - counters
      - Failed, missing and dropped lines, link losses, suppressed pixels,
-       defect and swath records, crops captured and the next record number
-       equal the model's counters.
+       defect and swath records and the next record number equal the
+       model's counters. Crops captured plus crops dropped at the extraction
+       equal the model's sum, and the engine drops no fewer than the model,
+       because a crop that the registration has overtaken is dropped only in
+       the engine.
    * - models
      - The HyperRAM models, the head model, the PHY model and the host report
        no error.
@@ -256,17 +263,21 @@ inspected, so a swath needs five dies to inspect two.
        everything else must match the model.
      - DR-10
    * - ``inflight``
-     - The mem domain held for 5 us at line 50 of swath 0, while the
-       registration collects rows. Then the host stops acknowledging, loses
-       the next records frame, and the px domain is held at line 20 of
-       swath 1, so that the log holds records that the host has neither
-       acknowledged nor received. Swath 0 may lose records near the mem
+     - The mem domain held for 5 us at line 40 of swath 0 (of 7 dies),
+       while the registration collects rows, and the controllers must serve
+       again before swath 1 begins. Then the host stops acknowledging, loses
+       the next records frame, and the px domain is held at line 20 of swath
+       1, so that the log holds records that the host has neither
+       acknowledged nor received. The head sends swath 2 only after the
+       settings are written again. Swath 0 may lose records near the mem
        reset but must have none off the model's defects. The record number
        after the px reset must not be below LOG_NEXT before it, every record
        logged before the reset must arrive with its own contents, the
        records of swath 1 made before the reset must arrive in order, swath
        2 must match by content, and every other swath record's count must
-       match the records that arrived.
+       match the records that arrived. Swath 1 gets no swath record, so the
+       record of swath 2 also counts the crops of the swath 1 records that
+       arrived without one.
      - DR-06
    * - ``holds``
      - With the head's clock idle from power-up, 16 accesses to the word
@@ -332,7 +343,10 @@ one. ``checker_test`` also feeds the kept, near and numbering comparisons the
 model's records of basic (they must pass, also with every third record left
 out) and four wrong inputs (they must fail): two records of different
 closing groups swapped, a peak strength changed, a record moved 1,024
-columns, and a record missing in the middle.
+columns, and a record missing in the middle. The crop counters are fed
+the model's counts and counts with crops overtaken and counted (they must
+pass), and a crop lost uncounted, a crop captured that the allowance drops
+and a crop counted twice (they must fail).
 
 ``make test-top-bad`` shows that the checks can fail. It first runs
 ``checker_test``, which feeds the record and crop comparison the model's own

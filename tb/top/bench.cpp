@@ -198,6 +198,16 @@ void Bench::head_word(uint64_t now, bool training, uint32_t& pixels, uint8_t& fr
         return;
     if (word_index_ == 0)
         stream_start_ = now;
+
+    // hold back the next frame while the stream is paused
+    const d2d::LinkWord& next = model_->words()[word_index_];
+    paused_ = pause_after_swaths_ >= 0 && trailers_sent_ >= pause_after_swaths_ &&
+              (next.mark == 'L' || next.mark == 'T');
+    if (paused_)
+        return;
+    if (next.mark == 'T')
+        ++trailers_sent_;
+
     const d2d::LinkWord& w = model_->words()[word_index_++];
     pixels = w.data;
     frame = w.framing;
@@ -656,10 +666,10 @@ void Bench::compare_offsets(int skip_swath)
 }
 
 // records in number order, each closing group as a set, then their crops
-void Bench::compare_records(int first_swath, int last_swath, bool absolute_numbers)
+void Bench::compare_records(int first_swath, int last_swath, bool absolute_numbers, size_t carried)
 {
     Comparison c = compare_results(model_->expected(), host.records(), host.crops(), first_swath, last_swath,
-                                   absolute_numbers);
+                                   absolute_numbers, carried);
     std::string range = format(" (swaths %d to %d)", first_swath, last_swath);
     if (last_swath == 0xFFFF)
         range.clear();
@@ -688,8 +698,21 @@ void Bench::compare_counters()
     compare("suppressed_pixels", "suppressed_pixels");
     compare("defect_records", "defect_records");
     compare("swath_records", "swath_records");
-    compare("crops", "crops");
     compare("records", "records");
+
+    // The extraction also drops, and counts, a crop that the registration
+    // has overtaken, which depends on timing and is not modelled
+    auto crops = engine_counters.find("crops");
+    auto dropped = engine_counters.find("crops_dropped_extraction");
+    auto model_crops = model.find("crops");
+    auto model_dropped = model.find("crops_dropped_extraction");
+    if (crops == engine_counters.end() || dropped == engine_counters.end() || model_crops == model.end() ||
+        model_dropped == model.end()) {
+        check("counter crops", false, "not available");
+        return;
+    }
+    Verdict v = compare_crop_counts({crops->second, dropped->second}, {model_crops->second, model_dropped->second});
+    check("counter crops captured or dropped at the extraction matches the model", v.passed, v.detail);
 }
 
 void Bench::check_models()

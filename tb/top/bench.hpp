@@ -27,7 +27,8 @@ enum Knob { HeadPpm, HeadSkewTaps, HeadSkewBits, HeadEyeTaps, HeadHoldClock, Mem
             PhyFollowsReset, PhyResetClocks };
 enum Probe { HeadTrainingRequests, HeadNormalRequests, HeadResetRequests, HeadErrors, HeadTraining, PxReset,
              MemReset, WordReset, EthReset, CorrReset, CtrlReset, MemoryErrors, PhyReset, DomainResets, FirstRequest,
-             PhyErrors, PhyFramesIn, PhyFramesOut, MemoryErrorKind, TakenInReset, FirstTransfer, PhyTransmitting };
+             PhyErrors, PhyFramesIn, PhyFramesOut, MemoryErrorKind, TakenInReset, FirstTransfer, PhyTransmitting,
+             MemWaking };
 
 struct RegisterResponse {
     uint8_t status = 0;
@@ -161,6 +162,11 @@ public:
     int probe(Probe kind, int index = 0);
     void progress(const std::string& text);
     void start_stream() { streaming_ = true; }
+    // The head sends idle words instead of the next frame once this many
+    // swath trailers have gone, until the stream is let go again
+    void pause_stream_after_swaths(int swaths) { pause_after_swaths_ = swaths; }
+    void resume_stream() { pause_after_swaths_ = -1; }
+    bool stream_paused() const { return paused_; }
     bool stream_done() const { return word_index_ >= model_->words().size(); }
     const d2d::ScenarioConfig& engine_config() const { return engine_config_; }
     int setting(const std::string& key, int fallback) const;
@@ -170,7 +176,9 @@ public:
     // results of the run
     void compare_descriptors();
     void compare_offsets(int skip_swath = -1);
-    void compare_records(int first_swath, int last_swath, bool absolute_numbers);
+    // carried: defect records of earlier swaths without a swath record of
+    // their own, whose dropped crops the swath records in range count
+    void compare_records(int first_swath, int last_swath, bool absolute_numbers, size_t carried = 0);
     void compare_counters();
     void check_models();
     void check_swath_flags(int swath, uint8_t mask, uint8_t value, const std::string& what);
@@ -204,6 +212,9 @@ private:
     bool link_state_checked_ = false;
     int memory_errors_at_start_ = 0;
     size_t word_index_ = 0;
+    int trailers_sent_ = 0;
+    int pause_after_swaths_ = -1;
+    bool paused_ = false;
     uint64_t now_ = 0;
     uint64_t limit_ = 0;
     uint64_t next_progress_ = 0;

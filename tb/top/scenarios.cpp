@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <map>
+#include <set>
 #include <stdexcept>
 
 #include "bench.hpp"
@@ -430,6 +431,14 @@ Task<void> inflight(Bench& b)
     co_await b.write(reg::Hold, 1u << 2);
     co_await b.delay(uint64_t(b.setting("reset_hold_us", 5)) * kUs);
     co_await b.write(reg::Hold, 0);
+
+    // The controllers serve again before the next swath begins, so the rows
+    // that the outage invalidates lie in this swath alone
+    co_await b.wait_for([&b] { return b.probe(MemWaking) == 0; }, 2 * kMs, "the controllers serving again");
+    const d2d::Descriptor& serving = b.link_descriptors.back();
+    b.check("the controllers serve again within the swath of the mem reset", serving.swath == mem_swath,
+            text("serving from line %u of swath %u, mem reset in swath %u", unsigned(serving.line),
+                 unsigned(serving.swath), unsigned(mem_swath)));
     co_await b.wait_memories_trained(2 * kMs, 0);
 
     // hold px with records sent and not acknowledged
@@ -450,6 +459,9 @@ Task<void> inflight(Bench& b)
     b.progress(text("holding the px domain in reset in swath %u with %u records sent and not acknowledged, %u logged",
                     unsigned(px_swath), unacknowledged, logged) +
                text(", %u received", unsigned(b.host.records().size())));
+    // The px settings return to their reset values, so the head waits after
+    // this swath until they are written again, as a host would have it wait
+    b.pause_stream_after_swaths(px_swath + 1);
     co_await b.write(reg::Hold, 1u << 1);
     co_await b.delay(uint64_t(b.setting("reset_hold_us", 5)) * kUs);
     co_await b.write(reg::Hold, 0);
@@ -457,6 +469,9 @@ Task<void> inflight(Bench& b)
     b.check("record numbering continues across the px reset", next >= logged,
             text("next record %u after the reset, %u logged before it", next, logged));
     co_await b.configure_engine();
+    b.progress(b.stream_paused() ? "settings written, the head goes on with the next swath"
+                                 : "settings written while the head still sends this swath");
+    b.resume_stream();
     b.host.config().acknowledge = true;
     b.host.acknowledge_now();
 
@@ -470,9 +485,18 @@ Task<void> inflight(Bench& b)
     Verdict kept = compare_kept(b.model_->expected(), b.host.records(), px_swath);
     b.check("records of the px reset swath made before the reset arrive in the model's order", kept.passed,
             kept.detail);
+    // The px reset swath gets no swath record, so the next one counts its
+    // dropped crops, those of the records that arrived without a crop
+    std::set<uint32_t> cropped;
+    for (const auto& c : b.host.crops())
+        cropped.insert(c.record_number);
+    size_t carried = 0;
+    for (const auto& r : b.host.records())
+        if (r[4] == 1 && le16(&r[6]) == px_swath && !cropped.count(le32(r.data())))
+            ++carried;
     int last = int(b.model_->expected().descriptors.back().swath);
     if (last > px_swath)
-        b.compare_records(last, last, false);
+        b.compare_records(last, last, false, carried);
     for (int swath = 0; swath <= last; ++swath)
         if (swath != px_swath)
             check_swath_count(b, swath);

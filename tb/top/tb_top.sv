@@ -312,8 +312,10 @@ module tb_top #(
   // Count transfers at the px ends of each domain's crossings while that
   // domain is in reset, and the px cycle of the first transfer after it.
   // Crops and log answers towards eth_tx are left out, because the px end
-  // drops them whole during an eth reset by design.
-  wire word_ports = (dut.pixel_valid & dut.pixel_ready) | (dut.link_desc_valid & dut.link_desc_ready);
+  // drops them whole during an eth reset by design. The descriptor crossing
+  // is watched at its FIFO, because the lost descriptor that the px side
+  // makes at a word reset passes the same port without crossing.
+  wire word_ports = (dut.pixel_valid & dut.pixel_ready) | dut.link.core.close.fifo_take;
   wire mem_ports = |(dut.mem_cmd_valid & dut.mem_cmd_ready) | |(dut.mem_wr_valid & dut.mem_wr_ready) |
                    |(dut.mem_test_valid & dut.mem_test_ready) | |(dut.mem_earlier_valid & dut.mem_earlier_ready) |
                    |(dut.mem_other_valid & dut.mem_other_ready);
@@ -367,6 +369,7 @@ module tb_top #(
       19: tb_probe = crossing_count(index, 1'b0);
       20: tb_probe = crossing_count(index, 1'b1);
       21: tb_probe = int'(rgmii_tx_ctl);
+      22: tb_probe = int'(dut.mem_waking_px);
       default: tb_probe = -1;
     endcase
   endfunction
