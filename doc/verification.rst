@@ -572,16 +572,13 @@ tried.
 Results
 -------
 
-The table gives the run of ``make test-top-ci`` on commit ab1ff8f, the branch
-with the labeller's limits, the crop allowance and the record numbering rule
-merged in, with the labeller scenario from its own run at f6747c3 after its
-check was changed to compare dropped runs with the model. Every failing
-scenario stays in the set, and every failing check is a listed known miss.
-A known-miss entry in ``tests/cases/top/known_misses.txt`` names the scenario,
-the check and the failure's detail exactly, and waives that one failure, so
-another failure of the same check, or the same check with other numbers,
-fails CI.
-The load average was about 20.
+The table gives the run of ``make test-top`` on commit ac12ca4, 21
+scenarios side by side beside four place and route runs (15 cores). Every
+failing scenario stays in the set, and every failing check is a listed known
+miss. A known-miss entry in ``tests/cases/top/known_misses.txt`` names the
+scenario, the check and the failure's detail exactly, and waives that one
+failure, so another failure of the same check, or the same check with other
+numbers, fails CI.
 
 .. list-table::
    :header-rows: 1
@@ -592,68 +589,105 @@ The load average was about 20.
      - First difference
    * - ``resets``
      - 53 passed
-     - 602 s, 525 s
+     - 491 s, 485 s
      -
    * - ``inflight``
-     - 35 passed, 2 failed
-     - 438 s, 364 s
-     - after the px hold, record 45 of swath 2 has the merged flag clear
-       where the model sets it, and the swath records count 29 dropped
-       crops of swath 2 where 19 are missing. Numbering now continues across
-       the px hold, and the mem hold leaves no record off the model's
-       defects.
+     - 38 passed
+     - 321 s, 321 s
+     -
    * - ``overflow``
      - 21 passed, 2 failed
-     - 229 s, 163 s
-     - the labeller's limit of 12 runs a row keeps the wafer to 317
-       records, which the log takes, so the swath ends valid and nothing is
-       dropped. The scenario no longer goes beyond the accepted burst.
+     - 171 s, 172 s
+     - the labeller's limit of 12 runs a row keeps the wafer to 317 records,
+       which the log takes, so the swath ends with the labeller overflow flag
+       and nothing is dropped at the log. The scenario no longer goes beyond
+       the accepted burst.
    * - ``largest``
      - 30 passed
-     - 475 s, 402 s
+     - 398 s, 398 s
      -
    * - ``errors``
      - 30 passed
-     - 442 s, 363 s
+     - 367 s, 367 s
      -
    * - ``basic``
      - 30 passed
-     - 429 s, 350 s
+     - 350 s, 350 s
      -
    * - ``records``
-     - 32 passed, 3 failed
-     - 207 s, 139 s
+     - 33 passed, 2 failed
+     - 132 s, 132 s
      - the wafer makes 236 records in its densest 31 rows, not the 1,240 of
-       the burst, because of the labeller's limit. The engine sends a crop
-       for record 26 where the model's allowance leaves none. Every record
-       arrives once and in order through the lost, repeated and corrupted
-       frames.
+       the burst, because of the labeller's limit, and the swath ends invalid
+       with the labeller overflow flag. Every record arrives once and in
+       order through the lost, repeated and corrupted frames.
    * - ``loss``
      - 32 passed
-     - 401 s, 327 s
+     - 319 s, 318 s
      -
    * - ``labeller``
-     - 29 passed, 2 failed
-     - 164 s, 110 s (run at ab1ff8f)
-     - 3,335 runs dropped at the labeller's limits, as in the model. The
-       engine sends a crop for record 43 where the model's allowance leaves
-       none, and the swath record counts 41 dropped crops where 22 are
-       missing.
+     - 31 passed
+     - 122 s, 122 s
+     -
    * - ``stalls``
      - 38 passed
-     - 300 s, 231 s
+     - 226 s, 226 s
      -
    * - ``training``
      - 46 passed
-     - 298 s, 220 s
+     - 224 s, 224 s
+     -
+   * - ``holds``
+     - 32 passed
+     - 130 s, 130 s
+     -
+   * - ``crop_cable``
+     - 21 passed
+     - 145 s, 145 s
+     -
+   * - ``crop_end``
+     - 20 passed
+     - 147 s, 147 s
+     -
+   * - ``link_control``
+     - 25 passed
+     - 68 s, 68 s
+     -
+   * - ``lossstall``
+     - 20 passed
+     - 225 s, 225 s
+     -
+   * - ``lossbehind``
+     - 22 passed
+     - 181 s, 181 s
+     -
+   * - ``corrhold``
+     - 32 passed
+     - 154 s, 154 s
+     -
+   * - ``memhold``
+     - 30 passed
+     - 211 s, 211 s
+     -
+   * - ``steps``
+     - 32 passed
+     - 368 s, 368 s
+     -
+   * - ``densecrops``
+     - 32 passed
+     - 317 s, 317 s
      -
 
-The earlier run at fbffd5b, before the merge, failed 36 checks in all: the
-px pipeline fell behind the link under the bursts of records and overflow
-(pixel FIFO overflow, LOSS_CAUSE bit 5), the extraction had made 112 of 840
-records of the labeller wafer 600 us after the stream, the px hold restarted
-numbering at 0, and rows built from reads lost to the mem hold made 4 records
-off the model's defects.
+Before the crop checks followed the specification's crop allowance (records
+of one closing row take it in any order, and the swath record counts its
+drops), ``records``, ``labeller``, ``densecrops`` and ``inflight`` failed
+their crop checks, and ``steps`` and ``densecrops`` their crop counter. The
+earlier run at fbffd5b failed 36 checks in all: the px pipeline fell behind
+the link under the bursts of records and overflow (pixel FIFO overflow,
+LOSS_CAUSE bit 5), the extraction had made 112 of 840 records of the
+labeller wafer 600 us after the stream, the px hold restarted numbering at
+0, and rows built from reads lost to the mem hold made 4 records off the
+model's defects.
 
 Coverage plan
 -------------
