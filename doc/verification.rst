@@ -695,9 +695,10 @@ Coverage plan
 The release needs 90 % of the RTL's lines covered by this testbench.
 ``make test-top-coverage`` builds the testbench with Verilator line coverage,
 runs the CI set, merges the results and prints the covered share of every
-file under ``rtl/``, and it fails below 90 %. The last run of the CI set
-covered 7,004 of 7,568 lines, 92.5 %. The files below 75 % are the ones the
-scenarios do not aim at yet, and the table names the scenario that will.
+file under ``rtl/``, and it fails below 90 %. The last run of the CI set,
+at 5a30e8d, covered 8,470 of 8,999 lines, 94.1 %. The files below 75 % are
+the ones the scenarios do not aim at yet, and the table names the scenario
+that will.
 
 .. list-table::
    :header-rows: 1
@@ -714,19 +715,23 @@ scenarios do not aim at yet, and the table names the scenario that will.
      - 46 %
      - the error and limit paths of a controller
      - a scenario with a short CS# limit and a device that corrupts data
-   * - ``sched_offsets``, ``corr_registers``, ``corr_skid``
-     - 54 %, 65 %, 63 %
+   * - ``sched_offsets``
+     - 59 %
      - correlator mode
      - a correlator scenario of the model's correlator preset at a small
        geometry
-   * - ``merge_regs``, ``eth_regs``, ``link_regs``, ``sched_regs``
-     - 55 % to 74 %
+   * - ``merge_regs``
+     - 57 %
      - registers that no scenario reads
      - register tests of every window
    * - ``link_lane``
-     - 71 %
+     - 66 %
      - training failure, head reset, link disable and forced retrain
      - a scenario with a lane eye below 28 taps and with RETRAIN
+   * - ``skid_buffer`` (host link)
+     - 73 %
+     - not analysed
+     - not planned yet
    * - host link
      - above 75 %
      - lost, repeated and corrupted frames, resend requests, crop queue
