@@ -269,7 +269,8 @@ request and acknowledge toggle.
      - word, px, mem, corr, eth_tx
      - register requests and responses
      - request and answer numbers in Gray code, one request outstanding,
-       fields held until answered, time-out of 1,024 ctrl clocks
+       fields held until answered, no send in the last 128 of the 1,024
+       ctrl clocks of the time-out
    * - px
      - mem, eight times
      - commands and write data

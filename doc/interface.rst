@@ -201,7 +201,8 @@ Requests that meet
      - an access while the request of an earlier, timed-out access is still
        unanswered
      - The access is sent only once the domain has answered or absorbed the
-       earlier request. Without that within the 1,024 ctrl clocks, it is not
+       earlier request, and only in the first 896 of its 1,024 ctrl clocks, so
+       that the domain's answer comes back within them. Otherwise it is not
        performed and ends with status 1. The earlier request's answer never
        ends it, however many accesses in a row time out.
    * - Register

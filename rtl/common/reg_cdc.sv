@@ -1,7 +1,8 @@
 // Register request crossing with time-out
 
 module reg_cdc #(
-    parameter int TIMEOUT = 1024
+    parameter int TIMEOUT = 1024,
+    parameter int SEND_MARGIN = 128
 ) (
     // ctrl side
     input  logic        ctrl_clk,
@@ -62,11 +63,16 @@ module reg_cdc #(
     // send waits for the domain's answer to the last request. The answer is
     // coded and a timeout zeroes the read data after the registers, so that
     // the domain's held data and flags reach them with no logic on the way.
-    logic        idle, sent, answered;
+    logic        idle, sent, answered, send_open;
     logic [31:0] rdata_taken;
     logic        err_taken, lost_taken, timed_out;
 
     assign idle = ack_id_c == req_id;
+
+    // Send a waiting access only while its answer can still come back before its
+    // time-out, because the domain performs a request a few clocks after the send,
+    // and an access answered with status 1 must never be performed.
+    assign send_open = wait_count <= $bits(wait_count)'(TIMEOUT - SEND_MARGIN);
     assign rsp_rdata = timed_out ? '0 : rdata_taken;
     assign rsp_status = timed_out ? STATUS_TIMEOUT : err_taken ? STATUS_NO_REG : STATUS_DONE;
 
@@ -86,7 +92,7 @@ module reg_cdc #(
             wait_count <= wait_count + 1'b1;
 
             // send
-            if (!sent && idle) begin
+            if (!sent && idle && send_open) begin
                 we_hold <= req_we;
                 addr_hold <= req_addr;
                 wdata_hold <= req_wdata;
@@ -114,6 +120,26 @@ module reg_cdc #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // flag a request that the domain performs after its access ended with status 1
+    /* verilator lint_off PROCASSINIT */
+    logic orphan = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    always @(posedge ctrl_clk) begin
+        if (ctrl_rst) begin
+            orphan <= 1'b0;
+        end else if (busy && !(answered && !lost_taken) && wait_count == $bits(wait_count)'(TIMEOUT)) begin
+            if (sent && idle && !answered && !dom_lost_hold)
+                $error("register request performed in the clock its access timed out");
+            orphan <= sent && !answered && !idle;
+        end else if (orphan && idle) begin
+            orphan <= 1'b0;
+            if (!dom_lost_hold)
+                $error("register request performed after its access ended with status 1");
+        end
+    end
+`endif
 
     // domain side
     // A request that arrives while the domain is in reset is answered as
