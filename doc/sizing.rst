@@ -524,11 +524,9 @@ Crop history
 A blob closes on the row after its last row ``l``. Its crop's top row is the
 later of the peak row minus 8 and ``l - 14``, and the peak row is at most
 ``l``, so the crop of a blob that closes on row ``c = l + 1`` covers rows
-``c - 15`` to ``c + 6`` at the most. The history keeps 24 rows: the 22 that a
-closing row's crops can need, and 2 more in which the crops waiting for row
-``c + 6`` are read out before the registration must overwrite row ``c - 15``.
-Each of T and Rl takes 24 rows of 512 words of 32 bits, 48 blocks in 4K x 4
-mode, three groups of eight rows.
+``c - 15`` to ``c + 6`` at the most. The history keeps 32 rows, one for each
+value of the 5-bit row slot. Each of T and Rl takes 32 rows of 512 words of 32
+bits, 64 blocks in 4K x 4 mode, four groups of eight rows.
 
 Crop path rate
 ~~~~~~~~~~~~~~
@@ -540,29 +538,36 @@ five history words for each of the 16 rows of each image, 160 reads, and adds
 line time. The host link carries at most 1.08 crops a line (Record log), so
 the crop path is never what limits the crops that reach the host.
 
-The registration never waits for a crop. A crop is sent only if the
-registration has not yet finished the row 22 rows below the crop's top when the
-crop's last row is in. A whole row of at least 513 clocks then passes before
-the registration starts the row that overwrites the crop's top row in the
-24-row history, against about 165 clocks to send the crop. A crop that
-misses this point is dropped whole and counted with the allowance's drops.
+The registration never waits for a crop, so every crop must start before the
+registration finishes the row 30 rows below the crop's top. At least one more
+row of 513 clocks then passes before row 32 below the top overwrites the top
+row, against 173 clocks to send the crop. The crop's top is at least
+``c - 15``, so that row is ``c + 15`` or later. Three bounds keep every granted
+crop inside it:
 
-The crop's last row is 15 rows below its top, so every crop has 7 row times
-from its last row to that point, about 3,700 clocks at the line rate, less the
-time that the labeller takes to make it. The crop allowance of the
-specification bounds the work: 12 crops at once and 2 a row after that. Two
-crops a row take 346 of the 563 clocks, so a backlog shrinks by 1.2 crops a
-line. The last crop of the largest burst, 12 crops that close on one row,
-waits 11 x 173 = 1,903 clocks, 3.4 line times, and at most 12 + 7 x 2 = 26
-crops wait at once, in a 512-place queue in 3 blocks. A crop of a tall blob,
-whose top lies 15 rows above its closing row, has only 7 rows from its closing
-row, less the labeller's lag. When the labeller runs 2 to 4 rows behind the
-registration, as it does when it meets its run limit row after row, the tail of
-a burst of such crops is dropped this way.
+* The registration starts a row only once the labeller has finished the row 9
+  above it, so when the blob closes the registration has finished at most row
+  ``c + 8``.
+* Crops are captured in record order, and records are made in the order of
+  their closing rows, so every crop ahead of this one has its last row at
+  ``c + 6`` or above.
+* The crop allowance of the specification grants at most ``12 + 2d`` crops to
+  records whose closing rows span ``d`` rows.
 
-The paced unit case ``ext_limit`` sends all 128 crops that the model grants,
-and the input of its rows never waits for the line gate (1,315 clocks of waiting
-and a largest lag of 1,506 clocks while the crops still held the registration).
+Take the busy spell of the capture that ends with the crop's start, from the
+last moment ``s`` at which the capture waited, idle or for the last row of the
+crop at its head. Its first crop closes on a row ``c0`` no earlier than ``s``,
+or waits at ``s`` for its last row, so at ``s`` the registration has finished
+at most row ``c0 + 8``. The spell holds at most ``12 + 2 (c - c0)`` crops of 173
+clocks, ``4.05 + 0.67 (c - c0)`` row times, while ``7 + (c - c0)`` row times
+pass before the registration finishes row ``c + 15``. The worst case, 12 crops
+of tall blobs that close together with the labeller 9 rows behind, starts its
+last crop 3.7 row times after the close, 3.3 row times before the bound. A crop
+that still missed the bound would be dropped whole and counted with the
+allowance's drops, and the testbenches stop with an error if one is.
+
+The lanes unit case ``ext_limit`` sends all 128 crops that the model grants,
+and the input of its rows never waits for the line gate.
 
 The labeller counts the rows since the previous record in 4 bits and stops at
 12, more than the 6 rows that refill an empty allowance, so a record 6 or more

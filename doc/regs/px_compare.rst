@@ -110,7 +110,7 @@ The counters are read-only, count from the last px reset and wrap at 2^32.
    * - 0x2310
      - crops captured, every one of them sent to the crop queue
    * - 0x2314
-     - crops dropped by the crop allowance or at capture
+     - crops dropped by the crop allowance
    * - 0x2318
      - runs dropped by the labeller, past 12 runs in a row or with every
        label held (a dropped run ends its swath invalid)

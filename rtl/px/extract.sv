@@ -2,7 +2,7 @@
 
 module extract #(
     parameter int INFO_W = 151,
-    parameter int SLOTS = 24,
+    parameter int SLOTS = 32,
     parameter int RUNS_PER_ROW = 12
 ) (
     input  logic              clk,
@@ -413,13 +413,16 @@ module extract #(
         .crops_idle    (crops_idle)
     );
 
-    // A row may be registered once the labeller has finished the row SLOTS - 15 before it.
-    // The crops never hold the registration back.
+    // A row may be registered once the labeller has finished the row LABEL_LEAD before it.
+    // The crops never hold the registration back. The lead and the history depth together
+    // leave every granted crop at least 6 rows to be captured after its blob closes.
+    localparam int LABEL_LEAD = 9;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             line_gate <= 1'b0;
         else
-            line_gate <= !earlier(done_index, next_index - 16'(SLOTS - 15));
+            line_gate <= !earlier(done_index, next_index - 16'(LABEL_LEAD));
     end
 
     // mark every granted crop for the host link, and every granted crop

@@ -1,7 +1,7 @@
 // Row history and crop capture
 
 module extract_crop #(
-    parameter int SLOTS = 24
+    parameter int SLOTS = 32
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -191,8 +191,9 @@ module extract_crop #(
 
     // A crop is sent only while the registration has not finished the row SLOTS - 2 below
     // its top, so a whole row of at least 513 clocks passes before its top row is
-    // overwritten, against about 165 clocks to send it. A later crop is dropped and
-    // counted, because the registration never waits for the crops.
+    // overwritten, against about 173 clocks to send it. The labeller's lead and the crop
+    // allowance keep every crop inside that bound. A crop past it would be dropped whole
+    // and counted rather than sent with overwritten rows.
     always_ff @(posedge clk) begin
         bottom <= entry.top + 16'd15;
         bottom_in <= written_any && !earlier(written_index, bottom);
@@ -345,9 +346,12 @@ module extract_crop #(
     end
 
 `ifndef SYNTHESIS
-    always @(posedge clk or posedge rst)
+    always @(posedge clk or posedge rst) begin
         if (!rst && capture == C_SEND && earlier(entry.top + 16'(SLOTS - 1), next_index))
             $error("crop of row %0d read after the registration reached row %0d", entry.top, next_index);
+        if (!rst && crop_late)
+            $error("granted crop of row %0d overtaken before its capture", entry.top);
+    end
 `endif
 
     // The history word of the read is counted beside the word within the row, so no adder

@@ -2,7 +2,7 @@
 
 module extract_label #(
     parameter int LABELS = 512,
-    parameter int SLOTS = 24,
+    parameter int SLOTS = 32,
     parameter int CROP_BURST = 12,
     parameter int CROP_RATE = 2
 ) (

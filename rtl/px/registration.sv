@@ -529,7 +529,7 @@ module registration #(
                         if (beat_last) begin
                             read_state <= R_IDLE;
                             row_index <= row_index + 1'b1;
-                            row_slot <= (row_slot == 5'd23) ? 5'd0 : row_slot + 1'b1;
+                            row_slot <= row_slot + 1'b1;
                             if (!reading_phantom) begin
                                 rd_count <= rd_count + 1'b1;
                                 early_spare <= 1'b1;

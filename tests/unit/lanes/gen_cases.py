@@ -101,7 +101,7 @@ def case_registration(spec, rng, out):
 
 def info_row(index, **kw):
     info = {name: 0 for name, _, _ in m.INFO_FIELDS}
-    info.update(valid=1, inspected=1, live_good=1, index=index & 0xFFFF, slot=index % 24,
+    info.update(valid=1, inspected=1, live_good=1, index=index & 0xFFFF, slot=index % 32,
                 test_line=900 + index, wafer=40 + index, die=2, live_die=3, swath=5,
                 first_line=880)
     info.update(kw)
@@ -133,7 +133,7 @@ def case_compare(spec, rng, out):
                 rows[r]['Rl'][cc] = np.clip(rows[r]['Rl'][cc] + drl, 0, 255)
                 rows[r]['Re'][cc] = np.clip(rows[r]['Re'][cc] + dre, 0, 255)
     phantom = dict(rows[-1]['info'])
-    phantom.update(phantom=1, end=1, valid=0, inspected=0, index=n_rows, slot=n_rows % 24)
+    phantom.update(phantom=1, end=1, valid=0, inspected=0, index=n_rows, slot=n_rows % 32)
     zero = np.zeros(g.WIDTH, dtype=np.int64)
     rows.append({'info': phantom, 'T': zero, 'Rl': zero, 'Re': zero})
     emitted = m.compare_stream(rows, gain, floor, region_bits)

@@ -68,7 +68,7 @@ class Registration:
     def _phantom(self):
         info = dict(self.last_info)
         info.update(phantom=1, start=0, end=1, valid=0, inspected=0,
-                    index=self.index & 0xFFFF, slot=self.index % 24)
+                    index=self.index & 0xFFFF, slot=self.index % 32)
         self.index += 1
         self.swath_open = False
         self.phantom_pending = False
@@ -112,7 +112,7 @@ class Registration:
                 'missing': d['missing'], 'test_line': d['test_line'] & 0xFFFFFFFF,
                 'wafer': wafer, 'die': max(d['die'] - 1, 0), 'swath': d['swath'],
                 'first_line': first & 0xFFFFFFFF, 'live_die': d['die'],
-                'index': self.index & 0xFFFF, 'slot': self.index % 24,
+                'index': self.index & 0xFFFF, 'slot': self.index % 32,
             }
             t, rl, re = g.register(ln.live, self.live_prev, ln.test, self.early_buf[e0],
                                    self.early_buf[e1], d['tx'], d['ty'], d['ex'], d['ey'])
