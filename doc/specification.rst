@@ -253,9 +253,7 @@ in bits ``8j + 7`` to ``8j``). It is 1,024 entries deep.
 
 The descriptor FIFO carries one 96-bit descriptor per line, pushed when the
 line's CRC verdict is known. It reaches the px side at most 30 word clocks
-after the head sends the last word of the CRC field that judges it (275 to
-286 ns in the link unit tests basic, crc, missing and backward at eb411ed
-and again at 68d7b1b). A line cut short by a link loss also gets one.
+after the head sends the last word of the CRC field that judges it. A line cut short by a link loss also gets one.
 
 .. list-table:: Line descriptor
    :header-rows: 1
@@ -767,12 +765,10 @@ Crop
 
 The crop is 16 rows by 16 columns of ``T`` and of ``Rl``. Its left column is
 the peak column minus 8, held to 0 to 2,032. Its top row is the later of the
-peak row minus 8 and the blob's last row minus 14, so it always lies inside the
-16-row history. A crop row outside the swath's inspected rows is zero. A crop
-is captured when its last row has been produced, or at the swath's end. The
-registration never waits for a crop. A crop whose capture would start after
-the registration has finished the output row 22 rows below the crop's top is
-dropped whole instead, and counts in the extraction's crop-drop counter.
+peak row minus 8 and the blob's last row minus 14. A crop row outside the
+swath's inspected rows is zero. A crop is captured from a history of the last
+32 output rows when its last row has been produced, or at the swath's end. The
+registration never waits for a crop.
 
 Crop allowance
 ~~~~~~~~~~~~~~
@@ -786,8 +782,7 @@ rows 65,537 apart refill the allowance to 12. A record with no
 allowance left gets no crop, and the drop counts in the extraction's crop-drop
 counter. The rate and the burst are above what the host link carries, so the
 allowance drops a crop only where the crop queue would drop it too, as the
-sizing document shows. Every crop the allowance grants reaches the crop queue
-unless it is dropped at capture, as above.
+sizing document shows. Every crop the allowance grants reaches the crop queue.
 Records that close on the same row take the allowance in the order they are
 made, which is free, so which of them loses its crop is free too.
 
@@ -907,8 +902,7 @@ In a defect record the test die index is the live die index minus one, and
 the wafer row of the test line is the live row minus the row step times
 ``L - l``. A crop's rows count output rows, and its top line is the test line
 of its top output row. The crops-dropped field counts the drops since the
-previous swath record, those of the crop allowance, of the capture and of the
-crop queue. The swath record is made only once the swath's last crop has entered
+previous swath record, those of the crop allowance and of the crop queue. The swath record is made only once the swath's last crop has entered
 the crop queue, so the field covers every crop of its swath.
 
 Host link
@@ -1033,7 +1027,9 @@ The word window still answers while the link is disabled, so that you can
 enable it again.
 Inside a domain the register port is a one-cycle request (``rb_req``,
 ``rb_we``, ``rb_addr[11:0]``, ``rb_wdata[31:0]``) answered by a one-cycle
-``rb_ack`` with ``rb_rdata[31:0]`` and ``rb_err`` (no such register). The
+``rb_ack`` with ``rb_rdata[31:0]`` and ``rb_err`` (no such register). Every
+window answers within 50 of its own clocks, the port stages included, so an
+access sent with 128 ctrl clocks of its time-out left is answered in time. The
 registers of every window are listed in the interface document.
 
 Configuration flash

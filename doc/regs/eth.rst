@@ -486,5 +486,4 @@ The counters of eth_rx and px events cross into eth_tx as toggles and are
 counted there. A receive count reaches its register at most 28 eth_tx clocks
 after the frame's last byte at the pins, and one clock later for each access
 to this window in that time, so a register access can be answered before the
-count of the frame that carried it (10.3 to 26.2 clocks in the host link unit
-test at eb411ed). All counters restart from zero after an eth reset.
+count of the frame that carried it. All counters restart from zero after an eth reset.

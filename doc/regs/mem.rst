@@ -73,7 +73,9 @@ Offsets are from the controller's base address.
      - write
      - 0
      - TRAIN, writing 1 starts a training of the controller's bus, which waits
-       for the transaction in progress. Reads as 0.
+       for the transaction in progress. Reads as 0. Set it only between
+       swaths: in mid-swath the scheduler waits for the training, which
+       outlasts the line buffers, and the link is lost.
    * - 0x08
      - TRAINING
      - 6:0
