@@ -10,6 +10,10 @@ module tb_reg_cdc;
     localparam int TIMEOUT_SLACK = 32;
     localparam int ANSWER_LIMIT = 64;
     localparam int REGISTERS = 16;
+    localparam logic [11:0] SWEEP_ADDR = 12'h018;
+    localparam int SWEEP_FIRST = TIMEOUT - 200;
+    localparam int SWEEP_LAST = TIMEOUT + 20;
+    localparam int WATCH_CLOCKS = 200;
 
     int errors = 0;
     int checks = 0;
@@ -258,6 +262,99 @@ module tb_reg_cdc;
         check_contents("after the clock came back");
     endtask
 
+    int sweep_performed = 0;
+    int sweep_timed_out = 0;
+
+    // A write times out in reset, and the write after it waits for the domain
+    // to absorb that request. The domain reset ends in the given ctrl clock
+    // of the second write, counted from the clock that took it.
+    task automatic release_in_wait(input int release_clock);
+        string       what;
+        int          index;
+        int          earlier;
+        logic [31:0] second_value;
+        logic [31:0] want;
+
+        index = int'(SWEEP_ADDR[5:2]);
+        second_value = 32'hA200_0000 | 32'(release_clock);
+        what = $sformatf("second write of 0x%03h with the release in clock %0d", SWEEP_ADDR, release_clock);
+
+        // time out a first write in reset
+        dom_hold = 1'b1;
+        wait (dom_rst);
+        refused($sformatf("first write of 0x%03h before the release in clock %0d", SWEEP_ADDR, release_clock),
+                1'b1, SWEEP_ADDR, 32'hA100_0000 | 32'(release_clock));
+
+        // write again and end the reset during its wait
+        earlier = performed;
+        fork
+            access(1'b1, SWEEP_ADDR, second_value);
+            begin
+                @(posedge busy);
+                repeat (release_clock) @(posedge ctrl_clk);
+                #1;
+                dom_hold = 1'b0;
+            end
+        join
+        wait (!dom_rst);
+
+        // A late send is performed some clocks after the time-out, so the
+        // request strobe is watched well past the answer.
+        repeat (WATCH_CLOCKS) @(posedge ctrl_clk);
+        $display("%0t tb: %s answered with status %0d after %0d ctrl clocks, performed %0d times", $time,
+                 what, got_status, got_clocks, performed - earlier);
+
+        // check the answer time
+        checks++;
+        if (got_clocks > TIMEOUT + TIMEOUT_SLACK)
+            fail($sformatf("%s ended after %0d ctrl clocks, expected at most %0d", what, got_clocks,
+                           TIMEOUT + TIMEOUT_SLACK));
+
+        // check the outcome against what the domain saw
+        want = contents[index];
+        if (got_status == 2'd0) begin
+            sweep_performed++;
+            want = second_value;
+            expect_equal($sformatf("times the %s was performed", what), performed - earlier, 1);
+            if (performed - earlier == 1) begin
+                expect_equal($sformatf("direction of the %s in the domain", what), last_we, 1);
+                expect_equal($sformatf("address of the %s in the domain", what), last_addr, SWEEP_ADDR);
+                expect_equal($sformatf("write data of the %s in the domain", what), last_wdata, second_value);
+            end
+        end else if (got_status == 2'd1) begin
+            sweep_timed_out++;
+            checks++;
+            if (got_clocks < TIMEOUT)
+                fail($sformatf("%s ended with status 1 after %0d ctrl clocks, expected at least %0d", what,
+                               got_clocks, TIMEOUT));
+            expect_equal($sformatf("times the %s was performed after status 1", what), performed - earlier, 0);
+        end else begin
+            checks++;
+            fail($sformatf("%s ended with status %0d", what, got_status));
+        end
+        expect_equal($sformatf("register 0x%03h after the %s", SWEEP_ADDR, what), registers[index], want);
+
+        // read the register back
+        answered($sformatf("read of 0x%03h after the release in clock %0d", SWEEP_ADDR, release_clock), 1'b0,
+                 SWEEP_ADDR, 32'h0, want);
+
+        // Take the register as it is, so that a fault is reported once and
+        // the next release clock starts from a known value.
+        contents[index] = registers[index];
+    endtask
+
+    task automatic test_release_sweep();
+        $display("%0t tb: domain reset ended in each ctrl clock %0d to %0d of a waiting write", $time,
+                 SWEEP_FIRST, SWEEP_LAST);
+        sweep_performed = 0;
+        sweep_timed_out = 0;
+        for (int release_clock = SWEEP_FIRST; release_clock <= SWEEP_LAST; release_clock++)
+            release_in_wait(release_clock);
+        $display("%0t tb: release sweep done, %0d writes performed, %0d timed out", $time, sweep_performed,
+                 sweep_timed_out);
+        check_contents("after the release sweep");
+    endtask
+
     // an address without a register answers with status 2 and is performed
     task automatic test_no_register();
         int earlier;
@@ -290,6 +387,7 @@ module tb_reg_cdc;
         test_reset(12);
         test_stopped_clock();
         test_reset(66);
+        test_release_sweep();
 
         $display("tb_reg_cdc: %0d checks, %0d errors", checks, errors);
         if (errors == 0)
@@ -301,7 +399,7 @@ module tb_reg_cdc;
 
     // give up on a hung run
     initial begin
-        #10ms;
+        #40ms;
         fail("time-out");
         $display("tb_reg_cdc: FAIL with %0d errors", errors);
         $finish;
