@@ -675,7 +675,7 @@ requirements' total.
      - 5
      - 0
    * - Crop history beyond 16 rows, slot information, waiting crops
-     - 21
+     - 37
      - 0
    * - Blob labels
      - 13
@@ -693,11 +693,11 @@ requirements' total.
      - 2
      - 0
    * - Total
-     - 204 of 208 (98 %)
+     - 220 of 208 (106 %)
      - 88 of 156 (56 %)
 
 The line-valid map needs 5 blocks in 16K x 1 mode, because 4 give only 65,536
-bits. The crop capture takes 53 blocks: the 48 of the 24-row history, 2 for
+bits. The crop capture takes 69 blocks: the 64 of the 32-row history, 2 for
 the slot information (row, swath, inspected flag and test line of each history
 row) and 3 for the waiting crops (512 x 100 bits). The blob labels are the run
 lists of two rows (512 x 31 bits, 1 block), the open-blob table (512 x 182
@@ -715,14 +715,15 @@ kernel products for each of two references in each of four lanes (32). The
 compare lanes need one GAIN x N product per pixel (4 of the estimated 16). The
 correlator keeps its 40.
 
-The total leaves 4 block RAMs (2 %), most of the rest taken by the 24-row crop
-history. The estimates are above what some units use, so the whole design
-synthesized at commit 3d6b671 takes 174 (170 DP16KD and 4 PDPW16KD), 23 fewer
-than the table allowed then. The registration, for example, takes 9 of its 16
-out of context (Out-of-context timing of the px lanes). If a unit grows, the
-record staging can drop to 512 records (8 blocks saved, still two rows of 256
-closing blobs), and the line-valid map can use 18-bit words (1 block saved).
-The synthesis utilisation report is checked against this table.
+The total is 12 blocks above the device, because the 32-row crop history takes
+16 blocks more than a 24-row one. The estimates are above what some units use,
+so the whole design synthesized at commit 7b85e10 takes 197 (161 DP16KD and 36
+PDPW16KD), 11 fewer than the device holds. The registration, for example,
+takes 9 of its 16 out of context (Out-of-context timing of the px lanes). If a
+unit grows, the record staging can drop to 512 records (8 blocks saved, still
+two rows of 256 closing blobs), and the line-valid map can use 18-bit words (1
+block saved). The synthesis utilisation report is checked against this table
+and against the device's 208 blocks.
 
 Logic
 -----

@@ -29,6 +29,7 @@ test-scripts:
 	            "check_crossings.py $(SCRIPT_CASES)/report_no_nets.json" \
 	            "check_crossings.py $(SCRIPT_CASES)/report_crossing_logic.json" \
 	            "utilization.py --yosys $(SCRIPT_CASES)/stat_over_budget.txt --budget doc/sizing.rst" \
+	            "utilization.py --yosys $(SCRIPT_CASES)/stat_over_device.txt --budget doc/sizing.rst" \
 	            "utilization.py --yosys $(SCRIPT_CASES)/report_good.json --budget doc/sizing.rst" \
 	            "utilization.py --yosys $(SCRIPT_CASES)/stat_over_budget.txt --budget doc/specification.rst" \
 	            "known_misses.py $(SCRIPT_CASES)/top_runs --list tests/cases/top/known_misses.txt basic" \

@@ -79,6 +79,8 @@ def main():
         label = "TRELLIS_COMB" if args.nextpnr and cell == "LUT4" else cell
         line = f"utilization: {label:12s} {used:7d} of {DEVICE[cell]:6d} ({100.0 * used / DEVICE[cell]:5.1f} %)"
         if cell in budget:
+            # a budget above the device still leaves the device as the limit
+            budget[cell] = min(budget[cell], DEVICE[cell])
             over = used > budget[cell]
             name = "ceiling" if cell == "LUT4" else "budget"
             line += f", {name} {budget[cell]}" + (" OVER" if over else "")
