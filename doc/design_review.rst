@@ -387,8 +387,10 @@ largest die pitch, the drain before RESET#, whose 45 mem clocks are far inside
 the register time-out of 1,024 ctrl clocks, the zero rows of lost reads in the
 registration and in the correlator's usable bits, the px-side lost descriptor
 at a clock stop, the crop allowance against the crop queue and the link for
-bursts within one swath, the 24-row crop history, the die alignment line rule
-and its sum widths, the early ready of three free entries behind one register
-and a registered ready, the clearing of the credit and response stages with
-the controller FIFO ends on a mem reset, the floorplan regions against the
-device's block RAM and logic rows, and the logic ceiling of 66,912 cells.
+bursts within one swath, the die alignment line rule and its sum widths, the
+early ready of three free entries behind one register and a registered ready,
+the clearing of the credit and response stages with the controller FIFO ends
+on a mem reset, the floorplan regions against the device's block RAM and logic
+rows, and the logic ceiling of 66,912 cells. It also passed a crop history of
+24 rows, which let the labeller's lead of 9 rows overtake granted crops of
+tall blobs; the history now keeps 32 rows (Sizing, Crop path rate).
