@@ -561,7 +561,7 @@ Task<void> Bench::read_counters()
         {"suppressed_pixels", reg::Suppressed}, {"defect_records", reg::DefectRecords},
         {"swath_records", reg::SwathRecords}, {"crops", reg::CropsCaptured},
         {"crops_dropped_extraction", reg::CropsDropped}, {"label_drops", reg::LabelDrops},
-        {"records", reg::NextRecord}};
+        {"records", reg::NextRecord}, {"crops_dropped_queue", reg::EthCropsDropped}};
     for (const auto& [name, address] : counters) {
         RegisterResponse r = co_await access(1, address, 0);
         if (r.status == 0)
@@ -668,14 +668,24 @@ void Bench::compare_offsets(int skip_swath)
 // records in number order, each closing group as a set, then their crops
 void Bench::compare_records(int first_swath, int last_swath, bool absolute_numbers, size_t carried)
 {
+    // The crop queue's counter also holds the crops that a px or eth reset
+    // lost, which no swath range separates, so only a whole run is held to it
+    bool whole_run = first_swath == 0 && last_swath == 0xFFFF;
+    std::optional<uint64_t> queue_dropped;
+    auto counted = engine_counters.find("crops_dropped_queue");
+    if (whole_run && counted != engine_counters.end())
+        queue_dropped = counted->second;
+
     Comparison c = compare_results(model_->expected(), host.records(), host.crops(), first_swath, last_swath,
-                                   absolute_numbers, carried);
+                                   absolute_numbers, carried, queue_dropped);
     std::string range = format(" (swaths %d to %d)", first_swath, last_swath);
     if (last_swath == 0xFFFF)
         range.clear();
     check("records match the model" + range, c.records.passed, c.records.detail);
     check("crops that arrived match the model" + range, c.crops.passed, c.crops.detail);
     check("crops not received are counted as dropped" + range, c.dropped.passed, c.dropped.detail);
+    if (whole_run)
+        check("granted crops not received were dropped at the crop queue", c.queue.passed, c.queue.detail);
 }
 
 void Bench::compare_counters()
@@ -700,8 +710,8 @@ void Bench::compare_counters()
     compare("swath_records", "swath_records");
     compare("records", "records");
 
-    // The extraction also drops, and counts, a crop that the registration
-    // has overtaken, which depends on timing and is not modelled
+    // Every granted crop must be captured, so the extraction drops only
+    // what the allowance refuses
     auto crops = engine_counters.find("crops");
     auto dropped = engine_counters.find("crops_dropped_extraction");
     auto model_crops = model.find("crops");
@@ -712,7 +722,8 @@ void Bench::compare_counters()
         return;
     }
     Verdict v = compare_crop_counts({crops->second, dropped->second}, {model_crops->second, model_dropped->second});
-    check("counter crops captured or dropped at the extraction matches the model", v.passed, v.detail);
+    check("counter crops captured and dropped at the extraction match the model's grants and allowance drops",
+          v.passed, v.detail);
 }
 
 void Bench::check_models()

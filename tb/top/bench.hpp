@@ -90,6 +90,7 @@ constexpr uint32_t EthResendTimeout = 0x500C;
 constexpr uint32_t EthHostStatus = 0x5020;
 constexpr uint32_t EthRecordAcked = 0x502C;
 constexpr uint32_t EthRecordSent = 0x5034;
+constexpr uint32_t EthCropsDropped = 0x5074;
 constexpr uint32_t EthLogNext = 0x5080;
 constexpr uint32_t EthResendTimeouts = 0x5064;
 constexpr uint32_t EthResendRequests = 0x5068;

@@ -108,10 +108,11 @@ int main(int argc, char** argv)
 
         // the model's own results pass
         Received same = perfect(e);
-        bench::Comparison c = bench::compare_results(e, same.records, same.crops, 0, 0xFFFF, true);
+        bench::Comparison c = bench::compare_results(e, same.records, same.crops, 0, 0xFFFF, true, 0, 0);
         expect("the model's own records", c.records, true);
         expect("the model's own crops", c.crops, true);
         expect("no crop missing", c.dropped, true);
+        expect("no granted crop missing", c.queue, true);
 
         // a closing group in another order passes
         int groups = 0;
@@ -147,6 +148,27 @@ int main(int argc, char** argv)
             lost.crops.erase(lost.crops.begin());
         c = bench::compare_results(e, lost.records, lost.crops, 0, 0xFFFF, true);
         expect("a crop lost and not counted", c.dropped, false);
+
+        // a granted crop missing and counted in its swath record passes only
+        // when the crop queue dropped it
+        if (e.crops.empty())
+            throw std::runtime_error("no crop in the scenario");
+        Received queued = perfect(e);
+        uint32_t missing_number = queued.crops.front().record_number;
+        queued.crops.erase(queued.crops.begin());
+        int missing_swath = -1;
+        for (const auto& r : queued.records)
+            if (r[4] == 1 && bench::le32(r.data()) == missing_number)
+                missing_swath = bench::le16(&r[6]);
+        for (auto& r : queued.records)
+            if (r[4] == 2 && bench::le16(&r[6]) == missing_swath)
+                r[28] = uint8_t(r[28] + 1);
+        c = bench::compare_results(e, queued.records, queued.crops, 0, 0xFFFF, true, 0, 1);
+        expect("a granted crop dropped at the crop queue, counted", c.dropped, true);
+        expect("a granted crop dropped at the crop queue, in its count", c.queue, true);
+        c = bench::compare_results(e, queued.records, queued.crops, 0, 0xFFFF, true, 0, 0);
+        expect("a granted crop dropped at capture, counted", c.dropped, true);
+        expect("a granted crop dropped at capture, not in the crop queue's count", c.queue, false);
 
         // The allowance's crop of a closing group granted to another record
         // of the group passes, and a crop more than the group's fails. The
@@ -187,9 +209,10 @@ int main(int argc, char** argv)
         for (auto& r : regranted.records)
             if (r[4] == 2 && bench::le16(&r[6]) == bench::le16(&e.records[first].bytes[6]))
                 r[28] = uint8_t(r[28] + 1);
-        c = bench::compare_results(spare, regranted.records, regranted.crops, 0, 0xFFFF, true);
+        c = bench::compare_results(spare, regranted.records, regranted.crops, 0, 0xFFFF, true, 0, 0);
         expect("a crop granted to another record of its closing group", c.crops, true);
         expect("the record left without it counted", c.dropped, true);
+        expect("the record left without it missing no granted crop", c.queue, true);
         Received both = perfect(e);
         c = bench::compare_results(spare, both.records, both.crops, 0, 0xFFFF, true);
         expect("a closing group with a crop more than the model grants", c.crops, false);
@@ -246,7 +269,7 @@ int main(int argc, char** argv)
 
         // crops captured and dropped at the extraction
         expect("the model's own crop counts", bench::compare_crop_counts({191, 0}, {191, 0}), true);
-        expect("crops overtaken and counted", bench::compare_crop_counts({181, 10}, {191, 0}), true);
+        expect("crops dropped at capture and counted", bench::compare_crop_counts({181, 10}, {191, 0}), false);
         expect("a crop lost and not counted", bench::compare_crop_counts({190, 0}, {191, 0}), false);
         expect("a crop captured that the allowance drops", bench::compare_crop_counts({192, 60}, {191, 61}), false);
         expect("a crop counted twice", bench::compare_crop_counts({181, 11}, {191, 0}), false);

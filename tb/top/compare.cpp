@@ -131,7 +131,7 @@ uint16_t le16(const uint8_t* p) { return uint16_t(p[0] | p[1] << 8); }
 
 Comparison compare_results(const d2d::Expected& model, const std::vector<tbm::Record>& received,
                            const std::vector<tbm::Crop>& crops, int first_swath, int last_swath,
-                           bool absolute_numbers, size_t carried)
+                           bool absolute_numbers, size_t carried, std::optional<uint64_t> queue_dropped)
 {
     Comparison result;
     const auto& expected = model.records;
@@ -281,6 +281,29 @@ Comparison compare_results(const d2d::Expected& model, const std::vector<tbm::Re
                              missing, (unsigned long long)dropped) +
                           (carried ? format(" (%zu of earlier swaths)", carried) : "") +
                           (missing ? format(", the first without one is record %u", first_missing) : "")};
+
+    // A granted crop may go missing only at the crop queue. Groups match
+    // whole or not at all, so the grants are those of the matched groups.
+    std::map<uint64_t, bool> matched;
+    for (const auto& [engine_number, model_number] : engine_to_model)
+        if (received[engine_number][4] == 1)
+            matched[group_of[model_number]] = true;
+    uint64_t granted_received = 0, arrived_granted = 0;
+    for (const auto& [group, count] : granted) {
+        if (!matched.count(group))
+            continue;
+        granted_received += uint64_t(count);
+        arrived_granted += uint64_t(std::min(count, arrived[group]));
+    }
+    uint64_t granted_missing = granted_received - arrived_granted;
+    if (queue_dropped)
+        result.queue = {granted_missing == *queue_dropped,
+                        format("%llu crops granted to the records received, %llu arrived, %llu missing, the crop "
+                               "queue dropped %llu",
+                               (unsigned long long)granted_received, (unsigned long long)arrived_granted,
+                               (unsigned long long)granted_missing, (unsigned long long)*queue_dropped)};
+    else
+        result.queue = {false, "no count of the crop queue's drops"};
     return result;
 }
 
@@ -371,12 +394,14 @@ Verdict compare_numbers(const std::vector<tbm::Record>& received)
 
 Verdict compare_crop_counts(const CropCounts& engine, const CropCounts& model)
 {
-    std::string detail = format("engine %llu captured and %llu dropped, model %llu and %llu",
+    std::string detail = format("engine %llu captured and %llu dropped, model %llu granted and %llu dropped by the "
+                                "allowance",
                                 (unsigned long long)engine.captured, (unsigned long long)engine.dropped,
                                 (unsigned long long)model.captured, (unsigned long long)model.dropped);
-    bool passed = engine.captured + engine.dropped == model.captured + model.dropped &&
-                  engine.dropped >= model.dropped;
-    return {passed, detail};
+    if (engine.captured < model.captured && engine.dropped > model.dropped)
+        detail += format(", %llu granted crops dropped at capture",
+                         (unsigned long long)std::min(model.captured - engine.captured, engine.dropped - model.dropped));
+    return {engine.captured == model.captured && engine.dropped == model.dropped, detail};
 }
 
 bool in_model(const d2d::Expected& model, const tbm::Record& record)

@@ -5,6 +5,7 @@
 
 #include <cstdint>
 #include <map>
+#include <optional>
 #include <string>
 #include <vector>
 
@@ -21,13 +22,16 @@ struct Comparison {
     Verdict records;
     Verdict crops;
     Verdict dropped;
+    Verdict queue;  // judged only when the crop queue's drops are given
 };
 
 // Records of the swaths in range compared group by group, then the crops that
-// arrived and the count of those that did not
+// arrived, the count of those that did not, and the granted crops missing
+// against the crops that the crop queue dropped
 Comparison compare_results(const d2d::Expected& model, const std::vector<tbm::Record>& received,
                            const std::vector<tbm::Crop>& crops, int first_swath, int last_swath,
-                           bool absolute_numbers, size_t carried = 0);
+                           bool absolute_numbers, size_t carried = 0,
+                           std::optional<uint64_t> queue_dropped = std::nullopt);
 
 // Defect records of one swath that must be the model's with some left out,
 // in the model's order of closing groups
@@ -39,8 +43,8 @@ Verdict compare_near(const d2d::Expected& model, const std::vector<tbm::Record>&
 // Records that carry their own position as their number, from 0
 Verdict compare_numbers(const std::vector<tbm::Record>& received);
 
-// Crops captured and dropped at the extraction against the model's: their
-// sums equal, and the engine's drops no fewer
+// Crops captured and dropped at the extraction against the model's granted
+// crops and allowance drops, each equal
 struct CropCounts {
     uint64_t captured = 0;
     uint64_t dropped = 0;
