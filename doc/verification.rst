@@ -148,14 +148,15 @@ passes its time limit, or that ends without its count line has failed.
        left without one, and the model keeps those crops too, but no closing
        group may have more crops than the model grants it. Defect records
        without a crop must equal, in number, the crops dropped that the swath
-       records report, which count the allowance's drops as well.
+       records report, which count the allowance's drops as well. In a
+       scenario judged whole, the granted crops that did not arrive must
+       equal the crop queue's drop counter (CROPS_DROPPED).
    * - counters
      - Failed, missing and dropped lines, link losses, suppressed pixels,
        defect and swath records and the next record number equal the
-       model's counters. Crops captured plus crops dropped at the extraction
-       equal the model's sum, and the engine drops no fewer than the model,
-       because a crop that the registration has overtaken is dropped only in
-       the engine.
+       model's counters. Crops captured at the extraction equal the model's
+       granted crops, and crops dropped there equal the model's allowance
+       drops.
    * - models
      - The HyperRAM models, the head model, the PHY model and the host report
        no error.
@@ -311,6 +312,14 @@ inspected, so a swath needs five dies to inspect two.
        while it is low, RESET_HOLD 0x20, after which eth_reset_n must rise by
        itself and the host's repeated write must be answered.
      - none
+   * - ``cropdepth``
+     - One swath of 36 dies whose offsets table steps the integer offsets at
+       every 24-line block as far as the 546-slot ring allows, so blobs of
+       misregistration close on most rows and the labeller runs rows behind
+       the registration. Every crop that the allowance grants must be
+       captured, and every granted crop that does not arrive must be counted
+       by the crop queue.
+     - none
 
 Running a scenario
 ------------------
@@ -344,9 +353,10 @@ model's records of basic (they must pass, also with every third record left
 out) and four wrong inputs (they must fail): two records of different
 closing groups swapped, a peak strength changed, a record moved 1,024
 columns, and a record missing in the middle. The crop counters are fed
-the model's counts and counts with crops overtaken and counted (they must
-pass), and a crop lost uncounted, a crop captured that the allowance drops
-and a crop counted twice (they must fail).
+the model's counts (they must pass), and crops dropped at capture and
+counted, a crop lost uncounted, a crop captured that the allowance drops and
+a crop counted twice (they must fail). The crop queue check is fed a missing
+granted crop with a queue count of 1 (it must pass) and of 0 (it must fail).
 
 ``make test-top-bad`` shows that the checks can fail. It first runs
 ``checker_test``, which feeds the record and crop comparison the model's own

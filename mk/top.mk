@@ -2,7 +2,7 @@
 
 TOP_BUILD := $(BUILD)/top
 TOP_CASES := tests/cases/top
-TOP_SCENARIOS_CI := resets inflight overflow largest errors basic records loss labeller stalls training \
+TOP_SCENARIOS_CI := cropdepth resets inflight overflow largest errors basic records loss labeller stalls training \
     holds crop_cable crop_end link_control \
     lossstall lossbehind corrhold memhold steps densecrops
 TOP_JOBS ?= $(words $(TOP_SCENARIOS_CI))

@@ -246,8 +246,10 @@ built or a weakness found by a test, a model or reading.
     cases outside the testbench: an answered register access now takes 8
     ctrl clocks instead of 6; a request behind a stopped domain clock with no
     reset is performed late when the clock returns (at the top only the word
-    window, whose reset asserts 1 us after the head clock stops), and one
-    sent late in its wait can be performed after its status-1 answer; after
+    window, whose reset asserts 1 us after the head clock stops), and a
+    simulation check reports it; a request that a domain performs in the last
+    domain clocks before its clock stops and its reset asserts ends with
+    status 1, because the reset absorbs the answer; after
     ENABLE is set from the disabled state the word window's reset asserts
     about one word clock after the write's answer, with nothing checking that
     margin; word-window registers answer status 1 from a loss until training
@@ -270,11 +272,10 @@ built or a weakness found by a test, a model or reading.
     progress; after any reset px takes no crop until eth_tx reports its read
     position (about 5 us, longer while eth_tx is held); the crop drop count is
     8 bits and wraps in a long eth hold; a px reset within a clock of a grant
-    can lose that crop uncounted. The extraction drops crops that the link
-    could carry when the labeller runs 2 to 4 rows behind (18 of 440 crops
-    with blocks of 17 lines, 46 of 1,060 in a denser case, in unit runs
-    outside CI), counted at 0x2314 and in the swath record but not in
-    CROPS_DROPPED; with lines waiting, an offset step still costs about 325
+    can lose that crop uncounted. The crop capture's guard, which would drop
+    a crop overtaken by the registration, is shown never to act by the
+    arithmetic of the sizing document and by a simulation check in every
+    scenario, not by a proof; with lines waiting, an offset step still costs about 325
     clocks, which the line rate hides; the registration's intake assumes that
     the scheduler hands on every promised row in order.
 19. Top-level scenarios added with those fixes that are weaker than their
