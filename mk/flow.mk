@@ -113,7 +113,9 @@ bitstream: $(PNR_DIR)/seed$(SEED)/routed.config
 
 # Each seed's checks leave the exit status of its make pnr, which the gate
 # reads: the committed seed and at least one other must pass every check.
-pnr-check-%:
+# Synthesis runs here, once, because the seeds' own makes would each start
+# Yosys on the same netlist file and a seed could read it half written.
+pnr-check-%: $(SYN_JSON)
 	@mkdir -p $(PNR_DIR)/seed$*
 	@rm -f $(PNR_DIR)/seed$*/checks.status
 	$(MAKE) --no-print-directory pnr SEED=$*; echo $$? > $(PNR_DIR)/seed$*/checks.status
