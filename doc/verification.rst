@@ -582,8 +582,8 @@ tried.
 Results
 -------
 
-The table gives the run of ``make test-top`` on commit ac12ca4, 21
-scenarios side by side beside four place and route runs (15 cores). Every
+The table gives the run of ``make test-top`` on commit 7e8a76d, 22
+scenarios nine at a time beside four place and route runs (15 cores). Every
 failing scenario stays in the set, and every failing check is a listed known
 miss. A known-miss entry in ``tests/cases/top/known_misses.txt`` names the
 scenario, the check and the failure's detail exactly, and waives that one
@@ -597,95 +597,99 @@ numbers, fails CI.
      - Checks
      - Wall time, CPU time
      - First difference
+   * - ``cropdepth``
+     - 33 passed
+     - 614 s, 606 s
+     -
    * - ``resets``
      - 53 passed
-     - 491 s, 485 s
+     - 445 s, 438 s
      -
    * - ``inflight``
      - 38 passed
-     - 321 s, 321 s
+     - 291 s, 284 s
      -
    * - ``overflow``
      - 21 passed, 2 failed
-     - 171 s, 172 s
+     - 146 s, 141 s
      - the labeller's limit of 12 runs a row keeps the wafer to 317 records,
        which the log takes, so the swath ends with the labeller overflow flag
        and nothing is dropped at the log. The scenario no longer goes beyond
        the accepted burst.
    * - ``largest``
-     - 30 passed
-     - 398 s, 398 s
+     - 31 passed
+     - 350 s, 342 s
      -
    * - ``errors``
-     - 30 passed
-     - 367 s, 367 s
+     - 31 passed
+     - 334 s, 327 s
      -
    * - ``basic``
-     - 30 passed
-     - 350 s, 350 s
+     - 31 passed
+     - 323 s, 313 s
      -
    * - ``records``
-     - 33 passed, 2 failed
-     - 132 s, 132 s
+     - 34 passed, 2 failed
+     - 118 s, 113 s
      - the wafer makes 236 records in its densest 31 rows, not the 1,240 of
        the burst, because of the labeller's limit, and the swath ends invalid
        with the labeller overflow flag. Every record arrives once and in
        order through the lost, repeated and corrupted frames.
    * - ``loss``
-     - 32 passed
-     - 319 s, 318 s
+     - 33 passed
+     - 285 s, 277 s
      -
    * - ``labeller``
-     - 31 passed
-     - 122 s, 122 s
+     - 32 passed
+     - 88 s, 85 s
      -
    * - ``stalls``
-     - 38 passed
-     - 226 s, 226 s
+     - 39 passed
+     - 200 s, 198 s
      -
    * - ``training``
-     - 46 passed
-     - 224 s, 224 s
+     - 47 passed
+     - 187 s, 187 s
      -
    * - ``holds``
      - 32 passed
-     - 130 s, 130 s
+     - 123 s, 123 s
      -
    * - ``crop_cable``
      - 21 passed
-     - 145 s, 145 s
+     - 141 s, 141 s
      -
    * - ``crop_end``
      - 20 passed
-     - 147 s, 147 s
+     - 167 s, 167 s
      -
    * - ``link_control``
      - 25 passed
-     - 68 s, 68 s
+     - 70 s, 69 s
      -
    * - ``lossstall``
      - 20 passed
-     - 225 s, 225 s
+     - 230 s, 230 s
      -
    * - ``lossbehind``
      - 22 passed
-     - 181 s, 181 s
+     - 188 s, 188 s
      -
    * - ``corrhold``
-     - 32 passed
-     - 154 s, 154 s
+     - 33 passed
+     - 151 s, 151 s
      -
    * - ``memhold``
      - 30 passed
-     - 211 s, 211 s
+     - 192 s, 193 s
      -
    * - ``steps``
-     - 32 passed
-     - 368 s, 368 s
+     - 33 passed
+     - 387 s, 386 s
      -
    * - ``densecrops``
-     - 32 passed
-     - 317 s, 317 s
+     - 33 passed
+     - 289 s, 289 s
      -
 
 Before the crop checks followed the specification's crop allowance (records
