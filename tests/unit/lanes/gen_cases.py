@@ -48,6 +48,7 @@ def write_expected_records(f, records, crops, drops):
         f.write(words_line('CROP', g.crop_words(number, crops[number])) + '\n')
     for name in sorted(drops):
         f.write('COUNT %s %x\n' % (name, drops[name]))
+    f.write('COUNT crops_made %x\n' % len(crops))
 
 
 def thresholds_line(gain, floor):
@@ -170,6 +171,7 @@ def case_extract(spec, rng, out):
     for sw in swaths:
         n_rows = sw['rows']
         defect = np.zeros((n_rows, g.WIDTH), dtype=bool)
+        peaks = []
         for shape in sw['shapes']:
             kind = shape[0]
             if kind == 'box':
@@ -190,11 +192,35 @@ def case_extract(spec, rng, out):
                 for r in range(r0, r1, 2):
                     for k in range(count):
                         defect[r, k * spacing + 1] = True
+            elif kind == 'zigzag':
+                # each run touches two runs of the row above, all one blob
+                _, r0, r1, count, col = shape
+                for r in range(r0, r1):
+                    for k in range(count):
+                        c = col + 40 * k + 20 * (r % 2)
+                        defect[r, c:c + 22] = True
+            elif kind == 'vees':
+                # two dots and the bridge below them, a new pair on every row in one of three places
+                _, r0, r1, col = shape
+                for r in range(r0, r1 - 1):
+                    c = col + 60 * (r % 3)
+                    defect[r, c:c + 2] = True
+                    defect[r, c + 6:c + 8] = True
+                    defect[r + 1, c + 1:c + 7] = True
+            elif kind == 'pillars':
+                # two-pixel columns whose peak is their top left pixel
+                _, r0, h, count, col, spacing = shape
+                for k in range(count):
+                    c = col + k * spacing
+                    defect[r0:r0 + h, c:c + 2] = True
+                    peaks.append((r0, c))
         defect[0] = False
         defect[-1] = False
         strength = rng.integers(1, sw.get('strength_max', 4096), (n_rows, g.WIDTH))
         for r, c, s in sw.get('strengths', []):
             strength[r, c] = s
+        for r, c in peaks:
+            strength[r, c] = 4095
         noise = rng.integers(0, 4096, (n_rows, g.WIDTH))
         bright = rng.random((n_rows, g.WIDTH)) < 0.5
         for k in range(n_rows):

@@ -51,6 +51,7 @@ for seed in 1 2; do
 done
 run ext_gap $build/obj_ext/tb_extract $cases/ext_gap.in $cases/ext_gap.exp 1
 run ext_ties $build/obj_ext/tb_extract $cases/ext_ties.in $cases/ext_ties.exp 2
+run ext_history $build/obj_ext/tb_extract $cases/ext_history.in $cases/ext_history.exp 1 paced
 run pipe_defects $build/obj_pipe/tb_pipeline $cases/pipe_defects.in $cases/pipe_defects.exp 1
 run pipe_reset $build/obj_pipe/tb_pipeline $cases/pipe_reset.in $cases/pipe_reset.exp 3
 run pipe_offsets $build/obj_pipe/tb_pipeline $cases/pipe_offsets.in $cases/pipe_offsets.exp 2
@@ -58,8 +59,8 @@ run pipe_offsets $build/obj_pipe/tb_pipeline $cases/pipe_offsets.in $cases/pipe_
 run icarus_reg_ramp bash -c 'vvp -n "$0" "$1" "$2" | tee /dev/stderr | grep -q "^icarus registration: PASSED"' \
     $build/tb_reg_icarus.vvp +in=$cases/reg_ramp.in +exp=$cases/reg_ramp.exp
 
-# corrupt one expected row header, one expected record, each expected drop count and the
-# labeller overflow flag of a swath record
+# corrupt one expected row header, one expected record, each expected drop count, the labeller
+# overflow flag of a swath record and the count of crops made
 sed '2s/ \([0-9a-f]*\) / 0badf00d /' $cases/reg_ramp.exp > $build/bad_reg_ramp.exp
 expect_failure bad_registration $build/obj_reg/tb_registration $cases/reg_ramp.in $build/bad_reg_ramp.exp
 sed '0,/^REC /s/^REC \([0-9a-f]*\) \([0-9a-f]*\)/REC \1 deadbeef/' $cases/pipe_defects.exp > $build/bad_pipe_defects.exp
@@ -70,6 +71,8 @@ sed 's/^COUNT crop_drops .*/COUNT crop_drops 0/' $cases/ext_limit.exp > $build/b
 expect_failure bad_crop_drops $build/obj_ext/tb_extract $cases/ext_limit.in $build/bad_ext_crops.exp 1 paced
 sed 's/^\(REC [0-9a-f]* [0-9a-f]*\)0402 /\10102 /' $cases/ext_overrun.exp > $build/bad_ext_overrun.exp
 expect_failure bad_swath_flags $build/obj_ext/tb_extract $cases/ext_overrun.in $build/bad_ext_overrun.exp 1
+sed 's/^COUNT crops_made .*/COUNT crops_made 0/' $cases/ext_history.exp > $build/bad_ext_history.exp
+expect_failure bad_crops_made $build/obj_ext/tb_extract $cases/ext_history.in $build/bad_ext_history.exp 1 paced
 expect_failure missing_case $build/obj_ext/tb_extract $cases/no_such_case.in $cases/no_such_case.exp
 
 echo "lanes: $passed passed, $failed failed"

@@ -52,6 +52,16 @@ struct OutputCheck {
         if (counted != want) fail("%u runs counted as dropped, want %u", counted, want);
     }
 
+    void check_crops_made(const std::vector<Item>& expected, uint32_t counted) {
+        uint32_t want = 0;
+        if (!expected_count(expected, "crops_made", want)) {
+            fail("no expected crops_made count");
+            return;
+        }
+        std::printf("  crops made by the extraction: %u counted, %u expected\n", counted, want);
+        if (counted != want) fail("%u crops counted as made, want %u", counted, want);
+    }
+
     void compare(const std::vector<Item>& expected, uint32_t drops) {
         std::vector<Words> want_rec;
         std::map<uint32_t, Words> want_crop;
