@@ -567,7 +567,12 @@ that still missed the bound would be dropped whole and counted with the
 allowance's drops, and the testbenches stop with an error if one is.
 
 The lanes unit case ``ext_limit`` sends all 128 crops that the model grants,
-and the input of its rows never waits for the line gate.
+and the input of its rows never waits for the line gate. The paced case
+``ext_history`` holds the labeller 9 rows behind over rows of 12 runs, then
+closes 12 blobs of 15 rows on one row with the labeller 5 rows behind (a blob
+that tall leaves the labeller time to catch up), and 10 more crops behind
+them. All 84 granted crops are captured, the tightest starting 7.1 row times
+before its bound, and the same case drops 4 of them on a 24-row history.
 
 The labeller counts the rows since the previous record in 4 bits and stops at
 12, more than the 6 rows that refill an empty allowance, so a record 6 or more
