@@ -710,7 +710,7 @@ The release needs 90 % of the RTL's lines covered by this testbench.
 ``make test-top-coverage`` builds the testbench with Verilator line coverage,
 runs the CI set, merges the results and prints the covered share of every
 file under ``rtl/``, and it fails below 90 %. The last run of the CI set,
-at 5a30e8d, covered 8,470 of 8,999 lines, 94.1 %. The files below 75 % are
+at 8589fe1, covered 8,479 of 9,010 lines, 94.1 %. The files below 75 % are
 the ones the scenarios do not aim at yet, and the table names the scenario
 that will.
 

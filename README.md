@@ -84,7 +84,7 @@ that holds them.
 | Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line, the four of ad61082 included | ad61082, `runs/pnr_sixth_full.md` |
 | Crossing routed delays | met | 2,641 crossing endpoints, 1,876 bounded, worst at 49 / 53 / 49 / 67 % of its bound on seeds 1 to 4 of ad61082. The check reads only the worst path of each clock pair | ad61082, `runs/pnr_sixth_full.md` |
 | Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7, on every seed of ad61082; `scripts/check_timing.py --globals` fails a run otherwise | ad61082, `doc/clock_reset.rst` |
-| Line coverage of the RTL by the CI scenarios (at least 90 %) | met | 8,470 of 8,999 lines, 94.1 % (Verilator line coverage of the 21 CI scenarios, `make test-top-coverage`) | 5a30e8d, `doc/verification.rst` |
+| Line coverage of the RTL by the CI scenarios (at least 90 %) | met | 8,479 of 9,010 lines, 94.1 % (Verilator line coverage of the 22 CI scenarios, `make test-top-coverage`) | 8589fe1, `doc/verification.rst` |
 | Field update | built and tested up to the device | flash image with golden image and jump built by `make flash-image` and checked by `scripts/check_flash_image.py` (5 of 5 bad images caught, on a test design); update, refusal of the golden region and a cut-off update tested over the register bus against a SPI flash model (32 checks) | c51e92f, be24107, `doc/release_checks.rst` |
 | Release runs (four seeds, bitstream, flash image of the design, full-length rates, four-state run, netlist smoke) | not run | timing is not met, so `make release` was not started; its gate (`scripts/release_gate.py`) stops it unless the committed seed and at least one other pass every check, and fails on 4 bad status sets in `make test-scripts` | eb411ed |
 
