@@ -60,12 +60,13 @@ CLOCK_OUT = {
     "memories.bottom_clock_out.": ("clock_out_bottom", (109, 82, 125, 94)),
 }
 LOGIC = {"TRELLIS_FF", "TRELLIS_COMB"}
+REGISTERS = ("ck_on_fall", "ck_on_late", "ck_off_late")
 
 for prefix, (region, (x0, y0, x1, y1)) in CLOCK_OUT.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     held = 0
     for name, cell in ctx.cells:
-        if cell.type in LOGIC and name.startswith(prefix):
+        if cell.type in LOGIC and name.startswith(prefix) and name[len(prefix):].startswith(REGISTERS):
             ctx.constrainCellToRegion(name, region)
             held += 1
     print(f"floorplan: {held} cells in {region} {(x0, y0, x1, y1)}")
