@@ -24,8 +24,8 @@ its region as well. On the netlist of commit 4a8c31d (75.6 % of the logic
 cells) the static placer's strict legalisation then ran for more than 35
 minutes at about 10 % overlap on three seeds without finishing, and the heap
 placer stopped with no legal site for a logic cell of bottom bus 5. Without
-regions the static placer legalised the same netlist. Only the block RAMs are
-held since, so the placer keeps its freedom to pack LUTs and flip-flops.
+regions the static placer legalised the same netlist. Only the block RAMs,
+and the few CK enable registers below, are held since, so the placer keeps its freedom to pack LUTs and flip-flops.
 Holding only the control unit's logic beside the host link stopped the
 legalisation in the same way, and so did a netlist with several hundred
 small LSR nets, which is why synthesis keeps synchronous set and reset off
