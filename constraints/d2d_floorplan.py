@@ -48,27 +48,3 @@ for region, count in counts.items():
     print(f"floorplan: {count} cells in {region} {REGIONS[region]}")
     if count == 0:
         raise RuntimeError(f"floorplan: no cell matched region {region}")
-
-# Hold the CK enable registers of each bus beside its CK pads (columns from
-# the pin plan), because the falling-edge register feeds the rising-edge ones
-# in half a mem90 period. Left free, one seed put them 34 rows apart.
-CLOCK_OUT = {
-    "memories.g_bus[0].g_top.clock_out.": ("clock_out_0", (9, 1, 21, 10)),
-    "memories.g_bus[1].g_top.clock_out.": ("clock_out_1", (39, 1, 51, 10)),
-    "memories.g_bus[2].g_top.clock_out.": ("clock_out_2", (74, 1, 86, 10)),
-    "memories.g_bus[3].g_top.clock_out.": ("clock_out_3", (97, 1, 109, 10)),
-    "memories.bottom_clock_out.": ("clock_out_bottom", (109, 82, 125, 94)),
-}
-LOGIC = {"TRELLIS_FF", "TRELLIS_COMB"}
-REGISTERS = ("ck_on_fall", "ck_on_late", "ck_off_late")
-
-for prefix, (region, (x0, y0, x1, y1)) in CLOCK_OUT.items():
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    held = 0
-    for name, cell in ctx.cells:
-        if cell.type in LOGIC and name.startswith(prefix) and name[len(prefix):].startswith(REGISTERS):
-            ctx.constrainCellToRegion(name, region)
-            held += 1
-    print(f"floorplan: {held} cells in {region} {(x0, y0, x1, y1)}")
-    if held == 0:
-        raise RuntimeError(f"floorplan: no cell matched region {region}")

@@ -12,8 +12,7 @@ all eight controllers through registered stages.
 The floorplan is the pre-place script ``constraints/d2d_floorplan.py``, which
 every place and route of the whole design runs through ``--pre-place``. It
 creates one rectangular region per group and constrains every block RAM whose
-instance path starts with the group's prefix to that region, and holds the
-HyperRAM CK enable registers beside their pads. The logic of
+instance path starts with the group's prefix to that region. The logic of
 each group follows its block RAMs and its pins, which are fixed. I/O, delay,
 clock and PLL cells keep their fixed sites. The script stops with an error
 when a region gets no cell, so a renamed instance cannot silently drop out of
@@ -24,8 +23,8 @@ its region as well. On the netlist of commit 4a8c31d (75.6 % of the logic
 cells) the static placer's strict legalisation then ran for more than 35
 minutes at about 10 % overlap on three seeds without finishing, and the heap
 placer stopped with no legal site for a logic cell of bottom bus 5. Without
-regions the static placer legalised the same netlist. Only the block RAMs,
-and the few CK enable registers below, are held since, so the placer keeps its freedom to pack LUTs and flip-flops.
+regions the static placer legalised the same netlist. Only the block RAMs are
+held since, so the placer keeps its freedom to pack LUTs and flip-flops.
 Holding only the control unit's logic beside the host link stopped the
 legalisation in the same way, and so did a netlist with several hundred
 small LSR nets, which is why synthesis keeps synchronous set and reset off
@@ -84,46 +83,6 @@ RAM spans one of those rows.
      - 26 to 64
      - ``host``
      - RGMII, rows 35 to 44 of bank 2
-
-The CK enable registers of each bus (``ck_on_fall``, ``ck_on_late``,
-``ck_off_late`` and the inverter before the last) are held in a small region
-beside the bus's CK pads, because the falling-edge register feeds the
-rising-edge ones in half a mem90 period (3.33 ns). These are the only logic
-cells that the floorplan holds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Columns
-     - Rows
-     - Instance
-     - CK pads
-   * - clock_out_0
-     - 9 to 21
-     - 1 to 10
-     - ``memories.g_bus[0].g_top.clock_out``
-     - column 15
-   * - clock_out_1
-     - 39 to 51
-     - 1 to 10
-     - ``memories.g_bus[1].g_top.clock_out``
-     - column 45
-   * - clock_out_2
-     - 74 to 86
-     - 1 to 10
-     - ``memories.g_bus[2].g_top.clock_out``
-     - column 80
-   * - clock_out_3
-     - 97 to 109
-     - 1 to 10
-     - ``memories.g_bus[3].g_top.clock_out``
-     - column 103
-   * - clock_out_bottom
-     - 109 to 125
-     - 82 to 94
-     - ``memories.bottom_clock_out``
-     - column 121, row 95
 
 The pin columns and rows come from the frozen LPF and the package pin table of
 the Trellis database. The HyperRAM register window and reset logic in
