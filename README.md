@@ -24,7 +24,7 @@ make ci
 |---|---|
 | lint | Verilator `-Wall` and Yosys `read_slang` on the whole design, and each unit's own lint |
 | unit tests | sign-off script self-tests, document parse, pin checks (with a bad LPF that must fail), bit-exact model, testbench models, register crossing, link receiver, HyperRAM controllers and shared buses, lanes, host link, record log, px memory, correlator, merge, field update over the register bus, flash image check |
-| test-top | the self-checking top-level testbench in Verilator against the bit-exact model, 21 scenarios side by side |
+| test-top | the self-checking top-level testbench in Verilator against the bit-exact model, 22 scenarios side by side |
 | planted | the planted faults of `tests/cases/planted_bugs.tsv`, each of which its check must catch |
 | synth, pack | Yosys `synth_ecp5` of the whole design, utilization against the sizing budget, `nextpnr-ecp5 --pack-only` with every port constrained, failing above the logic ceiling of 80 % of the logic cells |
 
@@ -74,16 +74,16 @@ that holds them.
 | Overlap defects reported twice (at most 1 %) | met in the model | 0.06 %, bound 0.29 % | same |
 | Protocol models | run, pass | host protocol and scheduler ordering, ten broken variants caught | f41ba20, `doc/protocol_models.rst` |
 | CI | passes, within the 20-minute aim | 876 s on a clean clone with CI=true and an empty HOME, 15 cores, on a quiet machine; 4 top-level checks as known misses | fd563cd |
-| Top-level testbench | 19 of 21 scenarios pass | every scenario but records and overflow passes; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt` | ac12ca4, `doc/verification.rst` |
+| Top-level testbench | 20 of 22 scenarios pass | every scenario but records and overflow passes; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt`; cropdepth, densecrops and steps capture every granted crop | 7e8a76d, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
-| Logic against the ceiling of 80 % of the logic cells | met | 63,856 logic cells after placement (76.3 %) | ad61082, `runs/pnr_sixth_full.md` |
-| Logic against the requirements' estimate of 52,100 LUTs | missed by 2.4 % at synthesis | 39,429 LUT4 + 2 x 6,957 CCU2C = 53,343 LUT sites and 943 LUT RAMs (flat synthesis), 459 more than at eb411ed before the fixes at the pins; 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | ad61082, `runs/pnr_sixth_full.md` |
-| Block RAM against the sizing budget of 204 | met | 181 (145 DP16KD, 36 PDPW16KD) | ad61082 |
-| Multipliers against 88 | met | 73 | ad61082 |
-| Full design placed and routed | routed, timing open | seeds 1 to 4 of ad61082: px 82.69 / 93.58 / 77.72 / 79.61 and mem 114.21 / 106.04 / 109.51 / 101.13 MHz against 110 and 150; eth_tx 144.24 / 142.53 / 160.28 / 155.50 MHz, met; mem90, corr, ctrl, word and rgmii_clk met on every seed. At 98927d5, before the eth window's paths were taken off the host link, eth_tx reached 117.97 to 123.44 MHz. router2 did not converge with any setting tried | ad61082, 98927d5, `runs/pnr_sixth_full.md`, `runs/pnr_fifth_full.md` |
-| Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line, the four of ad61082 included | ad61082, `runs/pnr_sixth_full.md` |
-| Crossing routed delays | met | 2,641 crossing endpoints, 1,876 bounded, worst at 49 / 53 / 49 / 67 % of its bound on seeds 1 to 4 of ad61082. The check reads only the worst path of each clock pair | ad61082, `runs/pnr_sixth_full.md` |
-| Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7, on every seed of ad61082; `scripts/check_timing.py --globals` fails a run otherwise | ad61082, `doc/clock_reset.rst` |
+| Logic against the ceiling of 80 % of the logic cells | met | 63,996 logic cells after placement (76.5 %) | 502968f, `runs/pnr_seventh_full.md` |
+| Logic against the requirements' estimate of 52,100 LUTs | missed by 2.7 % at synthesis | 39,579 LUT4 + 2 x 6,954 CCU2C = 53,487 LUT sites and 943 LUT RAMs (flat synthesis); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | 7b85e10, `runs/pnr_seventh_full.md` |
+| Block RAM against the device's 208 (the sizing estimates total 220) | met | 197 (161 DP16KD, 36 PDPW16KD), 64 of them the 32-row crop history | 7b85e10, `doc/sizing.rst` |
+| Multipliers against 88 | met | 73 | 7b85e10 |
+| Full design placed and routed | routed, timing open | seeds 2, 3, 5 and 7 of 502968f: px 74.87 / 89.00 / 86.63 / 79.98 and mem 109.29 / 111.58 / 108.12 / 112.70 MHz against 110 and 150; mem90 157.08 / 248.02 / 148.02 / 172.65 MHz, missed on seed 5; eth_tx 138.37 / 139.33 / 140.67 / 158.30 MHz, met; corr, ctrl, word and rgmii_clk met on every seed. Seeds 1, 4 and 6 stopped making progress in the static placer's refinement and were stopped. router2 did not converge with any setting tried | 502968f, `runs/pnr_seventh_full.md` |
+| Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line, the four of 502968f included | 502968f, `runs/pnr_seventh_full.md` |
+| Crossing routed delays | met | 2,641 crossing endpoints, 1,876 bounded, worst at 46 / 51 / 49 / 62 % of its bound on seeds 2, 3, 5 and 7 of 502968f. The check reads only the worst path of each clock pair | 502968f, `runs/pnr_seventh_full.md` |
+| Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7, on every finished seed of 502968f; `scripts/check_timing.py --globals` fails a run otherwise | 502968f, `doc/clock_reset.rst` |
 | Line coverage of the RTL by the CI scenarios (at least 90 %) | met | 8,479 of 9,010 lines, 94.1 % (Verilator line coverage of the 22 CI scenarios, `make test-top-coverage`) | 8589fe1, `doc/verification.rst` |
 | Field update | built and tested up to the device | flash image with golden image and jump built by `make flash-image` and checked by `scripts/check_flash_image.py` (5 of 5 bad images caught, on a test design); update, refusal of the golden region and a cut-off update tested over the register bus against a SPI flash model (32 checks) | c51e92f, be24107, `doc/release_checks.rst` |
 | Release runs (four seeds, bitstream, flash image of the design, full-length rates, four-state run, netlist smoke) | not run | timing is not met, so `make release` was not started; its gate (`scripts/release_gate.py`) stops it unless the committed seed and at least one other pass every check, and fails on 4 bad status sets in `make test-scripts` | eb411ed |
@@ -112,24 +112,26 @@ Units timed alone, out of context, at about a third above their clocks:
 Each item is a test that fails, a target that is missed, a part not yet
 built or a weakness found by a test, a model or reading.
 
-1. The full design misses px and mem on every seed of ad61082
-   (`runs/pnr_sixth_full.md`): px 77.72 to 93.58 and mem 101.13 to 114.21 MHz
-   against 110 and 150 MHz; eth_tx (142.53 to 160.28 MHz) and the other
-   clocks are met. The px paths run from the stream stage into the write
-   stages' ready copies and the write path's controller order, the decision
-   that waits on the eight memory stages' readies in one clock across the
-   die, and on one seed inside a test response stage; the fix left is to judge
-   room from the px memory's own counts a clock ahead. The mem paths run from
-   the register window's request and address into its counter visit and its
-   write decode. router2 does not converge on this design with any setting
-   tried, so the flow routes with router1. The release (four seeds without
+1. The full design misses px and mem on every finished seed of 502968f
+   (`runs/pnr_seventh_full.md`): px 74.87 to 89.00 and mem 108.12 to 112.70
+   MHz against 110 and 150 MHz; eth_tx (138.37 to 158.30 MHz) and the other
+   clocks are met except mem90 on one seed (item 21). The px paths run from
+   the write path's controller order and the stream stage through the write
+   stages' ready copies into the live gate's next-line decision, which waits
+   on the eight memory stages' readies in one clock across the die; the fix
+   left is to judge room from the px memory's own counts a clock ahead. The
+   mem paths run from the register window's address register into its counter
+   LUT RAM and the controllers' limits. router2 does not converge on this
+   design with any setting tried, so the flow routes with router1. Three of
+   seven seeds stopped making progress in the static placer's refinement and
+   were stopped; the cause was not found. No ECO script or patch exists. The release (four seeds without
    allow-fail, bitstream, flash image of the design, full-length rates,
    netlist smoke, four-state run, tag v1.0) was not run, because the timing
    is not met.
-2. The whole design's flat synthesis counts 53,343 LUT sites at ad61082,
-   2.4 % above the requirements' estimate of about 52,100, because
+2. The whole design's flat synthesis counts 53,487 LUT sites at 7b85e10,
+   2.7 % above the requirements' estimate of about 52,100, because
    synchronous set and reset stay in the LUTs (1,895 LUT4) so that the
-   placer can legalise, and the fixes at the pins took 459 more. Units over
+   placer can legalise, and the fixes at the pins took about 600 more. Units over
    their logic line (`runs/unit_breakdown.md`, hierarchy kept, at 566f109, not
    rerun, with later figures of the units alone): the link receiver (2,707
    LUT sites alone at 3ce952b against 2,500), the px memory scheduler, strip,
@@ -293,3 +295,9 @@ built or a weakness found by a test, a model or reading.
 20. Not built: the later change to sixteen threshold regions (REGION_BITS is a
     parameter and the unit tests run both), and the release runs listed in the
     status table.
+21. mem90 misses on seed 5 of 502968f (148.02 MHz against 150) on the
+    half-period path from the bottom bus's falling-edge CK enable register to
+    its rising-edge copy, which the placer left 34 rows apart. Holding those
+    registers beside the CK pads met mem90 at 330.47 MHz on the one seed that
+    placed, but five of six seeds then stayed in the static placer's strict
+    legalisation, so the floorplan does not hold them (`runs/pnr_seventh_full.md`).
