@@ -572,7 +572,7 @@ and the input of its rows never waits for the line gate. The paced case
 closes 12 blobs of 15 rows on one row with the labeller 5 rows behind (a blob
 that tall leaves the labeller time to catch up), and 10 more crops behind
 them. All 84 granted crops are captured, the tightest starting 7.1 row times
-before its bound, and the same case drops 4 of them on a 24-row history.
+before its bound.
 
 The labeller counts the rows since the previous record in 4 bits and stops at
 12, more than the 6 rows that refill an empty allowance, so a record 6 or more
@@ -720,8 +720,7 @@ kernel products for each of two references in each of four lanes (32). The
 compare lanes need one GAIN x N product per pixel (4 of the estimated 16). The
 correlator keeps its 40.
 
-The total is 12 blocks above the device, because the 32-row crop history takes
-16 blocks more than a 24-row one. The estimates are above what some units use,
+The total is 12 blocks above the device. The estimates are above what some units use,
 so the whole design synthesized at commit 7b85e10 takes 197 (161 DP16KD and 36
 PDPW16KD), 11 fewer than the device holds. The registration, for example,
 takes 9 of its 16 out of context (Out-of-context timing of the px lanes). If a

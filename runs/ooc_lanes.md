@@ -221,6 +221,11 @@ crops moved into 3 blocks, the run lists shrank from 4 blocks to 1, and the
 slot information took 2 blocks, so the extraction has 14 more block RAMs. The
 sizing document derives the 24 rows and updates the block RAM budget.
 
+The history later grew to 32 rows (64 blocks), one for each value of the
+registration's 5-bit row slot. The paced lanes case `ext_history` captures all
+84 crops that the model grants on the 32-row history and drops 4 of them on
+the 24-row one.
+
 ## How timing got there
 
 | Run | Commit | Extraction, seeds 1 and 2 | Registration, seeds 1 and 2 | Path named by the report | Fix that followed |
