@@ -16,3 +16,5 @@ lint_off -rule SYNCASYNCNET -file "*rtl/common/async_fifo*"
 lint_off -rule PROCASSINIT -file "*rtl/top/reset_ctrl.sv"
 // the HyperRAM FIFOs' write-side reset is also read as their "in reset" flag
 lint_off -rule SYNCASYNCNET -file "*rtl/mem/hyperram_controller.sv"
+// the word window's reset clears the port stage on the clock and the link window's port at once
+lint_off -rule SYNCASYNCNET -file "*rtl/top/d2d_top.sv" -match "*word_window_rst*"

@@ -1,6 +1,8 @@
 // Register port pipeline stage
 
-module reg_port_stage (
+module reg_port_stage #(
+    parameter bit ANSWER_STAGE = 1'b1
+) (
     input  logic        clk,
     input  logic        rst,
 
@@ -21,17 +23,30 @@ module reg_port_stage (
     input  logic        down_err
 );
 
-    // one clock each way; the port allows any latency between request and ack
+    // one clock down; the port allows any latency between request and ack
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             down_req <= 1'b0;
-            up_ack <= 1'b0;
-        end else begin
+        else
             down_req <= up_req;
-            up_ack <= down_ack;
+    end
+
+    // Pass the answer without a register where the register block performs
+    // a write in its answer clock, because the crossing must record that
+    // answer at the same edge.
+    if (ANSWER_STAGE) begin : g_answer
+        always_ff @(posedge clk) begin
+            if (rst)
+                up_ack <= 1'b0;
+            else
+                up_ack <= down_ack;
+            up_rdata <= down_rdata;
+            up_err <= down_err;
         end
-        up_rdata <= down_rdata;
-        up_err <= down_err;
+    end else begin : g_direct
+        assign up_ack = down_ack;
+        assign up_rdata = down_rdata;
+        assign up_err = down_err;
     end
 
     // Keep the request registers of parallel stages apart, because each

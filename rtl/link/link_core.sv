@@ -66,7 +66,13 @@ module link_core #(
     reset_sync ctrl_reset (.clk(ctrl_clk), .rst_in(ctrl_rst_req), .rst_out(ctrl_rst));
     reset_sync register_reset (.clk(word_clk), .rst_in(ctrl_rst_req), .rst_out(register_rst));
     reset_sync word_reset (.clk(word_clk), .rst_in(word_rst_req), .rst_out(word_rst));
-    reset_sync window_reset (.clk(word_clk), .rst_in(window_rst_req), .rst_out(window_rst));
+    // The word window's reset acts on clock edges while the clock runs, so
+    // that a register write and its answer are cut together or not at all
+    logic clock_absent;
+
+    reset_stop_sync window_reset (
+        .clk(word_clk), .rst_in(window_rst_req), .clock_absent(clock_absent), .rst_out(window_rst)
+    );
 
     // word clock activity
     logic [2:0] activity;
@@ -305,6 +311,7 @@ module link_core #(
     link_regs registers (
         .clk              (word_clk),
         .rst              (register_rst),
+        .window_rst       (window_rst),
         .receiver_in_reset(word_rst),
         .rb_req           (rb_req),
         .rb_we            (rb_we),
@@ -351,6 +358,7 @@ module link_core #(
         .rx_loss_cause(loss_cause),
         .word_rst_req (word_rst_req),
         .window_rst_req(window_rst_req),
+        .clock_absent (clock_absent),
         .eclk_stop    (eclk_stop),
         .divider_rst  (divider_rst),
         .head_ctrl    (head_ctrl),

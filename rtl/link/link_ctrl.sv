@@ -26,6 +26,7 @@ module link_ctrl #(
     // word domain reset and link clocking
     output logic        word_rst_req,
     output logic        window_rst_req,
+    output logic        clock_absent,
     output logic        eclk_stop,
     output logic        divider_rst,
 
@@ -96,6 +97,14 @@ module link_ctrl #(
     end
 
     assign clock_present = (silence != ($bits(silence))'(CLOCKS_PER_US));
+
+    // Registered, because it asserts the word window's reset asynchronously
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            clock_absent <= 1'b1;
+        else
+            clock_absent <= !clock_present;
+    end
 
     // head control UART, 1 Mbaud, one bit per microsecond tick
     logic       uart_start;

@@ -5,6 +5,7 @@ module link_regs #(
 ) (
     input  logic                  clk,
     input  logic                  rst,
+    input  logic                  window_rst,
     input  logic                  receiver_in_reset,
 
     input  logic                  rb_req,
@@ -59,16 +60,25 @@ module link_regs #(
     localparam int COUNT_SWATHS = 4;
 
     logic [9:0] index;
-    logic       write;
     logic       in_reset;
 
     assign index = rb_addr[11:2];
-    assign write = rb_req && rb_we;
 
     // see the receiver reset as a plain level
     sync_bit #(.RESET_VALUE(1'b1)) reset_seen (
         .clk(clk), .rst(rst), .d(receiver_in_reset), .q(in_reset)
     );
+
+    // A write takes effect in the clock of its answer, so that the register
+    // crossing records the answer at the same edge and no later stop or
+    // reset can separate them.
+    logic       write;
+    logic       pending;
+    logic       pending_we;
+    logic [9:0] pending_index;
+    logic [31:0] pending_wdata;
+
+    assign write = rb_ack && pending_we && !rb_err;
 
     // control register
     always_ff @(posedge clk or posedge rst) begin
@@ -77,11 +87,11 @@ module link_regs #(
             retrain <= 1'b0;
             crc_limit <= 7'd4;
         end else begin
-            if (write && index == CONTROL) begin
-                enable <= rb_wdata[0];
-                crc_limit <= rb_wdata[14:8];
+            if (write && pending_index == CONTROL) begin
+                enable <= pending_wdata[0];
+                crc_limit <= pending_wdata[14:8];
             end
-            if (write && index == CONTROL && rb_wdata[1])
+            if (write && pending_index == CONTROL && pending_wdata[1])
                 retrain <= 1'b1;
             else if (in_reset)
                 retrain <= 1'b0;
@@ -101,8 +111,6 @@ module link_regs #(
     logic [2:0]  update_slot, held_slot, ram_read, ram_write, clear_slot;
     logic        clearing, update_read, update_write, count_write, ram_we;
     logic [31:0] ram_data, ram_q, held_count;
-    logic        pending;
-    logic [9:0]  pending_index;
 
     always_comb begin
         update_slot = 3'(COUNT_SWATHS);
@@ -111,18 +119,18 @@ module link_regs #(
                 update_slot = 3'(k);
     end
 
-    assign count_write = write && index[9:3] == LINES[9:3] && index[2:0] <= 3'(COUNT_SWATHS);
-    assign update_read = waiting != '0 && !rb_req && !pending && !clearing && !update_write;
+    assign count_write = write && pending_index[9:3] == LINES[9:3] && pending_index[2:0] <= 3'(COUNT_SWATHS);
+    assign update_read = waiting != '0 && !rb_req && !pending && !rb_ack && !clearing && !update_write;
     assign ram_read = pending ? pending_index[2:0] : update_slot;
     assign ram_q = counter_ram[ram_read];
     assign ram_we = clearing || count_write || update_write;
-    assign ram_write = clearing ? clear_slot : count_write ? index[2:0] : held_slot;
+    assign ram_write = clearing ? clear_slot : count_write ? pending_index[2:0] : held_slot;
 
     always_comb begin
         if (clearing)
             ram_data = '0;
         else if (count_write)
-            ram_data = rb_wdata;
+            ram_data = pending_wdata;
         else
             ram_data = held_count + (held_slot == 3'(COUNT_MISSING) ? 32'(missing_amount) : 32'd1);
     end
@@ -160,7 +168,7 @@ module link_regs #(
             if (event_swath)
                 waiting[COUNT_SWATHS] <= 1'b1;
             for (int k = 0; k <= COUNT_SWATHS; k++)
-                if (count_write && index[2:0] == 3'(k))
+                if (count_write && pending_index[2:0] == 3'(k))
                     waiting[k] <= 1'b0;
             if (clearing) begin
                 clear_slot <= clear_slot + 1'b1;
@@ -171,9 +179,7 @@ module link_regs #(
     end
 
     // read back over two clocks
-    logic        pending_we;
     logic        pending_misaligned;
-    logic [31:0] pending_wdata;
     logic [31:0] main_data, lane_data, count_data;
     logic        main_known, lane_known, count_known;
     logic [3:0]  lane_select;
@@ -219,8 +225,9 @@ module link_regs #(
     assign count_known = pending_index[9:3] == LINES[9:3] && pending_index[2:0] <= 3'(COUNT_SWATHS);
     assign count_data = {pending_index[2:0] == 3'(COUNT_LINES) ? ram_q[31:16] : 16'd0, ram_q[15:0]};
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    // The port's registers clear with the word window, as the crossing does.
+    always_ff @(posedge clk or posedge window_rst) begin
+        if (window_rst) begin
             pending <= 1'b0;
             pending_we <= 1'b0;
             pending_index <= '0;
@@ -247,5 +254,12 @@ module link_regs #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // hold the request fields until the write has taken effect
+    always @(posedge clk)
+        if (rb_req && (pending || rb_ack))
+            $error("link_regs: request while the last one is unanswered");
+`endif
 
 endmodule

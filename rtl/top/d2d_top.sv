@@ -789,7 +789,7 @@ module d2d_top (
     // A register stage in each domain between the central register bus and
     // the unit's own register block, so the long route and the read mux do
     // not share one clock.
-    reg_port_stage word_port_stage (
+    reg_port_stage #(.ANSWER_STAGE(1'b0)) word_port_stage (
         .clk       (word_clk),
         .rst       (word_window_rst),
         .up_req    (c_word_rb_req),
