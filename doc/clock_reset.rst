@@ -127,7 +127,13 @@ corr and eth_tx on their own. The word domain is held by the link monitor
 while the link is lost or disabled and until relock starts, and while the
 global registers hold it. The word window's register crossing and its register
 stage have a reset of their own from the link monitor, which follows the word
-reset except while the link is disabled and the head's clock runs.
+reset except while the link is disabled and the head's clock runs. That reset
+passes three flip-flops on the word clock, so while the clock runs it asserts
+on a clock edge and every register of the crossing, the stage and the link
+registers' port sees it in the same clock. It also asserts at once when the
+link monitor has seen no word clock activity for 1 us, because there is then
+no edge for it to race. The link registers perform a write in the clock of
+their answer, so a write and its answer are cut together or not at all.
 
 The HyperRAM block delays the mem reset at its pins. It synchronizes
 ``mem_rst`` again with two flip-flops, because the reset asserts

@@ -193,6 +193,13 @@ Requests that meet
      - The access is not performed. The response has status 1 after 1,024
        ctrl clocks.
    * - Register in a domain
+     - a write to the link registers, with the head's clock stopping or the
+       word window's reset asserting in the clocks around the one in which
+       the write takes effect
+     - The answer is recorded at the clock edge at which the write takes
+       effect. A write that took effect ends with status 0, and one that did
+       not ends with status 1 after 1,024 ctrl clocks.
+   * - Register in a domain
      - an access in the first cycle after the domain's reset ends
      - The access is performed once. A request that was pending during the
        reset was absorbed by the reset and timed out, so it is never performed

@@ -1032,6 +1032,19 @@ window answers within 50 of its own clocks, the port stages included, so an
 access sent with 128 ctrl clocks of its time-out left is answered in time. The
 registers of every window are listed in the interface document.
 
+A write that a domain performs is answered with status 0, whatever its clock
+and reset do afterwards. The link registers perform a write in the clock of
+its ``rb_ack``, which reaches the crossing without a register, so the crossing
+records the answer at the clock edge at which the write takes effect. The word
+window's reset asserts on a word clock edge while the head's clock runs, and at
+once when the link monitor finds the clock stopped, so a stop or a reset cuts
+a write and its answer together or neither. The other windows perform a write
+as its request arrives and answer a few clocks later. Their clocks come from
+PLLs on the oscillator, and their resets can assert during an access only when
+a PLL loses lock. For px and corr that reset also clears every register that a
+write can set, so a write cut by it leaves no trace, and for mem and eth_tx it
+comes with the ctrl reset, which ends the access without a response.
+
 Configuration flash
 -------------------
 
