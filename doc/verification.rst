@@ -95,6 +95,16 @@ that start with ``bench.`` for the testbench.
      - the ctrl clocks to which the link_control scenario cuts the PHY's
        reset count, and how long it waits for eth_reset_n to rise after
        RESET_HOLD bit 5
+   * - ``bench.stop_clocks``, ``bench.stop_rounds``
+     - the first and last head clock stop of the writestop scenario, in word
+       clocks after the word crossing sends the write, and how many times the
+       sweep runs
+   * - ``bench.lead_clocks``
+     - the first and last aim of the writeloss scenario, in word clocks by
+       which the word window takes the write ahead of its reset
+   * - ``bench.relock_limit_us``
+     - how long writestop and writeloss wait for the link to lock again after
+       each write (500 us)
 
 How a run works
 ---------------
@@ -320,6 +330,32 @@ inspected, so a swath needs five dies to inspect two.
        captured, and every granted crop that does not arrive must be counted
        by the crop queue.
      - none
+   * - ``writestop``
+     - After bring-up, 16 writes to CRC_FAILS, each of its own value from
+       0x4000 on, with the head clock stopped 2 to 9 word clocks after the
+       ctrl side sends the write to the word window, one word clock apart in
+       two rounds. The bench watches the send to aim the stops, and the
+       testbench reports on which word clock after the window took the write
+       each stop landed. The clock runs again 1 us after the answer, or 3 us
+       after the stop if that is later, and CRC_FAILS is read once the link
+       has locked. A write that ends with status 1 must read back the value
+       before it, and one that ends with status 0 its own value. The stops
+       must land before the window takes the write and on each clock until
+       the crossing takes its answer, three clocks later.
+     - DR-06
+   * - ``writeloss``
+     - The writes and checks of writestop with the head clock running, timed
+       against link losses at 16 line frames of one swath whose
+       synchronization word is broken. The first loss and two plain writes
+       time the paths from the head and from the host to the word window, and
+       each later write is sent for the window to take it from 2 clocks after
+       to 4 clocks before the loss resets the window, corrected by the
+       landings so far. The send and the window reset both come on ctrl clock
+       edges, 20 ns apart, so a reset lands an even number of word clocks
+       after the send and reaches only every other clock after the write. The
+       resets must land before the window takes the write, between the write
+       and its answer, and after the answer.
+     - DR-06
 
 Running a scenario
 ------------------
@@ -691,6 +727,18 @@ numbers, fails CI.
      - 33 passed
      - 289 s, 289 s
      -
+
+``writestop`` and ``writeloss`` came after that run. Run side by side on the
+design of commit cd88912, they took 205 s and 251 s (206 s and 252 s of CPU),
+and each failed its register rule check, which is listed as a known miss. In
+writestop, 8 of 16 writes ended with status 1 and were performed: the two
+whose stop landed one clock before the window took the write, which it took
+once the clock ran again, and the six whose stop landed on one of the three
+clocks from the window taking the write to the crossing taking its answer. In
+writeloss, 7 of 15 did, four with the window reset one clock before the
+window took the write and three with the reset one clock after it. Every
+write stopped or reset later ended with status 0 and was performed, and every
+one stopped or reset earlier ended with status 1 and was not.
 
 Before the crop checks followed the specification's crop allowance (records
 of one closing row take it in any order, and the swath record counts its

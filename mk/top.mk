@@ -4,7 +4,7 @@ TOP_BUILD := $(BUILD)/top
 TOP_CASES := tests/cases/top
 TOP_SCENARIOS_CI := cropdepth resets inflight overflow largest errors basic records loss labeller stalls training \
     holds crop_cable crop_end link_control \
-    lossstall lossbehind corrhold memhold steps densecrops
+    lossstall lossbehind corrhold memhold steps densecrops writestop writeloss
 TOP_JOBS ?= $(words $(TOP_SCENARIOS_CI))
 TOP_BUILD_JOBS ?= 8
 SCENARIO ?=

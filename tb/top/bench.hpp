@@ -28,7 +28,8 @@ enum Knob { HeadPpm, HeadSkewTaps, HeadSkewBits, HeadEyeTaps, HeadHoldClock, Mem
 enum Probe { HeadTrainingRequests, HeadNormalRequests, HeadResetRequests, HeadErrors, HeadTraining, PxReset,
              MemReset, WordReset, EthReset, CorrReset, CtrlReset, MemoryErrors, PhyReset, DomainResets, FirstRequest,
              PhyErrors, PhyFramesIn, PhyFramesOut, MemoryErrorKind, TakenInReset, FirstTransfer, PhyTransmitting,
-             MemWaking };
+             MemWaking, WordSends, WordTaken, WordClocksAfterSend, WordClocksAfterTaken, WordWindowReset,
+             WordTakenAtReset, WordResetAfterTaken, WordResetAfterSend, WordTakenAfterSend };
 
 struct RegisterResponse {
     uint8_t status = 0;
@@ -169,6 +170,7 @@ public:
     void resume_stream() { pause_after_swaths_ = -1; }
     bool stream_paused() const { return paused_; }
     bool stream_done() const { return word_index_ >= model_->words().size(); }
+    size_t next_word() const { return word_index_; }
     const d2d::ScenarioConfig& engine_config() const { return engine_config_; }
     int setting(const std::string& key, int fallback) const;
     std::vector<int> setting_list(const std::string& key, size_t count, int fallback) const;

@@ -1,6 +1,7 @@
 // Register holds, crop resets and link control
 #include <algorithm>
 #include <map>
+#include <set>
 #include <stdexcept>
 #include <vector>
 
@@ -441,11 +442,293 @@ Task<void> link_control(Bench& b)
     b.check_models();
 }
 
+// One CRC_FAILS write whose domain stops or resets around it
+struct WriteTrial {
+    uint32_t value = 0;
+    uint32_t before = 0;
+    int64_t cut_ns = 0;      // from the send to the stop or reset
+    int after_send = 0;      // word clocks from the send to the cut
+    int after_taken = -1;    // word clocks from the window taking the write to the cut, -1 before it
+    bool taken_later = false;
+    uint8_t status = 0;
+    double answer_us = 0;
+    int sends = 0;
+    RegisterResponse read;
+
+    bool right() const
+    {
+        bool performed = read.status == 0 && read.data == value;
+        bool kept = read.status == 0 && read.data == before;
+        return (status == 0 && performed) || (status == 1 && kept);
+    }
+
+    std::string text(const char* cut) const
+    {
+        std::string landing = after_taken >= 0 ? format("%d after the window took the write", after_taken)
+                              : taken_later    ? std::string("before the window took the write, which it took later")
+                                               : std::string("before the window took the write");
+        return format("0x%04X written, %s %lld ns after the send (%d word clocks, %s), status %u after %.2f us and "
+                      "%d sends, reads 0x%04X with status %u, 0x%04X before",
+                      value, cut, (long long)cut_ns, after_send, landing.c_str(),
+                      status, answer_us, sends, read.data, read.status, before);
+    }
+};
+
+// Wait for the host's answer to a register access
+Task<const tbm::RegisterResult*> answer(Bench& b, uint32_t id, const std::string& what)
+{
+    uint64_t deadline = b.now() + 1 * kMs;
+    co_await b.until([&b, id, deadline] {
+        const tbm::RegisterResult* r = b.host.result(id);
+        return (r && r->done) || b.now() > deadline;
+    });
+    const tbm::RegisterResult* r = b.host.result(id);
+    if (!r || !r->done)
+        throw std::runtime_error("no answer to the " + what);
+    co_return r;
+}
+
+// One CRC_FAILS write with the head clock stopped a given time after the
+// word crossing sends it. The clock starts again 1 us after the answer, or
+// 3 us after the stop if that is later, and CRC_FAILS is read once the link
+// has locked again.
+Task<void> stopped_write(Bench& b, WriteTrial& trial, uint64_t delay)
+{
+    int sends = b.probe(WordSends);
+    int taken = b.probe(WordTaken);
+    uint64_t start = b.now();
+    uint32_t id = b.host.write_register(reg::LinkCrcFails, trial.value);
+    std::string what = format("write of 0x%04X to CRC_FAILS", trial.value);
+    if (!co_await b.wait_for([&b, sends] { return b.probe(WordSends) != sends; }, 20 * kUs,
+                             "the word crossing sends the " + what))
+        throw std::runtime_error("the " + what + " never left the ctrl domain");
+    uint64_t sent = b.now();
+
+    // stop the head clock
+    co_await b.delay(delay);
+    b.knob(HeadHoldClock, 0, 1);
+    uint64_t stop = b.now();
+    trial.cut_ns = int64_t((stop - sent) / kNs);
+
+    // read the landing once the word clock has surely stopped
+    co_await b.delay(200 * kNs);
+    trial.after_send = b.probe(WordClocksAfterSend);
+    if (b.probe(WordTaken) != taken)
+        trial.after_taken = b.probe(WordClocksAfterTaken);
+
+    const tbm::RegisterResult* r = co_await answer(b, id, what);
+    trial.status = r->status;
+    trial.sends = r->sends;
+    trial.answer_us = double(b.now() - start) / double(kUs);
+
+    // start the clock again and wait for the relock
+    uint64_t restart = std::max(b.now() + 1 * kUs, stop + 3 * kUs);
+    co_await b.until([&b, restart] { return b.now() >= restart; });
+    b.knob(HeadHoldClock, 0, 0);
+    uint64_t limit = uint64_t(b.setting("relock_limit_us", 500)) * kUs;
+    if (!co_await wait_locked(b, limit))
+        throw std::runtime_error(format("the sensor link did not lock within %llu us after the clock started",
+                                        (unsigned long long)(limit / kUs)));
+    trial.taken_later = trial.after_taken < 0 && b.probe(WordTaken) != taken;
+    trial.read = co_await b.access(1, reg::LinkCrcFails, 0);
+}
+
+// Judge the trials against the rule, and their landings against the clocks
+// from before the window takes the write to the clock in which the crossing
+// takes its answer, three clocks later. Where every clock is not reachable,
+// a landing before the write, one between the write and its answer, and
+// one after the answer must be seen.
+void judge_trials(Bench& b, const std::vector<WriteTrial>& trials, const char* cut, const std::string& cuts,
+                  bool every_clock)
+{
+    int wrong = 0;
+    std::string first;
+    std::set<int> landed;
+    for (size_t i = 0; i < trials.size(); ++i) {
+        int clock = trials[i].after_taken;
+        landed.insert(every_clock || clock < 0 ? clock : clock < 3 ? 0 : 3);
+        if (!trials[i].right() && !wrong++)
+            first = format("trial %zu: %s", i + 1, trials[i].text(cut).c_str());
+    }
+    b.check("a write that ends with status 1 is not performed, and one that ends with status 0 is", wrong == 0,
+            wrong ? format("%d of %zu trials wrong, first: %s", wrong, trials.size(), first.c_str())
+                  : format("%zu trials", trials.size()));
+
+    std::string missed;
+    for (int clock = -1; clock <= 3; ++clock) {
+        if (landed.count(clock) || (!every_clock && (clock == 1 || clock == 2)))
+            continue;
+        if (clock < 0)
+            missed += ", before the window took the write";
+        else if (every_clock)
+            missed += format(", %d clocks after it", clock);
+        else
+            missed += clock == 0 ? ", between the write and its answer" : ", after its answer";
+    }
+    std::string name = every_clock ? " and on each clock until its answer is taken"
+                                   : ", between it and its answer, and after its answer";
+    b.check(cuts + " land before the window takes the write" + name, missed.empty(),
+            missed.empty() ? format("%zu trials", trials.size()) : "no trial landed" + missed.substr(1));
+}
+
+// CRC_FAILS writes with the head clock stopped one word clock apart after
+// the ctrl side sends each, from before the window takes the write to past
+// the clock in which the crossing takes its answer
+Task<void> write_stop(Bench& b)
+{
+    co_await b.bring_up(false);
+    auto clocks = b.setting_list("stop_clocks", 2, 0);
+    int rounds = b.setting("stop_rounds", 2);
+    b.progress(format("%d rounds of stops %d to %d word clocks after the send", rounds, clocks[0], clocks[1]));
+
+    std::vector<WriteTrial> trials;
+    uint32_t before = co_await b.read(reg::LinkCrcFails);
+    for (int round = 0; round < rounds; ++round) {
+        for (int clock = clocks[0]; clock <= clocks[1]; ++clock) {
+            WriteTrial trial;
+            trial.value = 0x4000u + uint32_t(trials.size());
+            trial.before = before;
+            co_await stopped_write(b, trial, uint64_t(clock) * 10 * kNs);
+            trials.push_back(trial);
+            b.progress(format("trial %zu: %s%s", trials.size(), trial.right() ? "" : "WRONG ",
+                              trial.text("stopped").c_str()));
+            if (trial.read.status == 0)
+                before = trial.read.data;
+        }
+    }
+    judge_trials(b, trials, "stopped", "the clock stops", true);
+    b.check_models();
+}
+
+// Link words that start a line frame whose synchronization word is broken
+std::vector<size_t> broken_frames(const Bench& b)
+{
+    std::vector<size_t> found;
+    const auto& words = b.model_->words();
+    for (size_t i = 0; i < words.size(); ++i)
+        if (words[i].mark == 'L' && words[i].framing != 0x1)
+            found.push_back(i);
+    return found;
+}
+
+// One CRC_FAILS write sent at the given link word, then read back once the
+// link has locked again after the loss at the broken frame
+Task<void> write_at_loss(Bench& b, WriteTrial& trial, size_t word)
+{
+    co_await b.until([&b, word] { return b.next_word() >= word; });
+    int sends = b.probe(WordSends);
+    int taken = b.probe(WordTaken);
+    uint64_t start = b.now();
+    uint32_t id = b.host.write_register(reg::LinkCrcFails, trial.value);
+    std::string what = format("write of 0x%04X to CRC_FAILS", trial.value);
+
+    // follow the send and the window reset
+    uint64_t sent = 0;
+    uint64_t reset = 0;
+    uint64_t deadline = start + 50 * kUs;
+    co_await b.until([&b, &sent, &reset, sends, deadline] {
+        if (!sent && b.probe(WordSends) != sends)
+            sent = b.now();
+        if (!reset && b.probe(WordWindowReset))
+            reset = b.now();
+        return (sent && reset) || b.now() > deadline;
+    });
+    if (!sent || !reset)
+        throw std::runtime_error(sent ? "no word window reset 50 us after the " + what
+                                      : "the " + what + " never left the ctrl domain");
+    trial.cut_ns = (int64_t(reset) - int64_t(sent)) / int64_t(kNs);
+    trial.after_send = b.probe(WordResetAfterSend);
+    if (b.probe(WordTakenAtReset) != taken)
+        trial.after_taken = b.probe(WordResetAfterTaken);
+
+    const tbm::RegisterResult* r = co_await answer(b, id, what);
+    trial.status = r->status;
+    trial.sends = r->sends;
+    trial.answer_us = double(b.now() - start) / double(kUs);
+
+    uint64_t limit = uint64_t(b.setting("relock_limit_us", 500)) * kUs;
+    if (!co_await wait_locked(b, limit))
+        throw std::runtime_error(format("the sensor link did not lock within %llu us after the loss",
+                                        (unsigned long long)(limit / kUs)));
+    trial.taken_later = trial.after_taken < 0 && b.probe(WordTaken) != taken;
+    trial.read = co_await b.access(1, reg::LinkCrcFails, 0);
+}
+
+// CRC_FAILS writes timed against link losses at frames with a broken
+// synchronization word, with the head clock running. The first loss times
+// the path from the head to the window reset, and two ordinary writes the
+// path from the host to the window, so that each later write can be sent
+// for the window to take it a given number of word clocks before its reset.
+// Both paths cross the ctrl clock and vary by a few word clocks, so every
+// landing corrects the aim of the next trials.
+Task<void> write_loss(Bench& b)
+{
+    co_await b.bring_up(true);
+    std::vector<size_t> frames = broken_frames(b);
+    if (frames.size() < 2)
+        throw std::runtime_error("the scenario needs two or more frames with a broken synchronization word");
+    auto leads = b.setting_list("lead_clocks", 2, 0);
+
+    // time the host's path
+    uint32_t before = co_await b.read(reg::LinkCrcFails);
+    uint64_t host_path = 0;
+    int taking = 0;
+    for (int i = 0; i < 2; ++i) {
+        uint64_t start = b.now();
+        int taken = b.probe(WordTaken);
+        uint32_t id = b.host.write_register(reg::LinkCrcFails, before);
+        co_await b.until([&b, taken] { return b.probe(WordTaken) != taken; });
+        host_path += (b.now() - start) / 2;
+        taking = b.probe(WordTakenAfterSend);
+        co_await answer(b, id, "write of CRC_FAILS");
+    }
+
+    // time the loss's path
+    b.start_stream();
+    co_await b.until([&b, &frames] { return b.next_word() >= frames[0]; });
+    uint64_t start = b.now();
+    co_await b.until([&b] { return b.probe(WordWindowReset) == 1; });
+    uint64_t loss_path = b.now() - start;
+    b.progress(format("the window takes a write %.2f us after the host sends it and %d word clocks after the "
+                      "send, and is reset %.2f us after the head sends a broken frame",
+                      double(host_path) / double(kUs), taking, double(loss_path) / double(kUs)));
+    if (!co_await wait_locked(b, uint64_t(b.setting("relock_limit_us", 500)) * kUs))
+        throw std::runtime_error("the sensor link did not lock again after the first loss");
+
+    std::vector<WriteTrial> trials;
+    int span = leads[1] - leads[0] + 1;
+    int64_t base = (int64_t(loss_path) - int64_t(host_path)) / int64_t(10 * kNs);
+    int64_t correction = 0;
+    int64_t missed = 0;
+    for (size_t i = 1; i < frames.size(); ++i) {
+        int lead = leads[0] + int(i - 1) % span;
+        size_t word = size_t(int64_t(frames[i]) + base - lead + correction);
+        if (word <= b.next_word())
+            throw std::runtime_error(format("broken frame %zu comes too soon after the relock", i + 1));
+        WriteTrial trial;
+        trial.value = 0x4000u + uint32_t(trials.size());
+        trial.before = before;
+        co_await write_at_loss(b, trial, word);
+        trials.push_back(trial);
+        b.progress(format("trial %zu, aimed %d clocks ahead: %s%s", trials.size(), lead,
+                          trial.right() ? "" : "WRONG ", trial.text("reset").c_str()));
+        if (trial.read.status == 0)
+            before = trial.read.data;
+
+        // aim the next trials by the mean miss so far
+        missed += trial.after_send - taking - lead;
+        correction = missed / int64_t(trials.size());
+    }
+    judge_trials(b, trials, "reset", "the window resets", false);
+    b.check_models();
+}
+
 }  // namespace
 
 bool control_script(const std::string& script)
 {
-    return script == "holds" || script == "crop_cable" || script == "crop_end" || script == "link_control";
+    return script == "holds" || script == "crop_cable" || script == "crop_end" || script == "link_control" ||
+           script == "write_stop" || script == "write_loss";
 }
 
 Task<void> run_control_script(Bench& bench, const std::string& script)
@@ -458,6 +741,10 @@ Task<void> run_control_script(Bench& bench, const std::string& script)
         co_await crop_end(bench);
     else if (script == "link_control")
         co_await link_control(bench);
+    else if (script == "write_stop")
+        co_await write_stop(bench);
+    else if (script == "write_loss")
+        co_await write_loss(bench);
     else
         throw std::runtime_error("unknown script " + script);
 }

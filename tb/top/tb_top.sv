@@ -344,6 +344,41 @@ module tb_top #(
     endcase
   endfunction
 
+  // Follow the word window's register requests: sends from the ctrl side,
+  // requests taken by the window's registers, and the word clocks after each
+  integer word_sends = 0;
+  integer word_taken = 0;
+  integer word_clocks_after_send = 0;
+  integer word_clocks_after_taken = 0;
+  integer word_taken_after_send = 0;
+
+  always @(dut.control.window[0].crossing.req_id) begin
+    word_sends = word_sends + 1;
+    word_clocks_after_send = 0;
+  end
+
+  always @(posedge dut.word_clk) begin
+    word_clocks_after_send = word_clocks_after_send + 1;
+    if (dut.word_rb_req) begin
+      word_taken = word_taken + 1;
+      word_taken_after_send = word_clocks_after_send;
+      word_clocks_after_taken = 0;
+    end else begin
+      word_clocks_after_taken = word_clocks_after_taken + 1;
+    end
+  end
+
+  // where the last word window reset landed against them
+  integer word_taken_at_reset = 0;
+  integer word_reset_after_taken = 0;
+  integer word_reset_after_send = 0;
+
+  always @(posedge dut.word_window_rst) begin
+    word_taken_at_reset = word_taken;
+    word_reset_after_taken = word_clocks_after_taken;
+    word_reset_after_send = word_clocks_after_send;
+  end
+
   // status read by the harness
   function int tb_probe(input int kind, input int index);
     case (kind)
@@ -370,6 +405,15 @@ module tb_top #(
       20: tb_probe = crossing_count(index, 1'b1);
       21: tb_probe = int'(rgmii_tx_ctl);
       22: tb_probe = int'(dut.mem_waking_px);
+      23: tb_probe = word_sends;
+      24: tb_probe = word_taken;
+      25: tb_probe = word_clocks_after_send;
+      26: tb_probe = word_clocks_after_taken;
+      27: tb_probe = int'(dut.word_window_rst);
+      28: tb_probe = word_taken_at_reset;
+      29: tb_probe = word_reset_after_taken;
+      30: tb_probe = word_reset_after_send;
+      31: tb_probe = word_taken_after_send;
       default: tb_probe = -1;
     endcase
   endfunction

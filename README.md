@@ -74,7 +74,7 @@ that holds them.
 | Overlap defects reported twice (at most 1 %) | met in the model | 0.06 %, bound 0.29 % | same |
 | Protocol models | run, pass | host protocol and scheduler ordering, ten broken variants caught | f41ba20, `doc/protocol_models.rst` |
 | CI | passes, within the 20-minute aim | 852 s on a clean clone with CI=true and an empty HOME, 15 cores, on a quiet machine; 4 top-level checks as known misses | cb2e22a |
-| Top-level testbench | 20 of 22 scenarios pass | every scenario but records and overflow passes; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt`; cropdepth, densecrops and steps capture every granted crop | 7e8a76d, `doc/verification.rst` |
+| Top-level testbench | 20 of 24 scenarios pass | every scenario but records and overflow passes at 7e8a76d; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt`; cropdepth, densecrops and steps capture every granted crop. writestop and writeloss, added later, fail their register rule check on the design of cd88912, also listed there (item 5) | 7e8a76d, cd88912, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
 | Logic against the ceiling of 80 % of the logic cells | met | 63,996 logic cells after placement (76.5 %) | 502968f, `runs/pnr_seventh_full.md` |
 | Logic against the requirements' estimate of 52,100 LUTs | missed by 2.7 % at synthesis | 39,579 LUT4 + 2 x 6,954 CCU2C = 53,487 LUT sites and 943 LUT RAMs (flat synthesis); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | 7b85e10, `runs/pnr_seventh_full.md` |
@@ -161,7 +161,12 @@ built or a weakness found by a test, a model or reading.
    bursts, because the labeller's limit of 12 runs a row keeps the wafers to
    about 12 records a row (the wafers need redrawing so that a row closes many
    blobs), and both end their swath invalid with the labeller overflow flag
-   instead of the log's.
+   instead of the log's. `writestop` and `writeloss` fail the register bus
+   rule that a write ending with status 1 was not performed: a write to the
+   word window ends with status 1 although the window performed it when the
+   head clock stops, or a link loss resets the window, in the clock before
+   the window takes the write or in the three clocks before the crossing
+   takes its answer (8 of 16 and 7 of 15 writes).
 6. The labeller takes at most 12 runs of a row and counts the rest (0x2318),
    modelled exactly. That carries about 4 compact defects a line, below the
    record log's 18.19 records a line. A swath in which the labeller drops a run ends invalid
