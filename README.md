@@ -76,14 +76,14 @@ that holds them.
 | CI | passes, within the 20-minute aim | 852 s on a clean clone with CI=true and an empty HOME, 15 cores, on a quiet machine; 4 top-level checks as known misses | cb2e22a |
 | Top-level testbench | 20 of 24 scenarios pass | every scenario but records and overflow passes at 7e8a76d; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt`; cropdepth, densecrops and steps capture every granted crop. writestop and writeloss, added later, fail their register rule check on the design of cd88912, also listed there (item 5) | 7e8a76d, cd88912, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
-| Logic against the ceiling of 80 % of the logic cells | met | 63,996 logic cells after placement (76.5 %) | 502968f, `runs/pnr_seventh_full.md` |
-| Logic against the requirements' estimate of 52,100 LUTs | missed by 2.7 % at synthesis | 39,579 LUT4 + 2 x 6,954 CCU2C = 53,487 LUT sites and 943 LUT RAMs (flat synthesis); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | 7b85e10, `runs/pnr_seventh_full.md` |
-| Block RAM against the device's 208 (the sizing estimates total 220) | met | 197 (161 DP16KD, 36 PDPW16KD), 64 of them the 32-row crop history | 7b85e10, `doc/sizing.rst` |
-| Multipliers against 88 | met | 73 | 7b85e10 |
-| Full design placed and routed | routed, timing open | seeds 2, 3, 5 and 7 of 502968f: px 74.87 / 89.00 / 86.63 / 79.98 and mem 109.29 / 111.58 / 108.12 / 112.70 MHz against 110 and 150; mem90 157.08 / 248.02 / 148.02 / 172.65 MHz, missed on seed 5; eth_tx 138.37 / 139.33 / 140.67 / 158.30 MHz, met; corr, ctrl, word and rgmii_clk met on every seed. Seeds 1, 4 and 6 stopped making progress in the static placer's refinement and were stopped. router2 did not converge with any setting tried | 502968f, `runs/pnr_seventh_full.md` |
-| Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line, the four of 502968f included | 502968f, `runs/pnr_seventh_full.md` |
-| Crossing routed delays | met | 2,641 crossing endpoints, 1,876 bounded, worst at 46 / 51 / 49 / 62 % of its bound on seeds 2, 3, 5 and 7 of 502968f. The check reads only the worst path of each clock pair | 502968f, `runs/pnr_seventh_full.md` |
-| Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7, on every finished seed of 502968f; `scripts/check_timing.py --globals` fails a run otherwise | 502968f, `doc/clock_reset.rst` |
+| Logic against the ceiling of 80 % of the logic cells | met | 63,970 logic cells after placement (76.5 %) | 875a9d9, `runs/pnr_eighth_full.md` |
+| Logic against the requirements' estimate of 52,100 LUTs | missed by 2.6 % at synthesis | 39,553 LUT4 + 2 x 6,954 CCU2C = 53,461 LUT sites and 943 LUT RAMs (flat synthesis); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | 875a9d9, `runs/pnr_eighth_full.md` |
+| Block RAM against the device's 208 (the sizing estimates total 220) | met | 197 (161 DP16KD, 36 PDPW16KD), 64 of them the 32-row crop history | 875a9d9, `doc/sizing.rst` |
+| Multipliers against 88 | met | 73 | 875a9d9 |
+| Full design placed and routed | routed, timing open | seeds 1, 2, 3, 5 and 7 of 875a9d9: px 91.21 / 88.04 / 90.74 / 89.85 / 89.04 and mem 109.60 / 109.54 / 108.18 / 106.86 / 114.30 MHz against 110 and 150; mem90 179.34 to 289.69 MHz and eth_tx 132.01 to 145.65 MHz, met; corr, ctrl, word and rgmii_clk met on every seed. Seed 4 stopped making progress in the static placer's refinement and was stopped. router2 did not converge with any setting tried | 875a9d9, `runs/pnr_eighth_full.md` |
+| Hold | met on every routed run | nextpnr 0.11.1 prints `N Hold/min time violations` only when N is above zero, so `scripts/check_timing.py --log` passes a run only when its routed timing report is present and that line is absent; no routed run since 00756a9 has the line, the five of 875a9d9 included | 875a9d9, `runs/pnr_eighth_full.md` |
+| Crossing routed delays | met | 2,642 crossing endpoints, 1,877 bounded, worst at 48 / 45 / 53 / 58 / 63 % of its bound on seeds 1, 2, 3, 5 and 7 of 875a9d9. The check reads only the worst path of each clock pair | 875a9d9, `runs/pnr_eighth_full.md` |
+| Global networks | met | all 11 global nets (9 clocks, px_rst, px_keep_rst) on globals, the 8 with block RAM, PLL or LSR loads on globals 0 to 7, on every finished seed of 875a9d9; `scripts/check_timing.py --globals` fails a run otherwise | 875a9d9, `doc/clock_reset.rst` |
 | Line coverage of the RTL by the CI scenarios (at least 90 %) | met | 8,479 of 9,010 lines, 94.1 % (Verilator line coverage of the 22 CI scenarios, `make test-top-coverage`) | 8589fe1, `doc/verification.rst` |
 | Field update | built and tested up to the device | flash image with golden image and jump built by `make flash-image` and checked by `scripts/check_flash_image.py` (5 of 5 bad images caught, on a test design); update, refusal of the golden region and a cut-off update tested over the register bus against a SPI flash model (32 checks) | c51e92f, be24107, `doc/release_checks.rst` |
 | Release runs (four seeds, bitstream, flash image of the design, full-length rates, four-state run, netlist smoke) | not run | timing is not met, so `make release` was not started; its gate (`scripts/release_gate.py`) stops it unless the committed seed and at least one other pass every check, and fails on 4 bad status sets in `make test-scripts` | eb411ed |
@@ -112,24 +112,25 @@ Units timed alone, out of context, at about a third above their clocks:
 Each item is a test that fails, a target that is missed, a part not yet
 built or a weakness found by a test, a model or reading.
 
-1. The full design misses px and mem on every finished seed of 502968f
-   (`runs/pnr_seventh_full.md`): px 74.87 to 89.00 and mem 108.12 to 112.70
-   MHz against 110 and 150 MHz; eth_tx (138.37 to 158.30 MHz) and the other
-   clocks are met except mem90 on one seed (item 21). The px paths run from
+1. The full design misses px and mem on every finished seed of 875a9d9
+   (`runs/pnr_eighth_full.md`): px 88.04 to 91.21 and mem 106.86 to 114.30
+   MHz against 110 and 150 MHz; eth_tx (132.01 to 145.65 MHz), mem90 and the
+   other clocks are met. The px paths run from
    the write path's controller order and the stream stage through the write
    stages' ready copies into the live gate's next-line decision, which waits
    on the eight memory stages' readies in one clock across the die; the fix
    left is to judge room from the px memory's own counts a clock ahead. The
    mem paths run from the register window's address register into its counter
    LUT RAM and the controllers' limits. router2 does not converge on this
-   design with any setting tried, so the flow routes with router1. Three of
-   seven seeds stopped making progress in the static placer's refinement and
-   were stopped; the cause was not found. No ECO script or patch exists. The release (four seeds without
+   design with any setting tried, so the flow routes with router1. One of
+   six seeds of 875a9d9 (and three of seven of 502968f) stopped making
+   progress in the static placer's refinement and was stopped; the cause was
+   not found. No ECO script or patch exists. The release (four seeds without
    allow-fail, bitstream, flash image of the design, full-length rates,
    netlist smoke, four-state run, tag v1.0) was not run, because the timing
    is not met.
-2. The whole design's flat synthesis counts 53,487 LUT sites at 7b85e10,
-   2.7 % above the requirements' estimate of about 52,100, because
+2. The whole design's flat synthesis counts 53,461 LUT sites at 875a9d9,
+   2.6 % above the requirements' estimate of about 52,100, because
    synchronous set and reset stay in the LUTs (1,895 LUT4) so that the
    placer can legalise, and the fixes at the pins took about 600 more. Units over
    their logic line (`runs/unit_breakdown.md`, hierarchy kept, at 566f109, not
@@ -254,13 +255,16 @@ built or a weakness found by a test, a model or reading.
     ctrl clocks instead of 6; a request behind a stopped domain clock with no
     reset is performed late when the clock returns (at the top only the word
     window, whose reset asserts 1 us after the head clock stops), and a
-    simulation check reports it; a request that a domain performs in the last
-    domain clocks before its clock stops and its reset asserts ends with
-    status 1, because the reset absorbs the answer; after
-    ENABLE is set from the disabled state the word window's reset asserts
-    about one word clock after the write's answer, with nothing checking that
-    margin; word-window registers answer status 1 from a loss until training
-    starts. The link writer still sends a second lost descriptor (numbered
+    simulation check reports it; the word window's reset asserts at once
+    when the link monitor has seen no word clock activity for 1 us, which
+    assumes a head clock that either runs at its rate or stops (a clock with
+    gaps near 1 us could let that assertion meet a clock edge and part a
+    write from its answer); the px, corr, mem and eth_tx windows still
+    perform a write a few clocks before its answer is recorded, which is safe
+    only because a reset that can assert during their accesses clears every
+    register a write can set or comes with the ctrl reset (specification,
+    register bus); word-window registers answer status 1 from a loss until
+    training starts. The link writer still sends a second lost descriptor (numbered
     +2) for some losses, which px drops; the rule that lets a lost descriptor
     take an empty line buffer assumes that the first descriptor after a
     relock is never a lost one, which is not enforced; while px is stalled
@@ -300,9 +304,11 @@ built or a weakness found by a test, a model or reading.
 20. Not built: the later change to sixteen threshold regions (REGION_BITS is a
     parameter and the unit tests run both), and the release runs listed in the
     status table.
-21. mem90 misses on seed 5 of 502968f (148.02 MHz against 150) on the
-    half-period path from the bottom bus's falling-edge CK enable register to
-    its rising-edge copy, which the placer left 34 rows apart. Holding those
-    registers beside the CK pads met mem90 at 330.47 MHz on the one seed that
-    placed, but five of six seeds then stayed in the static placer's strict
-    legalisation, so the floorplan does not hold them (`runs/pnr_seventh_full.md`).
+21. The floorplan does not hold the bottom bus's CK enable registers beside
+    their pads, so mem90 depends on where the placer puts them. It missed on
+    seed 5 of 502968f (148.02 MHz against 150) on the half-period path from
+    the falling-edge CK enable register to its rising-edge copy, which the
+    placer left 34 rows apart, and was met on every seed of 875a9d9 (179.34
+    MHz at worst). Holding those registers beside the CK pads met mem90 at
+    330.47 MHz on the one seed that placed, but five of six seeds then stayed
+    in the static placer's strict legalisation (`runs/pnr_seventh_full.md`).
