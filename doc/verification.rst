@@ -95,10 +95,10 @@ that start with ``bench.`` for the testbench.
      - the ctrl clocks to which the link_control scenario cuts the PHY's
        reset count, and how long it waits for eth_reset_n to rise after
        RESET_HOLD bit 5
-   * - ``bench.stop_clocks``, ``bench.stop_rounds``
-     - the first and last head clock stop of the writestop scenario, in word
-       clocks after the word crossing sends the write, and how many times the
-       sweep runs
+   * - ``bench.stop_clocks``, ``bench.stop_rounds``, ``bench.stop_attempts``
+     - the stops of the writestop scenario, listed in word clocks after the
+       word crossing sends the write, how many times the list runs, and how
+       many writes a stop gets when it lands on another clock (3)
    * - ``bench.lead_clocks``
      - the first and last aim of the writeloss scenario, in word clocks by
        which the word window takes the write ahead of its reset
@@ -331,17 +331,23 @@ inspected, so a swath needs five dies to inspect two.
        by the crop queue.
      - none
    * - ``writestop``
-     - After bring-up, 16 writes to CRC_FAILS, each of its own value from
-       0x4000 on, with the head clock stopped 2 to 9 word clocks after the
+     - After bring-up, writes to CRC_FAILS, each of its own value from
+       0x4000 on, with the word clock stopped 2 to 9 word clocks after the
        ctrl side sends the write to the word window, one word clock apart in
-       two rounds. The bench watches the send to aim the stops, and the
-       testbench reports on which word clock after the window took the write
-       each stop landed. The clock runs again 1 us after the answer, or 3 us
-       after the stop if that is later, and CRC_FAILS is read once the link
-       has locked. A write that ends with status 1 must read back the value
-       before it, and one that ends with status 0 its own value. The stops
-       must land before the window takes the write and on each clock until
-       the crossing takes its answer, three clocks later.
+       two rounds. The bench counts word clocks from the send and stops the
+       head clock early by the word clocks that still run after a stop. It
+       learns that figure for each phase of the word clock against the head,
+       because a relock can move the phase by 5 ns. A stop that lands on
+       another clock is made again with a new write, so a run has 16 writes
+       or a few more. The testbench reports on which word clock after the
+       window took the write each stop landed. The clock runs again 1 us
+       after the answer, or 3 us after the stop if that is later, and
+       CRC_FAILS is read once the link has locked. A write that ends with
+       status 1 must read back the value before it, and one that ends with
+       status 0 its own value. The stops must land before the window takes
+       the write and on each clock until the crossing records its answer.
+       That clock is measured in the writes whose answer was recorded before
+       the stop and printed with the check.
      - DR-06
    * - ``writeloss``
      - The writes and checks of writestop with the head clock running, timed
@@ -350,11 +356,12 @@ inspected, so a swath needs five dies to inspect two.
        time the paths from the head and from the host to the word window, and
        each later write is sent for the window to take it from 2 clocks after
        to 4 clocks before the loss resets the window, corrected by the
-       landings so far. The send and the window reset both come on ctrl clock
-       edges, 20 ns apart, so a reset lands an even number of word clocks
-       after the send and reaches only every other clock after the write. The
-       resets must land before the window takes the write, between the write
-       and its answer, and after the answer.
+       landings so far. The send and the request for the window reset both
+       come on ctrl clock edges, 20 ns apart, so a reset lands an odd number
+       of word clocks after the send and reaches only every other clock
+       after the write. The resets must land before the window takes the
+       write, between the write and its answer, and at or after the answer,
+       whose clock is measured as in writestop.
      - DR-06
 
 Running a scenario

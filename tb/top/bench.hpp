@@ -29,7 +29,8 @@ enum Probe { HeadTrainingRequests, HeadNormalRequests, HeadResetRequests, HeadEr
              MemReset, WordReset, EthReset, CorrReset, CtrlReset, MemoryErrors, PhyReset, DomainResets, FirstRequest,
              PhyErrors, PhyFramesIn, PhyFramesOut, MemoryErrorKind, TakenInReset, FirstTransfer, PhyTransmitting,
              MemWaking, WordSends, WordTaken, WordClocksAfterSend, WordClocksAfterTaken, WordWindowReset,
-             WordTakenAtReset, WordResetAfterTaken, WordResetAfterSend, WordTakenAfterSend };
+             WordTakenAtReset, WordResetAfterTaken, WordResetAfterSend, WordTakenAfterSend, WordAnswers,
+             WordAnswerAfterTaken, WordEdgeAge };
 
 struct RegisterResponse {
     uint8_t status = 0;

@@ -1,7 +1,9 @@
 // Register holds, crop resets and link control
 #include <algorithm>
+#include <functional>
 #include <map>
 #include <set>
+#include <sstream>
 #include <stdexcept>
 #include <vector>
 
@@ -449,6 +451,10 @@ struct WriteTrial {
     int64_t cut_ns = 0;      // from the send to the stop or reset
     int after_send = 0;      // word clocks from the send to the cut
     int after_taken = -1;    // word clocks from the window taking the write to the cut, -1 before it
+    int answer_clock = -1;   // word clocks from the window taking the write to the recorded answer, -1 if cut first
+    int at_stop = 0;         // word clocks from the send to the head clock stop
+    int phase_ns = 0;        // time from the word clock's last edge to the head's word edge at the send
+    int lag = 0;             // word clocks allowed for after the head clock stop
     bool taken_later = false;
     uint8_t status = 0;
     double answer_us = 0;
@@ -467,6 +473,8 @@ struct WriteTrial {
         std::string landing = after_taken >= 0 ? format("%d after the window took the write", after_taken)
                               : taken_later    ? std::string("before the window took the write, which it took later")
                                                : std::string("before the window took the write");
+        if (answer_clock >= 0)
+            landing += format(", answer recorded %d after it", answer_clock);
         return format("0x%04X written, %s %lld ns after the send (%d word clocks, %s), status %u after %.2f us and "
                       "%d sends, reads 0x%04X with status %u, 0x%04X before",
                       value, cut, (long long)cut_ns, after_send, landing.c_str(),
@@ -488,14 +496,16 @@ Task<const tbm::RegisterResult*> answer(Bench& b, uint32_t id, const std::string
     co_return r;
 }
 
-// One CRC_FAILS write with the head clock stopped a given time after the
-// word crossing sends it. The clock starts again 1 us after the answer, or
-// 3 us after the stop if that is later, and CRC_FAILS is read once the link
-// has locked again.
-Task<void> stopped_write(Bench& b, WriteTrial& trial, uint64_t delay)
+// One CRC_FAILS write with the word clock stopped a given number of word
+// clocks after the word crossing sends it, the head clock being stopped
+// the number of word clocks early that lag gives for the word clock's phase.
+// The clock starts again 1 us after the answer, or 3 us after the stop if
+// that is later, and CRC_FAILS is read once the link has locked again.
+Task<void> stopped_write(Bench& b, WriteTrial& trial, int clocks, const std::function<int(int)>& lag)
 {
     int sends = b.probe(WordSends);
     int taken = b.probe(WordTaken);
+    int answers = b.probe(WordAnswers);
     uint64_t start = b.now();
     uint32_t id = b.host.write_register(reg::LinkCrcFails, trial.value);
     std::string what = format("write of 0x%04X to CRC_FAILS", trial.value);
@@ -503,18 +513,25 @@ Task<void> stopped_write(Bench& b, WriteTrial& trial, uint64_t delay)
                              "the word crossing sends the " + what))
         throw std::runtime_error("the " + what + " never left the ctrl domain");
     uint64_t sent = b.now();
+    trial.phase_ns = (b.probe(WordEdgeAge) + 500) / 1000 % 10;
+    trial.lag = lag(trial.phase_ns);
 
-    // stop the head clock
-    co_await b.delay(delay);
+    // Stop the head clock early, because the word clock runs on for the
+    // bits already on their way through the receiver.
+    int aim = clocks - trial.lag;
+    co_await b.until([&b, aim] { return b.probe(WordClocksAfterSend) >= aim; });
     b.knob(HeadHoldClock, 0, 1);
     uint64_t stop = b.now();
     trial.cut_ns = int64_t((stop - sent) / kNs);
+    trial.at_stop = b.probe(WordClocksAfterSend);
 
     // read the landing once the word clock has surely stopped
     co_await b.delay(200 * kNs);
     trial.after_send = b.probe(WordClocksAfterSend);
     if (b.probe(WordTaken) != taken)
         trial.after_taken = b.probe(WordClocksAfterTaken);
+    if (b.probe(WordAnswers) != answers)
+        trial.answer_clock = b.probe(WordAnswerAfterTaken);
 
     const tbm::RegisterResult* r = co_await answer(b, id, what);
     trial.status = r->status;
@@ -535,65 +552,125 @@ Task<void> stopped_write(Bench& b, WriteTrial& trial, uint64_t delay)
 
 // Judge the trials against the rule, and their landings against the clocks
 // from before the window takes the write to the clock in which the crossing
-// takes its answer, three clocks later. Where every clock is not reachable,
-// a landing before the write, one between the write and its answer, and
-// one after the answer must be seen.
+// records its answer. That clock is measured in the trials whose answer was
+// recorded before the cut. Where every clock is not reachable, a landing
+// before the write, one between the write and its answer, and one at or
+// after the answer must be seen.
 void judge_trials(Bench& b, const std::vector<WriteTrial>& trials, const char* cut, const std::string& cuts,
                   bool every_clock)
 {
     int wrong = 0;
     std::string first;
-    std::set<int> landed;
-    for (size_t i = 0; i < trials.size(); ++i) {
-        int clock = trials[i].after_taken;
-        landed.insert(every_clock || clock < 0 ? clock : clock < 3 ? 0 : 3);
+    for (size_t i = 0; i < trials.size(); ++i)
         if (!trials[i].right() && !wrong++)
             first = format("trial %zu: %s", i + 1, trials[i].text(cut).c_str());
-    }
     b.check("a write that ends with status 1 is not performed, and one that ends with status 0 is", wrong == 0,
             wrong ? format("%d of %zu trials wrong, first: %s", wrong, trials.size(), first.c_str())
                   : format("%zu trials", trials.size()));
 
+    // measure the answer clock
+    std::map<int, int> answer_clocks;
+    std::map<int, int> landings;
+    for (const WriteTrial& trial : trials) {
+        if (trial.answer_clock >= 0)
+            ++answer_clocks[trial.answer_clock];
+        ++landings[trial.after_taken];
+    }
+    std::string name = every_clock ? " and on each clock until the crossing records its answer"
+                                   : ", between it and its answer, and at or after its answer";
+    name = cuts + " land before the window takes the write" + name;
+    if (answer_clocks.empty()) {
+        b.check(name, false, format("no trial of %zu had its answer recorded before the cut", trials.size()));
+        return;
+    }
+    int answer = answer_clocks.rbegin()->first;
+    std::string measured;
+    for (const auto& [clock, count] : answer_clocks)
+        measured += format("%s%d clocks after the taking in %d", measured.empty() ? "" : ", ", clock, count);
+    b.progress(format("the crossing recorded the answer %s of %zu trials", measured.c_str(), trials.size()));
+
+    // list the landings per clock
+    std::string seen;
+    for (const auto& [clock, count] : landings)
+        seen += clock < 0 ? format("%d before the taking", count) : format(", %d on clock %d", count, clock);
+    if (seen.rfind(", ", 0) == 0)
+        seen = seen.substr(2);
+
+    std::set<int> landed;
+    for (const auto& [clock, count] : landings)
+        landed.insert(every_clock || clock < 0 ? clock : clock < answer ? 0 : answer);
     std::string missed;
-    for (int clock = -1; clock <= 3; ++clock) {
-        if (landed.count(clock) || (!every_clock && (clock == 1 || clock == 2)))
+    for (int clock = -1; clock <= answer; ++clock) {
+        if (landed.count(clock) || (!every_clock && clock > 0 && clock < answer))
             continue;
         if (clock < 0)
             missed += ", before the window took the write";
         else if (every_clock)
-            missed += format(", %d clocks after it", clock);
+            missed += format(", %d clock%s after it", clock, clock == 1 ? "" : "s");
         else
-            missed += clock == 0 ? ", between the write and its answer" : ", after its answer";
+            missed += clock < answer ? ", between the write and its answer" : ", at or after its answer";
     }
-    std::string name = every_clock ? " and on each clock until its answer is taken"
-                                   : ", between it and its answer, and after its answer";
-    b.check(cuts + " land before the window takes the write" + name, missed.empty(),
-            missed.empty() ? format("%zu trials", trials.size()) : "no trial landed" + missed.substr(1));
+    std::string answered = format("answer recorded %s", measured.c_str());
+    b.check(name, missed.empty(),
+            missed.empty() ? format("%zu trials, %s, landed %s", trials.size(), answered.c_str(), seen.c_str())
+                           : format("no trial landed%s (%s, landed %s)", missed.substr(1).c_str(), answered.c_str(),
+                                    seen.c_str()));
 }
 
-// CRC_FAILS writes with the head clock stopped one word clock apart after
-// the ctrl side sends each, from before the window takes the write to past
-// the clock in which the crossing takes its answer
+// CRC_FAILS writes with the head clock stopped at each clock of a list
+// after the ctrl side sends each, from before the window takes the write to
+// past the clock in which the crossing records its answer
 Task<void> write_stop(Bench& b)
 {
     co_await b.bring_up(false);
-    auto clocks = b.setting_list("stop_clocks", 2, 0);
+    std::vector<int> clocks;
+    std::stringstream list(b.setting_text("stop_clocks", ""));
+    for (std::string item; std::getline(list, item, ',');)
+        clocks.push_back(std::stoi(item, nullptr, 0));
+    if (clocks.empty())
+        throw std::runtime_error("bench.stop_clocks lists no stop");
     int rounds = b.setting("stop_rounds", 2);
-    b.progress(format("%d rounds of stops %d to %d word clocks after the send", rounds, clocks[0], clocks[1]));
+    int attempts = b.setting("stop_attempts", 3);
+    std::string listed;
+    for (int clock : clocks)
+        listed += format("%s%d", listed.empty() ? "" : ", ", clock);
+    b.progress(format("%d rounds of stops %s word clocks after the send", rounds, listed.c_str()));
+
+    // Each relock can move the word clock's phase against the head's own
+    // word clock by a 200 MHz cycle, and with it the word clocks that run on
+    // after a stop. Those are learned for each phase seen, within 1 ns of
+    // the 10 ns word, and an unknown phase takes the last figure.
+    std::map<int, int> lags;
+    int last_lag = 0;
+    auto lag = [&lags, &last_lag](int phase) {
+        for (int near : {phase, (phase + 9) % 10, (phase + 1) % 10})
+            if (lags.count(near))
+                return lags[near];
+        return last_lag;
+    };
 
     std::vector<WriteTrial> trials;
     uint32_t before = co_await b.read(reg::LinkCrcFails);
     for (int round = 0; round < rounds; ++round) {
-        for (int clock = clocks[0]; clock <= clocks[1]; ++clock) {
-            WriteTrial trial;
-            trial.value = 0x4000u + uint32_t(trials.size());
-            trial.before = before;
-            co_await stopped_write(b, trial, uint64_t(clock) * 10 * kNs);
-            trials.push_back(trial);
-            b.progress(format("trial %zu: %s%s", trials.size(), trial.right() ? "" : "WRONG ",
-                              trial.text("stopped").c_str()));
-            if (trial.read.status == 0)
-                before = trial.read.data;
+        for (int clock : clocks) {
+            // Stop again on a miss, unless the aim had passed by the time
+            // the send was seen.
+            for (int attempt = 0; attempt < attempts; ++attempt) {
+                WriteTrial trial;
+                trial.value = 0x4000u + uint32_t(trials.size());
+                trial.before = before;
+                co_await stopped_write(b, trial, clock, lag);
+                trials.push_back(trial);
+                b.progress(format("trial %zu, aimed %d clocks after the send, word edge %d ns before the head's, "
+                                  "%d allowed for: %s%s", trials.size(), clock, trial.phase_ns, trial.lag,
+                                  trial.right() ? "" : "WRONG ", trial.text("stopped").c_str()));
+                if (trial.read.status == 0)
+                    before = trial.read.data;
+                last_lag = trial.after_send - trial.at_stop;
+                lags[trial.phase_ns] = last_lag;
+                if (trial.after_send == clock || trial.at_stop > clock - trial.lag)
+                    break;
+            }
         }
     }
     judge_trials(b, trials, "stopped", "the clock stops", true);
@@ -618,19 +695,23 @@ Task<void> write_at_loss(Bench& b, WriteTrial& trial, size_t word)
     co_await b.until([&b, word] { return b.next_word() >= word; });
     int sends = b.probe(WordSends);
     int taken = b.probe(WordTaken);
+    int answers = b.probe(WordAnswers);
     uint64_t start = b.now();
     uint32_t id = b.host.write_register(reg::LinkCrcFails, trial.value);
     std::string what = format("write of 0x%04X to CRC_FAILS", trial.value);
 
-    // follow the send and the window reset
+    // follow the send and the window reset, and see whether the answer came first
     uint64_t sent = 0;
     uint64_t reset = 0;
     uint64_t deadline = start + 50 * kUs;
-    co_await b.until([&b, &sent, &reset, sends, deadline] {
+    co_await b.until([&b, &sent, &reset, &trial, sends, answers, deadline] {
         if (!sent && b.probe(WordSends) != sends)
             sent = b.now();
-        if (!reset && b.probe(WordWindowReset))
+        if (!reset && b.probe(WordWindowReset)) {
             reset = b.now();
+            if (b.probe(WordAnswers) != answers)
+                trial.answer_clock = b.probe(WordAnswerAfterTaken);
+        }
         return (sent && reset) || b.now() > deadline;
     });
     if (!sent || !reset)

@@ -351,6 +351,7 @@ module tb_top #(
   integer word_clocks_after_send = 0;
   integer word_clocks_after_taken = 0;
   integer word_taken_after_send = 0;
+  longint word_edge_time = 0;
 
   always @(dut.control.window[0].crossing.req_id) begin
     word_sends = word_sends + 1;
@@ -358,6 +359,7 @@ module tb_top #(
   end
 
   always @(posedge dut.word_clk) begin
+    word_edge_time = $time;
     word_clocks_after_send = word_clocks_after_send + 1;
     if (dut.word_rb_req) begin
       word_taken = word_taken + 1;
@@ -366,6 +368,18 @@ module tb_top #(
     end else begin
       word_clocks_after_taken = word_clocks_after_taken + 1;
     end
+  end
+
+  // Count the answers that the word crossing records, and the word clocks
+  // from the last taking to each. The crossing also steps ack_id on its
+  // first clock after a window reset when it drops a lost request, so the
+  // harness reads these while the clock is stopped or the window is held.
+  integer word_answers = 0;
+  integer word_answer_after_taken = 0;
+
+  always @(dut.control.window[0].crossing.ack_id) begin
+    word_answers = word_answers + 1;
+    word_answer_after_taken = word_clocks_after_taken;
   end
 
   // where the last word window reset landed against them
@@ -414,6 +428,9 @@ module tb_top #(
       29: tb_probe = word_reset_after_taken;
       30: tb_probe = word_reset_after_send;
       31: tb_probe = word_taken_after_send;
+      32: tb_probe = word_answers;
+      33: tb_probe = word_answer_after_taken;
+      34: tb_probe = int'($time - word_edge_time);
       default: tb_probe = -1;
     endcase
   endfunction
