@@ -162,12 +162,7 @@ built or a weakness found by a test, a model or reading.
    bursts, because the labeller's limit of 12 runs a row keeps the wafers to
    about 12 records a row (the wafers need redrawing so that a row closes many
    blobs), and both end their swath invalid with the labeller overflow flag
-   instead of the log's. `writestop` and `writeloss` fail the register bus
-   rule that a write ending with status 1 was not performed: a write to the
-   word window ends with status 1 although the window performed it when the
-   head clock stops, or a link loss resets the window, in the clock before
-   the window takes the write or in the three clocks before the crossing
-   takes its answer (8 of 16 and 7 of 15 writes).
+   instead of the log's.
 6. The labeller takes at most 12 runs of a row and counts the rest (0x2318),
    modelled exactly. That carries about 4 compact defects a line, below the
    record log's 18.19 records a line. A swath in which the labeller drops a run ends invalid
