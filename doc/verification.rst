@@ -625,8 +625,8 @@ tried.
 Results
 -------
 
-The table gives the run of ``make test-top`` on commit 7e8a76d, 22
-scenarios nine at a time beside four place and route runs (15 cores). Every
+The table gives the run of ``make test-top`` on commit fce0981, 24
+scenarios twelve at a time (15 cores). Every
 failing scenario stays in the set, and every failing check is a listed known
 miss. A known-miss entry in ``tests/cases/top/known_misses.txt`` names the
 scenario, the check and the failure's detail exactly, and waives that one
@@ -642,110 +642,115 @@ numbers, fails CI.
      - First difference
    * - ``cropdepth``
      - 33 passed
-     - 614 s, 606 s
+     - 536 s, 537 s
      -
    * - ``resets``
      - 53 passed
-     - 445 s, 438 s
+     - 371 s, 371 s
      -
    * - ``inflight``
      - 38 passed
-     - 291 s, 284 s
+     - 247 s, 247 s
      -
    * - ``overflow``
      - 21 passed, 2 failed
-     - 146 s, 141 s
+     - 121 s, 121 s
      - the labeller's limit of 12 runs a row keeps the wafer to 317 records,
        which the log takes, so the swath ends with the labeller overflow flag
        and nothing is dropped at the log. The scenario no longer goes beyond
        the accepted burst.
    * - ``largest``
      - 31 passed
-     - 350 s, 342 s
+     - 300 s, 301 s
      -
    * - ``errors``
      - 31 passed
-     - 334 s, 327 s
+     - 280 s, 280 s
      -
    * - ``basic``
      - 31 passed
-     - 323 s, 313 s
+     - 264 s, 264 s
      -
    * - ``records``
      - 34 passed, 2 failed
-     - 118 s, 113 s
+     - 93 s, 93 s
      - the wafer makes 236 records in its densest 31 rows, not the 1,240 of
        the burst, because of the labeller's limit, and the swath ends invalid
        with the labeller overflow flag. Every record arrives once and in
        order through the lost, repeated and corrupted frames.
    * - ``loss``
      - 33 passed
-     - 285 s, 277 s
+     - 243 s, 244 s
      -
    * - ``labeller``
      - 32 passed
-     - 88 s, 85 s
+     - 82 s, 82 s
      -
    * - ``stalls``
      - 39 passed
-     - 200 s, 198 s
+     - 173 s, 174 s
      -
    * - ``training``
      - 47 passed
-     - 187 s, 187 s
+     - 163 s, 163 s
      -
    * - ``holds``
      - 32 passed
-     - 123 s, 123 s
+     - 103 s, 103 s
      -
    * - ``crop_cable``
      - 21 passed
-     - 141 s, 141 s
+     - 129 s, 130 s
      -
    * - ``crop_end``
      - 20 passed
-     - 167 s, 167 s
+     - 127 s, 127 s
      -
    * - ``link_control``
      - 25 passed
-     - 70 s, 69 s
+     - 56 s, 57 s
      -
    * - ``lossstall``
      - 20 passed
-     - 230 s, 230 s
+     - 185 s, 184 s
      -
    * - ``lossbehind``
      - 22 passed
-     - 188 s, 188 s
+     - 147 s, 147 s
      -
    * - ``corrhold``
      - 33 passed
-     - 151 s, 151 s
+     - 117 s, 116 s
      -
    * - ``memhold``
      - 30 passed
-     - 192 s, 193 s
+     - 170 s, 170 s
      -
    * - ``steps``
      - 33 passed
-     - 387 s, 386 s
+     - 302 s, 302 s
      -
    * - ``densecrops``
      - 33 passed
-     - 289 s, 289 s
+     - 241 s, 241 s
+     -
+   * - ``writestop``
+     - 18 passed
+     - 196 s, 196 s
+     -
+   * - ``writeloss``
+     - 18 passed
+     - 224 s, 224 s
      -
 
-``writestop`` and ``writeloss`` came after that run. Run side by side on the
-design of commit cd88912, they took 205 s and 251 s (206 s and 252 s of CPU),
-and each failed its register rule check, which is listed as a known miss. In
-writestop, 8 of 16 writes ended with status 1 and were performed: the two
-whose stop landed one clock before the window took the write, which it took
-once the clock ran again, and the six whose stop landed on one of the three
-clocks from the window taking the write to the crossing taking its answer. In
-writeloss, 7 of 15 did, four with the window reset one clock before the
-window took the write and three with the reset one clock after it. Every
-write stopped or reset later ended with status 0 and was performed, and every
-one stopped or reset earlier ended with status 1 and was not.
+In ``writestop`` every write whose head clock stop landed before the
+crossing recorded its answer, two word clocks after the window took the
+write, ended with status 1 and was not performed, and every later one ended
+with status 0 and was performed, and ``writeloss`` shows the same with the
+window reset. On the design of commit cd88912, before the link registers
+performed a write in the clock of their answer, both failed their rule check:
+8 of 16 and 7 of 15 writes ended with status 1 although the window had
+performed them.
 
 Before the crop checks followed the specification's crop allowance (records
 of one closing row take it in any order, and the swath record counts its

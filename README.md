@@ -74,7 +74,7 @@ that holds them.
 | Overlap defects reported twice (at most 1 %) | met in the model | 0.06 %, bound 0.29 % | same |
 | Protocol models | run, pass | host protocol and scheduler ordering, ten broken variants caught | f41ba20, `doc/protocol_models.rst` |
 | CI | passes, within the 20-minute aim | 852 s on a clean clone with CI=true and an empty HOME, 15 cores, on a quiet machine; 4 top-level checks as known misses | cb2e22a |
-| Top-level testbench | 20 of 24 scenarios pass | every scenario but records and overflow passes at 7e8a76d; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt`; cropdepth, densecrops and steps capture every granted crop. writestop and writeloss, added later, fail their register rule check on the design of cd88912, also listed there (item 5) | 7e8a76d, cd88912, `doc/verification.rst` |
+| Top-level testbench | 22 of 24 scenarios pass | every scenario but records and overflow passes; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt`; cropdepth, densecrops and steps capture every granted crop; writestop and writeloss answer every word window write cut by a head clock stop or a link loss with status 1 only when it was not performed (they fail on cd88912) | fce0981, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
 | Logic against the ceiling of 80 % of the logic cells | met | 63,970 logic cells after placement (76.5 %) | 875a9d9, `runs/pnr_eighth_full.md` |
 | Logic against the requirements' estimate of 52,100 LUTs | missed by 2.6 % at synthesis | 39,553 LUT4 + 2 x 6,954 CCU2C = 53,461 LUT sites and 943 LUT RAMs (flat synthesis); 58,355 LUT sites with the hierarchy kept at 566f109 (`runs/unit_breakdown.md`, not rerun) | 875a9d9, `runs/pnr_eighth_full.md` |
