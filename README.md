@@ -73,7 +73,7 @@ that holds them.
 | Seam within 0.25 pixel (95 % of blocks) | met in the model | 100 % of 1,148 blocks, bound 99.74 % | same |
 | Overlap defects reported twice (at most 1 %) | met in the model | 0.06 %, bound 0.29 % | same |
 | Protocol models | run, pass | host protocol and scheduler ordering, ten broken variants caught | f41ba20, `doc/protocol_models.rst` |
-| CI | passes, within the 20-minute aim | 852 s on a clean clone with CI=true and an empty HOME, 15 cores, on a quiet machine; 4 top-level checks as known misses | cb2e22a |
+| CI | passes, within the 20-minute aim | 850 s on a clean clone with CI=true and an empty HOME, 15 cores, on a quiet machine; 4 top-level checks as known misses | 76ebc81 |
 | Top-level testbench | 22 of 24 scenarios pass | every scenario but records and overflow passes; those two fail the 4 checks listed, each with its exact detail, in `tests/cases/top/known_misses.txt`; cropdepth, densecrops and steps capture every granted crop; writestop and writeloss answer every word window write cut by a head clock stop or a link loss with status 1 only when it was not performed (they fail on cd88912) | fce0981, `doc/verification.rst` |
 | Planted faults | caught | P01, P02, P03, P05 caught; P04 equivalent and listed | a2d2505 and later, `tests/cases/planted_bugs.tsv` |
 | Logic against the ceiling of 80 % of the logic cells | met | 63,970 logic cells after placement (76.5 %) | 875a9d9, `runs/pnr_eighth_full.md` |
@@ -154,7 +154,7 @@ built or a weakness found by a test, a model or reading.
    a block RAM's clock to output (4.1 to 4.3 ns, the output register is never
    used) and its route, and the registration's seed 4 has 0.3 MHz to spare.
 4. CI time depends on the machine's load: 762 s on a quiet machine at
-   5d02fcf, 826 s at a27fbd4, 876 s at fd563cd and 852 s at cb2e22a, 961 s at 68d7b1b beside four place and route runs, and 1,416 s at
+   5d02fcf, 826 s at a27fbd4, 876 s at fd563cd, 852 s at cb2e22a and 850 s at 76ebc81 (24 scenarios), 961 s at 68d7b1b beside four place and route runs, and 1,416 s at
    a load average of 15 to 30 at 5ede9d5. Its critical path is lint, unit
    tests and the planted faults, whose baselines repeat the unit tests.
 5. Top-level misses listed in `tests/cases/top/known_misses.txt`, each
